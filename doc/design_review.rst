@@ -1,0 +1,182 @@
+.. ===========================================================================
+.. design_review.rst -- findings of the plan reviews and their fixes
+.. ===========================================================================
+
+==============================
+Design review of the plan
+==============================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan followed
+and added the cases of section 3. Every finding below gives the failing
+case, its severity, the fix in the specification and the bench run or
+script that covers it. No requirement was eased.
+
+Bench runs are named by their plusargs in design.json.
+
+2 First review
+==============
+
+The first review's findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The divider started a fixed number of clk_fast edges after rst_n
+       was released, so releases one clk_fast period apart gave four
+       different clk_smp phases against the upstream sample grid.
+     - high
+     - Phase counter aligned to the first sysref after rst_n by holding
+       its count; later sysref pulses compared, mismatch sets a sticky
+       flag (specification, section 5.3).
+     - Bench runs ``test=divider`` (20 random release offsets, one
+       latency, one phase) and ``test=sysref`` (misplaced sysref sets
+       STATUS.SYSREF_ERR).
+   * - 2
+     - The partition clocks were gated off while the partition was in
+       reset, so synchronous resets never acted and out_valid stayed
+       unknown.
+     - high
+     - Partition ICGs are enabled by run or by any of the partition's
+       resets; reset lengths cover the gates and the deepest pipeline
+       (specification, sections 5.4 and 6).
+     - Four-state reset simulation; bench runs ``test=reset_design``
+       and ``test=reset_both``.
+   * - 3
+     - rst_n stopped the divided clocks, so their registers kept stale
+       state and AXI4-Lite handshakes completed unclocked.
+     - high
+     - The phase counter runs through rst_n and is cleared only at
+       power-on; divided domains are held in reset for 8 clk_smp edges
+       after alignment; readies and valids are gated by the synchronized
+       resets (specification, section 6; interface, section 3).
+     - Bench runs ``test=reset_design``, ``test=reset_host`` and
+       ``test=reset_both``, each with an access in the first cycle after
+       the reset.
+   * - 4
+     - With the load started by a strobe on the first guard sample, the
+       ramp began 5 to 7 samples into the uplink symbol.
+     - high
+     - ctl_guard leads the guard window by 8 clk_smp cycles and the top
+       forms a sample-aligned smp_guard marker; the load timeline ends at
+       slot a+5 (specification, sections 2.2 and 7.1).
+     - Bench runs ``case=ramp16`` and ``case=ramp256_agc`` (first step on
+       the first guard slot, exact target on the first uplink slot).
+   * - 5
+     - The AGC loop ran on guard-window samples and lost its preset.
+     - medium
+     - The integrator is loaded with the preset at the ramp start and
+       updated only by active uplink slots (specification, section 4.2).
+     - Bench run ``case=ramp256_agc``.
+   * - 6
+     - No sample-aligned symbol or uplink marker reached the partition,
+       so out_first and beam_tuser had no source.
+     - medium
+     - smp_first, smp_guard and smp_uplink travel with the samples
+       (specification, section 2.2).
+     - Every model-driven bench run compares beam_tvalid and beam_tuser
+       on every slot.
+   * - 7
+     - Weight switches that follow one another closely had no stated
+       outcome, a restarted ramp ended short of its target and
+       cfg_guard_log2 above 8 gave a zero step.
+     - medium
+     - Due ramps queue, the last step loads the target exactly, a load
+       into a full stage buffer is dropped and flagged, cfg_guard_log2 is
+       clamped to 4 to 8 (specification, sections 3.3 and 3.4).
+     - Bench run ``case=backtoback``; partition bench.
+   * - 8
+     - Clock insertion and skew budgets did not close: the divided
+       branch was 174 to 231 ps longer than clk_fast at SS.
+     - high
+     - Three identical ICGs behind one test mux form all three clocks;
+       one common arrival at the partition clock pins (specification,
+       section 5.1).
+     - The project's clock script on the routed layout (not yet run).
+   * - 9
+     - A plain 2-bit counter put clk_smp's edge on clk_half's falling
+       edge, so the half-to-smp return had half the timed period.
+     - medium
+     - Gate enables decoded so every clk_smp edge is a clk_half edge
+       (specification, section 5.2).
+     - Bench run ``test=divider`` checks the edges seen at the ports.
+   * - 10
+     - The IR-drop split did not close at the top with one source point
+       a bump.
+     - medium
+     - Split 2.5% top, 0.5% partition; bumps modelled as 16 um pads
+       with several source points; every SRAM at 3 mW.
+     - signoff's ir check at both levels (not yet run).
+
+3 Second review
+===============
+
+The cases of the second review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The schedule's symbol index had no origin and its 256-entry wrap
+       did not fit the slot pattern; at a guard the index still named an
+       earlier symbol.
+     - high
+     - Port ctl_frame sets the index to 0 with its ctl_symbol; a guard
+       fetch reads entry index+1, the uplink symbol after the window
+       (specification, section 7.1).
+     - Bench run ``case=schedule`` (frame start, wrap past 255, strobes
+       in one cycle).
+   * - 12
+     - The AGC kept changing the gain inside the FFT window, about
+       -27 dB of error on a noise-like symbol.
+     - high
+     - The integrator runs only for slots 0 to 175 of each uplink
+       symbol; the gain is constant from slot 178 to the end of the
+       symbol (specification, section 4.2).
+     - Bench run ``case=workload`` and the model's tests.
+   * - 13
+     - Guard noise still moved the gain through the detector and the
+       loop filter once the hold ended.
+     - medium
+     - The filter state is cleared on every inactive slot, so the first
+       uplink slot's own error is the first to reach the integrator
+       (specification, section 4.2).
+     - Bench run ``case=ramp256_agc``; partition bench.
+   * - 14
+     - The top's IR-drop check had no load for the four partitions.
+     - medium
+     - Each partition is counted at the power of its own workload run,
+       which sign-off takes as a hardened block's macro power.
+     - signoff's ir check at the top (not yet run).
+   * - 15
+     - With a continuous antenna stream out_valid never fell, so the
+       partition clocks never stopped and guard slots left as beam
+       samples.
+     - medium
+     - out_valid is the delayed smp_valid AND smp_uplink; beam_tvalid is
+       high for uplink slots only (specification, section 2.2).
+     - Bench run ``case=workload`` (ant_tvalid high throughout).
+   * - 16
+     - rst_n alone dropped an accepted AXI4-Lite access and hung the
+       host.
+     - medium
+     - Accepted accesses are recorded until s_axil_aresetn; an offered
+       response is held through rst_n and an unperformed access is
+       answered SLVERR (interface, section 3).
+     - Bench run ``test=reset_design``.
