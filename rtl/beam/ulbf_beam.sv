@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ulbf_beam #(
-  parameter int WEIGHT_STAGES = 2
+  parameter int WEIGHT_STAGES = 1
 ) (
   input  logic         clk_fast,
   input  logic         clk_half,

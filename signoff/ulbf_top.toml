@@ -1,0 +1,64 @@
+# ============================================================================
+# ulbf_top.toml -- sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/ulbf_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ulbf_top/synth.v"
+odb   = "build/ulbf_top/final.odb"
+gds   = "build/ulbf_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ulbf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ulbf_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "ulbf_beam"
+lef  = "build/ulbf_beam/views/ulbf_beam.lef"
+gds  = "build/ulbf_beam/views/ulbf_beam.gds"
+lib  = { slow = "build/ulbf_beam/views/ulbf_beam_SS.lib", typical = "build/ulbf_beam/views/ulbf_beam_TT.lib", fast = "build/ulbf_beam/views/ulbf_beam_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan and test
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
+reason = "the port takes every write as a full 32-bit write and has no protection levels"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axil_aresetn"]
+reason = "asynchronous resets from outside pins, released through two-stage synchronizers"
