@@ -1,0 +1,127 @@
+# ============================================================================
+# Makefile -- Harmotome-ULBF implementation flow
+# ============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 8
+
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+YOSYS    := yosys
+
+TOOL_VERSIONS := $(shell yosys -V) $(shell openroad -version)
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Beam partition
+# ----------------------------------------------------------------------------
+
+BEAM_BUILD    := build/ulbf_beam
+BEAM_DESIGN   := designs/ulbf_beam.json
+BEAM_RTL      := $(shell python3 -c 'import json, sys; \
+                   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BEAM_DESIGN))
+BEAM_SETTINGS := flow/ulbf_beam/settings.tcl
+BEAM_SDC      := constraints/ulbf_beam.func.sdc constraints/ulbf_beam.shift.sdc
+BEAM_COMMON   := flow/common/platform.tcl flow/common/openroad.tcl \
+                 $(BEAM_SETTINGS) $(BEAM_SDC)
+BEAM_SYNTH    := $(BEAM_DESIGN) $(BEAM_RTL) flow/common/synth.tcl \
+                 flow/common/platform.tcl $(BEAM_SETTINGS)
+BEAM_ENV      := DESIGN=ulbf_beam BUILD_DIR=$(BEAM_BUILD) \
+                 DESIGN_SETTINGS=$(BEAM_SETTINGS)
+STAMP         := scripts/content_stamp
+RUN           := scripts/run_stage $(BEAM_BUILD)
+
+# Synthesis
+$(BEAM_BUILD)/stamps/synth.sha: FORCE
+	@$(STAMP) $@ $(BEAM_SYNTH) -- "rtl=$(BEAM_RTL)" "tools=$(TOOL_VERSIONS)"
+
+$(BEAM_BUILD)/synth.v: $(BEAM_BUILD)/stamps/synth.sha
+	@$(RUN) synth env $(BEAM_ENV) RTL_FILES="$(BEAM_RTL)" \
+	  $(YOSYS) -c flow/common/synth.tcl
+
+# OpenROAD stages: name, script, input checkpoint
+define beam_stage
+$(BEAM_BUILD)/stamps/$(1).sha: $(3) FORCE
+	@$(STAMP) $$@ $(3) $(2) $(BEAM_COMMON) \
+	  -- "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(BEAM_BUILD)/$(1).odb: $(BEAM_BUILD)/stamps/$(1).sha
+	@$(RUN) $(1) env $(BEAM_ENV) $(OPENROAD) $(2)
+endef
+
+$(eval $(call beam_stage,floorplan,flow/ulbf_beam/floorplan.tcl,$(BEAM_BUILD)/synth.v))
+$(eval $(call beam_stage,pins,flow/ulbf_beam/pins.tcl,$(BEAM_BUILD)/floorplan.odb))
+$(eval $(call beam_stage,pdn,flow/ulbf_beam/pdn.tcl,$(BEAM_BUILD)/pins.odb))
+$(eval $(call beam_stage,taps,flow/common/taps.tcl,$(BEAM_BUILD)/pdn.odb))
+$(eval $(call beam_stage,scan,flow/common/scan.tcl,$(BEAM_BUILD)/taps.odb))
+$(eval $(call beam_stage,global_place,flow/common/global_place.tcl,$(BEAM_BUILD)/scan.odb))
+$(eval $(call beam_stage,resized,flow/common/resize.tcl,$(BEAM_BUILD)/global_place.odb))
+$(eval $(call beam_stage,placed,flow/common/detail_place.tcl,$(BEAM_BUILD)/resized.odb))
+
+# Each target runs its stage and those before it that are out of date.
+# beam-place runs the whole flow through detailed placement.
+.PHONY: beam-synth beam-floorplan beam-pins beam-pdn beam-taps beam-scan \
+        beam-global-place beam-resize beam-place
+beam-synth:        $(BEAM_BUILD)/synth.v
+beam-floorplan:    $(BEAM_BUILD)/floorplan.odb
+beam-pins:         $(BEAM_BUILD)/pins.odb
+beam-pdn:          $(BEAM_BUILD)/pdn.odb
+beam-taps:         $(BEAM_BUILD)/taps.odb
+beam-scan:         $(BEAM_BUILD)/scan.odb
+beam-global-place: $(BEAM_BUILD)/global_place.odb
+beam-resize:       $(BEAM_BUILD)/resized.odb
+beam-place:        $(BEAM_BUILD)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Beam partition checks
+# ----------------------------------------------------------------------------
+
+BEAM_CHECK := env $(BEAM_ENV) $(OPENROAD)
+
+.PHONY: beam-check beam-early ci-beam test-beam-check
+
+# Floorplan and scan targets on the placed design
+beam-check: $(BEAM_BUILD)/placed.odb
+	@$(RUN) check_placed env CHECK_ODB=$< $(BEAM_CHECK) scripts/check_floorplan.tcl
+
+# CI: global placement, then constraints, placement, supplies and the
+# floorplan targets on a legalized copy
+ci-beam: $(BEAM_BUILD)/global_place.odb
+	@$(RUN) ci_func env CHECK_ODB=$< CHECK_MODE=func $(BEAM_CHECK) flow/common/ci_check.tcl
+	@$(RUN) ci_shift env CHECK_ODB=$< CHECK_MODE=shift $(BEAM_CHECK) flow/common/ci_check.tcl
+	@$(RUN) ci_floorplan env CHECK_ODB=$(BEAM_BUILD)/ci_legalized.odb \
+	  $(BEAM_CHECK) scripts/check_floorplan.tcl
+
+# Each case edits a copy of the placed design, and the floorplan check must
+# fail on it.
+BEAM_CHECK_CASES := $(wildcard tests/cases/beam_floorplan_*.tcl)
+
+test-beam-check: $(BEAM_BUILD)/placed.odb
+	@for case in $(BEAM_CHECK_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  $(RUN) $$name env $(BEAM_ENV) CASE_ODB=$(BEAM_BUILD)/tests/$$name.odb \
+	    $(OPENROAD) $$case || exit 1; \
+	  if env CHECK_ODB=$(BEAM_BUILD)/tests/$$name.odb $(BEAM_CHECK) scripts/check_floorplan.tcl \
+	      > $(BEAM_BUILD)/logs/$$name.check.log 2>&1; then \
+	    echo "$$name: the floorplan check passed a bad design"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BEAM_BUILD)/logs/$$name.check.log; \
+	done
+
+# Sign-off's early checks on the placed design. BEAM_SIGNOFF can name a
+# draft configuration in place of the committed one.
+BEAM_SIGNOFF ?= signoff/ulbf_beam.toml
+
+beam-early: $(BEAM_BUILD)/placed.odb
+	signoff run $(BEAM_SIGNOFF) --early $< --out $(BEAM_BUILD)/early
+
+.PHONY: clean-beam
+clean-beam:
+	rm -rf $(BEAM_BUILD)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+-include flow/ulbf_top/top.mk

@@ -1,0 +1,307 @@
+.. ===========================================================================
+.. flow.rst -- implementation flow and partition floorplan
+.. ===========================================================================
+
+==============================================
+Harmotome-ULBF implementation flow
+==============================================
+
+1 Flow
+======
+
+The flow is a sequence of Yosys and OpenROAD Tcl scripts, one for each
+stage, driven by make. Every OpenROAD stage reads the checkpoint that the
+stage before it wrote and writes its own, so a stage can be rerun alone.
+Stages shared by both levels lie in ``flow/common``. Those that follow one
+level's floorplan lie in ``flow/ulbf_beam`` and ``flow/ulbf_top``, next to
+that level's ``settings.tcl``, which holds every setting of the flow by
+stage.
+
+The stages of the beam partition are listed in the following table. Each
+writes into ``build/ulbf_beam``.
+
+=============  ==============================  ===================  ===============================================
+Stage          Script                          Writes               Work
+=============  ==============================  ===================  ===============================================
+synth          flow/common/synth.tcl           synth.v              Yosys: elaboration, generic synthesis, flops,
+                                                                    ABC mapping, ties
+floorplan      flow/ulbf_beam/floorplan.tcl    floorplan.odb        core and die from the cell area, rows, tracks
+pins           flow/ulbf_beam/pins.tcl         pins.odb             signal pins on the east edge
+pdn            flow/ulbf_beam/pdn.tcl          pdn.odb              rails, M5 straps, supply pins
+taps           flow/common/taps.tcl            taps.odb             well taps and row end caps
+scan           flow/common/scan.tcl            scan.odb             flops swapped for SDFH scan flops
+global_place   flow/common/global_place.tcl    global_place.odb     timing- and routability-driven placement
+resized        flow/common/resize.tcl          resized.odb          port buffers, electrical and setup repair
+placed         flow/common/detail_place.tcl    placed.odb           legalization and the placement reports
+=============  ==============================  ===================  ===============================================
+
+A stage reruns when the content of one of its inputs changes: its script,
+the shared procedures, the settings, the constraints, the checkpoint before
+it, the RTL (for synthesis) or the tool versions. ``scripts/content_stamp``
+keeps a SHA-256 of them in ``build/ulbf_beam/stamps`` and rewrites the
+stamp only when it changes, so a touched file reruns nothing. Logs go to
+``logs/``, reports and stage times to ``reports/``. OpenROAD runs with 8
+threads (``THREADS``).
+
+The make targets are given in the following table.
+
+=========================  =========================================================================
+Target                     Result
+=========================  =========================================================================
+``make beam-place``        every stage through detailed placement
+``make beam-<stage>``      one stage and the stages before it that are out of date
+``make ci-beam``           global placement, then the CI checks of section 5.1
+``make beam-check``        the floorplan and scan checks of section 5.2 on the placed design
+``make test-beam-check``   the floorplan check on each bad case in ``tests/cases``, which must fail
+``make beam-early``        sign-off's early checks on the placed design
+=========================  =========================================================================
+
+The common stages read their settings from the level's ``settings.tcl``
+by name. The ones that each level must define are listed in the following
+table.
+
+=====================  =======================================================================
+Stage                  Settings
+=====================  =======================================================================
+synth                  synth_parameters, synth_generic_options, synth_vts, synth_abc_script
+every OpenROAD stage   sdc_func, flow_corners, route_signal_layers, route_clock_layers,
+                       report_path_count
+taps                   tap_distance
+global_place           place_density, place_padding
+resized                repair_setup_margin, repair_max_utilization, case_analysis_ports
+ci_check               sdc_shift
+=====================  =======================================================================
+
+1.1 Synthesis
+-------------
+
+The RTL list is the design description's (``designs/ulbf_beam.json``).
+It is read by ``read_slang`` and synthesized flat. Multipliers are Booth
+encoded and adders take a Kogge-Stone carry tree. ABC maps with its
+``&nf`` mapper on the SS Liberty of LVT cells alone. Its default script
+for Liberty targets was not used, because its area rewriting turned the
+25-bit accumulators into carry chains (nine MAJ cells in series), which
+missed clk_fast by 217 ps at global placement. Yosys's own ABC pass and the full-adder cell map are skipped for
+the same reason. Flops keep the names of the RTL register bits (split nets,
+then cells renamed after their outputs) and are mapped to DFFHQN, with
+DFFHQx4 excluded because it has no scan twin. Clock gates are instantiated
+in the RTL and kept. LVT is the primary threshold, and the setup repair may
+swap cells to SLVT or RVT.
+
+1.2 Scan
+--------
+
+``flow/common/scan.tcl`` rebuilds every DFFHQNx1 to x3 as the SDFH flop of the same drive and
+threshold under the same name. SE is connected to ``scan_en``. Until the
+chains are stitched, SI takes the flop's own QN, which is the load that the
+stitched chain will place there. The stage fails if any register is left
+without a scan twin.
+
+2 Partition floorplan
+=====================
+
+2.1 Core
+--------
+
+The core is sized from the synthesized netlist, with every flop counted at
+the area of its scan twin. Its area is that cell area over the
+specification's starting utilization of 62%. The core is a 2:1 rectangle
+with its long edge vertical: the width is rounded up to whole sites
+(0.054 um) and the height to whole rows (0.270 um). The die adds a margin
+of 1.08 um (20 sites, 4 rows) on every side. Taps come in after the sizing.
+
+The current netlist gives the figures in the following table.
+``build/ulbf_beam/reports/floorplan.txt`` gives them for each run.
+
+=================================  ======================
+Figure                             Value
+=================================  ======================
+Synthesized cells                  34,687
+Synthesized cell area              4,613 um2
+Cell area with scan flops          4,933 um2
+Core (1,168 sites by 468 rows)     63.07 x 126.36 um
+Die                                65.23 x 128.52 um
+Starting utilization               61.89%
+=================================  ======================
+
+The specification's first estimate of 49 x 99 um assumed 0.11 um2 a cell
+and 25,000 cells. The netlist has 39% more cells, at 0.13 um2 a cell.
+
+2.2 Pins
+--------
+
+All 547 signal pins lie on the east edge on M4, which faces the top's spine
+when the partition is placed R0 west of it. A mirrored copy (MY) east of the
+spine has its pins facing west, in the same order from north to south.
+The pins follow the data flow in the groups listed in the following table,
+from north to south.
+
+=====  ====================  ======================================================  ======
+Order  Group                 Ports                                                   Pins
+=====  ====================  ======================================================  ======
+1      Samples               smp_valid, smp_first, smp_guard, smp_uplink, smp_data   388
+2      Weight bus            wt_valid, wt_word, wt_preset, wt_data                   76
+3      Settings              cfg_guard_log2, cfg_agc_target, cfg_agc_shift           15
+4      Clocks and resets     rst_smp_n, run, clk_smp, clk_fast, clk_half,            7
+                             rst_fast_n, rst_half_n
+5      Test                  test_mode, scan_en, scan_in, scan_out                   10
+6      Status                stat_overflow, stat_agc_gain                            17
+7      Beam out              out_valid, out_first, out_data                          34
+=====  ====================  ======================================================  ======
+
+The clock pins sit near the middle of the edge, which keeps the partition's
+tree short. Pins are placed on M4 tracks (0.048 um) at the widest whole
+number of tracks that fits the edge less 2.16 um at each corner, up to 4
+tracks, with 8 tracks more between groups. On the current die this is 4
+tracks (0.192 um), and the pins span 107.1 um of the 128.5 um edge. A port
+that belongs to no group stops the stage.
+
+2.3 Power grid
+--------------
+
+VDD and VSS run as follow-pin rails on M1 and M2 (0.018 um) along every
+row, and as vertical straps on M5 (0.120 um wide, 0.072 um apart, a pair
+every 5.4 um). The straps are the partition's supply pins. Nothing is
+drawn above M5, so the top can cross the partition on M6 and reach the
+straps through its own via stacks.
+
+2.4 Taps
+--------
+
+TAPCELL_ASAP7_75t_L is placed as the end cap of every row and as a well
+tap every 25 um in a checkerboard, so every cell is within the kit's 30 um
+of a tap along both wells.
+
+3 Placement and repair
+======================
+
+Global placement is timing- and routability-driven at a target density of
+0.70, with one site of padding on each side of a cell. The repair stage
+buffers every port but the clocks (``insert_buffer`` for test_mode and
+scan_en, which ``buffer_ports`` skips under case analysis), separates the tie cells,
+repairs slew, capacitance and fanout, and then repairs setup at the SS
+corner. Clock wires are estimated on M5, where the tree will be routed,
+instead of the kit's averaged clock wire. Detailed placement legalizes,
+flips cells to shorten wires, and checks the placement.
+
+4 Constraints
+=============
+
+4.1 Clocks
+----------
+
+The constraints are ``constraints/ulbf_beam.func.sdc`` and
+``constraints/ulbf_beam.shift.sdc``, in ps and fF. The clocks are listed in
+the following table.
+
+=========  ================================  ===========  ==================  ===========
+Mode       Clock                             Period       Setup uncertainty   Hold
+=========  ================================  ===========  ==================  ===========
+func       clk_fast (port clk_fast)          813.802      24                  10
+func       clk_half (port clk_half)          1,627.604    49                  10
+func       clk_smp (port clk_smp)            3,255.208    98                  10
+shift      scan_clk (ports clk_fast,         10,000       100                 10
+           clk_half and clk_smp)
+=========  ================================  ===========  ==================  ===========
+
+The functional clocks have aligned rising edges and are timed together at
+their tightest edge pair. In shift all three clock pins carry the top's
+scan_clk, so one clock is defined on the three ports. Both modes derate
+cells and nets by 5% early and late, drive every input with
+BUFx4_ASAP7_75t_L and load every output with 5 fF. The functional mode
+holds test_mode and scan_en at 0 and the shift mode at 1.
+
+4.2 Port budgets
+----------------
+
+Every input is launched by a top register and every output is captured by
+one, and the budgets count from the mean clock arrival at the registers.
+The top's part of a path is estimated with the figures of the SS corner:
+64 ps from clock to output of an SDFHx1 flop, 33 ps of setup, and about
+1.05 ps/um along a wire on M4 or M5 with a BUFx4 every 50 um (48 ps a
+stage and 5 ps of wire). The distances follow from the top's floorplan: a
+partition is about 130 um tall and the spine about 80 um wide.
+
+The budgets are given in the following table. Each is the input or output
+delay of the SDC, against the port's own clock. It is rounded up from the
+estimate with room for detours and the top's own skew, and the partition
+keeps the rest of the period less the setup uncertainty.
+
+==================  ==========================  ========  ===============================================  ========  ========  ==============
+Interface           Ports                       Clock     Top path                                         Top (ps)  Budget    Partition (ps)
+==================  ==========================  ========  ===============================================  ========  ========  ==============
+Enable, resets      run, rst_fast_n,            own       register near the pin edge, within 50 um         116       300 in    490 (a)
+                    rst_half_n, rst_smp_n
+Samples             smp_*                       clk_smp   one register to four partitions, up to 212 um    287       600 in    2,557
+Weights, settings   wt_*, cfg_*                 clk_half  spine register, up to 170 um                     243       400 in    1,179
+Status              stat_*                      clk_half  up to 170 um to a register, and its setup        212       400 out   1,179
+Beam out            out_*                       clk_smp   across the spine to the collector, 80 um, setup  117       600 out   2,557
+Scan, func          scan_in, scan_out           clk_fast  as the resets                                    116       300       490
+All, shift          all                         scan_clk  top scan port 2,000 ps and 264 um                2,277     2,500     7,400
+==================  ==========================  ========  ===============================================  ========  ========  ==============
+
+(a) run and the three resets meet at the enable of the partition's clock
+gates, which every clk_fast edge samples. Their share is therefore taken
+from one clk_fast period, whatever the port's own clock.
+
+Minimum delays are 0 on every port, which leaves hold at the port
+registers to the partition.
+
+5 Checks
+========
+
+5.1 CI
+------
+
+``make ci-beam`` runs the flow through global placement and then
+``flow/common/ci_check.tcl`` in each mode. It fails on any of the
+following:
+
+- an SDC query that matches nothing (the flow reads every SDC this way),
+- any report of ``check_setup``, unconstrained endpoints included (in the
+  functional mode),
+- a macro that is unplaced, outside the die or overlapping another,
+- a copy of the placement that cannot be legalized, fails
+  ``check_placement`` or leaves the core,
+- a supply pin that is not on a supply net of its kind, or a supply grid
+  that ``check_power_grid`` rejects.
+
+In shift the clock gates' test enable is held at 1, and OpenSTA then passes
+no rising edge through them, so the shift mode is checked for its
+constraints alone. The floorplan check of section 5.2 then runs on the
+legalized copy.
+
+5.2 Floorplan and scan targets
+------------------------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's
+settings to the targets in the following table. It prints PASS or FAIL for
+each item and fails if any item fails.
+
+=====================  ========================================================================
+Item                   Target
+=====================  ========================================================================
+settings               62% starting utilization, 2:1 aspect, pins on the east edge at or
+                       below M5, straps on M5, routing layers up to M5, corner keep-outs of
+                       at least 2 um
+outline                core height over width within 1% of 2.0, equal die margins
+starting_utilization   scan-flop cell area over the core within 62% +- 1 point
+placed_utilization     cells and taps over the core at most 70% after repair
+core_keepout           no cell in the die margin
+layers_to_M5           no pin, wire or strap above M5
+pin_edge               every signal pin on the east edge, on M4, outside the corner keep-outs
+pin_order              pin groups in data-flow order from north to south
+supply_pins_on_M5      VDD and VSS pins on M5 only
+scan_ports             test_mode, scan_en, scan_in[3:0] and scan_out[3:0] present
+scan_flops             every register an SDFH flop, SE driven from scan_en through buffers,
+                       SI connected
+=====================  ========================================================================
+
+The starting utilization comes within half a point of 62% from the rounding
+to whole sites and rows, so a margin of one point catches a changed target
+or a core edited by hand. The placed ceiling of 70% leaves room for the
+clock tree and hold buffers on five routing layers.
+
+``tests/cases/beam_floorplan_pin_moved.tcl`` moves out_valid to the north
+edge of a copy of the placed design. ``make test-beam-check`` runs the
+check on it, which must fail, and it fails on pin_edge and pin_order.

@@ -1,0 +1,79 @@
+# ============================================================================
+# settings.tcl -- ulbf_beam flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_parameters       {}
+set synth_generic_options  {-booth -extra-map +/choices/kogge-stone.v}
+set synth_vts              {LVT}
+set synth_abc_script       {+strash;&get,-n;&st;&dch;&nf;&put;topo}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set floorplan_utilization  0.62
+set floorplan_aspect       2.0
+set floorplan_margin       1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Interfaces from north to south along the east edge
+set pin_groups {
+  samples         {smp_valid smp_first smp_guard smp_uplink smp_data*}
+  weight_bus      {wt_valid wt_word* wt_preset* wt_data*}
+  settings        {cfg_guard_log2* cfg_agc_target* cfg_agc_shift*}
+  clocks_resets   {rst_smp_n run clk_smp clk_fast clk_half rst_fast_n rst_half_n}
+  test            {test_mode scan_en scan_in* scan_out*}
+  status          {stat_overflow stat_agc_gain*}
+  beam_out        {out_valid out_first out_data*}
+}
+set pin_edge               east
+set pin_layer              M4
+set pin_length             0.240
+set pin_max_pitch_tracks   4
+set pin_group_gap_tracks   8
+set pin_corner_keepout     2.16
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_rail_width         0.018
+set pdn_strap_layer        M5
+set pdn_strap_width        0.120
+set pdn_strap_spacing      0.072
+set pdn_strap_pitch        5.400
+set pdn_strap_offset       0.300
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set route_signal_layers    M2-M5
+set route_clock_layers     M4-M5
+set place_density          0.70
+set place_padding          1
+set repair_setup_margin    0
+set repair_max_utilization 75
+set case_analysis_ports    {test_mode scan_en}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+set sdc_func               constraints/ulbf_beam.func.sdc
+set sdc_shift              constraints/ulbf_beam.shift.sdc
+set flow_corners           {SS}
+set report_path_count      10
