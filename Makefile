@@ -125,3 +125,50 @@ clean-beam:
 # ----------------------------------------------------------------------------
 
 -include flow/ulbf_top/top.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# make ci runs what every landing must pass, in about 20 minutes:
+#   model tests, sign-off's function checks at both levels, the partition
+#   through global placement with its checks, and sign-off's early checks on
+#   the placed partition and on the top's synthesized netlist.
+CI_BUILD := build/ci
+
+.PHONY: ci ci-model ci-function-beam ci-function-top ci-early-beam ci-early-top
+
+ci: ci-model
+	@mkdir -p $(CI_BUILD)
+	@$(MAKE) --no-print-directory -j 3 ci-function-beam ci-function-top ci-flow
+	@$(MAKE) --no-print-directory ci-early-beam ci-early-top
+	@echo "CI PASS"
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-function-beam:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/ulbf_beam.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_BUILD)/function_beam > $(CI_BUILD)/function_beam.log 2>&1 \
+	  || { cat $(CI_BUILD)/function_beam.log; exit 1; }
+	@tail -n 12 $(CI_BUILD)/function_beam.log
+
+ci-function-top:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/ulbf_top.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_BUILD)/function_top > $(CI_BUILD)/function_top.log 2>&1 \
+	  || { cat $(CI_BUILD)/function_top.log; exit 1; }
+	@tail -n 12 $(CI_BUILD)/function_top.log
+
+.PHONY: ci-flow
+ci-flow:
+	@$(MAKE) --no-print-directory ci-beam beam-check test-beam-check top-synth
+
+ci-early-beam:
+	signoff run signoff/ulbf_beam.toml --early $(BEAM_BUILD)/placed.odb \
+	  --out $(CI_BUILD)/early_beam
+
+ci-early-top:
+	signoff run signoff/ulbf_top.toml --early $(TOP_BUILD)/synth.v \
+	  --out $(CI_BUILD)/early_top
