@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. runs.rst -- table of implementation runs
+.. ===========================================================================
+
+===================
+Implementation runs
+===================
+
+Each run that decided something has a record beside this table. Slack is
+setup at SS (0.63 V, 100 C) with 5% derates and the specification's
+uncertainties, in ps, with ideal clocks before the clock tree. Area is the
+standard-cell area without taps.
+
+The runs are listed in the following table.
+
+==========  =========  ============  ==========  ==========  ==========  =========  ========  =====  =============
+Run         Commit     Stage         WNS fast    WNS half    WNS smp     TNS fast   Hold      DRC    Area (um2)
+==========  =========  ============  ==========  ==========  ==========  =========  ========  =====  =============
+beam-p1     849ac2e    placed        -1.8        +317.2      +268.2      -3.2       not run   n/a    4,933 (syn.)
+==========  =========  ============  ==========  ==========  ==========  =========  ========  =====  =============
+
+Global-route overflow is not given until a run reaches global routing.
