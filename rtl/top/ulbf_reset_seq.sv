@@ -7,6 +7,8 @@ module ulbf_reset_seq (
   input  logic       clk_half,
   input  logic       clk_smp,
   input  logic       root_rst_n,
+  input  logic       half_rst_n_async,
+  input  logic       smp_rst_n_async,
   input  logic       aligned,
   input  logic [1:0] phase,
   output logic       rst_fast_n,
@@ -59,12 +61,12 @@ module ulbf_reset_seq (
     rst_smp_n <= release_domains;
   end
 
-  // Port gating levels. The root reset takes them low at once, ahead of the
-  // registered domain resets. The divided clocks stop while the divider is
-  // cleared, so their reset registers can hold a stale high until their
-  // first edge after it. release_domains, on the clk_fast branch, covers
-  // that gap.
-  assign half_running = rst_half_n & release_domains & root_rst_n;
-  assign smp_running  = rst_smp_n & release_domains & root_rst_n;
+  // Port gating levels. The asynchronous halves come from their own
+  // domain's synchronizers of rst_n, so they take the ports low at once
+  // even while the divider is cleared and the divided clocks stand still.
+  // Both halves are registers of the port's own clock, which keeps the
+  // gating off the root clock's timing paths.
+  assign half_running = rst_half_n & half_rst_n_async;
+  assign smp_running  = rst_smp_n & smp_rst_n_async;
 
 endmodule

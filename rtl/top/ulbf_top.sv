@@ -66,6 +66,8 @@ module ulbf_top (
   logic rst_half_n;
   logic rst_smp_n;
   logic half_running;
+  logic half_rst_n_async;
+  logic smp_rst_n_async;
   logic smp_running;
   logic sysref_error;
   logic sysref_error_clear;
@@ -185,18 +187,32 @@ module ulbf_top (
     .sync_rst_n  (port_rst_n)
   );
 
+  ulbf_reset_sync u_sync_half_rst (
+    .clk         (clk_half),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (half_rst_n_async)
+  );
+
+  ulbf_reset_sync u_sync_smp_rst (
+    .clk         (clk_smp),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (smp_rst_n_async)
+  );
+
   ulbf_reset_seq u_reset_seq (
-    .clk_fast     (clk_fast_gated),
-    .clk_half     (clk_half),
-    .clk_smp      (clk_smp),
-    .root_rst_n   (root_rst_n),
-    .aligned      (aligned),
-    .phase        (phase),
-    .rst_fast_n   (rst_fast_n),
-    .rst_half_n   (rst_half_n),
-    .rst_smp_n    (rst_smp_n),
-    .half_running (half_running),
-    .smp_running  (smp_running)
+    .clk_fast         (clk_fast_gated),
+    .clk_half         (clk_half),
+    .clk_smp          (clk_smp),
+    .root_rst_n       (root_rst_n),
+    .half_rst_n_async (half_rst_n_async),
+    .smp_rst_n_async  (smp_rst_n_async),
+    .aligned          (aligned),
+    .phase            (phase),
+    .rst_fast_n       (rst_fast_n),
+    .rst_half_n       (rst_half_n),
+    .rst_smp_n        (rst_smp_n),
+    .half_running     (half_running),
+    .smp_running      (smp_running)
   );
 
   // ==========================================================================
