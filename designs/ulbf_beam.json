@@ -69,7 +69,9 @@
       "+case=beam_ramps",
       "+case=beam_stages",
       "+case=beam_agc",
-      "+case=beam_resets"
+      "+case=beam_resets",
+      "+case=beam_resets +fast_reset_lag=1",
+      "+case=beam_resets +fast_reset_lag=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -176,7 +176,16 @@ Bits        Port
 ==========  =============================================
 
 As in the top-level stimulus, a last line with only the end marker set ends
-the case. test_mode and scan_en are held at 0.
+the case. test_mode and scan_en are held at 0. A bus word whose wt_valid is
+0 carries random wt_word, wt_data and wt_preset values, which the partition
+must ignore.
+
+With ``+fast_reset_lag=N`` (N from 1 to 3) the bench drives rst_fast_n N
+clk_fast periods after the rest of each line. The clk_fast domain then
+leaves reset N edges later in the slot than the other domains, and the
+partition must find its selection phase again from the clk_smp toggle.
+The expected outputs are the same, because the masks around a clk_fast
+reset cover the slots that the later release can disturb.
 
 3.3 Expected outputs
 --------------------
@@ -239,6 +248,22 @@ guard_noise       900    guard-window noise 40 dB below the target, which must n
 downlink_valid    1200   ant_tvalid high through downlink, beam_tvalid only on uplink slots
 ================  =====  ==========================================================================
 
+The directed runs of the top bench (``+test=NAME``) form their own traffic
+and check it against the bench's own model of the specification. Most of
+them repeat a frame of 64 slots, with the guard strobe in slot 0 and 32
+uplink slots from slot 24, which also carries ctl_symbol. ctl_frame comes
+with every fourth ctl_symbol only, so the symbol index runs from 0 to 3
+and the guards fetch schedule entries 1 to 4 in turn. These entries hold
+different gain presets, so a design reset in mid-frame usually finds a
+symbol index other than 0, and the first fetch after the reset shows
+whether the index was cleared.
+
+The conflict run also makes four host writes to a schedule entry that no
+guard fetches, each accepted one clk_half cycle before the sequencer's
+schedule read, which holds the write back for one cycle. The two halves
+are written with all-zero and all-one data in both orders, and WDATA_LOW
+and the entry are read back after each pair.
+
 The partition cases are listed in the following table. Each is a run of
 tb/ulbf_beam_tb.sv, and each starts with all three resets asserted for
 10 slots. The slot counts hold for ``WEIGHT_STAGES`` = 2, and beam_stages
@@ -259,6 +284,9 @@ beam_resets       1900   each reset alone in traffic, all three together, a load
                          run low inside an uplink window
 beam_workload     1500   three uplink symbols of two OFDM-like users, for latency and throughput
 ================  =====  ==========================================================================
+
+beam_resets is run three times: as generated, and with
+``+fast_reset_lag=1`` and ``+fast_reset_lag=3``.
 
 The partition bench prints ``FIGURE partition_latency_smp_cycles`` (5)
 and ``FIGURE uplink_throughput_pct`` (100 in beam_workload).

@@ -112,6 +112,7 @@ module ulbf_beam_tb;
 
   string case_name;
   int    line_count;
+  int    fast_reset_lag = 0;
   int    errors = 0;
 
   task automatic fail(input string message);
@@ -136,6 +137,15 @@ module ulbf_beam_tb;
     wt_preset = word[75:68];
   endtask
 
+  task automatic drive_fast_reset(input logic level);
+    fork
+      begin
+        #(fast_reset_lag * period_ns);
+        rst_fast_n = level;
+      end
+    join_none
+  endtask
+
   task automatic drive_line(input logic [STIM_BITS-1:0] line);
     smp_data       = line[383:0];
     smp_valid      = line[384];
@@ -143,7 +153,11 @@ module ulbf_beam_tb;
     smp_guard      = line[386];
     smp_uplink     = line[387];
     run            = line[388];
-    rst_fast_n     = line[389];
+    if (fast_reset_lag == 0) begin
+      rst_fast_n = line[389];
+    end else begin
+      drive_fast_reset(line[389]);
+    end
     rst_half_n     = line[390];
     rst_smp_n      = line[391];
     cfg_guard_log2 = line[547:544];
@@ -205,6 +219,14 @@ module ulbf_beam_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       abort("no +case= given");
     end
+
+    // rst_fast_n can lag the lines by 1 to 3 clk_fast periods, so that the
+    // clk_fast domain leaves reset in another phase of the slot.
+    void'($value$plusargs("fast_reset_lag=%d", fast_reset_lag));
+    if (fast_reset_lag < 0 || fast_reset_lag > 3) begin
+      abort("+fast_reset_lag= must be 0 to 3");
+    end
+
     // Lines that the files leave out keep all ones, which no case line holds
     foreach (stim[i]) begin
       stim[i] = '1;

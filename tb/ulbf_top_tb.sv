@@ -20,6 +20,7 @@ module ulbf_top_tb;
   localparam int  FRAME_BASE    = SYSREF_BASE / 4;
   localparam int  UPLINK_POS    = 24;
   localparam int  UPLINK_LEN    = 32;
+  localparam int  SPARE_ENTRY   = 200;
 
   localparam int  LATENCY       = 8;
   localparam int  LAG           = 40;
@@ -320,6 +321,12 @@ module ulbf_top_tb;
     return position;
   endfunction
 
+  function automatic longint frame_number(longint capture);
+    return (capture - FRAME_BASE - frame_position(capture)) / FRAME;
+  endfunction
+
+  // ctl_frame comes with every fourth symbol only. The symbol index then
+  // runs from 0 to 3, and a design reset usually finds it above 0.
   function automatic slot_t frame_slot(longint capture);
     slot_t  s;
     longint position;
@@ -328,7 +335,7 @@ module ulbf_top_tb;
     s.guard  = position == 0;
     s.uplink = position >= UPLINK_POS && position < UPLINK_POS + UPLINK_LEN;
     s.symbol = position == UPLINK_POS;
-    s.frame  = position == UPLINK_POS;
+    s.frame  = position == UPLINK_POS && (frame_number(capture) & 3) == 0;
     s.valid  = 1'b1;
     s.data   = random_samples(amplitude);
     return s;
@@ -1397,14 +1404,19 @@ module ulbf_top_tb;
   task automatic setup_codebooks(int vector_limit);
     logic [63:0] entry;
     longint      capture;
+    int          entry_presets [4];
     for (int b = 0; b < 4; b++) begin
       vectors[b] = 4 * b + 1;
       presets[b] = $urandom_range(30, 44);
     end
     presets[3] = $urandom_range(0, 1) ? 8'd232 : 8'd4;
-    entry = schedule_entry(vectors, presets);
-    for (int e = 0; e < 4; e++)
+    entry_presets = presets;
+    for (int e = 0; e <= 4; e++) begin
+      for (int b = 0; b < 3; b++)
+        entry_presets[b] = presets[b] + 3 * e;
+      entry = schedule_entry(vectors, entry_presets);
       write_word(schedule_address(e, 0), entry);
+    end
     for (int b = 0; b < 4; b++)
       write_vector(1, vectors[b], random_vector(vector_limit));
     write_vector(1, 250, random_vector(vector_limit));
@@ -1761,6 +1773,27 @@ module ulbf_top_tb;
       read_expect(schedule_address(entry_index, 1));
       read_expect(schedule_address(entry_index, 0));
       wait_capture(capture + 48);
+    end
+
+    // Schedule writes held for one cycle by the fetch, with every data bit
+    // at both levels. No guard fetches SPARE_ENTRY.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int half = 0; half < 2; half++) begin
+        capture = slot_now() + 8;
+        plan_guard(capture);
+        guard_edge = 4 * capture;
+        wait_fast_edge(guard_edge - 4);
+        write_expect(schedule_address(SPARE_ENTRY, half), pattern == half ? 32'h0000_0000 : 32'hFFFF_FFFF);
+        if (last_accept_edge != guard_edge + 2)
+          fail($sformatf("bench: schedule write accepted %0d clk_fast edges from the guard capture, not held by the fetch",
+                         last_accept_edge - guard_edge));
+        read_expect(A_WDATA_LOW);
+        if (half == 1) begin
+          read_expect(schedule_address(SPARE_ENTRY, 1));
+          read_expect(schedule_address(SPARE_ENTRY, 0));
+        end
+        wait_capture(capture + 40);
+      end
     end
 
     // guard with symbol and frame, guard with symbol, two guards 8 apart,

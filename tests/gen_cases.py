@@ -508,6 +508,7 @@ class BeamCase:
         self.name = name
         self.length = length
         self.rng = np.random.default_rng(seed)
+        self.filler = np.random.default_rng(seed + 100)
         self.field = Field(length, self.rng)
         self.lines = [m.PartitionLine(m.Slot()) for _ in range(length)]
         self.valid = np.ones(length, bool)
@@ -628,9 +629,13 @@ class BeamCase:
                     | int(slot.guard) << 386 | int(slot.uplink) << 387
                     | int(line.run) << 388 | int(line.rst_fast_n) << 389
                     | int(line.rst_half_n) << 390 | int(line.rst_smp_n) << 391)
+            # an idle bus word carries random fields with wt_valid low
             for bus, base in ((line.word_a, 392), (line.word_b, 468)):
                 if bus is not None:
                     word |= (1 | bus.word << 1 | bus.data << 4 | bus.preset << 68) << base
+                else:
+                    word |= (int(self.filler.integers(0, 1 << 64, dtype=np.uint64)) << 12
+                             | int(self.filler.integers(0, 1 << 11)) << 1) << base
             settings = line.settings
             word |= (settings.guard_log2 | settings.agc_target << 4 | settings.agc_shift << 12) << 544
             stim.append(word)
