@@ -10,7 +10,9 @@ Harmotome-ULBF interface specification
 ===========
 
 The top's ports are listed by interface in the following table. All inputs
-are captured by a register at the port, and all outputs leave from one.
+are captured by a register at the port. All outputs leave from a register,
+and the valid, ready and beam stream outputs then pass one AND gate with
+their domain's reset level.
 
 ================  ======  ======  =========  ================================================================
 Port              Dir     Width   Clock      Meaning
@@ -168,7 +170,7 @@ partition runs                                        low.
 ===============
 
 ``sysref`` is sampled by the root clk_fast. It must be stable in a window
-of 60 ps before and 20 ps after each clk_fast rising edge at the pin, and
+of 150 ps before and 50 ps after each clk_fast rising edge at the pin, and
 high for at least one clk_fast cycle. Its period must be a multiple of 4
 clk_fast cycles. The first rising edge after ``rst_n`` is released sets the
 divider phase (specification, section 5.3).

@@ -145,8 +145,11 @@ is zero.
 The stage buffer is a FIFO of ``WEIGHT_STAGES`` entries, each a vector and
 its 8-bit gain preset. A vector arrives over the weight bus as five 64-bit
 words (``wt_word`` 0 to 4, word w carrying vector bits [64w+63:64w]). Words
-0 to 3 are held in word registers. A valid word 4 completes the load and
-takes ``wt_preset`` with it. Words 5 to 7 are ignored.
+0 to 3 are held in word registers, which are not reset, so a load cut by
+a reset must be sent again in full. A valid word 4 completes the load and
+takes ``wt_preset`` with it. Words 5 to 7 are ignored. At most one load
+may complete between two interpolator steps, which the sequencer's
+timeline guarantees.
 
 A completed load enters the stage buffer at the next interpolator step
 (section 3.4). If the buffer then already holds ``WEIGHT_STAGES`` entries
@@ -215,7 +218,8 @@ For every slot the detector takes the rounded output y:
 
 A slot is active when it is valid, is an uplink slot, and its index in its
 symbol is below 176. The index is 0 for the slot that carries
-``smp_first`` and counts every later slot, saturating at 255.
+``smp_first`` and counts every later slot, saturating at 255. It is 255
+after reset, so no slot is active before the first ``smp_first``.
 
 The loop filter state F (13 bits, signed) and the gain G update once per
 slot, in this order:
@@ -295,9 +299,16 @@ compared with the counter, and a mismatch sets the sticky
 Each partition gates its three clocks again with ICG cells at its clock
 pins. Their enable is ``run`` or any of the partition's resets, and their
 test enable is ``test_mode``. ``run`` rises at the clk_smp edge after the
-top captures ``ctl_guard``, stays high through the uplink slots, and falls
-only after the partition has registered ``out_valid`` low after the last
-uplink slot.
+top captures ``ctl_guard``, stays high through the guard window and the
+uplink slots, and falls at the 9th clk_smp edge after the top captured the
+last uplink slot. The partition has then registered ``out_valid`` low.
+An uplink that no ``ctl_guard`` precedes does not raise ``run`` and gives
+no beam samples.
+
+A partition's interpolator and AGC step every slot from the slot after the
+one that carried ``ctl_guard`` through the 4th slot after the last uplink
+slot, and hold their state while ``run`` is low. A ramp that is still
+running when ``run`` falls continues when ``run`` next rises.
 
 6 Resets
 ========
@@ -355,12 +366,15 @@ partition captures word w of beam b at h = 6+b+w. Each partition's load
 therefore enters its stage buffer at the interpolator step of slot a+4
 (beams 0 and 1) or a+5 (beams 2 and 3), where a is the strobe's slot.
 
-A ``ctl_guard`` that comes within 8 clk_smp cycles of the previous one
-starts no load and sets the sticky ``STATUS.GUARD_OVERRUN`` flag. Its
-marker still travels and requests a ramp.
+A ``ctl_guard`` that comes within 8 clk_smp cycles of the previous one,
+whether that one loaded or not, starts no load and sets the sticky
+``STATUS.GUARD_OVERRUN`` flag. Its marker still travels and requests a
+ramp.
 
-A bank swap requested by the host takes effect at the next captured
-``ctl_guard``, whose load already reads the new active bank.
+A bank swap requested by the host takes effect at the next ``ctl_guard``
+that starts a load, and that load already reads the new active bank. An
+overrun strobe leaves the request pending. Writing 0 to ``CONTROL.SWAP``
+does not withdraw a pending request.
 
 7.2 Configuration shadow
 ------------------------
