@@ -129,7 +129,9 @@ Address                        Name             Type     Content
 
 Reset values: CONTROL.GUARD_LOG2 = 4, AGC_CONFIG.TARGET = 192,
 AGC_CONFIG.SHIFT = 4, ACTIVE_BANK = 0, all flags 0. Unlisted register
-addresses read 0 and answer DECERR. Writes to RO fields are ignored.
+addresses and addresses that are not 4-byte aligned read 0 and answer
+DECERR, with no effect. Writes to RO fields are ignored, and reserved bits
+read 0.
 
 An SRAM word is 64 bits and is written as two 32-bit writes. A write to the
 low half (+0) stores the data in WDATA_LOW. A write to the high half (+4)
@@ -146,8 +148,9 @@ the following table with their outcome.
 ====================================================  ==================================================================================
 Case                                                  Outcome
 ====================================================  ==================================================================================
-Host write to the active codebook bank                Not written; answered SLVERR. The bank that is active in the cycle of the SRAM
-                                                      write decides.
+Host write to the active codebook bank                The high-half write is not performed and is answered SLVERR. A low-half write
+                                                      only fills WDATA_LOW and is answered OKAY. The bank that is active in the cycle
+                                                      of the SRAM write decides.
 Host read of the active codebook bank                 Answered SLVERR with data 0.
 Bank swap request against a guard strobe              The swap takes effect at the first ctl_guard captured after the CONTROL write;
                                                       that strobe's load reads the new active bank. A write completing in the same
