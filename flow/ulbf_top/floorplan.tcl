@@ -1,0 +1,296 @@
+# ============================================================================
+# floorplan.tcl -- ulbf_top die, partitions and SRAM spine
+# ============================================================================
+
+source flow/ulbf_top/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+flow_read_lef
+top_read_macro_lef
+top_read_liberty
+read_verilog $build/synth.v
+link_design $design
+set_dont_use [join $kit_dont_use]
+flow_read_sdc $sdc_func
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# ----------------------------------------------------------------------------
+# Macros by master, and the top's own cell area
+# ----------------------------------------------------------------------------
+
+set partitions {}
+set codebook   {}
+set schedule   {}
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[regexp {^(.*)(_ASAP7_75t_.*)$} [$master getName] -> base suffix]
+        && [dict exists $kit_scan_swap $base]} {
+      set twin [$db findMaster [dict get $kit_scan_swap $base]$suffix]
+      set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  switch -glob -- [$master getName]/[$inst getName] {
+    ulbf_beam/*               { lappend partitions $inst }
+    fakeram_256x64/*schedule* { lappend schedule $inst }
+    fakeram_256x64/*          { lappend codebook $inst }
+    default {
+      error "macro [$inst getName] of [$master getName] has no place in the floorplan"
+    }
+  }
+}
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    lappend named [list [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $named] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+set partitions [by_name $partitions]
+set codebook   [by_name $codebook]
+set srams [concat $codebook $schedule]
+
+if {[llength $partitions] != 4} {
+  error "expected 4 partitions, found [llength $partitions]"
+}
+if {[llength $schedule] != 1 || [llength $codebook] == 0} {
+  error "expected one schedule SRAM and the codebook SRAMs"
+}
+
+# Each macro's signal pins must lie on the edge that the floorplan turns to
+# the spine: the partition's east edge and the SRAM's west edge.
+proc pin_edge {master} {
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  return [expr {$sum / $count < [$master getWidth] / 2.0 ? "west" : "east"}]
+}
+
+set partition_master [[lindex $partitions 0] getMaster]
+set sram_master      [[lindex $srams 0] getMaster]
+if {[pin_edge $partition_master] ne "east"} {
+  error "the partition's pins must lie on its east edge"
+}
+if {[pin_edge $sram_master] ne "west"} {
+  error "the SRAM's pins must lie on its west edge"
+}
+
+set partition_width  [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set sram_width       [microns [$sram_master getWidth]]
+set sram_height      [microns [$sram_master getHeight]]
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $kit_site]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# ----------------------------------------------------------------------------
+# Die height from the partition stack
+# ----------------------------------------------------------------------------
+
+# The north partitions start on the M4 and M6 track grid, so that their pins
+# stay on the top's tracks.
+set north_y    [snap_up [expr {$partition_height + $floorplan_partition_gap}] \
+                  $floorplan_macro_grid_y]
+set die_height [snap_up [expr {$north_y + $partition_height}] $row_height]
+
+# ----------------------------------------------------------------------------
+# SRAM columns
+# ----------------------------------------------------------------------------
+
+# As many SRAMs as the die height holds go in each column. Columns stand in
+# back-to-back pairs, the first of a pair with its pins west (R0) and the
+# second with its pins east (MY), so every pin edge faces a logic channel.
+set sram_count     [llength $srams]
+set column_rows    [expr {int(($die_height - 2 * $floorplan_sram_end + $floorplan_sram_gap) \
+                           / ($sram_height + $floorplan_sram_gap))}]
+set columns        [expr {int(ceil(double($sram_count) / $column_rows))}]
+set column_rows    [expr {int(ceil(double($sram_count) / $columns))}]
+set logic_channels [expr {$columns / 2 + 1}]
+
+# Logic channels take the top's cells at the channel utilization, with room
+# for the growth from scan, buffering and hold repair, and never less than
+# the minimum that the SRAM and partition pins need.
+set channel_need [expr {$cell_area * $floorplan_cell_growth / $floorplan_channel_util \
+                        / ($logic_channels * $die_height)}]
+set channel [snap_up [expr {max($floorplan_channel_min, $channel_need)}] $site_width]
+
+set column_height [expr {$column_rows * $sram_height + ($column_rows - 1) * $floorplan_sram_gap}]
+set column_bottom [snap_up [expr {($die_height - $column_height) / 2}] $floorplan_macro_grid_y]
+
+set column_x {}
+set x [snap_up [expr {$partition_width + $channel}] $floorplan_macro_grid_x]
+for {set column 0} {$column < $columns} {incr column} {
+  lappend column_x $x
+  set x [expr {$x + $sram_width}]
+  if {$column % 2 == 1} {
+    set x [expr {$x + $channel}]
+  }
+  set x [snap_up $x $floorplan_macro_grid_x]
+}
+set spine_east [expr {[lindex $column_x end] + $sram_width}]
+set east_x     [snap_up [expr {$spine_east + $channel}] $floorplan_macro_grid_x]
+set die_width  [expr {$east_x + $partition_width}]
+
+# ----------------------------------------------------------------------------
+# Die and rows
+# ----------------------------------------------------------------------------
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site $kit_site
+
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Beam b stands west for even b and east for odd b, north for b below 2.
+# The east copies are mirrored so that their pin edge faces the spine.
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> index
+  set west [expr {$index % 2 == 0}]
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {$west ? 0.0 : $east_x}] [expr {$index < 2 ? $north_y : 0.0}]] \
+    -orientation [expr {$west ? "R0" : "MY"}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# Filled by rows from the north end, so the codebook banks take the north
+# and the schedule SRAM the south end of the spine.
+set slot 0
+foreach inst $srams {
+  set row    [expr {$slot / $columns}]
+  set column [expr {$slot % $columns}]
+  set y [expr {$column_bottom + $column_height - $sram_height \
+               - $row * ($sram_height + $floorplan_sram_gap)}]
+  place_macro -macro_name [$inst getName] \
+    -location [list [lindex $column_x $column] $y] \
+    -orientation [expr {$column % 2 == 0 ? "R0" : "MY"}]
+  incr slot
+}
+
+foreach inst [concat $partitions $srams] {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Rows around the macros
+# ----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $floorplan_halo_x -halo_width_y $floorplan_halo_y
+
+# A row on the north or south die edge would have its rail half outside the
+# die, where the grid cannot drop a via, so those rows are removed.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# Channel widths are measured between the placed macros along each row of
+# the spine, so the report holds what was placed, not what was intended.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] \
+                       [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+set channel_file [open $build/reports/floorplan.txt w]
+puts $channel_file [format "%-30s %10.2f um2" "top cell area with scan flops" $cell_area]
+puts $channel_file [format "%-30s %10.3f x %.3f um" partition $partition_width $partition_height]
+puts $channel_file [format "%-30s %10.3f x %.3f um" die $die_width $die_height]
+puts $channel_file [format "%-30s %10.1f um2" "die area" [expr {$die_width * $die_height}]]
+puts $channel_file [format "%-30s %10d x %d" "SRAM columns x rows" $columns $column_rows]
+puts $channel_file [format "%-30s %10.3f um" "logic channel, planned" $channel]
+puts $channel_file [format "%-30s %10.3f um" "spine width" [expr {$east_x - $partition_width}]]
+puts $channel_file ""
+puts $channel_file [format "%-24s %10s %10s %10s %10s  %s" macro x0 y0 x1 y1 orientation]
+foreach box [lsort -index 0 -dictionary [macro_boxes]] {
+  lassign $box name x0 y0 x1 y1
+  puts $channel_file [format "%-24s %10.3f %10.3f %10.3f %10.3f  %s" $name $x0 $y0 $x1 $y1 \
+    [[$block findInst $name] getOrient]]
+}
+puts $channel_file ""
+
+# Horizontal gaps between neighbouring macros, sampled at every SRAM centre
+puts $channel_file [format "%-48s %10s" "channel (west macro | east macro)" "width um"]
+set boxes [macro_boxes]
+set seen {}
+foreach sample $boxes {
+  set y [expr {([lindex $sample 2] + [lindex $sample 4]) / 2}]
+  set row {}
+  foreach box $boxes {
+    if {[lindex $box 2] <= $y && [lindex $box 4] >= $y} {
+      lappend row $box
+    }
+  }
+  set row [lsort -real -index 1 $row]
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    set left  [lindex $row [expr {$i - 1}]]
+    set right [lindex $row $i]
+    set key "[lindex $left 0] | [lindex $right 0]"
+    if {$key in $seen} {
+      continue
+    }
+    lappend seen $key
+    puts $channel_file [format "%-48s %10.3f" $key [expr {[lindex $right 1] - [lindex $left 3]}]]
+  }
+}
+close $channel_file
+
+flow_save floorplan

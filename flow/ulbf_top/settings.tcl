@@ -1,0 +1,119 @@
+# ============================================================================
+# settings.tcl -- ulbf_top flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners and constraints
+# ----------------------------------------------------------------------------
+
+set flow_corners           {SS}
+set sdc_func               constraints/ulbf_top.func.sdc
+
+# Setup and hold uncertainty of the flow's own clocks behind open gates, by
+# the clock at the pins
+set flow_clock_uncertainty {
+  clk_fast  {24 10}
+  scan_clk  {100 10}
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Spine: SRAM columns and the logic channels that their pin edges face
+set floorplan_partition_gap   0.0
+set floorplan_sram_gap        0.384
+set floorplan_sram_end        0.960
+set floorplan_channel_min     9.936
+set floorplan_channel_util    0.50
+set floorplan_cell_growth     1.8
+set floorplan_macro_grid_x    0.054
+set floorplan_macro_grid_y    0.192
+set floorplan_halo_x          0.540
+set floorplan_halo_y          0.540
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal   M6
+set pin_layer_vertical     M5
+set pin_corner_keepout     2.16
+
+# Ports by side. The host port takes the spine's north edge, the clock and
+# test pins its south edge.
+set pin_sides {
+  west   {ant_tvalid ant_tdata*}
+  east   {ctl_* beam_tvalid beam_tuser beam_tdata*}
+  north  {s_axil_*}
+  south  {scan_in* test_mode scan_en rst_n clk_fast sysref scan_clk scan_out*}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_rail_width         0.018
+set pdn_m5_width           0.120
+set pdn_m5_spacing         0.072
+set pdn_m5_pitch           5.400
+set pdn_m5_offset          0.300
+set pdn_m6_width           0.288
+set pdn_m6_spacing         0.096
+set pdn_m6_pitch           5.400
+set pdn_m6_offset          0.513
+set pdn_m7_width           0.544
+set pdn_m7_spacing         0.256
+set pdn_m7_pitch           10.800
+set pdn_m7_offset          2.000
+set pdn_mesh_width         1.600
+set pdn_mesh_spacing       2.400
+set pdn_mesh_pitch         8.000
+set pdn_mesh_offset        1.000
+set pdn_m6_m7_cut_pitch    0.078
+set pdn_m8_m9_cut_pitch    0.114
+
+# Assumed bump array: 50 um pitch for each rail, 16 um pads
+set bump_pitch             50.0
+set bump_pad               16.0
+set bump_point_step        6.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+# Fences for global placement: the input registers along the west
+# partitions' pin edges, the collector along the east ones, and the clock
+# gates, test clock mux, sysref aligner and reset synchronizers in the free
+# SRAM slot at the south end, next to the clock pins.
+set place_fences {
+  west_inputs     {smp_*_reg u_input_reg.*}
+  east_collector  {u_collector.*}
+  south_clocks    {u_clock_gen.* u_sysref_align.* u_sync_* u_reset_seq.*}
+}
+set place_strip_width      6.480
+set place_south_height     8.100
+
+set route_signal_layers    M2-M7
+set route_clock_layers     M4-M7
+set place_density          0.60
+set place_padding          1
+set repair_setup_margin    0
+# Repair's utilization counts the macros, which cover most of the core.
+set repair_max_utilization 95
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report_corner          SS
+set report_path_count      10
+
+# Inputs under case analysis in functional mode, which buffer_ports skips
+set mode_ports             {test_mode scan_en scan_in*}

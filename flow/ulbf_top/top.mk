@@ -1,0 +1,136 @@
+# ============================================================================
+# top.mk -- ulbf_top synthesis, floorplan and placement
+# ============================================================================
+
+# Targets for the top level:
+#   make top-synth          synthesis with the partitions as black boxes
+#   make top-abstract       partition views from its placed database
+#   make top-place          every stage through detailed placement
+#   make top-<stage>        one stage and those before it (floorplan, pdn,
+#                           pins, taps, global-place, resize)
+#   make top-report         setup per clock at the slow corner
+
+TOP_BUILD    := build/ulbf_top
+TOP_THREADS  ?= 4
+TOP_SETTINGS := flow/ulbf_top/settings.tcl
+TOP_RTL      ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+                $(sort $(wildcard rtl/beam/*.sv))
+TOP_SDC      := constraints/ulbf_top.func.sdc constraints/ulbf_top.shift.sdc
+TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -exit
+TOP_RUN      := scripts/run_stage $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------------
+
+# Partition views come from its hand-off once that exists. Until then they
+# are written here from a copy of the partition's placed database, and only
+# those are prerequisites: the hand-off belongs to the partition's own flow.
+TOP_BEAM_ODB ?= build/ulbf_beam/placed.odb
+TOP_OWN_VIEWS := $(TOP_BUILD)/beam
+ifneq ($(wildcard build/ulbf_beam/views/ulbf_beam.lef),)
+TOP_BEAM_DIR  := build/ulbf_beam/views
+TOP_VIEW_DEPS :=
+else
+TOP_BEAM_DIR  := $(TOP_OWN_VIEWS)
+TOP_VIEW_DEPS  = $(TOP_VIEWS)
+endif
+TOP_BEAM_LEF    := $(TOP_BEAM_DIR)/ulbf_beam.lef
+TOP_BEAM_LIB_SS := $(TOP_BEAM_DIR)/ulbf_beam_SS.lib
+TOP_BEAM_LIB_TT := $(TOP_BEAM_DIR)/ulbf_beam_TT.lib
+TOP_BEAM_LIB_FF := $(TOP_BEAM_DIR)/ulbf_beam_FF.lib
+TOP_SRAM_LEF    := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+TOP_SRAM_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+TOP_VIEWS := $(TOP_BEAM_LEF) $(TOP_BEAM_LIB_SS) $(TOP_BEAM_LIB_TT) $(TOP_BEAM_LIB_FF)
+
+TOP_ENV := DESIGN=ulbf_top BUILD_DIR=$(TOP_BUILD) DESIGN_SETTINGS=$(TOP_SETTINGS) \
+           TOP_BUILD=$(TOP_BUILD) TOP_SRAM_LEF=$(TOP_SRAM_LEF) TOP_SRAM_LIB=$(TOP_SRAM_LIB) \
+           TOP_BEAM_LEF=$(TOP_BEAM_LEF) TOP_BEAM_LIB_SS=$(TOP_BEAM_LIB_SS) \
+           TOP_BEAM_LIB_TT=$(TOP_BEAM_LIB_TT) TOP_BEAM_LIB_FF=$(TOP_BEAM_LIB_FF)
+
+TOP_COMMON := flow/common/platform.tcl flow/common/openroad.tcl flow/ulbf_top/setup.tcl \
+              $(TOP_SETTINGS) $(TOP_SDC) $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/stamps/synth.sha: FORCE
+	@$(STAMP) $@ $(TOP_RTL) flow/ulbf_top/synth.tcl flow/common/platform.tcl \
+	  -- "rtl=$(TOP_RTL)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sha
+	@$(TOP_RUN) synth env $(TOP_ENV) TOP_RTL="$(TOP_RTL)" TOP_ABC_DELAY=800 \
+	  $(YOSYS) -c flow/ulbf_top/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# The partition's database is copied, never built from here: its stages
+# belong to its own flow. Delete the copy to take a newer one.
+$(TOP_OWN_VIEWS)/ulbf_beam.odb:
+	@test -f $(TOP_BEAM_ODB) || { echo "no partition database at $(TOP_BEAM_ODB)" >&2; exit 1; }
+	mkdir -p $(@D)
+	cp $(TOP_BEAM_ODB) $@
+
+$(TOP_OWN_VIEWS)/ulbf_beam.func.sdc: constraints/ulbf_beam.func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_OWN_VIEWS)/ulbf_beam.lef: flow/ulbf_top/abstract_lef.tcl $(TOP_OWN_VIEWS)/ulbf_beam.odb
+	@$(TOP_RUN) abstract_lef env TOP_BEAM_ODB=$(TOP_OWN_VIEWS)/ulbf_beam.odb TOP_BEAM_LEF=$@ \
+	  $(TOP_OPENROAD) flow/ulbf_top/abstract_lef.tcl
+
+$(TOP_OWN_VIEWS)/ulbf_beam_cts.odb: flow/ulbf_top/abstract_cts.tcl $(TOP_OWN_VIEWS)/ulbf_beam.odb \
+                                   $(TOP_OWN_VIEWS)/ulbf_beam.func.sdc
+	@$(TOP_RUN) abstract_cts env TOP_BEAM_ODB=$(TOP_OWN_VIEWS)/ulbf_beam.odb \
+	  TOP_BEAM_SDC=$(TOP_OWN_VIEWS)/ulbf_beam.func.sdc TOP_BEAM_CTS_ODB=$@ \
+	  $(TOP_OPENROAD) flow/ulbf_top/abstract_cts.tcl
+
+$(TOP_OWN_VIEWS)/ulbf_beam_%.lib: flow/ulbf_top/abstract_lib.tcl $(TOP_OWN_VIEWS)/ulbf_beam_cts.odb \
+                                 $(TOP_OWN_VIEWS)/ulbf_beam.func.sdc
+	@$(TOP_RUN) abstract_$* env TOP_BEAM_ODB=$(TOP_OWN_VIEWS)/ulbf_beam_cts.odb TOP_CORNER=$* \
+	  TOP_BEAM_SDC=$(TOP_OWN_VIEWS)/ulbf_beam.func.sdc TOP_BEAM_DIR=$(TOP_OWN_VIEWS) \
+	  $(TOP_OPENROAD) flow/ulbf_top/abstract_lib.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan to placement
+# ----------------------------------------------------------------------------
+
+# Stages: name, script, input checkpoint
+define top_stage
+$(TOP_BUILD)/stamps/$(1).sha: $(3) FORCE
+	@$(STAMP) $$@ $(3) $(2) $(TOP_COMMON) \
+	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
+	@$(TOP_RUN) $(1) env $(TOP_ENV) $(TOP_OPENROAD) $(2)
+endef
+
+$(eval $(call top_stage,floorplan,flow/ulbf_top/floorplan.tcl,$(TOP_BUILD)/synth.v $(TOP_VIEW_DEPS)))
+$(eval $(call top_stage,pdn,flow/ulbf_top/pdn.tcl,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_stage,pins,flow/ulbf_top/pins.tcl,$(TOP_BUILD)/pdn.odb))
+$(eval $(call top_stage,taps,flow/ulbf_top/taps.tcl,$(TOP_BUILD)/pins.odb))
+$(eval $(call top_stage,global_place,flow/ulbf_top/global_place.tcl,$(TOP_BUILD)/taps.odb))
+$(eval $(call top_stage,resized,flow/ulbf_top/resize.tcl,$(TOP_BUILD)/global_place.odb))
+$(eval $(call top_stage,placed,flow/ulbf_top/detail_place.tcl,$(TOP_BUILD)/resized.odb))
+
+.PHONY: top-synth top-abstract top-floorplan top-pdn top-pins top-taps \
+        top-global-place top-resize top-place top-report clean-top
+top-synth:        $(TOP_BUILD)/synth.v
+top-abstract:     $(TOP_VIEW_DEPS)
+top-floorplan:    $(TOP_BUILD)/floorplan.odb
+top-pdn:          $(TOP_BUILD)/pdn.odb
+top-pins:         $(TOP_BUILD)/pins.odb
+top-taps:         $(TOP_BUILD)/taps.odb
+top-global-place: $(TOP_BUILD)/global_place.odb
+top-resize:       $(TOP_BUILD)/resized.odb
+top-place:        $(TOP_BUILD)/placed.odb
+
+top-report: $(TOP_BUILD)/placed.odb
+	@$(TOP_RUN) report env $(TOP_ENV) $(TOP_OPENROAD) flow/ulbf_top/report.tcl
+
+clean-top:
+	rm -rf $(TOP_BUILD)
