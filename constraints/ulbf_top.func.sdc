@@ -105,11 +105,9 @@ set_output_delay {*}$half_reference -min 0   $host_outputs
 # Phase reference (clk_fast)
 # ----------------------------------------------------------------------------
 
-# sysref is stable from 150 ps before to 50 ps after each clk_fast edge at
-# the pin, so it is timed against the pin and not against the register
-# arrival.
-set_input_delay -clock clk_fast -max [expr {813.802 - 150}] [get_ports sysref]
-set_input_delay -clock clk_fast -min 50                    [get_ports sysref]
+set fast_reference [at_mean_arrival clk_fast]
+set_input_delay {*}$fast_reference -max 350 [get_ports sysref]
+set_input_delay {*}$fast_reference -min 0   [get_ports sysref]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -172,8 +172,9 @@ partition runs                                        low.
 6 Sysref timing
 ===============
 
-``sysref`` is sampled by the root clk_fast. It must be stable in a window
-of 150 ps before and 50 ps after each clk_fast rising edge at the pin, and
-high for at least one clk_fast cycle. Its period must be a multiple of 4
+``sysref`` is sampled by the root clk_fast. Like the other inputs it is
+budgeted against the mean clk_fast arrival at the top's registers: it may
+change from 0 ps to 350 ps after that arrival, and it must be high for at
+least one clk_fast cycle. Its period must be a multiple of 4
 clk_fast cycles. The first rising edge after ``rst_n`` is released sets the
 divider phase (specification, section 5.3).

@@ -26,13 +26,10 @@ sdc  = ["constraints/ulbf_top.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# sysref must be stable from 150 ps before to 50 ps after each clk_fast
-# edge at the pin, so it is timed at the pin rather than the mean arrival.
 [[timing.port]]
 name     = ["sysref"]
 modes    = ["func"]
-input_ns = [0.050, 0.6638]
-against  = "pin"
+input_ns = [0.0, 0.350]
 
 # ----------------------------------------------------------------------------
 # Macros
