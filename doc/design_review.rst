@@ -140,8 +140,10 @@ The cases of the second review are listed in the following table.
      - Port ctl_frame sets the index to 0 with its ctl_symbol; a guard
        fetch reads entry index+1, the uplink symbol after the window
        (specification, section 7.1).
-     - Bench run ``case=schedule`` (frame start, wrap past 255, strobes
-       in one cycle).
+     - Case ``schedule`` (frame start, wrap past 255, strobes in one
+       cycle) in the bench run
+       ``case=schedule+agc_hold+downlink_valid+guard_noise``; the directed
+       runs frame every fourth symbol, so a reset finds a non-zero index.
    * - 12
      - The AGC kept changing the gain inside the FFT window, about
        -27 dB of error on a noise-like symbol.
@@ -149,7 +151,9 @@ The cases of the second review are listed in the following table.
      - The integrator runs only for slots 0 to 175 of each uplink
        symbol; the gain is constant from slot 178 to the end of the
        symbol (specification, section 4.2).
-     - Bench run ``case=workload`` and the model's tests.
+     - Case ``agc_hold`` in the bench run
+       ``case=schedule+agc_hold+downlink_valid+guard_noise``, and the
+       model's tests.
    * - 13
      - Guard noise still moved the gain through the detector and the
        loop filter once the hold ended.
@@ -157,7 +161,9 @@ The cases of the second review are listed in the following table.
      - The filter state is cleared on every inactive slot, so the first
        uplink slot's own error is the first to reach the integrator
        (specification, section 4.2).
-     - Bench run ``case=ramp256_agc``; partition bench.
+     - Case ``guard_noise`` (noise 40 dB below target through a
+       256-slot window) in the same bench run; partition bench
+       ``case=beam_agc``.
    * - 14
      - The top's IR-drop check had no load for the four partitions.
      - medium
@@ -171,7 +177,8 @@ The cases of the second review are listed in the following table.
      - medium
      - out_valid is the delayed smp_valid AND smp_uplink; beam_tvalid is
        high for uplink slots only (specification, section 2.2).
-     - Bench run ``case=workload`` (ant_tvalid high throughout).
+     - Case ``downlink_valid`` (ant_tvalid high through downlink) in the
+       same bench run, and ``case=workload``.
    * - 16
      - rst_n alone dropped an accepted AXI4-Lite access and hung the
        host.
@@ -179,4 +186,5 @@ The cases of the second review are listed in the following table.
      - Accepted accesses are recorded until s_axil_aresetn; an offered
        response is held through rst_n and an unperformed access is
        answered SLVERR (interface, section 3).
-     - Bench run ``test=reset_design``.
+     - Bench run ``test=reset_design`` (a read response held offered
+       through rst_n, accepted accesses answered exactly once).
