@@ -11,7 +11,9 @@ Design review of the plan
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan followed
-and added the cases of section 3. Every finding below gives the failing
+and added the cases of section 3. The specification, which changed the
+plan in places, was then reviewed the same way against the requirements
+alone, with the results in section 4. Every finding below gives the failing
 case, its severity, the fix in the specification and the bench run or
 script that covers it. No requirement was eased.
 
@@ -188,3 +190,97 @@ The cases of the second review are listed in the following table.
        answered SLVERR (interface, section 3).
      - Bench run ``test=reset_design`` (a read response held offered
        through rst_n, accepted accesses answered exactly once).
+
+4 Review of the specification
+=============================
+
+The review of the specification confirmed the widths of every stated
+formula, the latency of 8, the loop delay of 5 clk_half cycles and the load
+timeline against the 8-cycle strobe lead. Its findings are listed in the
+following table. "Open" marks a fix that is not in the RTL yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A partition reset of one domain alone (rst_half_n) left out_valid
+       offering samples computed by logic in reset.
+     - medium
+     - The specification now states that the top drives the three
+       partition resets together and that a single one is outside the
+       partition's input rules (section 6). Open: gating out_valid with
+       all three resets would make the partition safe on its own.
+     - Partition bench ``case=beam_resets`` (resets within one cycle of
+       each other); no test of a single partition reset.
+   * - 18
+     - run had no stated outcome when a guard came in the edge at which
+       run falls, or when no uplink followed a guard.
+     - medium
+     - The guard wins over the fall; without an uplink run stays high
+       until the next uplink ends (section 5.4). Open: a time-out would
+       stop the trees when no uplink follows.
+     - Bench runs ``test=conflict`` (guards 8 apart) and the model cases.
+   * - 19
+     - The last slot that a partition steps after the uplink, read from the
+       load timeline, is u+7 rather than the stated u+4.
+     - low
+     - Open. The RTL and the top bench agree on u+4 in every run, but no
+       run stops a ramp with run and checks where it resumes.
+     - Not covered yet.
+   * - 20
+     - The AXI4-Lite outcomes of a reset or a bank swap in the cycles after
+       a handshake depend on a "performed" cycle that was not stated.
+     - medium
+     - Open: the specification must give the access pipeline and the
+       registers that each reset clears.
+     - Bench runs ``test=reset_design`` and ``test=conflict`` sweep these
+       cycles against the RTL's behaviour.
+   * - 21
+     - sysref, budgeted against the mean clk_fast arrival (about 580 ps),
+       reaches a flop on the root clock (about 100 ps) with an estimated
+       -55 ps of setup after the clock tree.
+     - medium
+     - Open: sample sysref on the gated clk_fast branch, balanced with the
+       registers, and state the fixed one-cycle offset of edge R.
+     - Top timing after the clock tree (not yet run); +83 ps with ideal
+       clocks at placement.
+   * - 22
+     - The settling claim gave no signal or tolerance and misstated the
+       target level; on noise-like signals the gain moves about 1 dB
+       between symbols.
+     - medium
+     - Test signal, tolerance and level now stated (section 4.3). Open:
+       a longer loop filter would cut the symbol-to-symbol movement.
+     - Model tests and bench run ``case=ramp256_agc``.
+   * - 23
+     - cfg_agc_shift values 0, 1, 6 and 7 do not settle in 180 slots.
+     - low
+     - The claim is limited to 2 to 5 (section 4.3).
+     - Model tests at shift 4.
+   * - 24
+     - Reading CONTROL.SWAP as 1 while pending lets a read-modify-write
+       request a second swap.
+     - low
+     - Stated as a software rule (interface, section 4). Open: make the
+       bit read 0.
+     - Bench run ``test=host``.
+   * - 25
+     - The reset release was said not to depend on when rst_n rose,
+       though it moves by whole sysref periods.
+     - low
+     - Corrected (section 6): the release moves, its phase does not.
+     - Bench run ``test=divider``.
+   * - 26
+     - A W1C write meeting a hardware set, ctl_frame alone and a strobe
+       exactly 8 cycles after the last had no or conflicting outcomes.
+     - low
+     - The hardware set wins, ctl_frame alone is ignored, and a strobe 8
+       or more cycles after the last loads (interface, section 5;
+       specification, section 7.1).
+     - Bench run ``test=conflict`` (guards exactly 8 apart).

@@ -33,6 +33,15 @@ scan           flow/common/scan.tcl            scan.odb             flops swappe
 global_place   flow/common/global_place.tcl    global_place.odb     timing- and routability-driven placement
 resized        flow/common/resize.tcl          resized.odb          port buffers, electrical and setup repair
 placed         flow/common/detail_place.tcl    placed.odb           legalization and the placement reports
+stitched       flow/common/scan_chains.tcl     stitched.odb,        scan chains by location, lockup latches
+                                               scan_chains.txt
+cts            flow/common/cts.tcl             cts.odb              clock trees, balance between the clocks,
+                                                                    setup and hold repair
+global_route   flow/common/global_route.tcl    global_route.odb     global routing, repair on its parasitics
+detail_route   flow/common/detail_route.tcl    detail_route.odb     detailed routing, antenna check
+final          flow/common/final.tcl           final.odb, .def,     filler cells, final database and netlist,
+                                               .v, .spef            extraction
+gds            flow/common/gds.tcl             final.gds            KLayout stream of final.def
 =============  ==============================  ===================  ===============================================
 
 A stage reruns when the content of one of its inputs changes: its script,
@@ -49,7 +58,10 @@ The make targets are given in the following table.
 Target                     Result
 =========================  =========================================================================
 ``make beam-place``        every stage through detailed placement
-``make beam-<stage>``      one stage and the stages before it that are out of date
+``make beam-views``        every stage through the hand-off views of section 3.5
+``make beam-<stage>``      one stage and the stages before it that are out of date (stitch, cts,
+                           global-route, detail-route, final and gds after placement)
+``make beam-shift-report`` shift-mode timing of the final database (section 3.5)
 ``make ci-beam``           global placement, then the CI checks of section 5.1
 ``make beam-check``        the floorplan and scan checks of section 5.2 on the placed design
 ``make test-beam-check``   the floorplan check on each bad case in ``tests/cases``, which must fail
@@ -69,6 +81,12 @@ every OpenROAD stage   sdc_func, flow_corners, route_signal_layers, route_clock_
 taps                   tap_distance
 global_place           place_density, place_padding
 resized                repair_setup_margin, repair_max_utilization, case_analysis_ports
+stitched               scan_chain_count, scan_lockup_cell, scan_band_height,
+                       scan_sync_first_stages
+cts                    timing_corners, cts_root_buffer, cts_buffers, cts_balance_cell,
+                       cts_balance_tolerance, repair_hold_margin
+global_route           route_adjustment
+detail_route           route_end_iteration
 ci_check               sdc_shift
 =====================  =======================================================================
 
@@ -172,8 +190,11 @@ TAPCELL_ASAP7_75t_L is placed as the end cap of every row and as a well
 tap every 25 um in a checkerboard, so every cell is within the kit's 30 um
 of a tap along both wells.
 
-3 Placement and repair
-======================
+3 Placement, clock tree and routing
+===================================
+
+3.1 Placement and repair
+------------------------
 
 Global placement is timing- and routability-driven at a target density of
 0.70, with one site of padding on each side of a cell. The repair stage
@@ -183,6 +204,139 @@ repairs slew, capacitance and fanout, and then repairs setup at the SS
 corner. Clock wires are estimated on M5, where the tree will be routed,
 instead of the kit's averaged clock wire. Detailed placement legalizes,
 flips cells to shorten wires, and checks the placement.
+
+3.2 Scan chains
+---------------
+
+``flow/common/scan_chains.tcl`` stitches the scan flops of the placed
+design into four chains by location, from ``scan_in[k]`` to
+``scan_out[k]``. A flop's clock domain is the clock gate at the root of its
+clock net. Each domain is walked in bands 4.32 um (16 rows) tall, west to
+east in one band and back in the next. The domains follow one another from
+the one whose flops lie furthest north, and every second domain is walked
+from the south, so the step from one domain to the next stays short. The
+walk is then cut into four chains whose lengths differ by at most one flop.
+
+A lockup latch (DLLx1, open while its clock is low) is placed wherever a
+chain passes from one domain to the next. It is clocked by the launching
+flop's clock, so the next domain captures its data half a cycle later
+whatever the skew between the trees. A chain that would end on the first
+stage of a synchronizer (an instance that matches
+``scan_sync_first_stages``) exchanges that flop for an earlier one of the
+same domain. The partition has no synchronizer, so the rule changes
+nothing here.
+
+Each chain starts at a BUFx4 port buffer next to its ``scan_in`` pin. The
+RTL drives ``scan_out`` low through a buffer and a tie cell. The tie is
+removed, and the buffer becomes a BUFx4 next to the last flop of its chain,
+so that the wire to the pin does not load that flop's functional paths.
+SDFH has only QN, so every flop inverts the shifted data and a lockup latch
+does not. ``build/ulbf_beam/scan_chains.txt`` lists every chain in shift
+order, with each instance, its cell and its clock, for the scan shift
+simulation.
+
+The chains of the current netlist are given in the following table.
+
+=====  ======  ===============================  ==============
+Chain  Flops   Clocks in shift order            Lockup latches
+=====  ======  ===============================  ==============
+0      1,095   clk_fast                         0
+1      1,095   clk_fast, clk_smp, clk_half      2
+2      1,095   clk_half                         0
+3      1,094   clk_half                         0
+=====  ======  ===============================  ==============
+
+The constraints needed no change for the chains. The functional mode holds
+``scan_en`` at 0 and times ``scan_in`` and ``scan_out`` against clk_fast
+(section 4.2), and the shift mode times every port against scan_clk.
+
+3.3 Clock tree
+--------------
+
+Each clock passes the partition's clock gate (ICGx2) and then a tree that
+TritonCTS builds from the gate's output, with a BUFx12 root and BUFx8 and
+BUFx12 buffers in LVT. The trees are built without non-default rules,
+because the rules of the root nets stop ``repair_timing`` afterwards
+(ODB-0445), and without the builder's dummy loads, which are RVT inverters.
+
+The top brings the three clocks to the partition pins with one arrival, so
+the three trees must reach their registers together. The tree builder
+balances each clock on its own. The stage therefore measures the mean
+arrival of each clock at its registers at SS, and puts BUFx4 buffers
+between the gate and the root of every tree that arrives early, until it
+lies within 5 ps, or within half the delay of one buffer, of the latest.
+
+The functional SDC is then read again with ``clock_tree_built`` set, so
+the port budgets count from the mean arrival of the built trees. Slew,
+capacitance and fanout are repaired, then setup at no margin and hold with
+a margin of 12 ps, with the SS and FF corners both loaded. The hold margin
+covers the loss from estimated to extracted parasitics and the 4 to 6 ps
+by which hold inside a partition reads worse in flat timing.
+
+OpenSTA passes no clock edge through a gate whose test enable is held at 1,
+so the shift mode's own constraints leave every register untimed in
+OpenROAD. The hold repair therefore releases ``scan_en`` in the functional
+constraints, which times each path from a QN to the next scan input with
+the functional clocks. Hold checks compare one edge with itself, so they
+are those of the shift mode, less the skew between the trees, which the
+lockup latches cover.
+
+3.4 Routing
+-----------
+
+Global routing uses M2 to M5 for signals and M4 and M5 for clocks, with a
+quarter of every layer's capacity held back. The stage then repairs slew,
+setup and hold again on the global routes' parasitics, legalizes and routes
+the changed nets incrementally. Detailed routing runs up to 64 iterations,
+and the stage fails on any violation that it leaves. ``check_antennas``
+runs on the routed wires as well. ASAP7's technology LEF has no antenna
+rules, so it finds nothing here.
+
+3.5 Final database and views
+----------------------------
+
+The final stage fills every gap in the rows with filler cells of the
+neighbouring threshold, writes ``final.odb``, ``final.def`` and the netlist
+``final.v`` (without fill and taps), and only then extracts parasitics with
+OpenRCX and the kit's rules into ``final.spef``. Extraction drops the
+router's patches from the database, which is why it comes last. The
+timing reports of the stage read that SPEF at SS and FF.
+
+``scripts/stream_gds.py`` streams ``final.def`` to ``final.gds`` with
+KLayout, with the layer map of the kit's technology file and the layouts of
+the kit's cells. The technology file names its LEF relative to the DEF's
+folder, and a LEF that is not found costs the GDS its vias with only a
+warning, so the script passes every LEF by absolute path and fails if the
+result has no via cells or an empty cell. Pins are written on datatype 251,
+as in the kit's cells.
+
+``make beam-views`` writes the hand-off views into
+``build/ulbf_beam/views``. They are listed in the following table.
+
+==========================  =================================================================
+File                        Content
+==========================  =================================================================
+ulbf_beam.lef               abstract from ``write_abstract_lef``, every used layer blocked
+                            whole, so the top crosses the partition from M6 up
+ulbf_beam.gds               copy of ``final.gds``
+ulbf_beam.v                 copy of ``final.v``
+ulbf_beam_SS.lib, _TT.lib,  timing model from ``write_timing_model``, one OpenROAD session a
+_FF.lib                     corner, from the functional SDC without ``set_driving_cell``
+ulbf_beam_SS.spef, _TT,     copies of ``final.spef``, since ASAP7 has one set of extraction
+_FF                         rules
+ulbf_beam.func.sdc,         copies of the partition's constraints
+ulbf_beam.shift.sdc
+==========================  =================================================================
+
+Each timing view has its own session because, with several corners
+loaded, every view gets the slow corner's clock-to-output, which hides hold
+misses at the top. The views leave out the driving cell of the SDC, which
+``write_timing_model`` would otherwise count into every arc.
+
+``make beam-shift-report`` times the final database in the shift mode,
+with the clock gates' test enable released for the reason given in
+section 3.3. Its port paths count from the clock pins, because the port
+budgets are set while no register is reached.
 
 4 Constraints
 =============

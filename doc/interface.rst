@@ -133,6 +133,10 @@ addresses and addresses that are not 4-byte aligned read 0 and answer
 DECERR, with no effect. Writes to RO fields are ignored, and reserved bits
 read 0.
 
+CONTROL.SWAP reads 1 while a request is pending. Software writes bit 0 as
+1 only to request a swap: a read-modify-write that copies a pending bit
+after the swap has taken effect requests a second one.
+
 An SRAM word is 64 bits and is written as two 32-bit writes. A write to the
 low half (+0) stores the data in WDATA_LOW. A write to the high half (+4)
 writes {data, WDATA_LOW} to the SRAM. A read of either half reads the SRAM
@@ -167,6 +171,8 @@ Strobes in one cycle                                  ctl_symbol (with ctl_frame
                                                       cycle fetches entry (new index + 1). ctl_uplink and the markers act alone.
 Host write of CONTROL or AGC_CONFIG while a           The register is written; the partitions see the new value when run is next
 partition runs                                        low.
+W1C write to STATUS in the cycle in which the         The hardware set wins and the flag stays set.
+hardware sets that flag
 ====================================================  ==================================================================================
 
 6 Sysref timing

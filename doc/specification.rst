@@ -242,10 +242,18 @@ After reset G = 0 and F = 0.
 4.3 Settling
 ------------
 
-With ``cfg_agc_shift`` = 4 and ``cfg_agc_target`` = 192 (mean power 2^24,
-about -15 dBFS), the loop settles within 180 slots after a 20 dB step in
-either direction from a correct preset. The reference model shows this
-(section 10).
+With ``cfg_agc_shift`` = 4 and ``cfg_agc_target`` = 192, the loop settles
+within 180 slots after a 20 dB step in either direction from a correct
+preset. Settled means that every beam sample from slot 178 on is within
+1 dB of the target power for a constant-envelope signal; the target is a
+mean power of 2^24 (about -18 dBFS) for such a signal. The reference model
+shows this (section 10). The claim holds for ``cfg_agc_shift`` from 2 to 5;
+other values are accepted but the loop then swings (0 and 1) or is too slow
+(6 and 7) to settle in 180 slots.
+
+The detector regulates the mean of L, which for a noise-like (OFDM) signal
+sits about 2.5 dB above the mean power of a constant-envelope signal of the
+same target, so a preset is correct for a given signal type.
 
 5 Clocks
 ========
@@ -301,7 +309,9 @@ pins. Their enable is ``run`` or any of the partition's resets, and their
 test enable is ``test_mode``. ``run`` rises at the clk_smp edge after the
 top captures ``ctl_guard``, stays high through the guard window and the
 uplink slots, and falls at the 9th clk_smp edge after the top captured the
-last uplink slot. The partition has then registered ``out_valid`` low.
+last uplink slot. A ``ctl_guard`` captured in that edge keeps ``run``
+high, so the guard wins over the fall. A ``ctl_guard`` must be followed by
+an uplink: without one ``run`` stays high until the next uplink ends. The partition has then registered ``out_valid`` low.
 An uplink that no ``ctl_guard`` precedes does not raise ``run`` and gives
 no beam samples.
 
@@ -320,10 +330,13 @@ reset, and only the reset synchronizers use asynchronous flops.
 
 After ``rst_n`` rises the top waits for the first sysref, aligns the
 counter, and then releases the reset of every domain, in the top and in
-the partitions, at the 8th clk_smp edge after alignment. A domain's reset is
+the partitions, at the 8th clk_smp edge after alignment. The release thus
+moves with ``rst_n`` by whole sysref periods, while the divider phase and
+the latency do not move. A domain's reset is
 therefore at least 8 clk_smp, 16 clk_half and 32 clk_fast edges long, which
 covers the partition clock gates (2 edges) and the deepest pipeline
-(5 clk_smp cycles). The release does not depend on when ``rst_n`` rose.
+(5 clk_smp cycles). The phase of the release against sysref does not depend on when ``rst_n``
+rose.
 
 The minimum lengths are given in the following table.
 
@@ -333,6 +346,11 @@ Reset             Minimum length                            What it must clear
 rst_n             8 clk_fast cycles                         its synchronizer; the rest is stretched
 s_axil_aresetn    4 clk_half cycles                         its synchronizer and the port state
 ================  ========================================  =====================================
+
+The partition's three resets are driven together by the top's release
+sequence: they are asserted within one clk_smp cycle of one another and
+released at the same clk_fast edge. A reset of one partition domain alone
+is outside the partition's input rules.
 
 Every valid and ready output of a port is gated with its domain's
 synchronized reset, so no port accepts or offers a transfer while the logic
@@ -347,7 +365,8 @@ answered.
 -------------
 
 ``ctl_symbol`` advances the symbol index. With ``ctl_frame`` in the same
-cycle it sets the index to 0 instead. The index wraps from 255 to 0 and is
+cycle it sets the index to 0 instead. ``ctl_frame`` without ``ctl_symbol``
+is ignored. The index wraps from 255 to 0 and is
 0 after reset.
 
 A ``ctl_guard`` fetches the schedule entry of the uplink symbol that
@@ -366,8 +385,8 @@ partition captures word w of beam b at h = 6+b+w. Each partition's load
 therefore enters its stage buffer at the interpolator step of slot a+4
 (beams 0 and 1) or a+5 (beams 2 and 3), where a is the strobe's slot.
 
-A ``ctl_guard`` that comes within 8 clk_smp cycles of the previous one,
-whether that one loaded or not, starts no load and sets the sticky
+A ``ctl_guard`` that comes fewer than 8 clk_smp cycles after the previous
+one, whether that one loaded or not, starts no load and sets the sticky
 ``STATUS.GUARD_OVERRUN`` flag. Its marker still travels and requests a
 ramp.
 
