@@ -1,0 +1,299 @@
+.. ===========================================================================
+.. checks.rst -- the project's own sign-off checks
+.. ===========================================================================
+
+==============================================
+Harmotome-ULBF project checks
+==============================================
+
+1 Checks
+========
+
+The sign-off command judges function, timing by level, layout and power.
+Five checks of the project's own cover what it does not measure: the
+reset behaviour of the RTL in four-state simulation, the scan chains of
+the final netlists, the clock tree across the hierarchy, the figures of
+the layout that the specification sets, and timing of the flattened
+hierarchy. Each check is a script in ``scripts/checks`` with make targets
+in ``flow/checks.mk``, and writes into ``build/checks``.
+
+The checks are listed in the following table.
+
+===========================================  =============================  =======================================
+Targets                                      Script                         Reads
+===========================================  =============================  =======================================
+``check-reset-x``                            reset_xcheck.sh (Icarus)       RTL of the top, kit cell models
+``check-scan-beam``, ``check-scan-top``      scan_shift.py (Icarus)         final.v, scan_chains.txt, kit Liberty
+``check-clock-beam``, ``check-clock-top``    clock_tree.tcl (sta)           final.v, final.spef, SDC of the level
+``check-layout-beam``, ``check-layout-top``  layout_figures.tcl (OpenROAD)  scan.odb, final.odb, the top's database
+``check-flat``                               flat_timing.tcl (sta)          both levels' final.v and final.spef
+===========================================  =============================  =======================================
+
+``make -k checks`` runs all of them, ``make checks-beam`` and
+``make checks-top`` those of one level, and ``make test-checks`` every
+check on its bad input (section 7).
+
+Every check ends with a line ``PASS name level`` or ``FAIL name ...``.
+``scripts/checks/run_check`` runs it under a time limit of one hour and
+passes it only on exit status 0 with that PASS line, so a missing tool,
+file or report section, a crash or a time-out fails it. A level that has
+not yet been routed therefore fails its checks with a message that names
+the missing file.
+
+2 Four-state reset simulation
+=============================
+
+``scripts/checks/reset_xcheck_tb.sv`` drives the top's RTL in Icarus from
+power-on. Both resets are asserted at the start with every input at a
+known level, and released after 24 clk_fast cycles. sysref rises at
+clk_fast edge 64 and every 128 edges after it. From edge 256 the host
+writes CONTROL, schedule entry 1 and vector 0 of codebook bank 1, and
+requests the bank swap. One ``ctl_guard`` is then followed by 23 slots of
+random samples outside the uplink, which hold the guard window, 48 uplink
+slots of random samples, 40 idle slots and nine register reads.
+
+The kit cells of the RTL take their models from
+``tb/models/ulbf_kit_cells.sv``. The SRAMs use
+``scripts/checks/fakeram_256x64.sv``, which replaces the word on a write,
+because the kit's model ORs the new data into the old word.
+
+The outputs are sampled at every falling clk_fast edge. The checked
+groups are given in the following table.
+
+========================================  =====================================================
+Outputs                                   Checked for unknown (X or Z) values
+========================================  =====================================================
+beam_tvalid, beam_tuser, s_axil_awready,  from two clk_fast cycles after the resets are
+s_axil_wready, s_axil_bvalid,             asserted to the end of the run
+s_axil_arready, s_axil_rvalid, scan_out
+s_axil_bresp, s_axil_rresp                from 8 clk_fast cycles after the resets are released
+s_axil_rdata of ID, CONTROL, STATUS,      every bit of each read, which must be answered OKAY
+AGC_CONFIG, SYMBOL, AGC_GAIN(0) to (3)
+========================================  =====================================================
+
+The response codes are registers of the AXI4-Lite port. They are cleared
+by its synchronous reset, which acts only once the divider runs after
+power-on, so they are unknown while both resets are held. The check also
+requires that beam_tvalid was high at least once, so that the traffic
+reached the output.
+
+Icarus's ``$isunknown`` reported unknown values on concatenations whose
+bits were all known, so the testbench tests a reduction XOR against
+``1'bx`` instead.
+
+3 Scan shift simulation
+=======================
+
+``scripts/checks/scan_shift.py`` shifts patterns through every chain of a
+level's final netlist in Icarus, with test_mode and scan_en at 1 and the
+scan clock on every clock port. The chain order is read from the
+``scan_chains.txt`` that the flow writes beside the netlist.
+
+The cell models are derived at run time. Yosys reads the kit's Liberty
+files of the TT corner and writes the function, flop and latch groups of
+the cells that the netlist uses as Verilog. The clock gates, whose
+Liberty gives only a state table, get a latch-based model in the script.
+A cell type without a model fails the check.
+
+The simulation keeps only the scan cone of the netlist: every cell in the
+fan-in of an SI, SE, clock or lockup latch pin or of scan_out. The logic
+that feeds only D pins is left out, because no D pin reaches a flop while
+SE is 1. This cut the run of the partition from 15 minutes to about 3.
+
+Every SDFH flop inverts, so flop k of a chain (counted from scan_in)
+holds the bit applied k cycles earlier, inverted when k is even, and
+scan_out of a chain of n flops shows the bit applied n-1 cycles earlier,
+inverted when n is odd. A lockup latch adds neither a cycle nor an
+inversion. Two comparisons are made:
+
+- scan_out of every chain at every cycle once the chain is full,
+- the state of every listed flop after each load, compared with its
+  position in the chain list.
+
+The loads give flop k the bits of k+1, one bit per load, followed by a
+random load and a random flush. With 12 loads for chains of up to 1,095
+flops every position holds its own code, so two flops in the wrong order
+are found as well as a broken chain.
+
+The top's chains cannot be simulated until the top is stitched and
+routed. ``check-scan-top`` then simulates the top's own four chains and
+the 16 chains of the partitions through the top's ports, and until then
+it fails with the message that the top has no stitched chains.
+
+4 Clock insertion and skew
+==========================
+
+``scripts/checks/clock_tree.tcl`` reads a level's final netlist and its
+extracted parasitics in sta, with the functional SDC of the level and
+propagated clocks, at SS and FF. At the top the partition's netlist is
+read once and its parasitics annotated on each copy.
+
+The figures are measured on the late arrival of the rising clock edge at
+every register clock pin, from the clock's pin at the level. Lockup
+latches open on the other phase and are left out. At the top the flops
+ahead of the clock gates (phase counter, sysref aligner and root reset
+synchronizers) are left out as well.
+
+The figures are defined in the following table.
+
+=========================  ==================================================================
+Figure                     Definition
+=========================  ==================================================================
+Insertion                  latest arrival at a register of the clock
+Skew within a clock        latest less earliest arrival over the clock's registers
+Skew at crossings          largest difference between a clk_fast register and a register of
+                           the divided clock, over the registers on either side of a timed
+                           path between the two clocks
+=========================  ==================================================================
+
+The registers on either side are taken from the timed paths between the
+two clocks, with up to 64 launching registers for each capturing one. The
+skew at crossings is taken over all of them, not only over the pairs that
+a path joins, so it is an upper bound.
+
+The specification's limits hold from the top's pins. The partition alone
+is held to its share of them. The top brings each clock to the partition
+pins at one arrival of 330 ps, which leaves 265 ps of the 595 ps of
+clk_fast. The partition is given 250 ps of it, and each level half of the
+100 ps skew within a clock. The limits are given in the following table.
+
+==================  ===========  ===========  ==========  =========
+Level               clk_fast     clk_half,    Skew        Skew at
+                    insertion    clk_smp      within      crossings
+==================  ===========  ===========  ==========  =========
+ulbf_top (pins)     595 ps       714 ps       100 ps      100 ps
+ulbf_beam (pins)    250 ps       250 ps       50 ps       100 ps
+==================  ===========  ===========  ==========  =========
+
+5 Layout figures
+================
+
+``scripts/checks/layout_figures.tcl`` reads the databases in OpenROAD.
+Taps, fill and decaps carry no logic and are not counted as cells. The
+figures are given in the following table.
+
+=========================  ================================================  =================
+Figure                     Measured on                                       Limit
+=========================  ================================================  =================
+Starting utilization       cell area of the scan netlist (scan.odb) before   62% +- 1 point
+                           placement, over the core
+Final utilization          cells and taps of final.odb over the core          reported only
+SLVT share, partition      SLVT cells over all cells of final.odb            at most 32%
+SLVT share, hierarchy      the top's cells and four copies of the            at most 32%
+                           partition's, from both final databases
+Plain channel width        gap between the facing edges of two macros        at most 10 um
+                           with no macro between them
+=========================  ================================================  =================
+
+A channel is a logic channel when either facing edge carries its macro's
+signal pins, and a plain channel otherwise. Only plain channels are held
+to the limit. The channels are read from the top's final database, or
+from its latest placed database before that, since macros do not move
+after the floorplan.
+
+6 Flat timing
+=============
+
+``scripts/checks/flat_timing.tcl`` reads the top's final netlist and the
+partition's, links the top, and annotates the top's parasitics and the
+partition's on each of u_beam0 to u_beam3 (``read_spef -path``). It
+reports the worst setup and hold slack for each ordered pair of clk_fast,
+clk_half and clk_smp, each with itself included, at SS and FF.
+
+A pair fails on a negative slack, or when paths join registers of the two
+clocks but none of them is timed, as under a false path or clock groups.
+A pair that no path joins is reported as such.
+
+``make check-flat-beam`` runs the same script on the partition alone.
+
+7 Bad inputs
+============
+
+Every check is shown to fail on a bad input kept in ``tests/cases/checks``.
+``make test-checks`` runs each one and passes only when the check fails
+with the finding that the input was made for. The inputs are listed in the
+following table.
+
+===================================  ==================  ===========================================
+Input                                Target              Finding
+===================================  ==================  ===========================================
+reset_xcheck_overflow_unreset.patch  test-check-reset-x  STATUS.OVERFLOW reads X: the stage
+                                                         buffer's overflow flag has no reset
+reset_xcheck_rvalid_unreset.patch    test-check-reset-x  s_axil_rvalid is X after reset: the
+                                                         AXI4-Lite port's rvalid register has no
+                                                         reset
+scan_shift_swap.edit                 test-check-scan     flops 100 and 700 of chain 2 exchanged
+                                                         in the netlist: both hold wrong bits
+scan_shift_cut.edit                  test-check-scan     SI of flop 500 of chain 1 cut: scan_out of
+                                                         chain 1 is unknown
+clock_tree_slow_fast_tree.sed        test-check-clock    every clk_fast tree buffer made a BUFx2 in
+                                                         RVT: skew at the crossings over 100 ps
+layout_beam_slvt.tcl                 test-check-layout   40% of the partition's cells in SLVT
+layout_beam_core.tcl                 test-check-layout   core 5% shorter: starting utilization
+                                                         over 63%
+layout_top_channel.tcl               test-check-layout   schedule SRAM moved 12 um south: a plain
+                                                         channel of 12.4 um
+flat_timing_false_path.sdc           test-check-flat     false path from clk_smp to clk_fast: the
+                                                         pair is untimed
+===================================  ==================  ===========================================
+
+The bad netlists and databases are edited copies in ``build/checks``. The
+false path is shown on the partition alone, because the top is not routed
+yet.
+
+8 Results
+=========
+
+The checks were run on the routed partition, with the final database,
+netlist and parasitics that its flow had written at the time, and on the
+top as far as it existed, placed and not yet routed.
+
+The results by check are given in the following table.
+
+=====================  ======================================================  ==========
+Check                  Result                                                  Verdict
+=====================  ======================================================  ==========
+check-reset-x          no unknown output, nine reads known, beam_tvalid high   PASS
+                       at 192 samples
+check-scan-beam        4 chains (1,095, 1,095, 1,095, 1,094 flops, 2 lockup    PASS
+                       latches), 14,235 cycles, 105,113 bits compared
+check-clock-beam       see the next table                                      PASS
+check-layout-beam      starting utilization 61.89%, final 66.79%, SLVT 0.36%   PASS
+                       (139 of 38,356 cells)
+check-flat-beam        partition alone, every pair timed, worst setup 11.7 ps  PASS
+                       and hold 9.6 ps
+check-scan-top         the top has no stitched chains                          FAIL
+check-clock-top        no final netlist of the top                             FAIL
+check-layout-top       plain channels at most 0.384 um on the placed top, but  FAIL
+                       no final database for the SLVT share
+check-flat             no final netlist or parasitics of the top               FAIL
+=====================  ======================================================  ==========
+
+The clock figures of the partition, from its clock pins, are given in the
+following table.
+
+======  ========  ==============  ==============  ==========
+Corner  Clock     Insertion (ps)  Earliest (ps)   Skew (ps)
+======  ========  ==============  ==============  ==========
+SS      clk_fast  188.0           174.4           13.5
+SS      clk_half  183.2           171.6           11.6
+SS      clk_smp   191.8           175.1           16.6
+FF      clk_fast  113.4           103.9           9.5
+FF      clk_half  107.8           99.9            7.9
+FF      clk_smp   114.4           102.1           12.4
+======  ========  ==============  ==============  ==========
+
+The skew at the partition's crossings is given in the following table.
+
+======  ===================  ==============  ================  ==========
+Corner  Clocks               clk_fast regs   divided regs      Skew (ps)
+======  ===================  ==============  ================  ==========
+SS      clk_fast, clk_half   134             379               15.5
+FF      clk_fast, clk_half   134             379               12.0
+SS      clk_fast, clk_smp    97              386               15.6
+FF      clk_fast, clk_smp    97              386               11.1
+======  ===================  ==============  ================  ==========
+
+Insertion and skew from the top's pins, the hierarchy's SLVT share, the
+scan chains through the top and flat timing were not measured, because
+the top has no routed database yet.

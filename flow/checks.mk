@@ -1,0 +1,136 @@
+# ============================================================================
+# checks.mk -- the project's own sign-off checks and their bad inputs
+# ============================================================================
+
+CHECK_BUILD    := build/checks
+CHECK_RUN      := scripts/checks/run_check
+CHECK_CASES    := tests/cases/checks
+CHECK_STA      := sta -no_init -no_splash -threads 3 -exit
+CHECK_OPENROAD := openroad -no_init -threads 1 -exit
+
+.PHONY: checks checks-beam checks-top test-checks \
+        check-reset-x check-scan-beam check-scan-top check-clock-beam check-clock-top \
+        check-layout-beam check-layout-top check-flat check-flat-beam \
+        test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat
+
+# make -k checks runs every check even when one before it fails.
+checks: checks-beam checks-top
+
+checks-beam: check-reset-x check-scan-beam check-clock-beam check-layout-beam
+checks-top: check-scan-top check-clock-top check-layout-top check-flat
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation (RTL)
+# ----------------------------------------------------------------------------
+
+check-reset-x:
+	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/reset_xcheck.log -- \
+	  scripts/checks/reset_xcheck.sh $(CHECK_BUILD)/reset_xcheck
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation (final netlists)
+# ----------------------------------------------------------------------------
+
+check-scan-beam:
+	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/scan_shift_beam.log -- \
+	  python3 scripts/checks/scan_shift.py ulbf_beam --out $(CHECK_BUILD)/scan_shift_beam
+
+check-scan-top:
+	@$(CHECK_RUN) "scan_shift ulbf_top" $(CHECK_BUILD)/logs/scan_shift_top.log -- \
+	  python3 scripts/checks/scan_shift.py ulbf_top --out $(CHECK_BUILD)/scan_shift_top
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew (final netlists with parasitics)
+# ----------------------------------------------------------------------------
+
+check-clock-beam:
+	@$(CHECK_RUN) "clock_tree ulbf_beam" $(CHECK_BUILD)/logs/clock_tree_beam.log -- \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_STA) scripts/checks/clock_tree.tcl
+
+check-clock-top:
+	@$(CHECK_RUN) "clock_tree ulbf_top" $(CHECK_BUILD)/logs/clock_tree_top.log -- \
+	  env CHECK_LEVEL=ulbf_top $(CHECK_STA) scripts/checks/clock_tree.tcl
+
+# ----------------------------------------------------------------------------
+# SLVT share, utilization and channels (databases)
+# ----------------------------------------------------------------------------
+
+check-layout-beam:
+	@$(CHECK_RUN) "layout_figures ulbf_beam" $(CHECK_BUILD)/logs/layout_figures_beam.log -- \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_OPENROAD) scripts/checks/layout_figures.tcl
+
+check-layout-top:
+	@$(CHECK_RUN) "layout_figures ulbf_top" $(CHECK_BUILD)/logs/layout_figures_top.log -- \
+	  env CHECK_LEVEL=ulbf_top $(CHECK_OPENROAD) scripts/checks/layout_figures.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+check-flat:
+	@$(CHECK_RUN) "flat_timing ulbf_top" $(CHECK_BUILD)/logs/flat_timing_top.log -- \
+	  env CHECK_LEVEL=ulbf_top $(CHECK_STA) scripts/checks/flat_timing.tcl
+
+# The same script on the partition alone
+check-flat-beam:
+	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/flat_timing_beam.log -- \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_STA) scripts/checks/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each target runs a check on its kept bad input, and succeeds only when the
+# check fails with the finding that the input was made for.
+test-checks: test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat
+
+test-check-reset-x:
+	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/bad_reset_xcheck.log \
+	  --bad '^XCHECK FAIL read of STATUS returned [0-9a-f]*x' -- \
+	  scripts/checks/reset_xcheck.sh $(CHECK_BUILD)/bad_reset_xcheck \
+	  $(CHECK_CASES)/reset_xcheck_overflow_unreset.patch
+	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/bad_reset_xcheck_rvalid.log \
+	  --bad '^XCHECK FAIL unknown at .* rvalid x' -- \
+	  scripts/checks/reset_xcheck.sh $(CHECK_BUILD)/bad_reset_xcheck_rvalid \
+	  $(CHECK_CASES)/reset_xcheck_rvalid_unreset.patch
+
+test-check-scan:
+	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/bad_scan_swap.log \
+	  --bad '^SCAN FAIL chain 2 flop (100|700) holds' -- \
+	  python3 scripts/checks/scan_shift.py ulbf_beam --out $(CHECK_BUILD)/bad_scan_swap \
+	  --edit $(CHECK_CASES)/scan_shift_swap.edit
+	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/bad_scan_cut.log \
+	  --bad '^SCAN FAIL chain 1 out at cycle' -- \
+	  python3 scripts/checks/scan_shift.py ulbf_beam --out $(CHECK_BUILD)/bad_scan_cut \
+	  --edit $(CHECK_CASES)/scan_shift_cut.edit
+
+test-check-clock:
+	@$(CHECK_RUN) "clock_tree ulbf_beam" $(CHECK_BUILD)/logs/bad_clock_tree.log \
+	  --bad '^SS +clk_fast / clk_half .* FAIL' -- \
+	  env CHECK_LEVEL=ulbf_beam CHECK_EDIT=$(CHECK_CASES)/clock_tree_slow_fast_tree.sed \
+	  CHECK_OUT=$(CHECK_BUILD)/bad_clock_tree $(CHECK_STA) scripts/checks/clock_tree.tcl
+
+test-check-layout:
+	@mkdir -p $(CHECK_BUILD)/cases
+	@for case in layout_beam_slvt layout_beam_core layout_top_channel; do \
+	  env CASE_ODB=$(CHECK_BUILD)/cases/$$case.odb $(CHECK_OPENROAD) $(CHECK_CASES)/$$case.tcl \
+	    > $(CHECK_BUILD)/cases/$$case.log 2>&1 || { tail $(CHECK_BUILD)/cases/$$case.log; exit 1; }; \
+	done
+	@$(CHECK_RUN) "layout_figures ulbf_beam" $(CHECK_BUILD)/logs/bad_layout_beam.log \
+	  --bad '^SLVT share .* FAIL' -- \
+	  env CHECK_LEVEL=ulbf_beam CHECK_ODB=$(CHECK_BUILD)/cases/layout_beam_slvt.odb \
+	  CHECK_START_ODB=$(CHECK_BUILD)/cases/layout_beam_core.odb \
+	  $(CHECK_OPENROAD) scripts/checks/layout_figures.tcl
+	@grep -q '^starting utilization .* FAIL' $(CHECK_BUILD)/logs/bad_layout_beam.log \
+	  || { echo "layout_figures: the smaller core was not caught"; exit 1; }
+	@$(CHECK_RUN) "layout_figures ulbf_top" $(CHECK_BUILD)/logs/bad_layout_top.log \
+	  --bad 'u_schedule_ram.u_macro +u_bank1_ram4.u_macro +[0-9.]+ +plain +FAIL' -- \
+	  env CHECK_LEVEL=ulbf_top CHECK_TOP_ODB=$(CHECK_BUILD)/cases/layout_top_channel.odb \
+	  $(CHECK_OPENROAD) scripts/checks/layout_figures.tcl
+
+# The top is not routed yet, so the false path is shown on the partition.
+test-check-flat:
+	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/bad_flat_timing.log \
+	  --bad '^SS +clk_smp +clk_fast .*FAIL untimed' -- \
+	  env CHECK_LEVEL=ulbf_beam CHECK_SDC_EXTRA=$(CHECK_CASES)/flat_timing_false_path.sdc \
+	  $(CHECK_STA) scripts/checks/flat_timing.tcl
