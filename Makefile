@@ -58,11 +58,33 @@ $(eval $(call beam_stage,scan,flow/common/scan.tcl,$(BEAM_BUILD)/taps.odb))
 $(eval $(call beam_stage,global_place,flow/common/global_place.tcl,$(BEAM_BUILD)/scan.odb))
 $(eval $(call beam_stage,resized,flow/common/resize.tcl,$(BEAM_BUILD)/global_place.odb))
 $(eval $(call beam_stage,placed,flow/common/detail_place.tcl,$(BEAM_BUILD)/resized.odb))
+$(eval $(call beam_stage,stitched,flow/common/scan_chains.tcl,$(BEAM_BUILD)/placed.odb))
+$(eval $(call beam_stage,cts,flow/common/cts.tcl,$(BEAM_BUILD)/stitched.odb))
+$(eval $(call beam_stage,global_route,flow/common/global_route.tcl,$(BEAM_BUILD)/cts.odb))
+$(eval $(call beam_stage,detail_route,flow/common/detail_route.tcl,$(BEAM_BUILD)/global_route.odb))
+$(eval $(call beam_stage,final,flow/common/final.tcl,$(BEAM_BUILD)/detail_route.odb))
+
+# Files that a stage writes beside its checkpoint
+$(BEAM_BUILD)/scan_chains.txt: $(BEAM_BUILD)/stitched.odb ;
+$(BEAM_BUILD)/final.def $(BEAM_BUILD)/final.v $(BEAM_BUILD)/final.spef: $(BEAM_BUILD)/final.odb ;
+
+# GDS
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_VERSION := $(shell $(PYTHON) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)
+
+$(BEAM_BUILD)/stamps/gds.sha: $(BEAM_BUILD)/final.def FORCE
+	@$(STAMP) $@ $(BEAM_BUILD)/final.def flow/common/gds.tcl flow/common/platform.tcl \
+	  scripts/stream_gds.py -- "tools=$(KLAYOUT_VERSION)"
+
+$(BEAM_BUILD)/final.gds: $(BEAM_BUILD)/stamps/gds.sha
+	@$(RUN) gds env $(BEAM_ENV) PYTHON=$(PYTHON) tclsh flow/common/gds.tcl
 
 # Each target runs its stage and those before it that are out of date.
-# beam-place runs the whole flow through detailed placement.
+# beam-place runs the whole flow through detailed placement, beam-views
+# through the hand-off views.
 .PHONY: beam-synth beam-floorplan beam-pins beam-pdn beam-taps beam-scan \
-        beam-global-place beam-resize beam-place
+        beam-global-place beam-resize beam-place beam-stitch beam-cts \
+        beam-global-route beam-detail-route beam-final beam-gds
 beam-synth:        $(BEAM_BUILD)/synth.v
 beam-floorplan:    $(BEAM_BUILD)/floorplan.odb
 beam-pins:         $(BEAM_BUILD)/pins.odb
@@ -72,6 +94,71 @@ beam-scan:         $(BEAM_BUILD)/scan.odb
 beam-global-place: $(BEAM_BUILD)/global_place.odb
 beam-resize:       $(BEAM_BUILD)/resized.odb
 beam-place:        $(BEAM_BUILD)/placed.odb
+beam-stitch:       $(BEAM_BUILD)/stitched.odb
+beam-cts:          $(BEAM_BUILD)/cts.odb
+beam-global-route: $(BEAM_BUILD)/global_route.odb
+beam-detail-route: $(BEAM_BUILD)/detail_route.odb
+beam-final:        $(BEAM_BUILD)/final.odb
+beam-gds:          $(BEAM_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Beam partition hand-off views
+# ----------------------------------------------------------------------------
+
+BEAM_VIEWS   := $(BEAM_BUILD)/views
+BEAM_CORNERS := SS TT FF
+
+BEAM_VIEW_FILES := $(BEAM_VIEWS)/ulbf_beam.lef $(BEAM_VIEWS)/ulbf_beam.gds \
+                   $(BEAM_VIEWS)/ulbf_beam.v \
+                   $(foreach corner,$(BEAM_CORNERS),$(BEAM_VIEWS)/ulbf_beam_$(corner).lib \
+                     $(BEAM_VIEWS)/ulbf_beam_$(corner).spef) \
+                   $(BEAM_VIEWS)/ulbf_beam.func.sdc $(BEAM_VIEWS)/ulbf_beam.shift.sdc
+
+$(BEAM_BUILD)/stamps/view_lef.sha: $(BEAM_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BEAM_BUILD)/final.odb flow/common/abstract.tcl $(BEAM_COMMON) \
+	  -- "tools=$(TOOL_VERSIONS)"
+
+$(BEAM_VIEWS)/ulbf_beam.lef: $(BEAM_BUILD)/stamps/view_lef.sha
+	@$(RUN) view_lef env $(BEAM_ENV) $(OPENROAD) flow/common/abstract.tcl
+
+$(BEAM_VIEWS)/ulbf_beam.gds: $(BEAM_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BEAM_VIEWS)/ulbf_beam.v: $(BEAM_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BEAM_VIEWS)/ulbf_beam_%.spef: $(BEAM_BUILD)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BEAM_VIEWS)/ulbf_beam.%.sdc: constraints/ulbf_beam.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing views are written from the functional SDC without its port
+# drivers, one corner to a session.
+$(BEAM_BUILD)/model.func.sdc: constraints/ulbf_beam.func.sdc
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(BEAM_BUILD)/stamps/view_lib_%.sha: $(BEAM_BUILD)/final.odb $(BEAM_BUILD)/final.spef \
+                                     $(BEAM_BUILD)/model.func.sdc FORCE
+	@$(STAMP) $@ $(BEAM_BUILD)/final.odb $(BEAM_BUILD)/final.spef $(BEAM_BUILD)/model.func.sdc \
+	  flow/common/timing_view.tcl $(BEAM_COMMON) -- "corner=$*" "tools=$(TOOL_VERSIONS)"
+
+$(BEAM_VIEWS)/ulbf_beam_%.lib: $(BEAM_BUILD)/stamps/view_lib_%.sha
+	@mkdir -p $(@D)
+	@$(RUN) view_lib_$* env $(BEAM_ENV) VIEW_CORNER=$* $(OPENROAD) flow/common/timing_view.tcl
+
+.SECONDARY: $(foreach corner,$(BEAM_CORNERS),$(BEAM_BUILD)/stamps/view_lib_$(corner).sha)
+
+.PHONY: beam-views beam-shift-report
+beam-views: $(BEAM_VIEW_FILES)
+
+# Shift-mode timing of the final partition, which the stages do not report
+beam-shift-report: $(BEAM_BUILD)/final.odb $(BEAM_BUILD)/final.spef
+	@$(RUN) report_shift env $(BEAM_ENV) $(OPENROAD) flow/common/report_shift.tcl
 
 # ----------------------------------------------------------------------------
 # Beam partition checks
@@ -125,6 +212,7 @@ clean-beam:
 # ----------------------------------------------------------------------------
 
 -include flow/ulbf_top/top.mk
+-include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -54,19 +54,19 @@ threads (``THREADS``).
 
 The make targets are given in the following table.
 
-=========================  =========================================================================
-Target                     Result
-=========================  =========================================================================
-``make beam-place``        every stage through detailed placement
-``make beam-views``        every stage through the hand-off views of section 3.5
-``make beam-<stage>``      one stage and the stages before it that are out of date (stitch, cts,
-                           global-route, detail-route, final and gds after placement)
-``make beam-shift-report`` shift-mode timing of the final database (section 3.5)
-``make ci-beam``           global placement, then the CI checks of section 5.1
-``make beam-check``        the floorplan and scan checks of section 5.2 on the placed design
-``make test-beam-check``   the floorplan check on each bad case in ``tests/cases``, which must fail
-``make beam-early``        sign-off's early checks on the placed design
-=========================  =========================================================================
+===========================  =========================================================================
+Target                       Result
+===========================  =========================================================================
+``make beam-place``          every stage through detailed placement
+``make beam-views``          every stage through the hand-off views of section 3.5
+``make beam-<stage>``        one stage and the stages before it that are out of date (stitch, cts,
+                             global-route, detail-route, final and gds after placement)
+``make beam-shift-report``   shift-mode timing of the final database (section 3.5)
+``make ci-beam``             global placement, then the CI checks of section 5.1
+``make beam-check``          the floorplan and scan checks of section 5.2 on the placed design
+``make test-beam-check``     the floorplan check on each bad case in ``tests/cases``, which must fail
+``make beam-early``          sign-off's early checks on the placed design
+===========================  =========================================================================
 
 The common stages read their settings from the level's ``settings.tcl``
 by name. The ones that each level must define are listed in the following
@@ -263,8 +263,14 @@ The top brings the three clocks to the partition pins with one arrival, so
 the three trees must reach their registers together. The tree builder
 balances each clock on its own. The stage therefore measures the mean
 arrival of each clock at its registers at SS, and puts BUFx4 buffers
-between the gate and the root of every tree that arrives early, until it
-lies within 5 ps, or within half the delay of one buffer, of the latest.
+between the gate and the root of every tree that arrives early by more
+than 25 ps (or by more than half the delay of one buffer). The tolerance
+is that wide because the placement estimate misjudges the trees against
+extraction. The tree builder places each clock gate at the centre of its
+registers, so each clock pin reaches its gate over a long wire (50 to
+90 um) that the estimate does not predict well. In two routed runs a
+clk_smp tree estimated 23 ps early, and padded by one buffer, came out 15
+and 28 ps late after extraction. Unpadded, it came out 1 to 5 ps late.
 
 The functional SDC is then read again with ``clock_tree_built`` set, so
 the port budgets count from the mean arrival of the built trees. Slew,
@@ -273,13 +279,17 @@ a margin of 12 ps, with the SS and FF corners both loaded. The hold margin
 covers the loss from estimated to extracted parasitics and the 4 to 6 ps
 by which hold inside a partition reads worse in flat timing.
 
-OpenSTA passes no clock edge through a gate whose test enable is held at 1,
-so the shift mode's own constraints leave every register untimed in
-OpenROAD. The hold repair therefore releases ``scan_en`` in the functional
-constraints, which times each path from a QN to the next scan input with
-the functional clocks. Hold checks compare one edge with itself, so they
-are those of the shift mode, less the skew between the trees, which the
-lockup latches cover.
+The repairs run with ``scan_en`` released from its case analysis, for two
+reasons. Held at 0, its net to the 4,380 scan flops and lockup latches is a
+constant, which ``repair_design`` leaves unbuffered (the first routed runs
+had one BUFx4 driving it, with a slew of 80 ns at the scan enables).
+OpenSTA also passes no clock edge through a gate whose test enable is held
+at 1, so the shift mode's own constraints leave every register untimed in
+OpenROAD. Released, ``scan_en`` gets its buffer tree, and each path from a
+QN to the next scan input is timed with the functional clocks. Hold checks
+compare one edge with itself, so they are those of the shift mode, less
+the skew between the trees, which the lockup latches cover. The global
+route stage repairs in the same way.
 
 3.4 Routing
 -----------
@@ -336,7 +346,76 @@ misses at the top. The views leave out the driving cell of the SDC, which
 ``make beam-shift-report`` times the final database in the shift mode,
 with the clock gates' test enable released for the reason given in
 section 3.3. Its port paths count from the clock pins, because the port
-budgets are set while no register is reached.
+budgets are set while no register is reached, so their hold slack reads
+about one insertion delay too low. The report therefore also gives the
+paths from register to register, which are the chains. Sign-off times the
+shift mode in full.
+
+3.6 Results
+-----------
+
+The stages of the current netlist gave the figures in the following
+tables. Setup and hold are the worst slack of any path captured by the
+clock, at SS with OCV and at FF. Up to the global route they rest on
+estimated parasitics, and in the final database on the extracted ones. The
+clocks are ideal until the tree is built.
+
+=============  ========  ===============================  ===============================
+Stage          Time (s)  Setup SS (fast, half, smp) ps    Hold FF (fast, half, smp) ps
+=============  ========  ===============================  ===============================
+placed         12        -1.8, 317.2, 268.2               not reported
+stitched       22        -11.0, 304.9, 188.6              13.5, 4.4, 2.2
+cts            80        -0.3, 77.6, 21.6                 11.9, 12.0, 12.1
+global_route   120       -0.9, 63.1, 11.9                 12.3, 12.0, 12.1
+detail_route   939       not reported                     not reported
+final          53        11.7, 93.2, 43.4                 10.5, 9.6, 11.6
+=============  ========  ===============================  ===============================
+
+Hold at SS is at least 24.7 ps in the final database, and no setup or hold
+path fails at either corner. Global routing ends without overflow (M2 46%,
+M3 44%, M4 12%, M5 6% of capacity used), detailed routing without a
+violation and the antenna check without a finding. The clock trees of the
+final database are given in the following table, with the arrival at the
+registers measured from the clock pin. The spread runs from the earliest
+arrival at the early derate to the latest at the late derate.
+
+========  =========  =====================  =====================  =======  =================
+Clock     Registers  SS mean, spread (ps)   FF mean, spread (ps)   Buffers  Buffers on a path
+========  =========  =====================  =====================  =======  =================
+clk_fast  1,232      168.3, 37.8            100.7, 23.5            167      4
+clk_half  2,317      165.8, 35.9            97.4, 21.1             313      4
+clk_smp   832        169.0, 40.5            99.8, 25.6             72       4
+========  =========  =====================  =====================  =======  =================
+
+The means of the three clocks lie within 3.2 ps of one another at SS and
+3.3 ps at FF. The worst skew between two registers that share a path,
+derates and reconvergence included, is 27.0 ps at SS and 16.9 ps at FF
+(clk_fast). The cells and utilization are given in the following table.
+The cell counts leave out taps and fill. Utilization counts cells and taps
+over the core, before fill.
+
+=============  =========  ========  =========  ===========
+Stage          Registers  Buffers   Cells      Utilization
+=============  =========  ========  =========  ===========
+placed         4,379      1,292     35,978     64.0%
+cts            4,381      3,559     38,243     67.2%
+global_route   4,381      3,672     38,356     67.3%
+final          4,381      3,672     38,356     67.3%
+=============  =========  ========  =========  ===========
+
+Most of the growth is hold buffers (1,613 after the tree and 17 after
+global routing), the clock trees (552 buffers) and the scan enable tree (68
+buffers). The two registers added by the chains are the lockup latches,
+which are the partition's only latches. Of all cells, 95.1% are LVT, 4.5%
+RVT and 0.4% SLVT.
+
+Sign-off's timing, layout and deck checks were run on this database
+(``signoff run signoff/ulbf_beam.toml --only
+timing,placement,grid,routing,antenna,drc,lvs``) and passed, the antenna
+check being not applicable to ASAP7. Its figures agree with the tables:
+setup slack 11.7 ps and hold slack 9.6 ps in both modes, clock skew 29.1
+ps and clock-pin slew 22.0 ps. The function, logic, power and IR checks
+were not run on it, nor was the scan shift simulation.
 
 4 Constraints
 =============

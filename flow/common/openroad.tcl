@@ -11,13 +11,21 @@ file mkdir $build/reports
 
 suppress_message STA 1212
 
+# The FF Liberty of the RVT gates is of a later release than the SS one and
+# has arcs that the SS file lacks, which OpenSTA reports for every such cell
+# whenever both corners are loaded.
+suppress_message STA 1111
+
 # ----------------------------------------------------------------------------
 # Kit and checkpoints
 # ----------------------------------------------------------------------------
 
-proc flow_read_liberty {} {
-  define_corners {*}$::flow_corners
-  foreach corner $::flow_corners {
+proc flow_read_liberty {{corners {}}} {
+  if {$corners eq ""} {
+    set corners $::flow_corners
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach vt $::kit_vts {
       foreach lib [kit_liberty $corner $vt] {
         read_liberty -corner $corner $lib
@@ -34,9 +42,9 @@ proc flow_read_lef {} {
 }
 
 # Opens a stage checkpoint with Liberty, parasitics and the functional SDC
-proc flow_open {odb} {
+proc flow_open {odb {corners {}}} {
   read_db $odb
-  flow_read_liberty
+  flow_read_liberty $corners
   set_dont_use [join $::kit_dont_use]
   flow_read_sdc $::sdc_func
   flow_set_rc
@@ -164,6 +172,7 @@ proc flow_report_cells {file} {
     }
     switch -regexp -- $base {
       {^TAPCELL}                    { set kind tap }
+      {^(FILLER|DECAP)}             { set kind fill }
       {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} { set kind register }
       {^ICG}                        { set kind clock_gate }
       {^TIE}                        { set kind tie }
@@ -172,7 +181,7 @@ proc flow_report_cells {file} {
       default                       { set kind logic }
     }
     dict incr counts $kind
-    if {$kind ne "tap"} {
+    if {$kind ni {tap fill}} {
       dict incr vts $vt
       incr total
     }
@@ -203,4 +212,43 @@ proc flow_utilization {} {
   }
   set core [$block getCoreArea]
   return [expr {$area / (double([$core dx]) * [$core dy])}]
+}
+
+# Worst setup and hold slack of each clock at each corner, with the clock
+# insertion at the registers once the tree is built
+proc flow_report_timing {file corners} {
+  set propagated [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set channel [open $file w]
+  puts $channel [format "%-6s %-10s %9s %10s %9s %10s %9s %9s %9s %9s" \
+    corner clock "setup" "setup tns" "hold" "hold tns" "ins min" "ins mean" "ins max" spread]
+  foreach corner $corners {
+    foreach clock [get_clocks *] {
+      set name [get_name $clock]
+      set figures {}
+      foreach side {max min} {
+        set worst [find_timing_paths -path_delay $side -path_group $name -scenes $corner \
+          -group_path_count 1]
+        lappend figures [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "-"}]
+        set tns 0.0
+        foreach path [find_timing_paths -path_delay $side -path_group $name -scenes $corner \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+          set tns [expr {$tns + [get_property $path slack]}]
+        }
+        lappend figures [format %.1f $tns]
+      }
+      lassign {- - - -} low mean high spread
+      if {$propagated} {
+        sta::redirect_string_begin
+        report_clock_latency -clocks $name -scenes $corner -digits 2
+        set text [sta::redirect_string_end]
+        if {[regexp {([-\d.]+)\s+([-\d.]+) latency} $text -> low high]} {
+          set spread [format %.1f [expr {$high - $low}]]
+        }
+        set mean [format %.1f [mean_clock_arrival $name $corner]]
+      }
+      puts $channel [format "%-6s %-10s %9s %10s %9s %10s %9s %9s %9s %9s" \
+        $corner $name {*}$figures $low $mean $high $spread]
+    }
+  }
+  close $channel
 }

@@ -14,6 +14,12 @@ set kit_cell_lefs [list \
   $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set kit_cell_gds [list \
+  $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set kit_klayout_tech     $kit_dir/KLayout/asap7.lyt
+set kit_extraction_rules $kit_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Liberty by corner and threshold
@@ -45,6 +51,13 @@ set kit_tie_high     {TIEHIx1_ASAP7_75t_L H}
 set kit_tie_low      {TIELOx1_ASAP7_75t_L L}
 set kit_buffer       {BUFx2_ASAP7_75t_L A Y}
 set kit_port_buffer  BUFx4_ASAP7_75t_L
+
+# Fill matches the threshold implant of its neighbours, so every flavour
+# has its own.
+set kit_fill_cells {}
+foreach flavour {L R SL} {
+  lappend kit_fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # DFFHQx4 has no scan twin, and scan flops come in by the swap after the
 # floorplan. Drives below x1 (names with xp) are left out to ease routing.

@@ -70,10 +70,41 @@ set repair_max_utilization 75
 set case_analysis_ports    {test_mode scan_en}
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_chain_count       4
+set scan_lockup_cell       DLLx1_ASAP7_75t_L
+set scan_band_height       4.32
+set scan_sync_first_stages {*u_stage1}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer        BUFx12_ASAP7_75t_L
+set cts_buffers            {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_balance_cell       BUFx4_ASAP7_75t_L
+set repair_hold_margin     12
+
+# The placement estimate of a tree's mean arrival came out up to 28 ps off
+# the extracted one in the routed runs, so a smaller difference between the
+# trees is not padded.
+set cts_balance_tolerance  25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment       0.25
+set route_end_iteration    64
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 
 set sdc_func               constraints/ulbf_beam.func.sdc
 set sdc_shift              constraints/ulbf_beam.shift.sdc
 set flow_corners           {SS}
+set timing_corners         {SS FF}
 set report_path_count      10
