@@ -17,6 +17,10 @@ The runs are listed in the following table.
 Run         Commit     Stage         WNS fast    WNS half    WNS smp     TNS fast   Hold      DRC    Area (um2)
 ==========  =========  ============  ==========  ==========  ==========  =========  ========  =====  =============
 beam-p1     849ac2e    placed        -1.8        +317.2      +268.2      -3.2       not run   n/a    4,933 (syn.)
+beam-r1     see note   final         +11.7       +93.2       +43.4       0.0        +9.6      0      5,323
 ==========  =========  ============  ==========  ==========  ==========  =========  ========  =====  =============
 
-Global-route overflow is not given until a run reaches global routing.
+Global-route overflow was 0 in beam-r1. Run beam-r1 is the flow of the
+commit that adds the partition back end, on the RTL of commit 849ac2e.
+Slack after the clock tree is with propagated clocks and extracted
+parasitics; hold is the worst at FF.
