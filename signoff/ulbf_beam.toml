@@ -78,3 +78,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+[[allow]]
+what   = "constant_output"
+names  = ["stat_agc_gain[12]", "stat_agc_gain[13]", "stat_agc_gain[14]", "stat_agc_gain[15]"]
+reason = "the status word is {4'b0, G} with a 12-bit gain, as the interface gives it"
