@@ -4,70 +4,93 @@ Harmotome-ULBF is the uplink time-domain beamformer of a 16-receiver radio
 unit, built in ASAP7. It takes 16 antenna streams of 12-bit I/Q at
 307.2 Msps and forms 4 beams of 16-bit I/Q, each with its own fast AGC. A
 beam partition (`ulbf_beam`) holds the multiply-accumulate array on
-clk_fast (1,228.8 MHz), the weight interpolator and the AGC on clk_half
+clk_fast (1,228.8 MHz) and the weight interpolator and AGC on clk_half
 (614.4 MHz). It is hardened once and placed four times under the top
 (`ulbf_top`), which holds the clock divider, the reset sequence, 11 SRAMs,
 the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 (307.2 MHz).
 
-![Placed beam partition, registers coloured by unit: multiply-accumulate array red, interpolator orange, AGC green](runs/ulbf_beam_placed.png)
+![Routed beam partition, cells coloured by unit: multiply-accumulate array red, interpolator orange, AGC green](runs/ulbf_beam_final.png)
 
-The design is **not signed off**. The figures below come from commit
-`849ac2e` (flow and partition placement) and the sign-off runs named in
-each row.
+The design is **not signed off**. The partition's whole sign-off run gives
+SIGNOFF OPEN with one open item, and the top has not been routed. The
+figures below come from commit `3fd7265` and the runs named in each row;
+runs/ holds the records.
 
 ## Targets and results
 
-The targets are the specification's. A figure marked *open* has not been
+The targets are the specification's. *Open* marks a figure that no run has
 measured yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run | `signoff --only bench`, top |
+| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run | top bench |
 | Uplink throughput | 100% | 100% | top bench, `case=workload` |
 | Divider phase and latency over 20 release offsets | one value each | one value each | top bench, `test=divider` |
-| Setup at SS, clk_fast (813.8 ps) | no violation | -1.8 ps at placement, ideal clocks | beam-p1 |
-| Setup at SS, clk_half (1,627.6 ps) | no violation | +317.2 ps at placement | beam-p1 |
-| Setup at SS, clk_smp (3,255.2 ps) | no violation | +268.2 ps at placement | beam-p1 |
-| Hold at SS and FF | no violation | open | |
+| Setup at SS, partition, all clocks | no violation | +11.7 ps (clk_fast), extracted | partition sign-off, beam-r1 |
+| Hold at SS and FF, partition | no violation | +9.6 ps, extracted | partition sign-off, beam-r1 |
+| Setup at SS, top | no violation | met at placement, ideal clocks (+83 ps clk_fast) | top placement |
+| Hold at SS and FF, top; flat timing | no violation | open | |
+| Partition insertion (its share of 595 / 714 ps) | 250 ps | 166 to 169 ps at SS | beam-r1, `check-clock-beam` |
+| Skew within a clock and at crossings, partition | 100 ps (50 ps share) | 16.6 ps and 15.6 ps | `check-clock-beam` |
+| Skew and insertion across the hierarchy | 100 ps; 595 / 714 ps | open | |
 | Partition size | about 25,000 cells | 34,687 synthesized (WEIGHT_STAGES 1) | beam-p1 |
-| Partition starting utilization | 62% | 61.9% (64.0% after repair) | beam-p1 |
-| SLVT share | at most 32% | 0.0% of the partition | beam-p1 |
-| Skew, insertion, clock slew | 100 ps, 595 / 714 ps | open | |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | open | |
-| Top channels | at most 10 um | open | |
+| Top size, own cells | about 14,000 cells | 7,267 synthesized | `make top-synth` |
+| Partition starting utilization | 62% | 61.9% | `check-layout-beam` |
+| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, placed top |
+| SLVT share | at most 32% | 0.4% of the partition | `check-layout-beam` |
+| Static IR drop, partition share | 0.5% | passed | partition sign-off |
+| Static IR drop, top share | 2.5% | open | |
+| Partition power, workload run | | 19.7 mW | partition sign-off |
 | Coverage, lines and branches | 90% | passed at both levels | `signoff --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff --only mutants` |
 
 ## Status
 
-Closed: the specification and interface contract (doc/), the reference
-model and its cases, the RTL of both levels, both testbenches, lock,
-design, bench, coverage and mutants at both levels, and the partition flow
-through detailed placement with its floorplan checks and early sign-off.
+Closed:
+- the specification, the interface contract and the review records (doc/);
+- the reference model and its cases, both testbenches, and lock, design,
+  bench, coverage and mutants at both levels;
+- the partition through scan, clock tree, routing, GDS and hand-off views,
+  with a whole sign-off run that passes 25 checks;
+- the top's floorplan and placement, and early sign-off at both levels;
+- the project's own checks on the partition: four-state reset simulation,
+  scan shift through every chain, clock insertion and skew, layout figures.
 
-Open: the top's floorplan and placement, scan stitching, clock trees,
-routing, GDS, the hand-off views, a whole sign-off run at either level,
-flat timing, and the project's own scripts for clock skew, IR drop,
-four-state reset and scan shift simulation. Each miss stands in
-`signoff/pending` once a whole run has been made.
+Open, each listed in `signoff/pending`:
+- `ulbf_beam:rtl`: Yosys split two unpacked register arrays of the
+  interpolator into halves, so their names no longer match the RTL. The
+  arrays are packed in the RTL now; the partition has not been rerun on it.
+- The top's clock tree, routing and GDS, its whole sign-off run, flat
+  timing, the top's own scan chains (its four synchronizer flops have no
+  scan twin), and the project's checks across the hierarchy.
+- The open findings of the specification review (doc/design_review.rst,
+  section 4).
+
+Known weaknesses, found by mutants and review and not covered by a test:
+a clock inverted at a partition gate, which a zero-delay simulation cannot
+see; the power-on divider clear, which only removes unknowns; and a
+partition clock gate held on, which changes nothing at the ports.
 
 ## Use
 
-The tools the project needs are the machine's: the `signoff` command,
-Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3 with numpy and pytest. ASAP7 is used as installed under
-`$FLOW_HOME/platforms/asap7`.
+The tools the project needs are the machine's: the `signoff` command (the
+project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA,
+Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
+ASAP7 is used as installed under `$FLOW_HOME/platforms/asap7`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's function checks at both levels, the partition through placement with its checks, and early sign-off at both levels |
-| `make beam-place` | the partition through detailed placement in `build/ulbf_beam` |
+| `make ci` | the test command: model tests, sign-off's function checks at both levels, the partition through placement with its checks, early sign-off at both levels |
+| `make beam-views` | the partition through routing, GDS and hand-off views in `build/ulbf_beam` |
 | `make top-place` | the top through placement in `build/ulbf_top` |
-| `python3 tests/gen_cases.py --out tests/cases --weight-stages 1` | regenerate the bench cases from the reference model |
+| `make -k checks` | the project's own checks at both levels |
+| `signoff run signoff/ulbf_beam.toml` | the partition's whole sign-off run |
+| `python3 tests/gen_cases.py --out tests/cases --weight-stages 1` | the bench cases from the reference model |
 
 Documents: `doc/specification.rst` (function, clocks, resets, floorplan),
-`doc/interface.rst` (ports, registers, access rules), `doc/verification.rst`
-(model, cases and benches), `doc/flow.rst` (flow and partition floorplan),
-`doc/design_review.rst` (review findings and their fixes), and `runs/` (run
-table and records).
+`doc/interface.rst` (ports, registers, access rules),
+`doc/verification.rst` (model, cases, benches), `doc/flow.rst` (flow and
+partition floorplan), `doc/floorplan.rst` (top floorplan and power grid),
+`doc/checks.rst` (the project's own checks), `doc/design_review.rst`
+(review findings and fixes), and `runs/` (run table and records).
