@@ -61,11 +61,15 @@ view.cellview(handle).layout().assign(picture)
 view.cellview(handle).cell_name = "picture"
 view.clear_layers()
 
-for index, (_, colour) in enumerate(units):
+for index, (prefix, colour) in enumerate(units):
     properties = lay.LayerPropertiesNode()
     properties.source = f"{index + 1}/0@{handle + 1}"
     properties.fill_color = int(colour[1:], 16)
-    properties.frame_color = int(colour[1:], 16)
+    # Macros get a white frame so that abutted ones stay apart
+    if prefix.startswith(("u_beam", "u_bank", "u_schedule")):
+        properties.frame_color = 0xffffff
+    else:
+        properties.frame_color = int(colour[1:], 16)
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 
