@@ -420,8 +420,12 @@ reset synchronizers sit at the south end next to the clock pins. Plain
 channels between macros are at most 10 um wide.
 
 The sizes are derived by the floorplan scripts from the synthesized area.
-The first estimate is 0.11 um2 a cell and 10% for scan, so a partition core
-at 62% utilization is about 4,880 um2, or 49 x 99 um.
+The plan's first estimate was 0.11 um2 a cell and 10% for scan, so a
+partition core at 62% utilization of about 4,880 um2, or 49 x 99 um. The
+synthesized partition has 4,933 um2 of cells with scan flops, so its core
+at 62% is 63.1 x 126.4 um and the die 65.2 x 128.5 um (run beam-p1). The
+top's die follows at 184.8 x 258.9 um; its derivation is in the top
+floorplan document.
 
 9 Test
 ======
@@ -440,4 +444,23 @@ The bit-exact reference model (model/ulbf_model.py) follows sections 2 to
 11 Size
 =======
 
-To be filled from the first synthesis.
+The first synthesis of the partition gave the cell counts in the following
+table (run beam-p1). ``WEIGHT_STAGES`` is set to 1, the value nearest the
+planned 25,000 cells. The partition is still 39% over that estimate, since
+the 16 shared 12 x 10 multipliers and their carry-save accumulators take
+most of its cells, and the parameter moves the count by only about 1,000
+cells a stage.
+
+===============  ==========  ============  ========
+WEIGHT_STAGES    Cells       Area (um2)    Flops
+===============  ==========  ============  ========
+1                34,687      4,613         4,379
+2                36,026      4,850         4,709
+4                38,123      5,215         5,365
+===============  ==========  ============  ========
+
+The top's own logic synthesizes to 7,267 cells, against the planned 14,000.
+
+With one staged vector, a guard strobe whose vector arrives while the
+previous vector still waits for its ramp overflows the stage buffer, so
+consecutive weight switches must be at least one ramp apart.
