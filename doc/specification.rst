@@ -463,4 +463,4 @@ The top's own logic synthesizes to 7,267 cells, against the planned 14,000.
 
 With one staged vector, a guard strobe whose vector arrives while the
 previous vector still waits for its ramp overflows the stage buffer, so
-consecutive weight switches must be at least one ramp apart.
+at most one weight switch can wait while a ramp runs.
