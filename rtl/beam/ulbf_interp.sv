@@ -19,10 +19,10 @@ module ulbf_interp (
 
   localparam int COMPONENTS = 32;
 
-  logic [COMPONENTS-1:0][17:0] accumulator;
-  logic [COMPONENTS-1:0][14:0] step_size;
-  logic [COMPONENTS-1:0]       step_carry;
-  logic [COMPONENTS-1:0][9:0]  target;
+  logic signed [17:0] accumulator [COMPONENTS];
+  logic signed [14:0] step_size [COMPONENTS];
+  logic               step_carry [COMPONENTS];
+  logic        [9:0]  target [COMPONENTS];
   logic signed [18:0] adder_a [COMPONENTS];
   logic signed [18:0] adder_b [COMPONENTS];
   logic               adder_carry [COMPONENTS];

@@ -58,9 +58,10 @@ Closed:
   scan shift through every chain, clock insertion and skew, layout figures.
 
 Open, each listed in `signoff/pending`:
-- `ulbf_beam:rtl`: Yosys split two unpacked register arrays of the
-  interpolator into halves, so their names no longer match the RTL. The
-  arrays are packed in the RTL now; the partition has not been rerun on it.
+- `ulbf_beam:rtl`: Yosys split three unpacked register arrays of the
+  interpolator into halves, so their names no longer match the RTL. Packing
+  them changed synthesis enough that the incremental global route after
+  repair failed (run beam-r2), so that change was taken back.
 - The top's clock tree, routing and GDS, its whole sign-off run, flat
   timing, the top's own scan chains (its four synchronizer flops have no
   scan twin), and the project's checks across the hierarchy.
