@@ -21,8 +21,8 @@ and their buses cross the partitions on M6.
 The floorplan script derives every size below from the partition's outline,
 the SRAM's outline, the number of SRAMs and the top's synthesized cell
 area. It finds the macros by their master, never by a list of instances.
-The figures in this document are those of the first run at placement, with
-a partition abstract written from the partition's placed database.
+The figures in this document come from a run with the partition's
+hand-off views (its routed abstract and Liberty).
 
 2 Die size
 ==========
@@ -47,19 +47,19 @@ The main sizes are given in the following table.
 =============================  ======================  ==========================================
 Figure                         Value                   Derivation
 =============================  ======================  ==========================================
-Partition outline              65.718 x 129.330 um     partition abstract
+Partition outline              65.232 x 128.520 um     partition abstract
 SRAM outline                   16.720 x 42.000 um      fakeram_256x64
-North partition origin         y = 129.408 um          129.330 um up to the 0.192 um grid
-Die height                     258.930 um              129.408 + 129.330 um up to a whole row
+North partition origin         y = 128.640 um          128.520 um up to the 0.192 um grid
+Die height                     257.310 um              128.640 + 128.520 um up to a whole row
 SRAM column                    6 SRAMs, 253.92 um      6 x 42 um + 5 gaps of 0.384 um
 Logic channel                  9.936 um                the minimum, above the area need (6.7 um)
 Spine width                    53.352 um               2 channels + 2 columns + rounding
-Die width                      184.788 um              2 x 65.718 + 53.352 um
-Die area                       47,847 um2
+Die width                      183.816 um              2 x 65.232 + 53.352 um
+Die area                       47,298 um2
 =============================  ======================  ==========================================
 
 The first estimate of the architecture plan (185 x 205 um) took a
-partition of 49 x 99 um. The partition came out at 65.7 x 129.3 um, which
+partition of 49 x 99 um. The partition came out at 65.2 x 128.5 um, which
 makes the die taller, and the taller spine holds the SRAMs in two columns
 of six in place of three of four, which keeps the width.
 
@@ -73,10 +73,30 @@ A column holds as many SRAMs as fit in the die height less 0.96 um at each
 end, with 0.384 um between neighbours (6 here). The number of columns is
 the SRAM count over that (2). The columns stand back to back: the west
 column is placed R0 with its pins facing the west channel, and the east
-column MY with its pins facing the east channel. The SRAMs fill the slots
-by rows from the north end, so the ten codebook macros take the five north
-rows and the schedule SRAM the south end of the west column. The south
-slot of the east column stays free.
+column MY with its pins facing the east channel.
+
+Word w of both codebook banks feeds one bank multiplexer. The SRAMs
+therefore fill the columns one after the other from the north end, in the
+order of word and then bank, so that the two macros of a word stand one
+above the other and their read data meet in the channel beside them. The
+west column holds words 0 to 2 and the east column words 3 and 4, with
+the schedule SRAM below them. The south slot of the east column stays
+free. The placement is given in the following table.
+
+====  ======================================  ======================================
+Row   West column (R0)                        East column (MY)
+====  ======================================  ======================================
+1     u_bank0_ram0                            u_bank0_ram3
+2     u_bank1_ram0                            u_bank1_ram3
+3     u_bank0_ram1                            u_bank0_ram4
+4     u_bank1_ram1                            u_bank1_ram4
+5     u_bank0_ram2                            u_schedule_ram
+6     u_bank1_ram2                            free (clock and reset logic)
+====  ======================================  ======================================
+
+A first placement filled the slots by rows, alternating the columns. Every
+word then had one bank in each column, and its read data crossed the
+spine to the multiplexer.
 
 3.2 Channels
 ------------
@@ -97,13 +117,41 @@ Channel                                  Width         Faced by
 West partitions to west SRAM column      9.936 um      partition pins, SRAM pins (logic)
 Between the SRAM columns                 0.020 um      backs of both columns (plain)
 East SRAM column to east partitions      9.956 um      SRAM pins, partition pins (logic)
-Between north and south partitions       0.078 um      no pins (plain)
+Between north and south partitions       0.120 um      no pins (plain)
 Between SRAMs in a column                0.384 um      no pins (plain)
 Free slot, south of the east column      26.696 um     clock and reset logic (logic area)
 =======================================  ============  =======================================
 
 Every channel between macros is at most 10 um wide. The free slot is a
 logic area, not a channel.
+
+3.3 Crossings of the SRAM columns
+---------------------------------
+
+The SRAMs block M1 to M4, so a net from one logic channel to the other
+crosses the columns on M6, the only horizontal layer above them. The
+broadcast of the samples, the write data of the SRAMs and the weight
+buses all cross there. Repair buffers such a net by distance, which splits
+its loads into groups that cross the columns once each: the samples
+crossed twice, once for the north and once for the south partitions.
+
+The resize stage therefore gives every net with two or more loads beyond
+the columns one buffer in the far channel, 1.5 um from the column edge,
+which drives all of those loads, so that the net crosses once. The
+buffers that timing-driven placement keeps are removed first, since they
+split the same nets. The nets that reach across the columns after
+placement are counted in the following table.
+
+===========================================  =================  ==============
+Placement                                    Nets across        Of them, buses
+===========================================  =================  ==============
+Slots by rows, repair buffers only           1,680              smp_data 766
+Slots by word, one buffer for each crossing  1,060              smp_data 0
+===========================================  =================  ==============
+
+A net with a single load beyond the columns crosses once anyway and is
+left alone. Most of the 298 logic nets that still cross belong to the
+weight multiplexers, whose inputs come from both columns.
 
 4 Pins
 ======
@@ -151,7 +199,51 @@ partitions start at 119.070 um), and the clock and reset cells
 y = 6.5 um. The rows of the spine are 21.9% full after placement and
 repair.
 
-6 Power grid
+6 Clock distribution
+====================
+
+The test clock mux and the three clock gates stand at the south end of the
+spine, beside the clk_fast pin. The tree builder would move them towards
+their sinks, into the middle of the spine, so they are held in place while
+it runs. It builds the register trees only: the partition and SRAM clock
+pins are taken off their nets first, because the builder gives macros a
+tree of their own that it does not balance against the registers.
+
+Each gate then drives two roots beside it, one for its four partition pins
+and one for its register tree, so that every gate carries the same load.
+A partition trunk runs from its root to one buffer in each side channel,
+halfway between the north and south partition pins, and from there to the
+two pins. The registers on the root ahead of the gates (phase counter,
+sysref aligner and root reset synchronizers) get a root of their own
+beside the test clock mux, since at the root's early arrival each of their
+paths into a gated domain would need some 300 ps of hold delay.
+
+Balance buffers (BUFx4, about 20 ps each at SS) are then added behind the
+roots. Every partition pin is brought to one common arrival, the latest
+pin. Each register tree is brought to that arrival plus the partition's
+own insertion behind its clock pin, the mean of the shortest and longest
+tree in the partition's Liberty view, so that the top's registers sit with
+the partition's registers. Each SRAM clock pin hangs on the register tree
+one level above its leaves, through a buffer of its own beside the pin.
+
+The arrivals at SS after the clock tree stage are given in the following
+table, in ps from the clk_fast pin.
+
+==============  ================  =================  =================
+Clock           Partition pins    Partition (view)   Top registers
+==============  ================  =================  =================
+clk_fast        262 to 264        150                427 (root 433)
+clk_half        279 to 282        149                423
+clk_smp         257 to 258        154                423
+==============  ================  =================  =================
+
+The SRAM clock pins arrive at 472 to 518 ps, later than the registers
+around them. The flow times the registers behind the always-open clk_fast
+gate with a clock of its own that starts at the gate's output. It gives
+that clock the way from the clk_fast pin to the gate as source latency
+(120 ps), measured on the built tree.
+
+7 Power grid
 ============
 
 The partition has follow-pin rails on M1 and M2 and straps on M5, which
@@ -181,10 +273,10 @@ between M8 and M9 a cut pitch of 0.114 um, since the grid generator's
 default arrays are denser than the kit's deck allows. The via stacks onto
 the partitions use the 0.078 um pitch too.
 
-7 Bumps and IR drop
+8 Bumps and IR drop
 ===================
 
-7.1 Bumps
+8.1 Bumps
 ---------
 
 The top is fed from an assumed bump array with a 50 um pitch for each
@@ -203,7 +295,7 @@ VSS     15     90             2
 The power-grid stage writes these source points in the form of a sign-off
 [power] table, for the drop analysis to be fed where the pads are.
 
-7.2 IR-drop split
+8.2 IR-drop split
 -----------------
 
 The static drop limit is 3% of the supply for each rail. It is shared out
@@ -220,17 +312,38 @@ Every SRAM counts as active at 3 mW, which puts 33 mW into the spine
 (13,814 um2) before its logic, or 2.4 W/mm2. The drop itself has not been
 analysed yet.
 
-8 Status
+9 Status
 ========
 
-The floorplan, power grid, pins, taps, global and detailed placement have
-been run, with a temporary partition abstract, and the placement passes
-the legalizer's check. Every clock meets setup at SS after placement.
+The flow has been run from the floorplan to GDS with the partition's
+hand-off views. The results of the stages are given in the following
+table. Timing up to global routing is on estimated parasitics, and the
+final figures are on the extracted ones.
 
-Global routing has been tried once, on an earlier placement, and stopped
-after 24 rounds of overflow removal (25 minutes). The overflow fell from
-8,458 to 630 in 19 rounds, then swung between 1,279 and 2,672. At the last
-round 1,116 of 1,279 lay in the horizontal direction over the SRAM columns,
-where M6 is the only horizontal layer, and the via stacks under the M8
-straps leave it only part of its tracks. Clock tree, routing, extraction
-and the drop analysis have not been run.
+=============  ===================================================================
+Stage          Result
+=============  ===================================================================
+Placement      setup met at SS, rows of the spine about 22% full
+Clock tree     770 endpoints with hold misses repaired with 1,437 buffers
+Global route   no overflow after 22 rounds (12 minutes), 99 more hold buffers
+Detail route   1 violation left at the end (M2 spacing to u_beam3), 20 minutes
+Final          setup -50.2 ps at SS (clk_smp to the partition clk_fast gate
+               enable), hold -12.0 ps at FF (clk_smp)
+=============  ===================================================================
+
+The remaining router violation is an M2 wire of a signal net 13 nm from
+the west edge of u_beam3, whose abstract blocks M2 whole. With extracted
+parasitics the top's registers arrive 80 to 90 ps later than the clock
+tree stage estimated (clk_half 506 ps and clk_smp 517 ps mean at SS),
+and they spread over 102 ps (clk_half) and 62 ps (clk_smp), against
+50 ps. The paths from the top's run and reset registers to the enable of
+the partition clock gates, which is timed in one clk_fast period, lose
+that difference. The balance must therefore be measured on routed
+parasitics.
+
+The worst hold miss before repair was the sysref input register
+(-54 ps at SS). The SRAM clock pins arrive 50 to 95 ps after the
+registers around them, which adds to the hold delay needed on the SRAM
+inputs, but the buffers have not been counted by endpoint. The kit ships
+no layout for fakeram_256x64, so the SRAMs are empty cells in the GDS.
+Sign-off, the drop analysis and the flat timing have not been run.

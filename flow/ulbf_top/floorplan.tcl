@@ -72,7 +72,20 @@ proc by_name {insts} {
   return $sorted
 }
 set partitions [by_name $partitions]
-set codebook   [by_name $codebook]
+
+# Word w of both banks meets in one bank multiplexer, so the two macros of a
+# word are kept together, ordered by word and then by bank.
+proc by_word {insts} {
+  set keyed {}
+  foreach inst $insts {
+    if {![regexp {bank(\d+)_ram(\d+)} [$inst getName] -> bank word]} {
+      error "codebook macro [$inst getName] has no bank and word in its name"
+    }
+    lappend keyed [list $word $bank $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+set codebook [by_word $codebook]
 set srams [concat $codebook $schedule]
 
 if {[llength $partitions] != 4} {
@@ -198,12 +211,13 @@ foreach inst $partitions {
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Filled by rows from the north end, so the codebook banks take the north
-# and the schedule SRAM the south end of the spine.
+# Filled column by column from the north end, so both macros of a word
+# stand one above the other on the same channel, and the schedule SRAM
+# takes the last slot above the free one.
 set slot 0
 foreach inst $srams {
-  set row    [expr {$slot / $columns}]
-  set column [expr {$slot % $columns}]
+  set row    [expr {$slot % $column_rows}]
+  set column [expr {$slot / $column_rows}]
   set y [expr {$column_bottom + $column_height - $sram_height \
                - $row * ($sram_height + $floorplan_sram_gap)}]
   place_macro -macro_name [$inst getName] \

@@ -32,6 +32,87 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Crossings of the SRAM columns
+# ----------------------------------------------------------------------------
+
+# The buffers that timing-driven placement kept split the broadcast nets by
+# distance, so that each group crossed the columns on its own. They are
+# removed first. An empty list would strip every buffer in the design.
+set placement_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match place* [$inst getName]]} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+if {[llength $placement_buffers] > 0} {
+  remove_buffers {*}$placement_buffers
+}
+
+# M6 is the only horizontal layer over the SRAM columns, so every net should
+# cross them once. A net with two or more loads beyond the columns gets one
+# buffer in the far channel for all of them, ahead of repair, which would
+# otherwise split the loads by distance and cross once for each group.
+set dbu [$block getDbUnitsPerMicron]
+set columns_x0 {}
+set columns_x1 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend columns_x0 [expr {double([$box xMin]) / $dbu}]
+    lappend columns_x1 [expr {double([$box xMax]) / $dbu}]
+  }
+}
+set columns_x0 [tcl::mathfunc::min {*}$columns_x0]
+set columns_x1 [tcl::mathfunc::max {*}$columns_x1]
+set centre [expr {($columns_x0 + $columns_x1) / 2}]
+
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" || [regexp -nocase {^clk} [$mterm getName]]} {
+      set driver {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } else {
+      lappend loads [list "[[$iterm getInst] getName]/[$mterm getName]" {*}$point]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign $driver driver_x driver_y
+  set far_west [expr {$driver_x > $centre}]
+  set far {}
+  foreach load $loads {
+    if {([lindex $load 1] < $centre) == $far_west} {
+      lappend far $load
+    }
+  }
+  if {[llength $far] < 2} {
+    continue
+  }
+
+  set far_y [lmap load $far {lindex $load 2}]
+  set y [expr {min(max($driver_y, [tcl::mathfunc::min {*}$far_y]), [tcl::mathfunc::max {*}$far_y])}]
+  set x [expr {$far_west ? $columns_x0 - $crossing_inset : $columns_x1 + $crossing_inset}]
+  set pins [lmap load $far {sta::find_pin [lindex $load 0]}]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $kit_port_buffer \
+    -location [list $x $y] -buffer_name crossing_$crossings
+  incr crossings
+}
+puts "crossing buffers: $crossings"
+
+# ----------------------------------------------------------------------------
 # Ties, slew, capacitance and fanout
 # ----------------------------------------------------------------------------
 

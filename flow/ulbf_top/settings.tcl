@@ -100,6 +100,11 @@ set place_fences {
 set place_strip_width      6.480
 set place_south_height     8.100
 
+# Buffers that carry a net across the SRAM columns stand this far into the
+# far channel.
+set sram_master            fakeram_256x64
+set crossing_inset         1.500
+
 set route_signal_layers    M2-M7
 set route_clock_layers     M4-M7
 set place_density          0.60
@@ -107,6 +112,45 @@ set place_padding          1
 set repair_setup_margin    0
 # Repair's utilization counts the macros, which cover most of the core.
 set repair_max_utilization 95
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set timing_corners         {SS FF}
+set cts_root_buffer        BUFx12_ASAP7_75t_L
+set cts_buffers            {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_held_cells         {u_clock_gen.*}
+
+# Partition pins: a trunk buffer beside each gate and one in each side
+# channel, this far in from the partition edge
+set cts_trunk_buffer       BUFx12_ASAP7_75t_L
+set trunk_inset            3.000
+
+# Balance buffers and the delay that one of them adds at SS (ps)
+set cts_balance_cell       BUFx4_ASAP7_75t_L
+set cts_balance_step       20
+set cts_balance_limit      200
+
+set repair_hold_margin     10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back from the global router for the detailed one. M6 over
+# the SRAM columns carries only straight crossings, with no pins to reach,
+# so it keeps almost all of its tracks.
+set route_adjustments {
+  M2  0.30
+  M3  0.25
+  M4  0.20
+  M5  0.15
+  M6  0.05
+  M7  0.05
+}
+set route_congestion_iterations 30
+set route_end_iteration    64
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -14,9 +14,12 @@ proc top_read_macro_lef {} {
 }
 
 # The SRAM has one view, which serves every corner.
-proc top_read_liberty {} {
-  flow_read_liberty
-  foreach corner $::flow_corners {
+proc top_read_liberty {{corners {}}} {
+  if {$corners eq ""} {
+    set corners $::flow_corners
+  }
+  flow_read_liberty $corners
+  foreach corner $corners {
     read_liberty -corner $corner $::env(TOP_SRAM_LIB)
     read_liberty -corner $corner $::env(TOP_BEAM_LIB_$corner)
   }
@@ -31,6 +34,7 @@ proc top_read_liberty {} {
 # leave the registers behind it unclocked. Each such gate gets a generated
 # clock of its own here, named after its output net, so that placement and
 # repair see those paths. Sign-off times them through the gate from the SDC.
+set top_flow_clocks {}
 proc top_clock_open_gates {} {
   set primary {}
   foreach clock [all_clocks] {
@@ -67,6 +71,10 @@ proc top_clock_open_gates {} {
     }
     set clock_name [get_full_name [get_nets -of_objects $output]]
     create_generated_clock -name $clock_name -source $source -divide_by 1 $output
+    lappend ::top_flow_clocks $clock_name
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [get_clocks $clock_name]
+    }
     lassign [dict get $::flow_clock_uncertainty [get_name [lindex $primary 0]]] setup hold
     set_clock_uncertainty -setup $setup [get_clocks $clock_name]
     set_clock_uncertainty -hold $hold [get_clocks $clock_name]
@@ -74,13 +82,69 @@ proc top_clock_open_gates {} {
   }
 }
 
+# Latest rising arrival at a pin at one corner, in ps
+proc top_rise_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set latest {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [split [$path tag]] 1] ne $corner} {
+      continue
+    }
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no clock reaches [get_full_name $pin] at $corner"
+  }
+  return $latest
+}
+
+# A clock defined here starts at its gate's output, without the way from
+# the clk_fast pin to the gate. Once the tree is built, that way is given to
+# it as source latency: the arrival at the gate's clock pin plus the delay
+# of an identical gate whose clock the SDC defines. The late value is the
+# slow corner's and the early value the fast corner's, as the timer mixes
+# them for the SDC's own generated clocks.
+proc top_flow_clock_latency {corners} {
+  set reference {}
+  foreach clock [all_clocks] {
+    set source [get_full_name [lindex [get_property $clock sources] 0]]
+    if {[get_name $clock] ni $::top_flow_clocks && [string match */GCLK $source]} {
+      set reference [string range $source 0 end-5]
+    }
+  }
+  if {$reference eq ""} {
+    error "no clock gate with an SDC clock to take the gate delay from"
+  }
+  foreach name $::top_flow_clocks {
+    set clock [get_clocks $name]
+    set gate [string range [get_full_name [lindex [get_property $clock sources] 0]] 0 end-5]
+    set_clock_latency -source 0 $clock
+    set latency {}
+    foreach corner [list [lindex $corners 0] [lindex $corners end]] {
+      set delay [expr {[top_rise_arrival [sta::find_pin $reference/GCLK] $corner]
+                       - [top_rise_arrival [sta::find_pin $reference/CLK] $corner]}]
+      lappend latency [expr {[top_rise_arrival [sta::find_pin $gate/CLK] $corner] + $delay}]
+    }
+    set_clock_latency -source -late  [lindex $latency 0] $clock
+    set_clock_latency -source -early [lindex $latency 1] $clock
+    puts [format "flow clock %s source latency %.1f ps late, %.1f ps early" $name {*}$latency]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 
-proc top_open {odb} {
+proc top_open {odb {corners {}}} {
   read_db $odb
-  top_read_liberty
+  top_read_liberty $corners
   set_dont_use [join $::kit_dont_use]
   flow_read_sdc $::sdc_func
   top_clock_open_gates

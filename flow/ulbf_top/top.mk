@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk -- ulbf_top synthesis, floorplan and placement
+# top.mk -- ulbf_top flow from synthesis to GDS
 # ============================================================================
 
 # Targets for the top level:
@@ -8,6 +8,11 @@
 #   make top-place          every stage through detailed placement
 #   make top-<stage>        one stage and those before it (floorplan, pdn,
 #                           pins, taps, global-place, resize)
+#   make top-cts            clock trees, partition clock pins, repair
+#   make top-global-route   global routing and repair
+#   make top-detail-route   detailed routing
+#   make top-final          fill, final database, DEF, netlist and SPEF
+#   make top-gds            GDS with the partition's layout merged
 #   make top-report         setup per clock at the slow corner
 
 TOP_BUILD    := build/ulbf_top
@@ -117,8 +122,42 @@ $(eval $(call top_stage,global_place,flow/ulbf_top/global_place.tcl,$(TOP_BUILD)
 $(eval $(call top_stage,resized,flow/ulbf_top/resize.tcl,$(TOP_BUILD)/global_place.odb))
 $(eval $(call top_stage,placed,flow/ulbf_top/detail_place.tcl,$(TOP_BUILD)/resized.odb))
 
+# ----------------------------------------------------------------------------
+# Clock tree to final database
+# ----------------------------------------------------------------------------
+
+$(eval $(call top_stage,cts,flow/ulbf_top/cts.tcl,$(TOP_BUILD)/placed.odb))
+$(eval $(call top_stage,global_route,flow/ulbf_top/global_route.tcl,$(TOP_BUILD)/cts.odb))
+$(eval $(call top_stage,detail_route,flow/ulbf_top/detail_route.tcl,$(TOP_BUILD)/global_route.odb))
+$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/detail_route.odb))
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The partition's layout comes from its hand-off. The kit ships no layout
+# for fakeram_256x64, so the SRAMs stay empty cells.
+TOP_BEAM_GDS := build/ulbf_beam/views/ulbf_beam.gds
+TOP_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.def FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/final.def $(TOP_BEAM_GDS) $(TOP_BEAM_LEF) flow/ulbf_top/stream_gds.py \
+	  flow/common/platform.tcl -- "tools=$(KLAYOUT_VERSION)"
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
+	@$(TOP_RUN) gds env $(TOP_ENV) $(TOP_PYTHON) flow/ulbf_top/stream_gds.py \
+	  --def $(TOP_BUILD)/final.def --top ulbf_top --out $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	    --gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(TOP_SRAM_LEF) --lef $(TOP_BEAM_LEF) --gds $(TOP_BEAM_GDS) --empty fakeram_256x64
+
 .PHONY: top-synth top-abstract top-floorplan top-pdn top-pins top-taps \
-        top-global-place top-resize top-place top-report clean-top
+        top-global-place top-resize top-place top-report clean-top \
+        top-cts top-global-route top-detail-route top-final top-gds
 top-synth:        $(TOP_BUILD)/synth.v
 top-abstract:     $(TOP_VIEW_DEPS)
 top-floorplan:    $(TOP_BUILD)/floorplan.odb
@@ -128,6 +167,11 @@ top-taps:         $(TOP_BUILD)/taps.odb
 top-global-place: $(TOP_BUILD)/global_place.odb
 top-resize:       $(TOP_BUILD)/resized.odb
 top-place:        $(TOP_BUILD)/placed.odb
+top-cts:          $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-detail-route: $(TOP_BUILD)/detail_route.odb
+top-final:        $(TOP_BUILD)/final.odb
+top-gds:          $(TOP_BUILD)/final.gds
 
 top-report: $(TOP_BUILD)/placed.odb
 	@$(TOP_RUN) report env $(TOP_ENV) $(TOP_OPENROAD) flow/ulbf_top/report.tcl

@@ -1,0 +1,520 @@
+# ============================================================================
+# cts.tcl -- ulbf_top clock trees, partition clock pins and repair
+# ============================================================================
+
+source flow/ulbf_top/setup.tcl
+
+top_open $build/placed.odb $timing_corners
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set balance_corner [lindex $timing_corners 0]
+
+# Instance names keep their escapes in the database, so pins are found by
+# their exact path rather than by pattern. Pins are connected through the
+# timer's commands, since a change made in the database alone leaves the
+# parasitics estimate inconsistent (EST-0104).
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# insert_buffer appends a number to the name that it is given, so the new
+# buffer is found as the driver of one of its loads.
+proc buffer_before {pin} {
+  return [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off their nets
+# ----------------------------------------------------------------------------
+
+# The tree builder gives the SRAMs and the partitions a macro tree of their
+# own, which it does not balance against the registers. Their clock pins
+# are taken off the nets here and joined again once the register trees
+# stand.
+set partition_pins [dict create]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp -nocase {^clk} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {[$master getName] eq $sram_master} {
+      lappend sram_pins [list $iterm [$net getName]]
+    } else {
+      dict lappend partition_pins [$net getName] $iterm
+    }
+    disconnect_pin [$net getName] [sta_pin $iterm]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The builder moves the clock gates and the test clock mux towards their
+# sinks, into the middle of the spine, so they are held at the south end
+# next to the clock pins while it runs.
+set held {}
+foreach inst [$block getInsts] {
+  foreach pattern $cts_held_cells {
+    if {[string match $pattern [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+      break
+    }
+  }
+}
+
+# The builder's dummy loads are RVT inverters, and clock cells must be LVT
+# or SLVT. The non-default rules of the root nets stop repair_timing later
+# (ODB-0445).
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable \
+  -apply_ndr none \
+  -dont_use_dummy_load
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partition clock trunks
+# ----------------------------------------------------------------------------
+
+# Each gate drives its four partition pins through a trunk of its own: a
+# root beside the gate and one branch buffer in each side channel, halfway
+# between the north and south pins, so that the four paths match. The
+# register tree gets a root beside the gate too, so that every gate drives
+# the same two local loads whatever is added behind them.
+set centre_x [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
+set trunk_roots    [dict create]
+set register_roots [dict create]
+foreach gate_net [dict keys $partition_pins] {
+  set net  [$block findNet $gate_net]
+  set pins [dict get $partition_pins $gate_net]
+  lassign [iterm_xy [net_driver $net]] gate_x gate_y
+
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  insert_buffer -net $gate_net -load_pins $loads -buffer_cell $cts_trunk_buffer \
+    -location [list $gate_x $gate_y] -buffer_name registers_$gate_net
+  set root [buffer_before [lindex $loads 0]]
+  dict set register_roots $gate_net [$root getName]
+  [[$root findITerm Y] getNet] setSigType CLOCK
+
+  foreach iterm $pins {
+    connect_pin $gate_net [sta_pin $iterm]
+  }
+  estimate_parasitics -placement
+
+  insert_buffer -net $gate_net -load_pins [lmap iterm $pins {sta_pin $iterm}] \
+    -buffer_cell $cts_trunk_buffer -location [list $gate_x $gate_y] -buffer_name trunk_$gate_net
+  set root [buffer_before [sta_pin [lindex $pins 0]]]
+  dict set trunk_roots $gate_net [$root getName]
+  set trunk_net [[$root findITerm Y] getNet]
+  $trunk_net setSigType CLOCK
+
+  foreach side {west east} {
+    set side_pins {}
+    set sum_y 0.0
+    foreach iterm $pins {
+      lassign [iterm_xy $iterm] x y
+      if {($x < $centre_x) == ($side eq "west")} {
+        lappend side_pins $iterm
+        set sum_y [expr {$sum_y + $y}]
+        set edge_x $x
+      }
+    }
+    set x [expr {$side eq "west" ? $edge_x + $trunk_inset : $edge_x - $trunk_inset}]
+    insert_buffer -net [$trunk_net getName] -load_pins [lmap iterm $side_pins {sta_pin $iterm}] \
+      -buffer_cell $cts_trunk_buffer -location [list $x [expr {$sum_y / [llength $side_pins]}]] \
+      -buffer_name trunk_${gate_net}_$side
+    [[lindex $side_pins 0] getNet] setSigType CLOCK
+  }
+}
+
+# Root registers (phase counter, sysref aligner, root reset synchronizers)
+# feed the gated domains. Left at the root's early arrival, each of their
+# paths into a gated register would need some 300 ps of hold delay, so their
+# tree gets a root beside the test clock mux and is later delayed to the
+# gated registers like the others.
+proc subtree_has_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[string match BUF* $master] && [subtree_has_gate [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gate_clock_pin [[[net_driver [$block findNet [lindex [dict keys $partition_pins] 0]]] getInst] findITerm CLK]
+set root_net [$gate_clock_pin getNet]
+while {[string match BUF* [[[[net_driver $root_net] getInst] getMaster] getName]]} {
+  set root_net [[[[net_driver $root_net] getInst] findITerm A] getNet]
+}
+set loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match BUF* [[$inst getMaster] getName]] && [subtree_has_gate [[$inst findITerm Y] getNet]]} {
+    continue
+  }
+  lappend loads [sta_pin $iterm]
+}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    set root_clock [get_name $clock]
+  }
+}
+insert_buffer -net [$root_net getName] -load_pins $loads -buffer_cell $cts_trunk_buffer \
+  -location [iterm_xy [net_driver $root_net]] -buffer_name registers_root
+set root_registers [buffer_before [lindex $loads 0]]
+[[$root_registers findITerm Y] getNet] setSigType CLOCK
+
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+top_flow_clock_latency $timing_corners
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# The partition's own insertion behind a clock pin is the mean of the
+# view's shortest and longest tree at the slow corner.
+proc view_insertion {pin_name} {
+  set channel [open $::env(TOP_BEAM_LIB_[lindex $::timing_corners 0])]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "the partition view has no pin $pin_name"
+  }
+  set section [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $kind]
+    if {![regexp $pattern $section -> value]} {
+      error "the partition view gives no $kind clock tree insertion for $pin_name"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+set gate_clock [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set gate_clock [get_full_name $source] [get_name $clock]
+  }
+}
+
+set branches [dict create]
+dict for {gate_net pins} $partition_pins {
+  set driver [net_driver [$block findNet $gate_net]]
+  set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  dict set branches $gate_net clock [dict get $gate_clock $source]
+  dict set branches $gate_net insertion [view_insertion [[[lindex $pins 0] getMTerm] getName]]
+}
+
+# Arrivals from the clk_fast pin: at a partition pin, and the mean over a
+# clock's own registers
+proc pin_latency {iterm gate_net corner} {
+  return [top_rise_arrival [sta_pin $iterm] $corner]
+}
+
+proc register_latency {clock corner} {
+  return [mean_clock_arrival $clock $corner]
+}
+
+proc pin_arrivals {} {
+  set arrivals [dict create]
+  dict for {gate_net pins} $::partition_pins {
+    foreach iterm $pins {
+      dict set arrivals $iterm [pin_latency $iterm $gate_net $::balance_corner]
+    }
+  }
+  return $arrivals
+}
+
+# The common arrival at the partition pins is the latest pin, or later if a
+# register tree already reaches past its partition's registers.
+set arrivals [pin_arrivals]
+set common [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {gate_net branch} $branches {
+  set registers [register_latency [dict get $branch clock] $balance_corner]
+  set common [expr {max($common, $registers - [dict get $branch insertion])}]
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Early branches are delayed with buffers: a whole trunk while all four of
+# its pins are early, then each pin alone.
+set pads 0
+proc pad {net load_pins location} {
+  if {$::pads >= $::cts_balance_limit} {
+    error "balancing the clocks took more than $::cts_balance_limit buffers"
+  }
+  insert_buffer -net $net -load_pins $load_pins -buffer_cell $::cts_balance_cell \
+    -location $location -buffer_name clock_pad
+  set buffer [buffer_before [lindex $load_pins 0]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  incr ::pads
+  estimate_parasitics -placement
+  return [$buffer getName]
+}
+
+# Pads go behind the roots, so the gates keep their loads.
+proc root_loads {name} {
+  set loads {}
+  set net [[[ord::get_db_block] findInst $name] findITerm Y]
+  foreach iterm [[$net getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  return $loads
+}
+
+set step $cts_balance_step
+dict for {gate_net pins} $partition_pins {
+  set location [iterm_xy [net_driver [$block findNet $gate_net]]]
+  set root [dict get $trunk_roots $gate_net]
+  while {1} {
+    set arrivals [pin_arrivals]
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $pins {dict get $arrivals $iterm}]]
+    if {$common - $earliest < 1.5 * $step} {
+      break
+    }
+    set net [[[$block findInst $root] findITerm Y] getNet]
+    pad [$net getName] [root_loads $root] $location
+  }
+}
+
+foreach gate_net [dict keys $partition_pins] {
+  foreach iterm [dict get $partition_pins $gate_net] {
+    while {1} {
+      set arrival [pin_latency $iterm $gate_net $balance_corner]
+      if {$common - $arrival < $step / 2} {
+        break
+      }
+      pad [[$iterm getNet] getName] [sta_pin $iterm] [iterm_xy $iterm]
+    }
+  }
+}
+
+# Register trees are delayed between the gate and the tree's root until
+# their mean arrival meets the partition registers behind the pins.
+dict for {gate_net branch} $branches {
+  set clock  [dict get $branch clock]
+  set target [expr {$common + [dict get $branch insertion]}]
+  set location [iterm_xy [net_driver [$block findNet $gate_net]]]
+  set root [dict get $register_roots $gate_net]
+  while {$target - [register_latency $clock $balance_corner] >= $step / 2} {
+    set net [[[$block findInst $root] findITerm Y] getNet]
+    pad [$net getName] [root_loads $root] $location
+  }
+}
+
+dict for {gate_net pins} $partition_pins {
+  if {[[[lindex $pins 0] getMTerm] getName] eq $root_clock} {
+    set target [expr {$common + [dict get $branches $gate_net insertion]}]
+  }
+}
+set location [iterm_xy [net_driver $root_net]]
+while {$target - [register_latency $root_clock $balance_corner] >= $step / 2} {
+  set net [[$root_registers findITerm Y] getNet]
+  pad [$net getName] [root_loads [$root_registers getName]] $location
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Each SRAM joins the register tree one level above its leaves, at the
+# nearest buffer, through a buffer of its own beside its clock pin. It is
+# then clocked about with the registers around it, without loading the
+# branch that they hang on.
+proc tree_leaves {net skip} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [$inst getName] eq $skip} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $sram_pins {
+  lassign $entry iterm gate_net
+  lassign [iterm_xy $iterm] pin_x pin_y
+  set skip [expr {[dict exists $trunk_roots $gate_net] ? [dict get $trunk_roots $gate_net] : ""}]
+  set best {}
+  set parents {}
+  foreach leaf [tree_leaves [$block findNet $gate_net] $skip] {
+    set parent [[[[net_driver $leaf] getInst] findITerm A] getNet]
+    if {$parent ni $parents} {
+      lappend parents $parent
+    }
+  }
+  foreach net $parents {
+    lassign [iterm_xy [net_driver $net]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $gate_net for [[$iterm getInst] getName]"
+  }
+  connect_pin [sta::find_net [$best getName]] [sta_pin $iterm]
+  estimate_parasitics -placement
+  pad [$best getName] [list [sta_pin $iterm]] [list $pin_x $pin_y]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+set channel [open $build/reports/cts_clocks.txt w]
+puts $channel [format "%-10s %8s %10s %10s %10s" clock corner "pins (ps)" "view (ps)" "regs (ps)"]
+foreach corner $timing_corners {
+  dict for {gate_net branch} $branches {
+    set pins [lmap iterm [dict get $partition_pins $gate_net] {pin_latency $iterm $gate_net $corner}]
+    puts $channel [format "%-10s %8s %4.0f..%4.0f %10.1f %10.1f" [dict get $branch clock] $corner \
+      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [dict get $branch insertion] \
+      [register_latency [dict get $branch clock] $corner]]
+  }
+}
+puts $channel ""
+puts $channel [format "%-32s %10s" "pin" "SS (ps)"]
+dict for {gate_net pins} $partition_pins {
+  foreach iterm $pins {
+    puts $channel [format "%-32s %10.1f" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      [pin_latency $iterm $gate_net $balance_corner]]
+  }
+}
+foreach entry $sram_pins {
+  set iterm [lindex $entry 0]
+  puts $channel [format "%-32s %10.1f" "[[$iterm getInst] getName]/clk" \
+    [top_rise_arrival [sta_pin $iterm] $balance_corner]]
+}
+puts $channel ""
+puts $channel [format "%-32s %10d" "common pin arrival target" [expr {round($common)}]]
+puts $channel [format "%-32s %10d" "balance buffers" $pads]
+close $channel
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now.
+set ::clock_tree_built 1
+flow_read_sdc $sdc_func
+top_clock_open_gates
+estimate_parasitics -placement
+top_flow_clock_latency $timing_corners
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -max_utilization $repair_max_utilization
+
+repair_timing -setup \
+  -setup_margin $repair_setup_margin \
+  -max_utilization $repair_max_utilization
+
+repair_timing -hold \
+  -hold_margin $repair_hold_margin \
+  -max_utilization $repair_max_utilization
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+flow_report_timing $build/reports/cts_timing.txt $timing_corners
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $build/reports/cts_paths.txt
+file delete $build/reports/cts_skew.txt
+foreach corner $timing_corners {
+  report_clock_skew -scenes $corner -digits 1 >> $build/reports/cts_skew.txt
+}
+flow_report_cells $build/reports/cts_cells.txt
+
+flow_save cts

@@ -1,0 +1,51 @@
+# ============================================================================
+# detail_route.tcl -- ulbf_top detailed routing and antenna check
+# ============================================================================
+
+source flow/ulbf_top/setup.tcl
+
+set ::clock_tree_built 1
+top_open $build/global_route.odb $timing_corners
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $build/reports/detail_route_drc.rpt \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# ASAP7's technology LEF has no antenna rules, so the check should find
+# nothing. It runs anyway, so that rules in a later kit stop the flow here.
+set antenna_violations [check_antennas -report_file $build/reports/detail_route_antenna.txt]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set violations 0
+if {[file exists $build/reports/detail_route_drc.rpt]} {
+  set channel [open $build/reports/detail_route_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+
+set channel [open $build/reports/detail_route_summary.txt w]
+puts $channel [format "%-24s %d" "router violations" $violations]
+puts $channel [format "%-24s %s" "antenna violations" $antenna_violations]
+close $channel
+
+flow_save detail_route
+
+if {$violations > 0 || $antenna_violations > 0} {
+  error "detailed routing left $violations violations and $antenna_violations antenna violations"
+}
