@@ -20,9 +20,12 @@ beam-p1  849ac2e   placed        -1.8        +317.2       +268.2      -3.2      
 top-p1   365c0bd   placed        +83.5       +174.3       +139.2      0.0       not run  n/a       1,189 (top)
 beam-r1  see note  final         +11.7       +93.2        +43.4       0.0       +9.6     0         5,323
 beam-r2  b2d951c   global route  -0.4 (cts)  +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    GRT-0232  n/a
+top-r1   see note  final         -50.2       +48.6        +2.8        -150.7    -12.0    1         see record
 =======  ========  ============  ==========  ===========  ==========  ========  =======  ========  ============
 
 Global-route overflow was 0 in beam-r1. Run beam-r1 is the flow of the
-commit that adds the partition back end, on the RTL of commit 849ac2e.
+commit that adds the partition back end, on the RTL of commit 849ac2e, and
+run top-r1 the flow of the commit that adds the top back end. WNS fast of
+top-r1 is that of the gated clk_fast branch.
 Slack after the clock tree is with propagated clocks and extracted
 parasitics; hold is the worst at FF.

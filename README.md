@@ -10,7 +10,7 @@ clk_fast (1,228.8 MHz) and the weight interpolator and AGC on clk_half
 the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 (307.2 MHz).
 
-![Placed top: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_placed.png)
+![Routed top: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
 
 The design is **not signed off**. The partition's whole sign-off run gives
 SIGNOFF OPEN with one open item, and the top has not been routed. The
