@@ -13,7 +13,7 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 ![Routed top: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
 
 The design is **not signed off**. The partition's whole sign-off run gives
-SIGNOFF OPEN with one open item, and the top has not been routed. The
+SIGNOFF OPEN with one open item. The top is routed to GDS but not clean. The
 figures below come from commit `3fd7265` and the runs named in each row;
 runs/ holds the records.
 
@@ -29,16 +29,18 @@ measured yet.
 | Divider phase and latency over 20 release offsets | one value each | one value each | top bench, `test=divider` |
 | Setup at SS, partition, all clocks | no violation | +11.7 ps (clk_fast), extracted | partition sign-off, beam-r1 |
 | Hold at SS and FF, partition | no violation | +9.6 ps, extracted | partition sign-off, beam-r1 |
-| Setup at SS, top | no violation | met at placement, ideal clocks (+83 ps clk_fast) | top placement |
-| Hold at SS and FF, top; flat timing | no violation | open | |
+| Setup at SS, top | no violation | -50.2 ps after extraction (clock-gate enables) | top-r1 |
+| Hold at FF, top | no violation | -12.0 ps (clk_smp) | top-r1 |
+| Flat timing across the hierarchy | every crossing timed | open (check stops on unannotated drivers) | `check-flat` |
+| Routing, top | no violation | 1 M2 spacing violation | top-r1 |
 | Partition insertion (its share of 595 / 714 ps) | 250 ps | 166 to 169 ps at SS | beam-r1, `check-clock-beam` |
 | Skew within a clock and at crossings, partition | 100 ps (50 ps share) | 16.6 ps and 15.6 ps | `check-clock-beam` |
-| Skew and insertion across the hierarchy | 100 ps; 595 / 714 ps | open | |
+| Skew and insertion across the hierarchy | 100 ps; 595 / 714 ps | open; partition pins at 253 to 264 ps, top registers spread to 102 ps (flow's figures) | top-r1 |
 | Partition size | about 25,000 cells | 34,687 synthesized (WEIGHT_STAGES 1) | beam-p1 |
 | Top size, own cells | about 14,000 cells | 7,267 synthesized | `make top-synth` |
 | Partition starting utilization | 62% | 61.9% | `check-layout-beam` |
-| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, placed top |
-| SLVT share | at most 32% | 0.4% of the partition | `check-layout-beam` |
+| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top` |
+| SLVT share | at most 32% | 0.35% of all cells | `check-layout-top` |
 | Static IR drop, partition share | 0.5% | passed | partition sign-off |
 | Static IR drop, top share | 2.5% | open | |
 | Partition power, workload run | | 19.7 mW | partition sign-off |
@@ -53,7 +55,9 @@ Closed:
   bench, coverage and mutants at both levels;
 - the partition through scan, clock tree, routing, GDS and hand-off views,
   with a whole sign-off run that passes 25 checks;
-- the top's floorplan and placement, and early sign-off at both levels;
+- the top's floorplan, placement, clock tree, routing and GDS (not clean:
+  one routing violation, -50.2 ps setup and -12.0 ps hold left), and early
+  sign-off at both levels;
 - the project's own checks on the partition: four-state reset simulation,
   scan shift through every chain, clock insertion and skew, layout figures.
 
@@ -62,9 +66,9 @@ Open, each listed in `signoff/pending`:
   interpolator into halves, so their names no longer match the RTL. Packing
   them changed synthesis enough that the incremental global route after
   repair failed (run beam-r2), so that change was taken back.
-- The top's clock tree, routing and GDS, its whole sign-off run, flat
-  timing, the top's own scan chains (its four synchronizer flops have no
-  scan twin), and the project's checks across the hierarchy.
+- The top's remaining violations (run top-r1), its whole sign-off run,
+  flat timing, the top's own scan chains (its synchronizer flops have no
+  scan twin), and the clock and flat checks across the hierarchy.
 - The open findings of the specification review (doc/design_review.rst,
   section 4).
 
