@@ -14,7 +14,8 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 
 The design is **not signed off**. The partition's whole sign-off run gives
 SIGNOFF OPEN with one open item. The top is routed to GDS but not clean. The
-figures below come from commit `3fd7265` and the runs named in each row;
+figures below come from commit `3fd7265` (partition) and commit `ece149f`
+(top, run top-r1), and the runs named in each row;
 runs/ holds the records.
 
 ## Targets and results
