@@ -13,7 +13,9 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 ![Routed top: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
 
 The design is **not signed off**. The partition's whole sign-off run gives
-SIGNOFF OPEN with one open item. The top is routed to GDS but not clean. The
+SIGNOFF OPEN with one open item. The top is routed to GDS, and its first
+whole sign-off run (top-s1) gives SIGNOFF FAIL with 19 checks passed and
+10 failed, each listed in `signoff/pending`. The
 figures below come from commit `3fd7265` (partition) and commit `ece149f`
 (top, run top-r1), and the runs named in each row;
 runs/ holds the records.
@@ -42,8 +44,7 @@ measured yet.
 | Partition starting utilization | 62% | 61.9% | `check-layout-beam` |
 | Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top` |
 | SLVT share | at most 32% | 0.35% of all cells | `check-layout-top` |
-| Static IR drop, partition share | 0.5% | passed | partition sign-off |
-| Static IR drop, top share | 2.5% | open | |
+| Static IR drop, top share | 2.5% | 2.62% (VDD, at u_beam0), partition 0.25% | top-s1, partition sign-off |
 | Partition power, workload run | | 19.7 mW | partition sign-off |
 | Coverage, lines and branches | 90% | passed at both levels | `signoff --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff --only mutants` |
@@ -67,8 +68,9 @@ Open, each listed in `signoff/pending`:
   interpolator into halves, so their names no longer match the RTL. Packing
   them changed synthesis enough that the incremental global route after
   repair failed (run beam-r2), so that change was taken back.
-- The top's remaining violations (run top-r1), its whole sign-off run,
-  flat timing, the top's own scan chains (its synchronizer flops have no
+- The top's ten failing sign-off checks (run top-s1: slack, IR drop,
+  DRC on the power grid, slew, one routing violation, and the checks that
+  wait for its scan chains), flat timing, the top's own scan chains (its synchronizer flops have no
   scan twin), and the clock and flat checks across the hierarchy.
 - The open findings of the specification review (doc/design_review.rst,
   section 4).
