@@ -21,6 +21,7 @@ top-p1   365c0bd   placed        +83.5       +174.3       +139.2      0.0       
 beam-r1  see note  final         +11.7       +93.2        +43.4       0.0       +9.6     0         5,323
 beam-r2  b2d951c   global route  -0.4 (cts)  +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    GRT-0232  n/a
 top-r1   see note  final         -50.2       +48.6        +2.8        -150.7    -12.0    1         see record
+top-s1   see note  sign-off      -54.7 (all) see record   see record  n/a       -12.0    1 + 203   1,340
 =======  ========  ============  ==========  ===========  ==========  ========  =======  ========  ============
 
 Global-route overflow was 0 in beam-r1. Run beam-r1 is the flow of the
