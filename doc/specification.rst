@@ -31,7 +31,7 @@ vectors in each partition. It is accepted from 1 to 4 and is set after the
 first synthesis to bring the partition nearest 25,000 cells (section 11).
 
 Ports, registers and every case in which requests meet on one resource are
-given in the interface specification (doc/interface.rst).
+given in the interface specification.
 
 2 Data flow and latency
 =======================

@@ -27,6 +27,19 @@ yosys read_slang -D SYNTHESIS --ignore-assertions --top $design \
   {*}$parameter_args {*}$::env(RTL_FILES)
 yosys hierarchy -check -top $design
 
+# read_slang gives unpacked register arrays as memories. Left to synthesis,
+# the memory passes widen some of them into words of several elements, and
+# the flops then take names such as accumulator[1][200] that match no RTL
+# element. The arrays that the settings name are mapped to registers first,
+# one word per element, so each flop keeps its element's name
+# (accumulator[c][b]). Other arrays keep the late mapping, whose names
+# already match.
+if {[llength $synth_register_arrays] > 0} {
+  yosys proc
+  yosys memory_collect
+  yosys memory_map {*}$synth_register_arrays
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

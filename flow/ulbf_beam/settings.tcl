@@ -10,6 +10,8 @@ set synth_parameters       {}
 set synth_generic_options  {-booth -extra-map +/choices/kogge-stone.v}
 set synth_vts              {LVT}
 set synth_abc_script       {+strash;&get,-n;&st;&dch;&nf;&put;topo}
+# Memories mapped to registers before synthesis (selection patterns)
+set synth_register_arrays  {*/u_interp.*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
