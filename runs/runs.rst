@@ -20,6 +20,7 @@ beam-p1  849ac2e   placed        -1.8         +317.2       +268.2      -3.2     
 top-p1   365c0bd   placed        +83.5        +174.3       +139.2      0.0       not run  n/a       1,189 (top)
 beam-r1  see note  final         +11.7        +93.2        +43.4       0.0       +9.6     0         5,323
 beam-r2  b2d951c   global route  -0.4 (cts)   +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    GRT-0232  n/a
+beam-r3  5b98fd4   final         +15.9        +95.5        +44.4       0.0       +4.2     0         5,347
 top-r1   see note  final         -50.2        +48.6        +2.8        -150.7    -12.0    1         see record
 top-s1   see note  sign-off      -54.7 (all)  see record   see record  n/a       -12.0    1 + 203   1,340
 =======  ========  ============  ===========  ===========  ==========  ========  =======  ========  ============
