@@ -3,17 +3,26 @@
 # ============================================================================
 
 # Run in sta from the project's root, with CHECK_LEVEL set to ulbf_beam or
-# ulbf_top. CHECK_EDIT names a sed script for a bad-input copy of the
-# partition netlist, written into CHECK_OUT.
+# ulbf_top. CHECK_TOP_BUILD and CHECK_BEAM_BUILD name the folders that hold
+# each level's final.v and final.spef. For the bad-input cases, CHECK_EDIT
+# names a sed script for a copy of the partition netlist, written into
+# CHECK_OUT, and CHECK_SDC_EXTRA an SDC read after the level's own.
 
 proc fail_check {message} {
   puts "FAIL clock_tree: $message"
   exit 1
 }
 
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 set level      $::env(CHECK_LEVEL)
-set top_build  build/ulbf_top
-set beam_build build/ulbf_beam
+set top_build  [setting CHECK_TOP_BUILD build/ulbf_top]
+set beam_build [setting CHECK_BEAM_BUILD build/ulbf_beam]
 set corners    {SS FF}
 
 # ----------------------------------------------------------------------------
@@ -98,36 +107,162 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   fail_check "reading $sdc failed: $message"
 }
+set sdc_extra [setting CHECK_SDC_EXTRA ""]
+if {$sdc_extra ne ""} {
+  read_sdc $sdc_extra
+  puts "constraints added from $sdc_extra"
+}
 
-foreach corner $corners {
-  foreach {file scope} $parasitics {
-    if {$scope eq ""} {
-      read_spef -corner $corner $file
-    } else {
-      read_spef -corner $corner -path $scope $file
+# ----------------------------------------------------------------------------
+# Clock gates held open
+# ----------------------------------------------------------------------------
+
+# A tie cell holds ENA of the top's clk_fast gate at 1. With ENA constant,
+# OpenSTA keeps only the gate's arc conditioned on ENA, which the kit's
+# Liberty gives for the falling edge alone, so no rising edge would reach
+# the registers behind the gate. A rising case value replaces the
+# constant: the condition is then unknown and the unconditioned arc stays,
+# as at the divided gates.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach enable {ENA SE} {
+    set pin [get_pins [get_full_name $gate]/$enable]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      set_case_analysis rising $pin
+      puts "clock gate held open: [get_full_name $pin] at 1, timed as rising"
     }
   }
 }
 
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail_check "cannot read the parasitic annotation report"
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# In this OpenSTA, read_spef -corner without -name starts a new set of
+# parasitics for the corner, named after it, and drops the set before.
+# Reading each copy of the partition that way left only the last copy
+# annotated. So only the first file of a corner starts the set, and the
+# others are added to it by name.
+foreach corner $corners {
+  set first 1
+  foreach {file scope} $parasitics {
+    set options [list -corner $corner]
+    if {!$first} {
+      lappend options -name $corner
+    }
+    if {$scope ne ""} {
+      lappend options -path $scope
+    }
+    if {[catch {read_spef {*}$options $file} message]} {
+      fail_check "reading $file at $corner failed: $message"
+    }
+    set first 0
+  }
 }
-if {$unannotated > 0} {
-  fail_check "$unannotated drivers have no parasitics"
+
+# Every driver of every corner must carry parasitics. The only exception
+# is an input port that connects to no pin, which has no wire to extract.
+proc annotation_failures {corner} {
+  sta::set_cmd_scene [sta::find_scene $corner]
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set pattern {^Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$}
+  if {![regexp $pattern $report -> count listed partial partial_listed]} {
+    fail_check "cannot read the parasitic annotation report at $corner"
+  }
+  set names [regexp -all -inline {\S+} $listed]
+  if {[llength $names] != $count} {
+    fail_check "the annotation report at $corner lists [llength $names] of $count drivers"
+  }
+
+  set unloaded 0
+  set failures {}
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+      incr unloaded
+    } else {
+      lappend failures $name
+    }
+  }
+  puts [format "%-6s %8d drivers without parasitics: %d input ports with no load, %d unexplained, %d partial" \
+    $corner $count $unloaded [llength $failures] $partial]
+  foreach name [lrange $failures 0 19] {
+    puts "       no parasitics: $name"
+  }
+  return [expr {[llength $failures] + $partial}]
+}
+
+set unannotated {}
+foreach corner $corners {
+  set count [annotation_failures $corner]
+  if {$count > 0} {
+    lappend unannotated "$count at $corner"
+  }
+}
+sta::set_cmd_scene [sta::find_scene [lindex $corners 0]]
+if {[llength $unannotated]} {
+  fail_check "drivers without full parasitics: [join $unannotated {, }]"
 }
 
 # ----------------------------------------------------------------------------
 # Register clock arrivals
 # ----------------------------------------------------------------------------
 
+# At the top the flops ahead of the clock gates (the phase counter, the
+# sysref aligner and the root reset synchronizers) are clocked by the root
+# and left out, so only registers of the three gated branches count. They
+# are found by following the clk_fast pin's net through every cell but a
+# clock gate. Some carry no block name in the netlist (phase[1]_reg,
+# sysref_error_reg), so a match on instance names missed them.
+proc root_registers {} {
+  set registers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set found {}
+  set nets [list [get_nets clk_fast]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[dict exists $registers $name]} {
+        lappend found $name
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $found
+}
+
+set root_registers {}
+if {$level eq "ulbf_top"} {
+  set root_registers [root_registers]
+  if {[llength $root_registers] == 0} {
+    fail_check "no register found ahead of the clock gates"
+  }
+  puts "registers ahead of the clock gates, left out: [llength $root_registers]"
+  foreach name $root_registers {
+    puts "       $name"
+  }
+}
+
 # Late arrival of the rising edge at every register clock pin, in ps, by
 # corner and clock. Lockup latches open on the other phase and are left
-# out. At the top the flops ahead of the clock gates (the phase counter
-# and the sysref aligner) are clocked by the root and left out too, so
-# only registers of the three gated branches count.
+# out. SRAM clock pins count with the registers.
 proc register_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
@@ -137,9 +272,10 @@ proc register_arrivals {} {
       continue
     }
     set name [get_full_name $pin]
-    if {$::level eq "ulbf_top" && [regexp {u_clock_gen|u_sysref_align|u_sync_root} $name]} {
+    if {$name in $::root_registers} {
       continue
     }
+    lappend ::register_pins $name
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -162,7 +298,32 @@ proc spread {values} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+set register_pins {}
 set arrivals [register_arrivals]
+
+# A register behind a gate that passes no edge would drop out of every
+# figure below, so each one must see a rising edge of one of the clocks.
+foreach corner $corners {
+  set unclocked {}
+  foreach name $register_pins {
+    set found 0
+    foreach clock {clk_fast clk_half clk_smp} {
+      if {[dict exists $arrivals $corner $clock $name]} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend unclocked $name
+    }
+  }
+  puts "$corner: [llength $register_pins] register clock pins, [llength $unclocked] without a rising edge"
+  if {[llength $unclocked]} {
+    foreach name [lrange $unclocked 0 19] {
+      puts "       no clock edge: $name"
+    }
+    fail_check "[llength $unclocked] register clock pins see no rising clock edge at $corner"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Crossing registers
@@ -192,6 +353,7 @@ proc crossing_registers {clock other} {
 }
 
 set failures 0
+set extremes {}
 
 puts ""
 puts [format "%-6s %-10s %9s %9s %9s %9s  %s" corner clock "min (ps)" "max (ps)" "skew" "limit" result]
@@ -200,7 +362,8 @@ foreach corner $corners {
     if {![dict exists $arrivals $corner $clock]} {
       fail_check "no register of $clock has a propagated arrival at $corner"
     }
-    lassign [spread [dict values [dict get $arrivals $corner $clock]]] low high
+    set times [dict get $arrivals $corner $clock]
+    lassign [spread [dict values $times]] low high
     set skew [expr {$high - $low}]
     set limit [dict get $insertion_limit $clock]
     set verdict [expr {$high <= $limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
@@ -209,8 +372,18 @@ foreach corner $corners {
     }
     puts [format "%-6s %-10s %9.1f %9.1f %9.1f %4d/%-4d  %s" $corner $clock $low $high $skew \
       $limit $skew_limit $verdict]
+    foreach {label time} [list earliest $low latest $high] {
+      dict for {name arrival} $times {
+        if {$arrival == $time} {
+          lappend extremes [format "%-6s %-10s %-8s %s" $corner $clock $label $name]
+          break
+        }
+      }
+    }
   }
 }
+puts ""
+puts [join $extremes \n]
 
 puts ""
 puts [format "%-6s %-22s %10s %10s %9s %9s  %s" corner "clocks" "fast regs" "other regs" \
