@@ -122,12 +122,14 @@ set_max_delay -ignore_clock_latency 813.802 -from [get_ports {rst_n s_axil_arese
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
 
 # ----------------------------------------------------------------------------
-# Scan ports
+# Scan ports (clk_fast)
 # ----------------------------------------------------------------------------
 
 # In functional operation the scan inputs are held low, like scan_en.
 set_case_analysis 0 [get_ports scan_in*]
 
-# With scan_en low the chain ends carry no functional data, and shift mode
-# times them against scan_clk.
-set_false_path -to [get_ports scan_out*]
+# The last flop of a chain drives its scan_out in every mode, so each bit is
+# timed as an output. clk_fast has an edge wherever a divided clock has one,
+# and the budget is the one the partitions give their own scan ports.
+set_output_delay {*}$fast_reference -max 300 [get_ports scan_out*]
+set_output_delay {*}$fast_reference -min 0   [get_ports scan_out*]

@@ -115,24 +115,65 @@ random load and a random flush. With 12 loads for chains of up to 1,095
 flops every position holds its own code, so two flops in the wrong order
 are found as well as a broken chain.
 
-The top's chains cannot be simulated until the top is stitched and
-routed. ``check-scan-top`` then simulates the top's own four chains and
-the 16 chains of the partitions through the top's ports, and until then
-it fails with the message that the top has no stitched chains.
+At the top the simulation runs through all 20 chains at once, from the
+top's ports. The top's netlist and the partition's are read together, and
+each partition instance takes the partition's chain order under its own
+name. The top's ``scan_chains.txt`` names the partition chain behind every
+bit from 0 to 15 and the registers that no chain holds, and the check fails
+unless the chains use every scan port once and every listed instance is in
+the netlists. SRAMs are simulated only where the scan cone reaches them.
+
+The partition's chain list must be the one written with its netlist. A
+shift through all 20 chains took 26 to 30 minutes in vvp, so every tool
+run of the check has a limit of 50 minutes.
+
+``check-scan-top`` reads ``build/ulbf_top`` and the partition's final
+netlist and chain list by default. The make variables ``SCAN_TOP_BUILD``,
+``SCAN_TOP_NETLIST``, ``SCAN_BEAM_NETLIST`` and ``SCAN_BEAM_CHAINS`` name
+others, for example a netlist written from the top's clock tree database.
+``test-check-scan`` reads the same files, so the top's bad input can be
+run on such a netlist until the routed top has chains.
 
 4 Clock insertion and skew
 ==========================
 
 ``scripts/checks/clock_tree.tcl`` reads a level's final netlist and its
 extracted parasitics in sta, with the functional SDC of the level and
-propagated clocks, at SS and FF. At the top the partition's netlist is
-read once and its parasitics annotated on each copy.
+propagated clocks, at SS and FF. The files are taken from
+``build/ulbf_top`` and ``build/ulbf_beam`` unless the make variables
+``CHECK_TOP_BUILD`` and ``CHECK_BEAM_BUILD`` name other folders.
+
+At the top the partition's netlist is read once and its parasitics are
+annotated on each of u_beam0 to u_beam3 with ``read_spef -path``. In the
+installed OpenSTA, ``read_spef -corner`` without ``-name`` starts a new set
+of parasitics for the corner and drops the set before it. Reading the
+copies that way left only u_beam3 annotated, and 126,419 drivers without
+parasitics. Each corner's set is therefore started by the top's file, and
+the four copies are added to it with ``-name`` set to the corner. The
+drivers without parasitics are then listed for each corner, and the check
+fails on every one of them except an input port that connects to no pin.
+On the routed top these are the 14 unused inputs s_axil_arprot[2:0],
+s_axil_awprot[2:0], s_axil_wstrb[3:0] and scan_in[19:16], which have no
+wire to extract.
+
+A tie cell holds the enable of the top's clk_fast gate at 1. OpenSTA then
+keeps only the gate's arc conditioned on that enable, which the kit's
+Liberty gives for the falling edge alone, so no rising edge passes the
+gate. The check sets a rising case value on every gate enable that is held
+at 1. The condition is then unknown and the unconditioned arc stays in
+place, as at the divided gates. Every register must see a rising edge of
+one of the three clocks at both corners, or the check fails.
 
 The figures are measured on the late arrival of the rising clock edge at
-every register clock pin, from the clock's pin at the level. Lockup
-latches open on the other phase and are left out. At the top the flops
-ahead of the clock gates (phase counter, sysref aligner and root reset
-synchronizers) are left out as well.
+every register clock pin, from the clock's pin at the level. SRAM clock
+pins count with the registers. Lockup latches open on the other phase and
+are left out. At the top the flops ahead of the clock gates (phase
+counter, sysref aligner and root reset synchronizers) are left out as
+well. They are found by following the clock from the clk_fast pin through
+every cell up to the clock gates, which gives 15 flops on the routed top.
+Four of them (``phase[0]_reg``, ``phase[1]_reg``, ``aligned_reg`` and
+``sysref_error_reg``) carry no block name in the netlist, so an earlier
+match on instance names had counted them.
 
 The figures are defined in the following table.
 
@@ -196,13 +237,19 @@ after the floorplan.
 
 ``scripts/checks/flat_timing.tcl`` reads the top's final netlist and the
 partition's, links the top, and annotates the top's parasitics and the
-partition's on each of u_beam0 to u_beam3 (``read_spef -path``). It
-reports the worst setup and hold slack for each ordered pair of clk_fast,
-clk_half and clk_smp, each with itself included, at SS and FF.
+partition's on each of u_beam0 to u_beam3. The files, the annotation rule
+and the held clk_fast gate are treated as in section 4. The check reports
+the worst setup and hold slack for each ordered pair of clk_fast, clk_half
+and clk_smp, each with itself included, at SS and FF.
 
 A pair fails on a negative slack, or when paths join registers of the two
 clocks but none of them is timed, as under a false path or clock groups.
-A pair that no path joins is reported as such.
+A pair that no path joins is reported as such. The check also fails on an
+unconstrained endpoint other than a held gate enable, because a register
+that sees no clock edge drops out of every pair without leaving one
+untimed. Without the rising case value on the held gate, the routed top
+had 9,359 unconstrained endpoints, 9,352 of them data pins of registers
+in the partition copies.
 
 ``make check-flat-beam`` runs the same script on the partition alone.
 
@@ -226,6 +273,8 @@ scan_shift_swap.edit                 test-check-scan     flops 100 and 700 of ch
                                                          in the netlist: both hold wrong bits
 scan_shift_cut.edit                  test-check-scan     SI of flop 500 of chain 1 cut: scan_out of
                                                          chain 1 is unknown
+scan_shift_top_swap.edit             test-check-scan     flops 40 and 240 of the top's chain 17
+                                                         exchanged: both hold wrong bits
 clock_tree_slow_fast_tree.sed        test-check-clock    every clk_fast tree buffer made a BUFx2 in
                                                          RVT: skew at the crossings over 100 ps
 layout_beam_slvt.tcl                 test-check-layout   40% of the partition's cells in SLVT
@@ -235,18 +284,28 @@ layout_top_channel.tcl               test-check-layout   schedule SRAM moved 12 
                                                          channel of 12.4 um
 flat_timing_false_path.sdc           test-check-flat     false path from clk_smp to clk_fast: the
                                                          pair is untimed
+flat_timing_drop_net.sed             test-check-flat     one net removed from a copy of the
+                                                         partition's parasitics: its driver has
+                                                         none at either corner
+clock_leaf_cut.sdc                   test-check-clock,   timing through one clk_fast leaf buffer of
+                                     test-check-flat     the partition disabled: 11 registers see
+                                                         no clock edge and 14 endpoints are
+                                                         unconstrained, while every pair passes
 ===================================  ==================  ===========================================
 
 The bad netlists and databases are edited copies in ``build/checks``. The
-false path is shown on the partition alone, because the top is not routed
-yet.
+cases of the clock and flat timing checks run on the partition alone,
+which takes under a minute against about three for the whole hierarchy.
 
 8 Results
 =========
 
 The checks were run on the routed partition, with the final database,
 netlist and parasitics that its flow had written at the time, and on the
-top as far as it existed, placed and not yet routed.
+top as far as it existed, placed and not yet routed. check-clock-top and
+check-flat were run later on copies of the first routed top's final
+netlist and parasitics, with the partition's final netlist and parasitics
+that the top was built with.
 
 The results by check are given in the following table.
 
@@ -262,11 +321,16 @@ check-layout-beam      starting utilization 61.89%, final 66.79%, SLVT 0.36%   P
                        (139 of 38,356 cells)
 check-flat-beam        partition alone, every pair timed, worst setup 11.7 ps  PASS
                        and hold 9.6 ps
-check-scan-top         the top has no stitched chains                          FAIL
-check-clock-top        no final netlist of the top                             FAIL
+check-scan-top         the routed top has no chains yet. On the netlist of a      FAIL
+                       clock tree database with chains (Harmotome-ULBF
+                       implementation flow, section 3.2.1): 20 chains, 14,235
+                       cycles, 490,321 bits compared, none wrong
+check-clock-top        first routed top, 7 figures over their limits (see the  FAIL
+                       tables below)
 check-layout-top       plain channels at most 0.384 um on the placed top, but  FAIL
                        no final database for the SLVT share
-check-flat             no final netlist or parasitics of the top               FAIL
+check-flat             first routed top, every pair timed, 16 of 18 pairs      FAIL
+                       fail on slack (see the tables below)
 =====================  ======================================================  ==========
 
 The clock figures of the partition, from its clock pins, are given in the
@@ -294,6 +358,59 @@ SS      clk_fast, clk_smp    97              386               15.6
 FF      clk_fast, clk_smp    97              386               11.1
 ======  ===================  ==============  ================  ==========
 
-Insertion and skew from the top's pins, the hierarchy's SLVT share, the
-scan chains through the top and flat timing were not measured, because
-the top has no routed database yet.
+The clock figures of the first routed top, from its clk_fast pin, are
+given in the following table. The latest clk_half sink at both corners is
+the clock pin of an SRAM (u_bank0_ram2), and the latest clk_smp register
+is in the output collector.
+
+======  ========  ==============  ==============  ==========  =======
+Corner  Clock     Insertion (ps)  Earliest (ps)   Skew (ps)   Verdict
+======  ========  ==============  ==============  ==========  =======
+SS      clk_fast  442.9           417.0           25.9        PASS
+SS      clk_half  594.2           437.6           156.6       FAIL
+SS      clk_smp   555.0           411.0           144.0       FAIL
+FF      clk_fast  283.8           254.3           29.6        PASS
+FF      clk_half  430.6           310.9           119.7       FAIL
+FF      clk_smp   400.1           303.6           96.5        PASS
+======  ========  ==============  ==============  ==========  =======
+
+The skew at the crossings of the first routed top is given in the
+following table. Every figure is over the 100 ps limit.
+
+======  ===================  ==============  ================  ==========
+Corner  Clocks               clk_fast regs   divided regs      Skew (ps)
+======  ===================  ==============  ================  ==========
+SS      clk_fast, clk_half   538             1,511             112.5
+FF      clk_fast, clk_half   538             1,511             135.3
+SS      clk_fast, clk_smp    390             1,546             110.3
+FF      clk_fast, clk_smp    390             1,546             125.5
+======  ===================  ==============  ================  ==========
+
+The flat timing of the first routed top is given in the following table,
+as the worst slack in ps of each ordered pair. Every pair is timed, and
+only the held clk_fast gate enable is unconstrained.
+
+==========  ==========  ==========  =========  ==========  =========
+From        To          SS setup    SS hold    FF setup    FF hold
+==========  ==========  ==========  =========  ==========  =========
+clk_fast    clk_fast    11.7        32.9       124.4       10.5
+clk_fast    clk_half    42.7        -10.7      396.8       -53.7
+clk_fast    clk_smp     -37.5       127.6      168.1       -11.8
+clk_half    clk_fast    -81.0       -2.4       92.3        -4.1
+clk_half    clk_half    48.6        -4.3       303.9       -33.8
+clk_half    clk_smp     615.1       -13.0      929.6       -55.2
+clk_smp     clk_fast    -144.6      -26.1      165.8       -10.4
+clk_smp     clk_half    628.7       -52.3      960.7       -61.9
+clk_smp     clk_smp     247.0       -55.7      273.9       -42.0
+==========  ==========  ==========  =========  ==========  =========
+
+The worst setup paths from clk_smp and from clk_half to clk_fast end at
+the enables of the partitions' clk_fast gates, launched by the top's
+reset registers rst_smp_n_reg and rst_half_n_reg. Without the rising case
+value on the held top gate these gating checks were unconstrained, the
+pair from clk_smp to clk_fast had no timed path at either corner, and the
+other pairs into and out of clk_fast reported more slack, by up to 202 ps
+of setup and 384 ps of hold.
+
+The hierarchy's SLVT share and the scan chains through the top were not
+measured, because the top had no routed database yet.

@@ -75,7 +75,8 @@ table.
 =====================  =======================================================================
 Stage                  Settings
 =====================  =======================================================================
-synth                  synth_parameters, synth_generic_options, synth_vts, synth_abc_script
+synth                  synth_parameters, synth_generic_options, synth_vts, synth_abc_script,
+                       synth_register_arrays
 every OpenROAD stage   sdc_func, flow_corners, route_signal_layers, route_clock_layers,
                        report_path_count
 taps                   tap_distance
@@ -101,7 +102,14 @@ for Liberty targets was not used, because its area rewriting turned the
 25-bit accumulators into carry chains (nine MAJ cells in series), which
 missed clk_fast by 217 ps at global placement. Yosys's own ABC pass and the full-adder cell map are skipped for
 the same reason. Flops keep the names of the RTL register bits (split nets,
-then cells renamed after their outputs) and are mapped to DFFHQN, with
+then cells renamed after their outputs). ``read_slang`` gives unpacked
+register arrays as memories, and synthesis widened the interpolator's
+three arrays into two words of 16 elements, whose flops took names such as
+``accumulator[1][200]`` that match no RTL element (sign-off's rtl check
+found 53 registers different). The arrays that ``synth_register_arrays``
+names (``u_interp.*``) are therefore mapped to registers ahead of synthesis,
+one word per element, so that every flop is named ``accumulator[c][b]``.
+Flops are mapped to DFFHQN, with
 DFFHQx4 excluded because it has no scan twin. Clock gates are instantiated
 in the RTL and kept. LVT is the primary threshold, and the setup repair may
 swap cells to SLVT or RVT.
@@ -249,6 +257,99 @@ Chain  Flops   Clocks in shift order            Lockup latches
 The constraints needed no change for the chains. The functional mode holds
 ``scan_en`` at 0 and times ``scan_in`` and ``scan_out`` against clk_fast
 (section 4.2), and the shift mode times every port against scan_clk.
+
+3.2.1 Scan at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's own registers take scan in two stages of the top's flow, with
+their settings in ``flow/ulbf_top/scan_settings.tcl``.
+``flow/ulbf_top/scan.tcl`` swaps the flops of ``taps.odb`` for SDFH flops
+as in section 1.2 and writes ``scan.odb``, which global placement reads.
+``flow/ulbf_top/scan_chains.tcl`` stitches the chains in ``placed.odb`` and
+writes ``stitched.odb``, which the clock tree stage reads, and
+``scan_chains.txt``. The top's four chains run from ``scan_in[16]`` to
+``scan_in[19]``. Bits 0 to 15 carry the partitions' chains, partition b's
+chain k on bit 4b+k, and the stage fails unless each of these bits reaches
+exactly one partition scan input through buffers.
+
+The ten flops of the five reset synchronizers (``u_sync_*.u_stage1`` and
+``u_sync_*.u_stage2``, DFFASRHQNx1) stay plain and outside every chain.
+They have an asynchronous set and reset, and ASAP7 has no scan flop with
+either. A scan multiplexer in front of them would also put logic between
+the two stages of a synchronizer. Any other register without a scan twin
+stops the swap.
+
+The chains are stitched as in the partition, with the differences listed
+here. A domain is named by the cell at the root of its clock: the test
+clock mux (clk_root, which clocks the phase counter and the sysref
+aligner) or one of the three clock gates. A flop whose clock comes from
+anything else stops the stage. The top's flops stand in tall strips along
+the partitions' pin edges and in the spine's logic channels, so each domain
+is walked in columns 6.48 um wide, south to north in one and back in the
+next, and the domains follow one another from the west. The sysref sample
+register and the synchronizers' first stages may not end a chain. A hop of
+more than 20 um between two flops gets a BUFx2 beside the launching flop,
+because the hop shares that flop's QN net with its functional loads.
+
+The stage then releases ``scan_en`` and ``scan_in`` from their case
+analysis for one round of ``repair_design``. Held at 0 they are constants,
+whose nets repair leaves unbuffered. ``scan_en`` reaches the 1,175 scan
+enables and the four partitions, and a chain can start 200 um from its
+``scan_in`` buffer, because the walk is cut into chains wherever the
+lengths fall.
+
+Every line of ``scan_chains.txt`` holds a chain, an index, a kind, a cell,
+a clock and an instance. The chain is the scan port bit. The kinds are
+given in the following table.
+
+==========  ========================  =========================================
+Kind        Index                     Line
+==========  ========================  =========================================
+flop        position from scan_in     a scan flop of the top's own chain
+lockup      none                      a lockup latch ahead of the next flop
+partition   the partition's chain     the partition instance behind the bit
+excluded    none                      a register outside every chain (no chain)
+==========  ========================  =========================================
+
+The top's chains of a test run are given in the following table. The run
+took a copy of the flow in ``build/top_scan`` through the clock tree, with
+the partition's views of its first routed run.
+
+=====  ======  ===============================  ==============
+Chain  Flops   Clocks in shift order            Lockup latches
+=====  ======  ===============================  ==============
+16     294     clk_smp                          0
+17     294     clk_smp, clk_half                1
+18     294     clk_half                         0
+19     293     clk_half, clk_root, clk_fast     2
+=====  ======  ===============================  ==============
+
+The worst setup slack at SS with ideal clocks and estimated parasitics is
+given in the following table. The first stitch of that run had no hop
+buffers and walked its columns from the north. Its hop of 85 um from
+``rst_fast_n_reg`` loaded that flop's paths to the partitions'
+``rst_fast_n`` pins, the worst paths of clk_half and clk_smp. The final
+stitch placed 22 hop buffers.
+
+==================  =========  =========  =========
+Database            clk_fast   clk_half   clk_smp
+==================  =========  =========  =========
+placed              104.9 ps   163.6 ps   110.4 ps
+stitched, first     104.9 ps   55.2 ps    2.0 ps
+stitched, final     104.9 ps   162.8 ps   109.6 ps
+==================  =========  =========  =========
+
+After the clock tree of the final stitch, setup at SS was at least 0.2 ps
+(clk_smp) and hold at FF at least 9.9 ps (clk_half), with estimated
+parasitics. The stitched database was not routed.
+
+The functional constraints of the top hold ``scan_in`` at 0 and give every
+``scan_out`` bit an output delay of 300 ps (0 ps for hold) against
+clk_fast at the mean register arrival, the budget that the partition gives
+its own scan ports. clk_fast has an edge wherever a divided clock has one,
+so a chain that ends on any domain is timed at its tightest edge pair. The
+shift mode's constraints time every port against scan_clk and needed no
+change.
 
 3.3 Clock tree
 --------------

@@ -35,21 +35,39 @@ check-scan-beam:
 	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/scan_shift_beam.log -- \
 	  python3 scripts/checks/scan_shift.py ulbf_beam --out $(CHECK_BUILD)/scan_shift_beam
 
+# The top's chains run through its own netlist and the partition's. Other
+# files can be named, such as a netlist written from the top's clock tree
+# database. The bad inputs read the same files.
+SCAN_TOP_BUILD    ?= build/ulbf_top
+SCAN_TOP_NETLIST  ?= $(SCAN_TOP_BUILD)/final.v
+SCAN_BEAM_NETLIST ?= build/ulbf_beam/final.v
+SCAN_BEAM_CHAINS  ?= build/ulbf_beam/scan_chains.txt
+SCAN_TOP_INPUTS    = --build $(SCAN_TOP_BUILD) --netlist $(SCAN_TOP_NETLIST) \
+                     --beam-netlist $(SCAN_BEAM_NETLIST) --beam-chains $(SCAN_BEAM_CHAINS)
+SCAN_BEAM_INPUTS   = --netlist $(SCAN_BEAM_NETLIST) --chains $(SCAN_BEAM_CHAINS)
+
 check-scan-top:
 	@$(CHECK_RUN) "scan_shift ulbf_top" $(CHECK_BUILD)/logs/scan_shift_top.log -- \
-	  python3 scripts/checks/scan_shift.py ulbf_top --out $(CHECK_BUILD)/scan_shift_top
+	  python3 scripts/checks/scan_shift.py ulbf_top $(SCAN_TOP_INPUTS) \
+	  --out $(CHECK_BUILD)/scan_shift_top
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew (final netlists with parasitics)
 # ----------------------------------------------------------------------------
 
+# Folders with each level's final.v and final.spef, for the clock and flat
+# timing checks
+CHECK_TOP_BUILD  := build/ulbf_top
+CHECK_BEAM_BUILD := build/ulbf_beam
+CHECK_ROUTED     := CHECK_TOP_BUILD=$(CHECK_TOP_BUILD) CHECK_BEAM_BUILD=$(CHECK_BEAM_BUILD)
+
 check-clock-beam:
 	@$(CHECK_RUN) "clock_tree ulbf_beam" $(CHECK_BUILD)/logs/clock_tree_beam.log -- \
-	  env CHECK_LEVEL=ulbf_beam $(CHECK_STA) scripts/checks/clock_tree.tcl
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/clock_tree.tcl
 
 check-clock-top:
 	@$(CHECK_RUN) "clock_tree ulbf_top" $(CHECK_BUILD)/logs/clock_tree_top.log -- \
-	  env CHECK_LEVEL=ulbf_top $(CHECK_STA) scripts/checks/clock_tree.tcl
+	  env CHECK_LEVEL=ulbf_top $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/clock_tree.tcl
 
 # ----------------------------------------------------------------------------
 # SLVT share, utilization and channels (databases)
@@ -69,12 +87,12 @@ check-layout-top:
 
 check-flat:
 	@$(CHECK_RUN) "flat_timing ulbf_top" $(CHECK_BUILD)/logs/flat_timing_top.log -- \
-	  env CHECK_LEVEL=ulbf_top $(CHECK_STA) scripts/checks/flat_timing.tcl
+	  env CHECK_LEVEL=ulbf_top $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/flat_timing.tcl
 
 # The same script on the partition alone
 check-flat-beam:
 	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/flat_timing_beam.log -- \
-	  env CHECK_LEVEL=ulbf_beam $(CHECK_STA) scripts/checks/flat_timing.tcl
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -97,18 +115,26 @@ test-check-reset-x:
 test-check-scan:
 	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/bad_scan_swap.log \
 	  --bad '^SCAN FAIL chain 2 flop (100|700) holds' -- \
-	  python3 scripts/checks/scan_shift.py ulbf_beam --out $(CHECK_BUILD)/bad_scan_swap \
-	  --edit $(CHECK_CASES)/scan_shift_swap.edit
+	  python3 scripts/checks/scan_shift.py ulbf_beam $(SCAN_BEAM_INPUTS) \
+	  --out $(CHECK_BUILD)/bad_scan_swap --edit $(CHECK_CASES)/scan_shift_swap.edit
 	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/bad_scan_cut.log \
 	  --bad '^SCAN FAIL chain 1 out at cycle' -- \
-	  python3 scripts/checks/scan_shift.py ulbf_beam --out $(CHECK_BUILD)/bad_scan_cut \
-	  --edit $(CHECK_CASES)/scan_shift_cut.edit
+	  python3 scripts/checks/scan_shift.py ulbf_beam $(SCAN_BEAM_INPUTS) \
+	  --out $(CHECK_BUILD)/bad_scan_cut --edit $(CHECK_CASES)/scan_shift_cut.edit
+	@$(CHECK_RUN) "scan_shift ulbf_top" $(CHECK_BUILD)/logs/bad_scan_top_swap.log \
+	  --bad '^SCAN FAIL chain 17 flop (40|240) holds' -- \
+	  python3 scripts/checks/scan_shift.py ulbf_top $(SCAN_TOP_INPUTS) \
+	  --out $(CHECK_BUILD)/bad_scan_top_swap --edit $(CHECK_CASES)/scan_shift_top_swap.edit
 
 test-check-clock:
 	@$(CHECK_RUN) "clock_tree ulbf_beam" $(CHECK_BUILD)/logs/bad_clock_tree.log \
 	  --bad '^SS +clk_fast / clk_half .* FAIL' -- \
-	  env CHECK_LEVEL=ulbf_beam CHECK_EDIT=$(CHECK_CASES)/clock_tree_slow_fast_tree.sed \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_EDIT=$(CHECK_CASES)/clock_tree_slow_fast_tree.sed \
 	  CHECK_OUT=$(CHECK_BUILD)/bad_clock_tree $(CHECK_STA) scripts/checks/clock_tree.tcl
+	@$(CHECK_RUN) "clock_tree ulbf_beam" $(CHECK_BUILD)/logs/bad_clock_tree_leaf.log \
+	  --bad '^FAIL clock_tree: [0-9]+ register clock pins see no rising clock edge at SS' -- \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SDC_EXTRA=$(CHECK_CASES)/clock_leaf_cut.sdc \
+	  $(CHECK_STA) scripts/checks/clock_tree.tcl
 
 test-check-layout:
 	@mkdir -p $(CHECK_BUILD)/cases
@@ -128,9 +154,18 @@ test-check-layout:
 	  env CHECK_LEVEL=ulbf_top CHECK_TOP_ODB=$(CHECK_BUILD)/cases/layout_top_channel.odb \
 	  $(CHECK_OPENROAD) scripts/checks/layout_figures.tcl
 
-# The top is not routed yet, so the false path is shown on the partition.
+# The cases run on the partition alone, in under a minute each against
+# about three for the whole hierarchy.
 test-check-flat:
 	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/bad_flat_timing.log \
 	  --bad '^SS +clk_smp +clk_fast .*FAIL untimed' -- \
-	  env CHECK_LEVEL=ulbf_beam CHECK_SDC_EXTRA=$(CHECK_CASES)/flat_timing_false_path.sdc \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SDC_EXTRA=$(CHECK_CASES)/flat_timing_false_path.sdc \
+	  $(CHECK_STA) scripts/checks/flat_timing.tcl
+	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/bad_flat_timing_net.log \
+	  --bad '^SS +1 drivers without parasitics: 0 input ports with no load, 1 unexplained' -- \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SPEF_EDIT=$(CHECK_CASES)/flat_timing_drop_net.sed \
+	  CHECK_OUT=$(CHECK_BUILD)/bad_flat_timing_net $(CHECK_STA) scripts/checks/flat_timing.tcl
+	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/bad_flat_timing_leaf.log \
+	  --bad '^FAIL flat_timing ulbf_beam: .* [1-9][0-9]* endpoints unconstrained' -- \
+	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SDC_EXTRA=$(CHECK_CASES)/clock_leaf_cut.sdc \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl

@@ -48,15 +48,27 @@ lib  = { slow = "build/ulbf_beam/views/ulbf_beam_SS.lib", typical = "build/ulbf_
 # Scan and test
 # ----------------------------------------------------------------------------
 
+# In functional operation the chain ends carry the last flops' state and are
+# timed against clk_fast with the budget that the partition gives its own.
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own chains are stitched after placement; functional mode holds scan_en and test_mode low"
+reason = "scan flops replace the top's flops before placement and its own chains are stitched after it; functional mode holds scan_en and test_mode low"
 
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain of the top changes clock domain"
 
 [[allow]]
 what   = "unread_input"
@@ -71,3 +83,10 @@ reason = "the port takes every write as a full 32-bit write and has no protectio
 scheme = "reset"
 from   = ["rst_n", "s_axil_aresetn"]
 reason = "asynchronous resets from outside pins, released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_beam*.stat_agc_gain[12]", "u_beam*.stat_agc_gain[13]",
+          "u_beam*.stat_agc_gain[14]", "u_beam*.stat_agc_gain[15]"]
+to     = ["s_axil_rdata[*]_reg"]
+reason = "the gain is 12 bits wide and the partition ties these status bits to 0, so its timing view gives them no arc"

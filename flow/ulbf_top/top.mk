@@ -7,7 +7,7 @@
 #   make top-abstract       partition views from its placed database
 #   make top-place          every stage through detailed placement
 #   make top-<stage>        one stage and those before it (floorplan, pdn,
-#                           pins, taps, global-place, resize)
+#                           pins, taps, scan, global-place, resize, stitch)
 #   make top-cts            clock trees, partition clock pins, repair
 #   make top-global-route   global routing and repair
 #   make top-detail-route   detailed routing
@@ -101,10 +101,12 @@ $(TOP_OWN_VIEWS)/ulbf_beam_%.lib: flow/ulbf_top/abstract_lib.tcl $(TOP_OWN_VIEWS
 	  $(TOP_OPENROAD) flow/ulbf_top/abstract_lib.tcl
 
 # ----------------------------------------------------------------------------
-# Floorplan to placement
+# Floorplan to scan chains
 # ----------------------------------------------------------------------------
 
-# Stages: name, script, input checkpoint
+TOP_SCAN_SETTINGS := flow/ulbf_top/scan_settings.tcl
+
+# Stages: name, script, input checkpoint and other inputs
 define top_stage
 $(TOP_BUILD)/stamps/$(1).sha: $(3) FORCE
 	@$(STAMP) $$@ $(3) $(2) $(TOP_COMMON) \
@@ -118,19 +120,23 @@ $(eval $(call top_stage,floorplan,flow/ulbf_top/floorplan.tcl,$(TOP_BUILD)/synth
 $(eval $(call top_stage,pdn,flow/ulbf_top/pdn.tcl,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,pins,flow/ulbf_top/pins.tcl,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,taps,flow/ulbf_top/taps.tcl,$(TOP_BUILD)/pins.odb))
-$(eval $(call top_stage,global_place,flow/ulbf_top/global_place.tcl,$(TOP_BUILD)/taps.odb))
+$(eval $(call top_stage,scan,flow/ulbf_top/scan.tcl,$(TOP_BUILD)/taps.odb $(TOP_SCAN_SETTINGS)))
+$(eval $(call top_stage,global_place,flow/ulbf_top/global_place.tcl,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,resized,flow/ulbf_top/resize.tcl,$(TOP_BUILD)/global_place.odb))
 $(eval $(call top_stage,placed,flow/ulbf_top/detail_place.tcl,$(TOP_BUILD)/resized.odb))
+$(eval $(call top_stage,stitched,flow/ulbf_top/scan_chains.tcl,$(TOP_BUILD)/placed.odb $(TOP_SCAN_SETTINGS)))
 
 # ----------------------------------------------------------------------------
 # Clock tree to final database
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_stage,cts,flow/ulbf_top/cts.tcl,$(TOP_BUILD)/placed.odb))
+$(eval $(call top_stage,cts,flow/ulbf_top/cts.tcl,$(TOP_BUILD)/stitched.odb))
 $(eval $(call top_stage,global_route,flow/ulbf_top/global_route.tcl,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,detail_route,flow/ulbf_top/detail_route.tcl,$(TOP_BUILD)/global_route.odb))
 $(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/detail_route.odb))
 
+# Files that a stage writes beside its checkpoint
+$(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/stitched.odb ;
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 
 # ----------------------------------------------------------------------------
@@ -155,8 +161,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
 	    --gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --lef $(TOP_SRAM_LEF) --lef $(TOP_BEAM_LEF) --gds $(TOP_BEAM_GDS) --empty fakeram_256x64
 
-.PHONY: top-synth top-abstract top-floorplan top-pdn top-pins top-taps \
-        top-global-place top-resize top-place top-report clean-top \
+.PHONY: top-synth top-abstract top-floorplan top-pdn top-pins top-taps top-scan \
+        top-global-place top-stitch top-resize top-place top-report clean-top \
         top-cts top-global-route top-detail-route top-final top-gds
 top-synth:        $(TOP_BUILD)/synth.v
 top-abstract:     $(TOP_VIEW_DEPS)
@@ -164,9 +170,11 @@ top-floorplan:    $(TOP_BUILD)/floorplan.odb
 top-pdn:          $(TOP_BUILD)/pdn.odb
 top-pins:         $(TOP_BUILD)/pins.odb
 top-taps:         $(TOP_BUILD)/taps.odb
+top-scan:         $(TOP_BUILD)/scan.odb
 top-global-place: $(TOP_BUILD)/global_place.odb
 top-resize:       $(TOP_BUILD)/resized.odb
 top-place:        $(TOP_BUILD)/placed.odb
+top-stitch:       $(TOP_BUILD)/stitched.odb
 top-cts:          $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb

@@ -12,7 +12,8 @@ import shutil
 import subprocess
 import sys
 
-TIME_LIMIT = 1800
+# A shift through the top's 20 chains takes up to half an hour in vvp.
+TIME_LIMIT = 3000
 CLOCK_PORTS = ("clk_fast", "clk_half", "clk_smp", "scan_clk")
 CELL_LINE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+\s|\w+)\s*\(")
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
@@ -32,11 +33,16 @@ def escape(name):
 # Inputs
 # ----------------------------------------------------------------------------
 
+# A chain's number is its scan port bit. The top's list also names the
+# partition chain behind each of the other bits, and the registers that no
+# chain holds.
 def read_chains(path, prefix=""):
     if not os.path.isfile(path):
         raise CheckError(f"no chain list {path}")
     chains = {}
     latches = []
+    partitions = {}
+    excluded = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -45,12 +51,23 @@ def read_chains(path, prefix=""):
             if len(fields) != 6:
                 raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
             chain, index, kind, cell, clock, instance = fields
+            if kind == "excluded" and chain == "-":
+                excluded.append((prefix, instance, cell))
+                continue
+            if not chain.isdigit():
+                raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
             if kind == "lockup":
                 latches.append((int(chain), prefix, instance, cell))
-                continue
-            if kind != "flop" or not index.isdigit():
+            elif kind == "partition" and index.isdigit() and not prefix:
+                if int(chain) in partitions:
+                    raise CheckError(f"{path}:{number}: scan port {chain} listed twice")
+                partitions[int(chain)] = (int(index), instance)
+            elif kind == "flop" and index.isdigit():
+                if int(index) in chains.setdefault(int(chain), {}):
+                    raise CheckError(f"{path}:{number}: chain {chain} flop {index} listed twice")
+                chains[int(chain)][int(index)] = (prefix, instance, cell, clock)
+            else:
                 raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
-            chains.setdefault(int(chain), {})[int(index)] = (prefix, instance, cell, clock)
     if not chains:
         raise CheckError(f"{path} lists no chain")
     ordered = {}
@@ -58,7 +75,7 @@ def read_chains(path, prefix=""):
         if sorted(cells) != list(range(len(cells))):
             raise CheckError(f"{path}: chain {chain} has gaps in its flop indices")
         ordered[chain] = [cells[index] for index in range(len(cells))]
-    return ordered, latches
+    return ordered, latches, partitions, excluded
 
 
 def module_ports(netlist, module):
@@ -75,6 +92,17 @@ def module_ports(netlist, module):
     if not ports:
         raise CheckError(f"cannot read the ports of {module} in {netlist}")
     return ports
+
+
+def module_outputs(path, module):
+    match = re.search(r"^module\s+" + module + r"\b(.*?)^endmodule", open(path).read(), re.S | re.M)
+    if not match:
+        raise CheckError(f"{path} has no module {module}")
+    outputs = set(re.findall(r"\boutput\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)",
+                             match.group(1)))
+    if not outputs:
+        raise CheckError(f"cannot read the outputs of {module} in {path}")
+    return outputs
 
 
 def cell_types(netlists):
@@ -151,9 +179,10 @@ def write_models(used, out):
 # ----------------------------------------------------------------------------
 
 # Only the cells that can reach a scan path are simulated: the fan-in of
-# every SI, SE, clock and lockup latch pin and of scan_out. The functional
-# logic that feeds only D pins is dropped, because with SE at 1 no D pin
-# reaches a flop. Simulating all of it made a shift run take 15 minutes.
+# every SI, SE, clock and lockup latch pin, of every partition and of
+# scan_out. The functional logic that feeds only D pins is dropped, because
+# with SE at 1 no D pin reaches a flop. Simulating all of it made a shift
+# run take 15 minutes. An SRAM is kept only where that fan-in reaches it.
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)]*?)\s*\)")
 
@@ -167,6 +196,24 @@ def cell_directions(models):
     return directions
 
 
+# A bus pin of a partition or SRAM takes a concatenation or a range of bits.
+def split_nets(text):
+    text = text.strip()
+    if text.startswith("{") and text.endswith("}"):
+        text = text[1:-1]
+    nets = []
+    for item in text.split(","):
+        item = item.strip()
+        selected = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", item)
+        if selected:
+            name, high, low = selected.group(1), int(selected.group(2)), int(selected.group(3))
+            step = -1 if high >= low else 1
+            nets += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        elif item:
+            nets.append(item)
+    return nets
+
+
 def scan_cone(netlist, module, directions, out):
     text = open(netlist).read()
     match = re.search(r"^module\s+" + module + r"\b.*?^endmodule", text, re.S | re.M)
@@ -178,7 +225,7 @@ def scan_cone(netlist, module, directions, out):
         master, name, pins = found.group(1), found.group(2).strip(), found.group(3)
         if master in ("module", "input", "output", "wire", "assign"):
             continue
-        connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        connections = {pin: split_nets(net) for pin, net in PIN.findall(pins)}
         instances.append((master, name, connections, found.start(), found.end()))
     if not instances:
         raise CheckError(f"no cell instances found in {netlist}")
@@ -186,13 +233,14 @@ def scan_cone(netlist, module, directions, out):
     driver = {}
     for number, (master, name, connections, _, _) in enumerate(instances):
         outputs = directions.get(master)
-        for pin, net in connections.items():
+        for pin, nets in connections.items():
             if outputs is None or pin in outputs:
-                driver.setdefault(net, []).append(number)
+                for net in nets:
+                    driver.setdefault(net, []).append(number)
 
     wanted = []
     for number, (master, name, connections, _, _) in enumerate(instances):
-        if master.startswith(("SDF", "DLL", "ICG")) or master not in directions:
+        if master.startswith(("SDF", "DLL", "ICG")) or master not in directions or master == "ulbf_beam":
             wanted.append(number)
     wanted += [number for net in driver for number in driver[net] if net.startswith("scan_out")]
 
@@ -204,10 +252,11 @@ def scan_cone(netlist, module, directions, out):
         kept.add(number)
         master, name, connections, _, _ = instances[number]
         outputs = directions.get(master, set())
-        for pin, net in connections.items():
+        for pin, nets in connections.items():
             if pin in outputs or (master.startswith("SDF") and pin == "D"):
                 continue
-            wanted.extend(driver.get(net, []))
+            for net in nets:
+                wanted.extend(driver.get(net, []))
 
     head = body[:instances[0][3]]
     kept_text = "".join(body[instances[n][3]:instances[n][4]] + "\n" for n in sorted(kept))
@@ -404,6 +453,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=("ulbf_beam", "ulbf_top"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--build", help="build folder of the level (default build/LEVEL)")
+    parser.add_argument("--netlist", help="netlist of the level (default BUILD/final.v)")
+    parser.add_argument("--chains", help="chain list of the level (default BUILD/scan_chains.txt)")
+    parser.add_argument("--beam-netlist", default="build/ulbf_beam/final.v")
+    parser.add_argument("--beam-chains", default="build/ulbf_beam/scan_chains.txt")
     parser.add_argument("--edit", help="bad-input edit applied to a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -412,37 +466,36 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
 
-    build = os.path.join("build", arguments.level)
-    netlist = os.path.join(build, "final.v")
-    chain_file = os.path.join(build, "scan_chains.txt")
-    if arguments.level == "ulbf_top" and not os.path.isfile(chain_file):
-        raise CheckError("the top has no stitched chains yet (no build/ulbf_top/scan_chains.txt)")
+    build = arguments.build or os.path.join("build", arguments.level)
+    netlist = arguments.netlist or os.path.join(build, "final.v")
+    chain_file = arguments.chains or os.path.join(build, "scan_chains.txt")
     if not os.path.isfile(chain_file):
         raise CheckError(f"no chain list {chain_file}")
     if not os.path.isfile(netlist):
-        raise CheckError(f"no final netlist {netlist}")
+        raise CheckError(f"no netlist {netlist}")
     if os.path.getmtime(chain_file) > os.path.getmtime(netlist):
         print(f"note: {chain_file} is newer than {netlist}")
 
-    chains, latches = read_chains(chain_file)
+    chains, latches, partitions, excluded = read_chains(chain_file)
     netlists = [netlist]
     if arguments.level == "ulbf_top":
-        for beam in range(4):
-            partition_chains, partition_latches = read_chains("build/ulbf_beam/scan_chains.txt",
-                                                              f"u_beam{beam}.")
-            for chain, cells in partition_chains.items():
-                chains[100 + 4 * beam + chain] = cells
-            latches += partition_latches
-        netlists.append("build/ulbf_beam/final.v")
-
-    # The partition's chain k runs from scan_in[k]. The top passes partition
-    # b's chains on bits 4b to 4b+3 and has its own on bits 16 to 19.
-    chain_ports = []
-    for chain in sorted(chains):
-        if arguments.level == "ulbf_top":
-            chain_ports.append(chain - 100 if chain >= 100 else 16 + chain)
-        else:
-            chain_ports.append(chain)
+        if not partitions:
+            raise CheckError(f"{chain_file} names no partition chain")
+        if not os.path.isfile(arguments.beam_netlist):
+            raise CheckError(f"no partition netlist {arguments.beam_netlist}")
+        beam_chains = {}
+        for bit, (partition_chain, instance) in sorted(partitions.items()):
+            if bit in chains:
+                raise CheckError(f"scan port {bit} has both a top chain and a partition chain")
+            if instance not in beam_chains:
+                beam_chains[instance] = read_chains(arguments.beam_chains, instance + ".")
+                latches += beam_chains[instance][1]
+            if partition_chain not in beam_chains[instance][0]:
+                raise CheckError(f"{arguments.beam_chains} has no chain {partition_chain}")
+            chains[bit] = beam_chains[instance][0][partition_chain]
+        netlists.append(arguments.beam_netlist)
+    elif partitions:
+        raise CheckError(f"{chain_file} names partition chains, but {arguments.level} has none")
 
     if arguments.edit:
         netlists[0] = apply_edit(arguments.edit, netlist, chains, out)
@@ -451,20 +504,37 @@ def main():
     for name in ("scan_in", "scan_out", "scan_en", "test_mode"):
         if name not in ports:
             raise CheckError(f"{arguments.level} has no port {name}")
-    if ports["scan_in"][1] != len(chains) or ports["scan_out"][1] != len(chains):
-        raise CheckError(f"{len(chains)} chains listed, {ports['scan_in'][1]} scan_in ports")
-    if sorted(chain_ports) != list(range(len(chains))):
-        raise CheckError("the chain list does not use every scan port once")
+    width = ports["scan_in"][1]
+    if ports["scan_out"][1] != width:
+        raise CheckError(f"scan_in has {width} bits and scan_out {ports['scan_out'][1]}")
+    if sorted(chains) != list(range(width)):
+        missing = sorted(set(range(width)) - set(chains))
+        raise CheckError(f"the chain list does not use every scan port once (missing {missing})")
+    chain_ports = sorted(chains)
 
     used, instances = cell_types(netlists)
     absent = [scope + name for cells in chains.values() for scope, name, _, _ in cells
               if name not in instances]
     absent += [scope + name for _, scope, name, _ in latches if name not in instances]
+    absent += [scope + name for scope, name, _ in excluded if name not in instances]
     if absent:
         raise CheckError(f"{len(absent)} listed chain cells are not in the netlist, first {absent[0]}")
+    behind = {}
+    for partition_chain, instance in partitions.values():
+        behind.setdefault(instance, []).append(partition_chain)
+    top_text = open(netlists[0]).read()
+    for instance, numbers in sorted(behind.items()):
+        if not re.search(r"^\s*ulbf_beam\s+" + re.escape(instance) + r"\s*\(", top_text, re.M):
+            raise CheckError(f"{netlist} has no partition {instance}")
+        if sorted(numbers) != sorted(beam_chains[instance][0]):
+            raise CheckError(f"the ports do not reach every chain of {instance} once")
 
     write_models(used, out)
     directions = cell_directions(os.path.join(out, "cells.v"))
+    if arguments.level == "ulbf_top":
+        for module, path in (("ulbf_beam", netlists[1]),
+                             ("fakeram_256x64", "scripts/checks/fakeram_256x64.sv")):
+            directions[module] = module_outputs(path, module)
     modules = [arguments.level, "ulbf_beam"]
     netlists = [scan_cone(path, modules[number], directions, out) for number, path in enumerate(netlists)]
     patterns = math.ceil(math.log2(max(len(cells) for cells in chains.values()) + 1)) + 1
@@ -472,8 +542,13 @@ def main():
                          patterns, arguments.seed)
 
     for chain in sorted(chains):
-        print(f"chain {chain:3d}  flops {len(chains[chain]):5d}")
-    print(f"lockup latches {len(latches)}, {patterns} load patterns, {cycles} shift cycles")
+        scope = chains[chain][0][0]
+        where = f"  in {scope[:-1]}" if scope else ""
+        print(f"chain {chain:3d}  flops {len(chains[chain]):5d}{where}")
+    print(f"lockup latches {len(latches)}, registers outside the chains {len(excluded)}")
+    for scope, name, cell in excluded:
+        print(f"  outside the chains: {scope}{name} ({cell})")
+    print(f"{patterns} load patterns, {cycles} shift cycles")
 
     sources = [os.path.join(out, "cells.v")] + [os.path.abspath(n) for n in netlists] + \
               [os.path.join(out, "scan_shift_tb.sv")]
