@@ -212,7 +212,26 @@ clean-beam:
 # ----------------------------------------------------------------------------
 
 -include flow/ulbf_top/top.mk
+-include flow/ulbf_top/views.mk
 -include flow/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# make signoff rebuilds the partition to its hand-off views and the top to
+# GDS, then runs the sign-off command at both levels and the project's own
+# checks. It takes hours, so it runs outside CI. Every step runs even when
+# one before it fails, and the target fails if any of them did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory beam-views || status=1; \
+	$(MAKE) --no-print-directory top-gds top-views || status=1; \
+	signoff run signoff/ulbf_beam.toml || status=1; \
+	signoff run signoff/ulbf_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

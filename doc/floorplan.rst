@@ -222,9 +222,22 @@ Balance buffers (BUFx4, about 20 ps each at SS) are then added behind the
 roots. Every partition pin is brought to one common arrival, the latest
 pin. Each register tree is brought to that arrival plus the partition's
 own insertion behind its clock pin, the mean of the shortest and longest
-tree in the partition's Liberty view, so that the top's registers sit with
-the partition's registers. Each SRAM clock pin hangs on the register tree
-one level above its leaves, through a buffer of its own beside the pin.
+tree in the partition's Liberty view, less a lead of 30 ps. The top's
+registers then sit just ahead of the partition's registers, which helps
+both the setup paths from the top into the partitions and the hold paths
+from the partitions into the top, the two kinds that run top-s1 missed.
+Each SRAM clock pin hangs on the register tree one level above its leaves,
+through a buffer of its own beside the pin.
+
+The placement estimate read the register trees of run top-r1 40 to 60 ps
+earlier than extraction did, while the global routes came within 15 ps of
+it. The global-route stage therefore balances the register trees again on
+the global routes, taking balance buffers out behind a root or adding
+them, before its setup repair. With two corners loaded the timer mixes
+their latencies on the generated clocks (clk_smp read 22 ps early at SS),
+so the clock tree and global-route stages run with the SS corner alone,
+and hold is repaired at both corners on the global routes just before
+detailed routing.
 
 The arrivals at SS after the clock tree stage are given in the following
 table, in ps from the clk_fast pin.
@@ -264,14 +277,21 @@ M1, M2   spine rows    0.018    -          0.54       each other, M5
 M5       spine         0.120    0.072      5.40       M2, M4 SRAM pins, M6
 M6       spine         0.288    0.096      5.40       M5, M7
 M7       spine         0.544    0.256      10.80      M6, M8
-M8       die           1.600    2.400      8.00       M7, M9, partition M5 pins
+M8       die           0.800    1.200      4.00       M7, M9, partition M5 pins
 M9       die           1.600    2.400      8.00       M8; supply pins
 =======  ============  =======  =========  =========  ==================================
 
 The via arrays between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 a cut pitch of 0.114 um, since the grid generator's
 default arrays are denser than the kit's deck allows. The via stacks onto
-the partitions use the 0.078 um pitch too.
+the partitions use the 0.078 um pitch too, with at most 8 rows, because a
+stack's M6 landing takes the height of its array and M6 may be at most
+0.64 um wide across its direction (M6.W.2, 181 markers in run top-s1 with
+20 rows). The partition current runs along the partition's 0.12 um M5
+straps to the nearest stack, so M8 has twice the straps of M9 at half
+their width, which halves the longest such run. With M8 at the M9 pitch,
+run top-s1 read a VDD drop of 2.62% at the partitions, against 0.94% on
+VSS.
 
 8 Bumps and IR drop
 ===================

@@ -33,6 +33,11 @@ first synthesis to bring the partition nearest 25,000 cells (section 11).
 Ports, registers and every case in which requests meet on one resource are
 given in the interface specification.
 
+The RTL (``rtl/``) is frozen as of commit e889cd3. A later change to it
+needs a reason from a sign-off or flow report, a review finding or a
+failing test, which its commit names. The changes since then have been to
+synthesis, the flow and the constraints.
+
 2 Data flow and latency
 =======================
 
@@ -422,10 +427,11 @@ channels between macros are at most 10 um wide.
 The sizes are derived by the floorplan scripts from the synthesized area.
 The plan's first estimate was 0.11 um2 a cell and 10% for scan, so a
 partition core at 62% utilization of about 4,880 um2, or 49 x 99 um. The
-synthesized partition has 4,933 um2 of cells with scan flops, so its core
-at 62% is 63.1 x 126.4 um and the die 65.2 x 128.5 um (run beam-p1). The
-top's die follows at 184.8 x 258.9 um; its derivation is in the top
-floorplan document.
+synthesized partition has 4,962 um2 of cells with scan flops, so its core
+at 62% is 63.288 x 126.630 um and its die 65.448 x 128.790 um (run
+beam-r3). The top's die is two partitions wide plus the spine (53.352 um)
+and two partitions high, which gives 184.248 x 257.850 um, or 47,508 um2
+(run top-r2). The derivation is in the top floorplan document.
 
 9 Test
 ======
@@ -460,6 +466,9 @@ WEIGHT_STAGES    Cells       Area (um2)    Flops
 ===============  ==========  ============  ========
 
 The top's own logic synthesizes to 7,267 cells, against the planned 14,000.
+Since run beam-r3, synthesis maps the interpolator's register arrays
+ahead of its memory passes, and the partition synthesizes to 34,543 cells
+(4,643 um2).
 
 With one staged vector, a guard strobe whose vector arrives while the
 previous vector still waits for its ramp overflows the stage buffer, so

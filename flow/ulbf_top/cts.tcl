@@ -4,12 +4,12 @@
 
 source flow/ulbf_top/setup.tcl
 
-top_open $build/placed.odb $timing_corners
+top_open $build/stitched.odb $setup_corners
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set balance_corner [lindex $timing_corners 0]
+set balance_corner [lindex $setup_corners 0]
 
 # Instance names keep their escapes in the database, so pins are found by
 # their exact path rather than by pattern. Pins are connected through the
@@ -217,33 +217,11 @@ set root_registers [buffer_before [lindex $loads 0]]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
-top_flow_clock_latency $timing_corners
+top_flow_clock_latency $setup_corners
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-
-# The partition's own insertion behind a clock pin is the mean of the
-# view's shortest and longest tree at the slow corner.
-proc view_insertion {pin_name} {
-  set channel [open $::env(TOP_BEAM_LIB_[lindex $::timing_corners 0])]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin_name\")" $text]
-  if {$start < 0} {
-    error "the partition view has no pin $pin_name"
-  }
-  set section [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
-  set values {}
-  foreach kind {min max} {
-    set pattern [format {%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $kind]
-    if {![regexp $pattern $section -> value]} {
-      error "the partition view gives no $kind clock tree insertion for $pin_name"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
 
 set gate_clock [dict create]
 foreach clock [all_clocks] {
@@ -257,7 +235,7 @@ dict for {gate_net pins} $partition_pins {
   set driver [net_driver [$block findNet $gate_net]]
   set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
   dict set branches $gate_net clock [dict get $gate_clock $source]
-  dict set branches $gate_net insertion [view_insertion [[[lindex $pins 0] getMTerm] getName]]
+  dict set branches $gate_net insertion [top_view_insertion [[[lindex $pins 0] getMTerm] getName]]
 }
 
 # Arrivals from the clk_fast pin: at a partition pin, and the mean over a
@@ -286,7 +264,7 @@ set arrivals [pin_arrivals]
 set common [tcl::mathfunc::max {*}[dict values $arrivals]]
 dict for {gate_net branch} $branches {
   set registers [register_latency [dict get $branch clock] $balance_corner]
-  set common [expr {max($common, $registers - [dict get $branch insertion])}]
+  set common [expr {max($common, $registers - [dict get $branch insertion] + $cts_register_lead)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -352,7 +330,7 @@ foreach gate_net [dict keys $partition_pins] {
 # their mean arrival meets the partition registers behind the pins.
 dict for {gate_net branch} $branches {
   set clock  [dict get $branch clock]
-  set target [expr {$common + [dict get $branch insertion]}]
+  set target [expr {$common + [dict get $branch insertion] - $cts_register_lead}]
   set location [iterm_xy [net_driver [$block findNet $gate_net]]]
   set root [dict get $register_roots $gate_net]
   while {$target - [register_latency $clock $balance_corner] >= $step / 2} {
@@ -363,7 +341,7 @@ dict for {gate_net branch} $branches {
 
 dict for {gate_net pins} $partition_pins {
   if {[[[lindex $pins 0] getMTerm] getName] eq $root_clock} {
-    set target [expr {$common + [dict get $branches $gate_net insertion]}]
+    set target [expr {$common + [dict get $branches $gate_net insertion] - $cts_register_lead}]
   }
 }
 set location [iterm_xy [net_driver $root_net]]
@@ -446,7 +424,7 @@ estimate_parasitics -placement
 
 set channel [open $build/reports/cts_clocks.txt w]
 puts $channel [format "%-10s %8s %10s %10s %10s" clock corner "pins (ps)" "view (ps)" "regs (ps)"]
-foreach corner $timing_corners {
+foreach corner $setup_corners {
   dict for {gate_net branch} $branches {
     set pins [lmap iterm [dict get $partition_pins $gate_net] {pin_latency $iterm $gate_net $corner}]
     puts $channel [format "%-10s %8s %4.0f..%4.0f %10.1f %10.1f" [dict get $branch clock] $corner \
@@ -482,7 +460,7 @@ set ::clock_tree_built 1
 flow_read_sdc $sdc_func
 top_clock_open_gates
 estimate_parasitics -placement
-top_flow_clock_latency $timing_corners
+top_flow_clock_latency $setup_corners
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -494,10 +472,6 @@ repair_timing -setup \
   -setup_margin $repair_setup_margin \
   -max_utilization $repair_max_utilization
 
-repair_timing -hold \
-  -hold_margin $repair_hold_margin \
-  -max_utilization $repair_max_utilization
-
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -506,13 +480,13 @@ estimate_parasitics -placement
 # Reports
 # ----------------------------------------------------------------------------
 
-flow_report_timing $build/reports/cts_timing.txt $timing_corners
+flow_report_timing $build/reports/cts_timing.txt $setup_corners
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $build/reports/cts_paths.txt
 file delete $build/reports/cts_skew.txt
-foreach corner $timing_corners {
+foreach corner $setup_corners {
   report_clock_skew -scenes $corner -digits 1 >> $build/reports/cts_skew.txt
 }
 flow_report_cells $build/reports/cts_cells.txt

@@ -8,6 +8,28 @@ set ::clock_tree_built 1
 top_open $build/global_route.odb $timing_corners
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired on the global routes with both corners loaded, so that a
+# hold buffer breaks no setup path at SS. The added cells are routed
+# incrementally before detailed routing.
+estimate_parasitics -global_routing
+top_flow_clock_latency $timing_corners
+global_route -start_incremental
+repair_timing -hold \
+  -hold_margin $repair_hold_margin \
+  -max_utilization $repair_max_utilization
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file $build/reports/detail_route_hold_congestion.rpt
+
+estimate_parasitics -global_routing
+top_flow_clock_latency $timing_corners
+flow_report_timing $build/reports/detail_route_hold_timing.txt $timing_corners
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

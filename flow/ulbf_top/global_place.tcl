@@ -4,7 +4,7 @@
 
 source flow/ulbf_top/setup.tcl
 
-top_open $build/taps.odb
+top_open $build/scan.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -5,11 +5,30 @@
 source flow/ulbf_top/setup.tcl
 
 set ::clock_tree_built 1
-top_open $build/cts.odb $timing_corners
+top_open $build/cts.odb $setup_corners
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# The partition abstract blocks M2 and M3 whole, yet the detailed router
+# left an M2 wire 13 nm from u_beam3's edge in run top-r1. A thin blockage
+# around each partition keeps the spacing.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round($route_partition_band * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer $route_partition_band_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+      [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]
+  }
+}
 
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -25,15 +44,24 @@ global_route \
 
 # Moved and added cells are routed again incrementally.
 estimate_parasitics -global_routing
-top_flow_clock_latency $timing_corners
+top_flow_clock_latency $setup_corners
 global_route -start_incremental
 
-repair_design -max_utilization $repair_max_utilization
+# The clock-tree stage balanced the register trees on placement estimates,
+# which read them 40 to 60 ps early against the extracted top of run
+# top-r1. They are balanced again here on the global routes.
+proc estimate_routed {} {
+  estimate_parasitics -global_routing
+  top_flow_clock_latency $::setup_corners
+}
+top_rebalance_registers [lindex $setup_corners 0] $cts_balance_step estimate_routed \
+  $build/reports/global_route_balance.txt
+estimate_routed
+
+repair_design -max_utilization $repair_max_utilization \
+  -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup \
-  -setup_margin $repair_setup_margin \
-  -max_utilization $repair_max_utilization
-repair_timing -hold \
-  -hold_margin $repair_hold_margin \
+  -setup_margin $repair_route_setup_margin \
   -max_utilization $repair_max_utilization
 
 detailed_placement
@@ -45,15 +73,14 @@ global_route -end_incremental \
 # Reports
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-top_flow_clock_latency $timing_corners
-flow_report_timing $build/reports/global_route_timing.txt $timing_corners
+estimate_routed
+flow_report_timing $build/reports/global_route_timing.txt $setup_corners
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/reports/global_route_paths.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $build/reports/global_route_paths.txt
 file delete $build/reports/global_route_skew.txt
-foreach corner $timing_corners {
+foreach corner $setup_corners {
   report_clock_skew -scenes $corner -digits 1 >> $build/reports/global_route_skew.txt
 }
 flow_report_cells $build/reports/global_route_cells.txt

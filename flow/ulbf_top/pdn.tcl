@@ -29,8 +29,8 @@ add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacin
   -pitch $pdn_m6_pitch -offset $pdn_m6_offset
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
   -pitch $pdn_m7_pitch -offset $pdn_m7_offset
-add_pdn_stripe -grid core -layer M8 -width $pdn_mesh_width -spacing $pdn_mesh_spacing \
-  -pitch $pdn_mesh_pitch -offset $pdn_mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing $pdn_m8_spacing \
+  -pitch $pdn_m8_pitch -offset $pdn_m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $pdn_mesh_width -spacing $pdn_mesh_spacing \
   -pitch $pdn_mesh_pitch -offset $pdn_mesh_offset -extend_to_boundary
 
@@ -52,7 +52,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
 # partition's M5 supply pins take the M8 mesh through via stacks.
 define_pdn_grid -name partition -macro -cells ulbf_beam -voltage_domains CORE \
   -halo {0 0 0 0} -obstructions {M6 M7}
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch $pdn_m6_m7_cut_pitch
+# The stack's M6 landing takes the height of its via array, and M6 may be at
+# most 0.64 um wide across its direction (M6.W.2), so the array is cut to
+# a few rows under each M8 strap.
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch $pdn_m6_m7_cut_pitch \
+  -max_rows $pdn_partition_via_rows
 
 # ----------------------------------------------------------------------------
 # SRAMs

@@ -66,12 +66,21 @@ set pdn_m7_width           0.544
 set pdn_m7_spacing         0.256
 set pdn_m7_pitch           10.800
 set pdn_m7_offset          2.000
+# M8 feeds each partition strap through a via stack at every crossing, and
+# the partition current runs along its thin M5 straps to the nearest stack,
+# so M8 has twice the straps of M9 at half their width (VDD drop 2.62% at
+# u_beam0 with an 8 um pitch, run top-s1).
+set pdn_m8_width           0.800
+set pdn_m8_spacing         1.200
+set pdn_m8_pitch           4.000
+set pdn_m8_offset          1.000
 set pdn_mesh_width         1.600
 set pdn_mesh_spacing       2.400
 set pdn_mesh_pitch         8.000
 set pdn_mesh_offset        1.000
 set pdn_m6_m7_cut_pitch    0.078
 set pdn_m8_m9_cut_pitch    0.114
+set pdn_partition_via_rows 8
 
 # Assumed bump array: 50 um pitch for each rail, 16 um pads
 set bump_pitch             50.0
@@ -118,6 +127,23 @@ set repair_max_utilization 95
 # ----------------------------------------------------------------------------
 
 set timing_corners         {SS FF}
+
+# With two corners loaded, the timer mixes their latencies on the generated
+# clocks (clk_smp read 22 ps early at SS on the routed top of run top-r1).
+# Balance and setup repair therefore run with the slow corner alone, and
+# hold repair with the fast one alone.
+set setup_corners          {SS}
+set hold_corners           {FF}
+
+# Register tree roots: the clock at each gate net, and the partition clock
+# pin that its registers are balanced to
+set cts_primary_clock      clk_fast
+set cts_branch_pins {
+  clk_fast_gated  clk_fast
+  clk_half        clk_half
+  clk_smp         clk_smp
+  clk_fast        clk_fast
+}
 set cts_root_buffer        BUFx12_ASAP7_75t_L
 set cts_buffers            {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_held_cells         {u_clock_gen.*}
@@ -132,7 +158,21 @@ set cts_balance_cell       BUFx4_ASAP7_75t_L
 set cts_balance_step       20
 set cts_balance_limit      200
 
-set repair_hold_margin     10
+# The top's registers are clocked this far ahead of the partition registers
+# (ps). Run top-s1 missed setup from the top into the partitions and hold
+# from the partitions into the top, and an earlier top clock helps both.
+set cts_register_lead      30
+
+# Hold margin at FF before detailed routing: routing and extraction took
+# 20 to 25 ps of hold from the partition outputs in run top-r1.
+set repair_hold_margin     25
+
+# Repair on global routes: setup margin for the rest of the way to
+# extraction, and slew and capacitance margins (%) for the long spine nets
+# that extraction read over the Liberty limit in run top-s1
+set repair_route_setup_margin 15
+set repair_slew_margin     20
+set repair_cap_margin      10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -150,6 +190,8 @@ set route_adjustments {
   M7  0.05
 }
 set route_congestion_iterations 30
+set route_partition_band   0.040
+set route_partition_band_layers {M2 M3}
 set route_end_iteration    64
 
 # ----------------------------------------------------------------------------

@@ -139,6 +139,131 @@ proc top_flow_clock_latency {corners} {
 }
 
 # ----------------------------------------------------------------------------
+# Register trees against the partition pins
+# ----------------------------------------------------------------------------
+
+# The partition's own insertion behind a clock pin is the mean of the
+# view's shortest and longest tree at the slow corner.
+proc top_view_insertion {pin_name} {
+  set channel [open $::env(TOP_BEAM_LIB_[lindex $::setup_corners 0])]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "the partition view has no pin $pin_name"
+  }
+  set section [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $kind]
+    if {![regexp $pattern $section -> value]} {
+      error "the partition view gives no $kind clock tree insertion for $pin_name"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Latest arrival over every partition clock pin at one corner
+proc top_partition_pin_arrival {corner} {
+  set latest {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::sram_master} {
+      continue
+    }
+    foreach pin_name [dict values $::cts_branch_pins] {
+      set arrival [top_rise_arrival [sta::find_pin "[$inst getName]/$pin_name"] $corner]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# Each register tree hangs behind a root buffer named registers_<gate net>,
+# with its balance buffers chained between the root and the tree. The gate
+# net carries the clock of the same name; the root's tree carries the
+# primary clock.
+proc top_register_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^registers_(.*?)\d+$} [$inst getName] -> net]} {
+      continue
+    }
+    set clock [expr {[dict exists $::cts_branch_pins $net] ? $net : $::cts_primary_clock}]
+    lappend roots [list [$inst getName] $clock [dict get $::cts_branch_pins $clock]]
+  }
+  if {[llength $roots] == 0} {
+    error "no register tree roots found"
+  }
+  return $roots
+}
+
+# The first balance buffer behind a root, or "" when the tree follows it
+proc top_first_pad {root} {
+  set net [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match clock_pad* [[$iterm getInst] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Moves each register tree's mean arrival towards the partition registers
+# (the latest partition pin plus the view's insertion, less the lead) by taking balance
+# buffers out behind its root or putting new ones in. The estimate command
+# refreshes the parasitics after each change.
+proc top_rebalance_registers {corner step estimate report} {
+  # insert_buffer legalizes through the detailed placer, which a session
+  # must have run once (it crashed in pointOffMacro otherwise).
+  detailed_placement
+  set common [top_partition_pin_arrival $corner]
+  set channel [open $report w]
+  puts $channel [format "%-28s %-16s %10s %10s %10s %8s" root clock "target" "before" "after" "pads"]
+  foreach entry [top_register_roots] {
+    lassign $entry root clock pin_name
+    set target [expr {$common + [top_view_insertion $pin_name] - $::cts_register_lead}]
+    set before [mean_clock_arrival $clock $corner]
+    set change 0
+    while {[mean_clock_arrival $clock $corner] - $target >= $step / 2} {
+      set pad [top_first_pad $root]
+      if {$pad eq ""} {
+        break
+      }
+      remove_buffers [list $pad]
+      {*}$estimate
+      incr change -1
+    }
+    while {$target - [mean_clock_arrival $clock $corner] >= $step / 2} {
+      set net [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      lassign [[[[ord::get_db_block] findInst $root] findITerm Y] getAvgXY] found x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $::cts_balance_cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_pad
+      [[[[ord::get_db_block] findInst [top_first_pad $root]] findITerm Y] getNet] setSigType CLOCK
+      {*}$estimate
+      incr change
+      if {$change > $::cts_balance_limit} {
+        error "rebalancing $root took more than $::cts_balance_limit buffers"
+      }
+    }
+    puts $channel [format "%-28s %-16s %10.1f %10.1f %10.1f %+8d" $root $clock $target $before \
+      [mean_clock_arrival $clock $corner] $change]
+  }
+  puts $channel ""
+  puts $channel [format "%-28s %10.1f" "latest partition pin" $common]
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 
