@@ -162,7 +162,7 @@ test-check-flat:
 	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SDC_EXTRA=$(CHECK_CASES)/flat_timing_false_path.sdc \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl
 	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/bad_flat_timing_net.log \
-	  --bad '^SS +1 drivers without parasitics: 0 input ports with no load, 1 unexplained' -- \
+	  --bad '^SS +[0-9]+ drivers without parasitics: [0-9]+ with no load, 1 unexplained' -- \
 	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SPEF_EDIT=$(CHECK_CASES)/flat_timing_drop_net.sed \
 	  CHECK_OUT=$(CHECK_BUILD)/bad_flat_timing_net $(CHECK_STA) scripts/checks/flat_timing.tcl
 	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/bad_flat_timing_leaf.log \

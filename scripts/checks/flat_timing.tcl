@@ -162,8 +162,9 @@ foreach corner $corners {
   }
 }
 
-# Every driver of every corner must carry parasitics. The only exception
-# is an input port that connects to no pin, which has no wire to extract.
+# Every driver of every corner must carry parasitics. The exceptions are
+# an input port that connects to no pin and a cell output that drives no
+# pin, which have no wire to extract.
 proc annotation_failures {corner} {
   sta::set_cmd_scene [sta::find_scene $corner]
   sta::redirect_string_begin
@@ -182,14 +183,19 @@ proc annotation_failures {corner} {
   set failures {}
   foreach name $names {
     set port [get_ports -quiet $name]
+    set pin [get_pins -quiet $name]
     if {[llength $port] && [get_property $port direction] eq "input"
         && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+      incr unloaded
+    } elseif {[llength $pin] && [llength [get_nets -quiet -of_objects $pin]]
+              && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1
+              && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
       incr unloaded
     } else {
       lappend failures $name
     }
   }
-  puts [format "%-6s %8d drivers without parasitics: %d input ports with no load, %d unexplained, %d partial" \
+  puts [format "%-6s %8d drivers without parasitics: %d with no load, %d unexplained, %d partial" \
     $corner $count $unloaded [llength $failures] $partial]
   foreach name [lrange $failures 0 19] {
     puts "       no parasitics: $name"
