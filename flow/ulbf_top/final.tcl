@@ -52,14 +52,6 @@ proc top_report_clock_pins {file corners} {
 # Fill
 # ----------------------------------------------------------------------------
 
-# The routing blockages around the partitions served the router only and
-# stay out of the DEF and GDS.
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] in $route_partition_band_layers} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-
 filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose

@@ -11,25 +11,6 @@ top_open $build/cts.odb $setup_corners
 # Routing
 # ----------------------------------------------------------------------------
 
-# The partition abstract blocks M2 and M3 whole, yet the detailed router
-# left an M2 wire 13 nm from u_beam3's edge in run top-r1. A thin blockage
-# around each partition keeps the spacing.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set band [expr {round($route_partition_band * $dbu)}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq $sram_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer $route_partition_band_layers {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
-      [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]
-  }
-}
-
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

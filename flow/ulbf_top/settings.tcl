@@ -190,9 +190,9 @@ set route_adjustments {
   M7  0.05
 }
 set route_congestion_iterations 30
-set route_partition_band   0.040
-set route_partition_band_layers {M2 M3}
-set route_end_iteration    64
+# Run top-r2 stood at 15 to 20 router violations from the 12th round to the
+# 49th, at 3 minutes a round, so the router stops after 40.
+set route_end_iteration    40
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -227,16 +227,26 @@ proc top_rebalance_registers {corner step estimate report} {
     set target [expr {$common + [top_view_insertion $pin_name] - $::cts_register_lead}]
     set before [mean_clock_arrival $clock $corner]
     set change 0
+    set removed 0
     while {[mean_clock_arrival $clock $corner] - $target >= $step / 2} {
       set pad [top_first_pad $root]
       if {$pad eq ""} {
         break
       }
+      set now [mean_clock_arrival $clock $corner]
       remove_buffers [list $pad]
       {*}$estimate
       incr change -1
+      # Without the pad the root can drive a long wire to the tree alone,
+      # which made one tree later rather than earlier. The pad then goes
+      # back and the tree stays as it was.
+      if {[mean_clock_arrival $clock $corner] > $now} {
+        set removed -1
+        break
+      }
     }
-    while {$target - [mean_clock_arrival $clock $corner] >= $step / 2} {
+    while {$removed < 0 || ($removed == 0 && $target - [mean_clock_arrival $clock $corner] >= $step / 2)} {
+      set removed 0
       set net [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]
       set loads {}
       foreach iterm [$net getITerms] {

@@ -16,7 +16,7 @@
 #   make top-report         setup per clock at the slow corner
 
 TOP_BUILD    := build/ulbf_top
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 8
 TOP_SETTINGS := flow/ulbf_top/settings.tcl
 TOP_RTL      ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
                 $(sort $(wildcard rtl/beam/*.sv))
