@@ -5,20 +5,25 @@
 source flow/ulbf_top/setup.tcl
 
 set ::clock_tree_built 1
-top_open $build/global_route.odb $timing_corners
+top_open $build/global_route.odb $hold_corners
 
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired on the global routes with both corners loaded, so that a
-# hold buffer breaks no setup path at SS. The added cells are routed
-# incrementally before detailed routing.
+# Hold is repaired on the global routes with the FF corner alone. With SS
+# loaded as well, the flow's clock at the always-open gate took the slow
+# source latency at FF too (119.6 ps, against 67.7 ps at FF alone). The
+# repair found 1,867 endpoints, down to -54 ps, which took more than the
+# default 20% of the instances in buffers (RSZ-0060 after 2,619), so the
+# limit is raised. The added cells are routed incrementally before
+# detailed routing.
 estimate_parasitics -global_routing
-top_flow_clock_latency $timing_corners
+top_flow_clock_latency $hold_corners
 global_route -start_incremental
 repair_timing -hold \
   -hold_margin $repair_hold_margin \
+  -max_buffer_percent 40 \
   -max_utilization $repair_max_utilization
 detailed_placement
 check_placement -verbose
@@ -26,8 +31,8 @@ global_route -end_incremental \
   -congestion_report_file $build/reports/detail_route_hold_congestion.rpt
 
 estimate_parasitics -global_routing
-top_flow_clock_latency $timing_corners
-flow_report_timing $build/reports/detail_route_hold_timing.txt $timing_corners
+top_flow_clock_latency $hold_corners
+flow_report_timing $build/reports/detail_route_hold_timing.txt $hold_corners
 
 # ----------------------------------------------------------------------------
 # Routing
