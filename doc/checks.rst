@@ -151,10 +151,11 @@ copies that way left only u_beam3 annotated, and 126,419 drivers without
 parasitics. Each corner's set is therefore started by the top's file, and
 the four copies are added to it with ``-name`` set to the corner. The
 drivers without parasitics are then listed for each corner, and the check
-fails on every one of them except an input port that connects to no pin.
-On the routed top these are the 14 unused inputs s_axil_arprot[2:0],
-s_axil_awprot[2:0], s_axil_wstrb[3:0] and scan_in[19:16], which have no
-wire to extract.
+fails on every one of them except an input port that connects to no pin
+and a cell output that drives no pin, which have no wire to extract. The
+routed top of run top-r3 has 14 such drivers, among them the ten unused
+AXI inputs (s_axil_arprot[2:0], s_axil_awprot[2:0] and s_axil_wstrb[3:0]),
+and the partition of run beam-r3 one placement buffer that drives nothing.
 
 A tie cell holds the enable of the top's clk_fast gate at 1. OpenSTA then
 keeps only the gate's arc conditioned on that enable, which the kit's
@@ -300,12 +301,9 @@ which takes under a minute against about three for the whole hierarchy.
 8 Results
 =========
 
-The checks were run on the routed partition, with the final database,
-netlist and parasitics that its flow had written at the time, and on the
-top as far as it existed, placed and not yet routed. check-clock-top and
-check-flat were run later on copies of the first routed top's final
-netlist and parasitics, with the partition's final netlist and parasitics
-that the top was built with.
+The checks were run on the routed partition of run beam-r3 and on the
+routed top of run top-r3, each with the final database, netlist and
+parasitics that its flow wrote.
 
 The results by check are given in the following table.
 
@@ -317,20 +315,17 @@ check-reset-x          no unknown output, nine reads known, beam_tvalid high   P
 check-scan-beam        4 chains (1,095, 1,095, 1,095, 1,094 flops, 2 lockup    PASS
                        latches), 14,235 cycles, 105,113 bits compared
 check-clock-beam       see the next table                                      PASS
-check-layout-beam      starting utilization 61.89%, final 66.79%, SLVT 0.36%   PASS
-                       (139 of 38,356 cells)
-check-flat-beam        partition alone, every pair timed, worst setup 11.7 ps  PASS
-                       and hold 9.6 ps
-check-scan-top         the routed top has no chains yet. On the netlist of a      FAIL
-                       clock tree database with chains (Harmotome-ULBF
-                       implementation flow, section 3.2.1): 20 chains, 14,235
-                       cycles, 490,321 bits compared, none wrong
-check-clock-top        first routed top, 7 figures over their limits (see the  FAIL
-                       tables below)
-check-layout-top       plain channels at most 0.384 um on the placed top, but  FAIL
-                       no final database for the SLVT share
-check-flat             first routed top, every pair timed, 16 of 18 pairs      FAIL
-                       fail on slack (see the tables below)
+check-layout-beam      starting utilization 61.92%, final 66.72%, SLVT 0.43%   PASS
+                       (163 of 38,166 cells)
+check-flat-beam        partition alone, every pair timed, worst setup 15.9 ps  PASS
+                       and hold 11.4 ps
+check-scan-top         SCAN_ROW
+check-clock-top        insertion and skew within each clock pass, crossing     FAIL
+                       skew 109.5 and 112.0 ps at FF (see the tables below)
+check-layout-top       plain channels 0.384 um at most, SLVT 0.40% of all      PASS
+                       cells (665 of 164,950, four partitions counted)
+check-flat             every pair timed, 13 of 18 pairs fail on slack (see     FAIL
+                       the tables below)
 =====================  ======================================================  ==========
 
 The clock figures of the partition, from its clock pins, are given in the
@@ -339,12 +334,12 @@ following table.
 ======  ========  ==============  ==============  ==========
 Corner  Clock     Insertion (ps)  Earliest (ps)   Skew (ps)
 ======  ========  ==============  ==============  ==========
-SS      clk_fast  188.0           174.4           13.5
-SS      clk_half  183.2           171.6           11.6
-SS      clk_smp   191.8           175.1           16.6
-FF      clk_fast  113.4           103.9           9.5
-FF      clk_half  107.8           99.9            7.9
-FF      clk_smp   114.4           102.1           12.4
+SS      clk_fast  192.9           182.0           10.9
+SS      clk_half  188.2           176.4           11.8
+SS      clk_smp   215.4           198.4           17.0
+FF      clk_fast  117.6           109.0           8.6
+FF      clk_half  110.6           102.8           7.8
+FF      clk_smp   128.2           116.3           11.9
 ======  ========  ==============  ==============  ==========
 
 The skew at the partition's crossings is given in the following table.
@@ -352,65 +347,59 @@ The skew at the partition's crossings is given in the following table.
 ======  ===================  ==============  ================  ==========
 Corner  Clocks               clk_fast regs   divided regs      Skew (ps)
 ======  ===================  ==============  ================  ==========
-SS      clk_fast, clk_half   134             379               15.5
-FF      clk_fast, clk_half   134             379               12.0
-SS      clk_fast, clk_smp    97              386               15.6
-FF      clk_fast, clk_smp    97              386               11.1
+SS      clk_fast, clk_half   134             378               14.6
+FF      clk_fast, clk_half   134             378               13.9
+SS      clk_fast, clk_smp    97              386               31.7
+FF      clk_fast, clk_smp    97              386               18.5
 ======  ===================  ==============  ================  ==========
 
-The clock figures of the first routed top, from its clk_fast pin, are
-given in the following table. The latest clk_half sink at both corners is
-the clock pin of an SRAM (u_bank0_ram2), and the latest clk_smp register
-is in the output collector.
+The clock figures of the routed top, from its clk_fast pin, are given in
+the following table.
 
 ======  ========  ==============  ==============  ==========  =======
 Corner  Clock     Insertion (ps)  Earliest (ps)   Skew (ps)   Verdict
 ======  ========  ==============  ==============  ==========  =======
-SS      clk_fast  442.9           417.0           25.9        PASS
-SS      clk_half  594.2           437.6           156.6       FAIL
-SS      clk_smp   555.0           411.0           144.0       FAIL
-FF      clk_fast  283.8           254.3           29.6        PASS
-FF      clk_half  430.6           310.9           119.7       FAIL
-FF      clk_smp   400.1           303.6           96.5        PASS
+SS      clk_fast  454.2           430.8           23.4        PASS
+SS      clk_half  495.9           410.5           85.4        PASS
+SS      clk_smp   497.0           442.5           54.5        PASS
+FF      clk_fast  293.3           250.3           43.0        PASS
+FF      clk_half  360.7           300.5           60.2        PASS
+FF      clk_smp   368.0           316.8           51.3        PASS
 ======  ========  ==============  ==============  ==========  =======
 
-The skew at the crossings of the first routed top is given in the
-following table. Every figure is over the 100 ps limit.
+The skew at the crossings of the routed top is given in the following
+table.
 
-======  ===================  ==============  ================  ==========
-Corner  Clocks               clk_fast regs   divided regs      Skew (ps)
-======  ===================  ==============  ================  ==========
-SS      clk_fast, clk_half   538             1,511             112.5
-FF      clk_fast, clk_half   538             1,511             135.3
-SS      clk_fast, clk_smp    390             1,546             110.3
-FF      clk_fast, clk_smp    390             1,546             125.5
-======  ===================  ==============  ================  ==========
+======  ===================  ==============  ================  ==========  =======
+Corner  Clocks               clk_fast regs   divided regs      Skew (ps)   Verdict
+======  ===================  ==============  ================  ==========  =======
+SS      clk_fast, clk_half   538             1,510             49.4        PASS
+FF      clk_fast, clk_half   538             1,510             109.5       FAIL
+SS      clk_fast, clk_smp    390             1,547             58.5        PASS
+FF      clk_fast, clk_smp    390             1,547             112.0       FAIL
+======  ===================  ==============  ================  ==========  =======
 
-The flat timing of the first routed top is given in the following table,
-as the worst slack in ps of each ordered pair. Every pair is timed, and
-only the held clk_fast gate enable is unconstrained.
+The flat timing of the routed top is given in the following table, as the
+worst slack in ps of each ordered pair. Every pair is timed, and only the
+held clk_fast gate enable is unconstrained.
 
 ==========  ==========  ==========  =========  ==========  =========
 From        To          SS setup    SS hold    FF setup    FF hold
 ==========  ==========  ==========  =========  ==========  =========
-clk_fast    clk_fast    11.7        32.9       124.4       10.5
-clk_fast    clk_half    42.7        -10.7      396.8       -53.7
-clk_fast    clk_smp     -37.5       127.6      168.1       -11.8
-clk_half    clk_fast    -81.0       -2.4       92.3        -4.1
-clk_half    clk_half    48.6        -4.3       303.9       -33.8
-clk_half    clk_smp     615.1       -13.0      929.6       -55.2
-clk_smp     clk_fast    -144.6      -26.1      165.8       -10.4
-clk_smp     clk_half    628.7       -52.3      960.7       -61.9
-clk_smp     clk_smp     247.0       -55.7      273.9       -42.0
+clk_fast    clk_fast    9.3         34.9       139.6       11.4
+clk_fast    clk_half    -15.2       -14.4      217.1       -57.9
+clk_fast    clk_smp     -60.5       99.0       189.9       -42.3
+clk_half    clk_fast    -113.7      -42.8      133.1       -22.5
+clk_half    clk_half    -1.7        34.0       297.5       9.7
+clk_half    clk_smp     586.8       -54.3      919.9       -74.1
+clk_smp     clk_fast    -49.3       -14.6      13.5        -4.7
+clk_smp     clk_half    709.9       -58.4      931.6       -66.5
+clk_smp     clk_smp     217.7       20.3       270.4       3.8
 ==========  ==========  ==========  =========  ==========  =========
 
-The worst setup paths from clk_smp and from clk_half to clk_fast end at
-the enables of the partitions' clk_fast gates, launched by the top's
-reset registers rst_smp_n_reg and rst_half_n_reg. Without the rising case
-value on the held top gate these gating checks were unconstrained, the
-pair from clk_smp to clk_fast had no timed path at either corner, and the
-other pairs into and out of clk_fast reported more slack, by up to 202 ps
-of setup and 384 ps of hold.
-
-The hierarchy's SLVT share and the scan chains through the top were not
-measured, because the top had no routed database yet.
+Sign-off, which times the top on the partition's Liberty views (run
+top-s2), meets the functional crossings apart from one scan hop and two
+output ports, so the flat netlist and the timing views disagree by up to
+about 100 ps on paths that cross the partition boundary. The cause has not
+been found yet. With the partition alone, flat timing and the partition's
+own sign-off agree within 1 ps.

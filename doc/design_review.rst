@@ -248,8 +248,9 @@ following table. "Open" marks a fix that is not in the RTL yet.
      - medium
      - Open: sample sysref on the gated clk_fast branch, balanced with the
        registers, and state the fixed one-cycle offset of edge R.
-     - Top timing after the clock tree (not yet run); +83 ps with ideal
-       clocks at placement.
+     - +83 ps with ideal clocks at placement. Sign-off of the routed top
+       (run top-s2) finds no failing setup path from sysref; the stated
+       budget still counts from the mean arrival.
    * - 22
      - The settling claim gave no signal or tolerance and misstated the
        target level; on noise-like signals the gain moves about 1 dB

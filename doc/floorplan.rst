@@ -47,19 +47,19 @@ The main sizes are given in the following table.
 =============================  ======================  ==========================================
 Figure                         Value                   Derivation
 =============================  ======================  ==========================================
-Partition outline              65.232 x 128.520 um     partition abstract
+Partition outline              65.448 x 128.790 um     partition abstract (run beam-r3)
 SRAM outline                   16.720 x 42.000 um      fakeram_256x64
-North partition origin         y = 128.640 um          128.520 um up to the 0.192 um grid
-Die height                     257.310 um              128.640 + 128.520 um up to a whole row
+North partition origin         y = 128.832 um          128.790 um up to the 0.192 um grid
+Die height                     257.850 um              128.832 + 128.790 um up to a whole row
 SRAM column                    6 SRAMs, 253.92 um      6 x 42 um + 5 gaps of 0.384 um
 Logic channel                  9.936 um                the minimum, above the area need (6.7 um)
 Spine width                    53.352 um               2 channels + 2 columns + rounding
-Die width                      183.816 um              2 x 65.232 + 53.352 um
-Die area                       47,298 um2
+Die width                      184.248 um              2 x 65.448 + 53.352 um
+Die area                       47,508 um2
 =============================  ======================  ==========================================
 
 The first estimate of the architecture plan (185 x 205 um) took a
-partition of 49 x 99 um. The partition came out at 65.2 x 128.5 um, which
+partition of 49 x 99 um. The partition came out at 65.4 x 128.8 um, which
 makes the die taller, and the taller spine holds the SRAMs in two columns
 of six in place of three of four, which keeps the width.
 
@@ -239,18 +239,19 @@ so the clock tree and global-route stages run with the SS corner alone,
 and hold is repaired at both corners on the global routes just before
 detailed routing.
 
-The arrivals at SS after the clock tree stage are given in the following
-table, in ps from the clk_fast pin.
+The arrivals at SS after the clock tree stage of run top-r3 are given in
+the following table, in ps from the clk_fast pin. The targets are 30 ps
+under the latest pin plus the view's insertion.
 
 ==============  ================  =================  =================
 Clock           Partition pins    Partition (view)   Top registers
 ==============  ================  =================  =================
-clk_fast        262 to 264        150                427 (root 433)
-clk_half        279 to 282        149                423
-clk_smp         257 to 258        154                423
+clk_fast        261 to 263        157                393 (gated)
+clk_half        255 to 281        152                406
+clk_smp         256 to 258        177                416
 ==============  ================  =================  =================
 
-The SRAM clock pins arrive at 472 to 518 ps, later than the registers
+The SRAM clock pins arrive at 440 to 483 ps, later than the registers
 around them. The flow times the registers behind the always-open clk_fast
 gate with a clock of its own that starts at the gate's output. It gives
 that clock the way from the clk_fast pin to the gate as source latency
@@ -335,35 +336,32 @@ analysed yet.
 9 Status
 ========
 
-The flow has been run from the floorplan to GDS with the partition's
-hand-off views. The results of the stages are given in the following
-table. Timing up to global routing is on estimated parasitics, and the
-final figures are on the extracted ones.
+The flow has been run from the floorplan to GDS and hand-off views with
+the partition's views of run beam-r3 (run top-r3). The results of the
+stages are given in the following table. Timing up to global routing is on
+estimated parasitics, and the final figures are sign-off's on the
+extracted ones (run top-s2).
 
 =============  ===================================================================
 Stage          Result
 =============  ===================================================================
-Placement      setup met at SS, rows of the spine about 22% full
-Clock tree     770 endpoints with hold misses repaired with 1,437 buffers
-Global route   no overflow after 22 rounds (12 minutes), 99 more hold buffers
-Detail route   1 violation left at the end (M2 spacing to u_beam3), 20 minutes
-Final          setup -50.2 ps at SS (clk_smp to the partition clk_fast gate
-               enable), hold -12.0 ps at FF (clk_smp)
+Scan           1,175 flops swapped, four chains stitched, 10 synchronizer flops
+               left plain
+Clock tree     register trees at 393 to 416 ps mean at SS against targets of
+               390 to 410 ps
+Global route   no overflow (930 s), register trees balanced again to within
+               9 ps of their targets
+Hold repair    1,867 endpoints at FF, 425 buffers, +15.1 ps on global routes
+Detail route   7 violations left after 33 rounds (M2 spacing against the east
+               SRAM column's edge), 30 minutes
+Sign-off       functional setup met into the partitions, -43.5 ps on a scan hop
+               and -47.4 ps at two AXI outputs; functional hold +4.5 ps at FF;
+               shift hold -39.7 ps at scan_in[16]; IR drop 1.86% (VDD)
+               and 1.38% (VSS); no DRC marker
 =============  ===================================================================
 
-The remaining router violation is an M2 wire of a signal net 13 nm from
-the west edge of u_beam3, whose abstract blocks M2 whole. With extracted
-parasitics the top's registers arrive 80 to 90 ps later than the clock
-tree stage estimated (clk_half 506 ps and clk_smp 517 ps mean at SS),
-and they spread over 102 ps (clk_half) and 62 ps (clk_smp), against
-50 ps. The paths from the top's run and reset registers to the enable of
-the partition clock gates, which is timed in one clk_fast period, lose
-that difference. The balance must therefore be measured on routed
-parasitics.
-
-The worst hold miss before repair was the sysref input register
-(-54 ps at SS). The SRAM clock pins arrive 50 to 95 ps after the
-registers around them, which adds to the hold delay needed on the SRAM
-inputs, but the buffers have not been counted by endpoint. The kit ships
-no layout for fakeram_256x64, so the SRAMs are empty cells in the GDS.
-Sign-off, the drop analysis and the flat timing have not been run.
+The router's last violations are M2 wires of signal nets within 15 nm of
+the east edge of the east SRAM column, whose LEF blocks M2 there. The
+kit ships no layout for fakeram_256x64, so the SRAMs are empty cells in
+the GDS and the drop analysis counts them by their Liberty and an assumed
+3 mW each.

@@ -136,18 +136,18 @@ with its long edge vertical: the width is rounded up to whole sites
 (0.054 um) and the height to whole rows (0.270 um). The die adds a margin
 of 1.08 um (20 sites, 4 rows) on every side. Taps come in after the sizing.
 
-The current netlist gives the figures in the following table.
+The netlist of run beam-r3 gives the figures in the following table.
 ``build/ulbf_beam/reports/floorplan.txt`` gives them for each run.
 
 =================================  ======================
 Figure                             Value
 =================================  ======================
-Synthesized cells                  34,687
-Synthesized cell area              4,613 um2
-Cell area with scan flops          4,933 um2
-Core (1,168 sites by 468 rows)     63.07 x 126.36 um
-Die                                65.23 x 128.52 um
-Starting utilization               61.89%
+Synthesized cells                  34,543
+Synthesized cell area              4,643 um2
+Cell area with scan flops          4,962 um2
+Core (1,172 sites by 469 rows)     63.29 x 126.63 um
+Die                                65.45 x 128.79 um
+Starting utilization               61.92%
 =================================  ======================
 
 The specification's first estimate of 49 x 99 um assumed 0.11 um2 a cell
@@ -455,8 +455,10 @@ shift mode in full.
 3.6 Results
 -----------
 
-The stages of the current netlist gave the figures in the following
-tables. Setup and hold are the worst slack of any path captured by the
+The stages of run beam-r1 gave the figures in the following tables. Run
+beam-r3, whose netlist differs in the interpolator's register names and
+144 fewer cells, ended at +15.9 ps of setup at SS and +9.0 ps of hold at
+FF in the flow's final report, and its record gives its stages. Setup and hold are the worst slack of any path captured by the
 clock, at SS with OCV and at FF. Up to the global route they rest on
 estimated parasitics, and in the final database on the extracted ones. The
 clocks are ideal until the tree is built.

@@ -431,7 +431,7 @@ synthesized partition has 4,962 um2 of cells with scan flops, so its core
 at 62% is 63.288 x 126.630 um and its die 65.448 x 128.790 um (run
 beam-r3). The top's die is two partitions wide plus the spine (53.352 um)
 and two partitions high, which gives 184.248 x 257.850 um, or 47,508 um2
-(run top-r2). The derivation is in the top floorplan document.
+(run top-r3). The derivation is in the top floorplan document.
 
 9 Test
 ======

@@ -260,7 +260,7 @@ def scan_cone(netlist, module, directions, out):
 
     head = body[:instances[0][3]]
     kept_text = "".join(body[instances[n][3]:instances[n][4]] + "\n" for n in sorted(kept))
-    pruned = os.path.join(out, "cone_" + os.path.basename(netlist))
+    pruned = os.path.join(out, f"cone_{module}_" + os.path.basename(netlist))
     with open(pruned, "w") as handle:
         handle.write(head + kept_text + "endmodule\n")
     print(f"{netlist}: {len(kept)} of {len(instances)} cells in the scan cone")

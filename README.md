@@ -13,12 +13,12 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 ![Routed top: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
 
 The design is **not signed off**. The partition's whole sign-off run gives
-SIGNOFF OPEN with one open item. The top is routed to GDS, and its first
-whole sign-off run (top-s1) gives SIGNOFF FAIL with 19 checks passed and
-10 failed, each listed in `signoff/pending`. The
-figures below come from commit `3fd7265` (partition) and commit `ece149f`
-(top, run top-r1), and the runs named in each row;
-runs/ holds the records.
+SIGNOFF PASS (run beam-r3, commit 5b98fd4). The top is routed to GDS with
+its own scan chains, and its whole sign-off run (top-s2 on run top-r3) gives
+TOP_VERDICT; each miss stands in `signoff/pending`. The RTL is frozen as of
+commit e889cd3. The figures below come from commit 5b98fd4 (partition) and
+commit TOP_COMMIT (top), and the runs named in each row; runs/ holds the
+records.
 
 ## Targets and results
 
@@ -27,58 +27,71 @@ measured yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run | top bench |
-| Uplink throughput | 100% | 100% | top bench, `case=workload` |
+| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run | top bench (top-s2) |
+| Uplink throughput | 100% | 100% | top bench, `case=workload` (top-s2) |
 | Divider phase and latency over 20 release offsets | one value each | one value each | top bench, `test=divider` |
-| Setup at SS, partition, all clocks | no violation | +11.7 ps (clk_fast), extracted | partition sign-off, beam-r1 |
-| Hold at SS and FF, partition | no violation | +9.6 ps, extracted | partition sign-off, beam-r1 |
-| Setup at SS, top | no violation | -50.2 ps after extraction (clock-gate enables) | top-r1 |
-| Hold at FF, top | no violation | -12.0 ps (clk_smp) | top-r1 |
-| Flat timing across the hierarchy | every crossing timed | open (check stops on unannotated drivers) | `check-flat` |
-| Routing, top | no violation | 1 M2 spacing violation | top-r1 |
-| Partition insertion (its share of 595 / 714 ps) | 250 ps | 166 to 169 ps at SS | beam-r1, `check-clock-beam` |
-| Skew within a clock and at crossings, partition | 100 ps (50 ps share) | 16.6 ps and 15.6 ps | `check-clock-beam` |
-| Skew and insertion across the hierarchy | 100 ps; 595 / 714 ps | open; partition pins at 253 to 264 ps, top registers spread to 102 ps (flow's figures) | top-r1 |
-| Partition size | about 25,000 cells | 34,687 synthesized (WEIGHT_STAGES 1) | beam-p1 |
-| Top size, own cells | about 14,000 cells | 7,267 synthesized | `make top-synth` |
+| Setup at SS, partition, all clocks | no violation | +15.9 ps (clk_fast), extracted | beam-r3 sign-off |
+| Hold at SS and FF, partition | no violation | +4.2 ps, extracted | beam-r3 sign-off |
+| Setup at SS, top, func | no violation | -43.5 ps (a scan hop into an SI pin), -47.4 ps at two AXI outputs; paths into the partitions met | top-s2 |
+| Hold at SS and FF, top, func | no violation | +4.5 ps (FF) | top-s2 |
+| Hold, top, shift | no violation | -39.7 ps (scan_in[16] to the first flop) | top-s2 |
+| Flat timing across the hierarchy | every crossing timed and met | every pair timed; 13 of 18 pairs miss (worst -113.7 ps setup, -74.1 ps hold) | `check-flat` on top-r3 |
+| Routing, top | no violation | 7 M2 spacing violations at the SRAM column edge | top-s2 |
+| DRC, top | no class beyond a stock block's | none | top-s2 |
+| Static IR drop, top share | 2.5% | 1.86% (VDD), 1.38% (VSS); partition 0.25% | top-s2, beam-r3 sign-off |
+| Slew at SS, top | 0.32 ns | 81 pins over, worst 0.533 ns | top-s2 |
+| Partition insertion (its share of 595 / 714 ps) | 250 ps | 188 to 215 ps at SS | `check-clock-beam` on beam-r3 |
+| Skew within a clock and at crossings, partition | 100 ps (50 ps share) | 17.0 ps and 31.7 ps | `check-clock-beam` on beam-r3 |
+| Insertion across the hierarchy | 595 / 714 ps | 454 ps (clk_fast), 497 ps (divided) at SS | `check-clock-top` on top-r3 |
+| Skew within a clock, across the hierarchy | 100 ps | 85.4 ps at most | `check-clock-top` on top-r3 |
+| Skew at crossings, across the hierarchy | 100 ps | 58.5 ps at SS, 112.0 ps at FF | `check-clock-top` on top-r3 |
+| Partition size | about 25,000 cells | 34,543 synthesized (WEIGHT_STAGES 1) | beam-r3 |
+| Top size, own cells | about 14,000 cells | 7,252 synthesized | top-s2 |
 | Partition starting utilization | 62% | 61.9% | `check-layout-beam` |
-| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top` |
-| SLVT share | at most 32% | 0.35% of all cells | `check-layout-top` |
-| Static IR drop, top share | 2.5% | 2.62% (VDD, at u_beam0), partition 0.25% | top-s1, partition sign-off |
-| Partition power, workload run | | 19.7 mW | partition sign-off |
-| Coverage, lines and branches | 90% | passed at both levels | `signoff --only coverage` |
+| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top` on top-r3 |
+| SLVT share | at most 32% | 0.40% of all cells | `check-layout-top` on top-r3 |
+| Die area, top | derived | 184.248 x 257.850 um (47,508 um2) | top-r3 |
+| Power, workload run | | 19.75 mW a partition, 135.1 mW the top | beam-r3, top-s2 |
+| Coverage, lines and branches | 90% | passed at both levels, in CI | `signoff --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff --only mutants` |
 
 ## Status
 
 Closed:
-- the specification, the interface contract and the review records (doc/);
+- the specification, the interface contract and the review records;
 - the reference model and its cases, both testbenches, and lock, design,
-  bench, coverage and mutants at both levels;
+  bench, coverage (in CI at both levels) and mutants at both levels;
 - the partition through scan, clock tree, routing, GDS and hand-off views,
-  with a whole sign-off run that passes 25 checks;
-- the top's floorplan, placement, clock tree, routing and GDS (not clean:
-  one routing violation, -50.2 ps setup and -12.0 ps hold left), and early
-  sign-off at both levels;
-- the project's own checks on the partition: four-state reset simulation,
-  scan shift through every chain, clock insertion and skew, layout figures.
+  with a whole sign-off run that gives SIGNOFF PASS (beam-r3);
+- the top through scan, clock tree, routing, GDS and hand-off views;
+- the project's own checks: four-state reset simulation, scan shift
+  through every chain, clock insertion and skew, layout figures and flat
+  timing, at both levels, each seen failing on its bad inputs;
+- RTL freeze.
 
 Open, each listed in `signoff/pending`:
-- `ulbf_beam:rtl`: Yosys split three unpacked register arrays of the
-  interpolator into halves, so their names no longer match the RTL. Packing
-  them changed synthesis enough that the incremental global route after
-  repair failed (run beam-r2), so that change was taken back.
-- The top's ten failing sign-off checks (run top-s1: slack, IR drop,
-  DRC on the power grid, slew, one routing violation, and the checks that
-  wait for its scan chains), flat timing, the top's own scan chains (its synchronizer flops have no
-  scan twin), and the clock and flat checks across the hierarchy.
-- The open findings of the specification review (doc/design_review.rst,
+- top sign-off (top-s2): setup -43.5 ps on a scan hop from a lockup latch
+  into the sysref aligner's SI pin and -47.4 ps at two AXI outputs, shift
+  hold -39.7 ps from `scan_in[16]` to the first flop of chain 16, 81 slew
+  misses at SS (hold buffers on long wires), and 7 M2 spacing violations
+  against the east SRAM column's edge;
+- flat timing across the hierarchy fails 13 of 18 clock pairs, while
+  sign-off on the partition's views meets the same crossings; the cause of
+  that difference has not been found;
+- crossing skew across the hierarchy is 109.5 and 112.0 ps at FF against
+  100 ps;
+- SCAN_OPEN
+- the open findings of the specification review (design review record,
   section 4).
 
 Known weaknesses, found by mutants and review and not covered by a test:
 a clock inverted at a partition gate, which a zero-delay simulation cannot
 see; the power-on divider clear, which only removes unknowns; and a
-partition clock gate held on, which changes nothing at the ports.
+partition clock gate held on, which changes nothing at the ports. The
+top's Liberty views carry arcs against clk_fast only: its ports timed
+against the divided clocks get none, since the timing model follows no
+generated clock. The kit ships no layout for fakeram_256x64, so the SRAMs
+are empty cells in the top's GDS.
 
 ## Use
 
@@ -91,9 +104,11 @@ ASAP7 is used as installed under `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: model tests, sign-off's function checks at both levels, the partition through placement with its checks, early sign-off at both levels |
 | `make beam-views` | the partition through routing, GDS and hand-off views in `build/ulbf_beam` |
-| `make top-place` | the top through placement in `build/ulbf_top` |
+| `make top-gds top-views` | the top through routing, GDS and hand-off views in `build/ulbf_top` |
+| `make signoff` | both levels rebuilt to GDS and views, sign-off at both levels and the project's own checks (hours; outside CI) |
 | `make -k checks` | the project's own checks at both levels |
 | `signoff run signoff/ulbf_beam.toml` | the partition's whole sign-off run |
+| `signoff run signoff/ulbf_top.toml` | the top's whole sign-off run, on the partition's views |
 | `python3 tests/gen_cases.py --out tests/cases --weight-stages 1` | the bench cases from the reference model |
 
 Documents: `doc/specification.rst` (function, clocks, resets, floorplan),
