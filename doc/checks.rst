@@ -319,7 +319,10 @@ check-layout-beam      starting utilization 61.92%, final 66.72%, SLVT 0.43%   P
                        (163 of 38,166 cells)
 check-flat-beam        partition alone, every pair timed, worst setup 15.9 ps  PASS
                        and hold 11.4 ps
-check-scan-top         SCAN_ROW
+check-scan-top         20 chains through both levels' final netlists (16 of    PASS
+                       the partitions, the top's 294, 294, 294 and 293 flops,
+                       11 lockup latches in all), 14,235 cycles, 490,321 bits
+                       compared, none wrong
 check-clock-top        insertion and skew within each clock pass, crossing     FAIL
                        skew 109.5 and 112.0 ps at FF (see the tables below)
 check-layout-top       plain channels 0.384 um at most, SLVT 0.40% of all      PASS

@@ -24,7 +24,7 @@ beam-r3  5b98fd4   final         +15.9        +95.5        +44.4       0.0      
 top-r1   see note  final         -50.2        +48.6        +2.8        -150.7    -12.0    1         see record
 top-s1   see note  sign-off      -54.7 (all)  see record   see record  n/a       -12.0    1 + 203   1,340
 top-r2   3f0b6c3   detail route  see record   see record   see record  n/a       n/a      15        n/a
-top-r3   ed46e53   final         -49.3        -75.5        -19.5       -128.4    -27.2    7         1,586
+top-r3   ffcde93   final         -49.3        -75.5        -19.5       -128.4    -27.2    7         1,586
 top-s2   see note  sign-off      -43.5 (all)  see record   see record  n/a       +4.5     7 + 0     1,586
 =======  ========  ============  ===========  ===========  ==========  ========  =======  ========  ============
 
@@ -36,7 +36,6 @@ of all paths, and its DRC column counts the routing violation and the deck's
 markers.
 Slack after the clock tree is with propagated clocks and extracted
 parasitics; hold is the worst at FF.
-Run top-r3 is the flow of commit ed46e53 with the hold repair of the
-commit that follows it. Its WNS and hold columns are the final stage's own
+The WNS and hold columns of run top-r3 are the final stage's own
 report with both corners loaded, which mixes their clock latencies; top-s2
 gives sign-off's figures on the same database.

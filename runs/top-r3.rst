@@ -40,8 +40,12 @@ GDS and views were made from that database.
 
 ``signoff run signoff/ulbf_top.toml --record`` on top-r3 took about 9
 minutes. Structure, crossings, constrained, exceptions, ir, drc, levels and
-record now pass, and failed only on their stale pending rows, which were
-removed. The open items are::
+record failed only on their stale pending rows, which were removed. The
+second whole run gave::
+
+    SIGNOFF OPEN ulbf_top (not signed off): 26 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items are::
 
     setup/func/SS fail -0.043461 ns, scan_lockup_0/Q to u_sysref_align.hold_count[0]_reg/SI; 3 of 5102 endpoints miss
     output_setup/func/SS fail -0.047414 ns, rst_half_n_reg/QN to s_axil_wready; 2 of 191 endpoints miss
@@ -62,7 +66,7 @@ IR drop, VDD             2.62%                        1.86%
 DRC markers              203 (power grid)             0
 Slew misses at SS        257                          81
 Router violations        1                            7
-Checks passing           19                           27 of 30 judged
+Checks passing           19 (10 fail, 1 open)         26 (3 open)
 =======================  ===========================  ===========================
 
 The paths from the top's reset and run registers into the partitions now
@@ -85,7 +89,9 @@ crossing skew at FF (109.5 ps between clk_fast and clk_half registers and
 at SS) and a worst hold of -74.1 ps (clk_half to clk_smp at FF). Sign-off,
 which times the top on the partition's Liberty views, meets these crossings,
 so the flat netlist and the timing model disagree by up to about 100 ps.
-That difference has not been diagnosed. SCAN_RESULT
+That difference has not been diagnosed. The scan shift simulation passed
+through all 20 chains of the final netlists (14,235 cycles, 490,321 bits
+compared, none wrong) in about 23 minutes.
 
 4 Next
 ======

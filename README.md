@@ -15,9 +15,10 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 The design is **not signed off**. The partition's whole sign-off run gives
 SIGNOFF PASS (run beam-r3, commit 5b98fd4). The top is routed to GDS with
 its own scan chains, and its whole sign-off run (top-s2 on run top-r3) gives
-TOP_VERDICT; each miss stands in `signoff/pending`. The RTL is frozen as of
+SIGNOFF OPEN: 26 checks pass, and routing, slack and electrical are open,
+each listed in `signoff/pending` with its figure. The RTL is frozen as of
 commit e889cd3. The figures below come from commit 5b98fd4 (partition) and
-commit TOP_COMMIT (top), and the runs named in each row; runs/ holds the
+commit ffcde93 (top), and the runs named in each row; runs/ holds the
 records.
 
 ## Targets and results
@@ -45,6 +46,8 @@ measured yet.
 | Insertion across the hierarchy | 595 / 714 ps | 454 ps (clk_fast), 497 ps (divided) at SS | `check-clock-top` on top-r3 |
 | Skew within a clock, across the hierarchy | 100 ps | 85.4 ps at most | `check-clock-top` on top-r3 |
 | Skew at crossings, across the hierarchy | 100 ps | 58.5 ps at SS, 112.0 ps at FF | `check-clock-top` on top-r3 |
+| Scan shift through every chain | no wrong bit | 20 chains, 490,321 bits, none wrong; partition alone 105,113 bits | `check-scan-top` on top-r3, `check-scan-beam` on beam-r3 |
+| Four-state reset simulation | no unknown control output | none unknown | `check-reset-x` |
 | Partition size | about 25,000 cells | 34,543 synthesized (WEIGHT_STAGES 1) | beam-r3 |
 | Top size, own cells | about 14,000 cells | 7,252 synthesized | top-s2 |
 | Partition starting utilization | 62% | 61.9% | `check-layout-beam` |
@@ -64,9 +67,10 @@ Closed:
 - the partition through scan, clock tree, routing, GDS and hand-off views,
   with a whole sign-off run that gives SIGNOFF PASS (beam-r3);
 - the top through scan, clock tree, routing, GDS and hand-off views;
-- the project's own checks: four-state reset simulation, scan shift
+- the project's own checks (four-state reset simulation, scan shift
   through every chain, clock insertion and skew, layout figures and flat
-  timing, at both levels, each seen failing on its bad inputs;
+  timing), run at both levels and each seen failing on its bad inputs; the
+  top's results that miss a target are open, below;
 - RTL freeze.
 
 Open, each listed in `signoff/pending`:
@@ -80,7 +84,8 @@ Open, each listed in `signoff/pending`:
   that difference has not been found;
 - crossing skew across the hierarchy is 109.5 and 112.0 ps at FF against
   100 ps;
-- SCAN_OPEN
+- `make signoff` has not yet been run as a whole from a clean checkout;
+  its steps were run one by one in the runs above;
 - the open findings of the specification review (design review record,
   section 4).
 
@@ -91,7 +96,11 @@ partition clock gate held on, which changes nothing at the ports. The
 top's Liberty views carry arcs against clk_fast only: its ports timed
 against the divided clocks get none, since the timing model follows no
 generated clock. The kit ships no layout for fakeram_256x64, so the SRAMs
-are empty cells in the top's GDS.
+are empty cells in the top's GDS. Hold margins are thin: +4.2 ps in the
+partition and +4.5 ps at the top, both at FF. The flat check's guard
+against unconstrained endpoints relies on OpenSTA's list of them, which
+did not name the partitions' clock-gate enables while they were untimed,
+so an untimed gating check could pass unseen.
 
 ## Use
 
