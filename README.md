@@ -39,7 +39,7 @@ measured yet.
 | Flat timing across the hierarchy | every crossing timed and met | every pair timed; 13 of 18 pairs miss (worst -113.7 ps setup, -74.1 ps hold) | `check-flat` on top-r3 |
 | Routing, top | no violation | 7 M2 spacing violations at the SRAM column edge | top-s2 |
 | DRC, top | no class beyond a stock block's | none | top-s2 |
-| Static IR drop, top share | 2.5% | 1.86% (VDD), 1.38% (VSS); partition 0.25% | top-s2, beam-r3 sign-off |
+| Static IR drop, top share | 2.5% | 1.86% (VDD), 1.38% (VSS); partition 0.24% | top-s2, beam-r3 sign-off |
 | Slew at SS, top | 0.32 ns | 81 pins over, worst 0.533 ns | top-s2 |
 | Partition insertion (its share of 595 / 714 ps) | 250 ps | 188 to 215 ps at SS | `check-clock-beam` on beam-r3 |
 | Skew within a clock and at crossings, partition | 100 ps (50 ps share) | 17.0 ps and 31.7 ps | `check-clock-beam` on beam-r3 |
