@@ -33,3 +33,9 @@ name = ["scan_clk", "clk_fast", "clk_half", "clk_smp"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.100]
+
+# Outline at RTL freeze: the core at 62% starting utilization of the
+# synthesized area, 65.448 x 128.790 um
+[[goal]]
+figure = "die_area_um2"
+max = 8430

@@ -85,3 +85,9 @@ max = 10
 figure = "latency_spread_smp_cycles"
 value = "bench_max_latency_smp_cycles - bench_min_latency_smp_cycles"
 max = 0
+
+# Outline at RTL freeze: two partitions wide plus the SRAM spine, two
+# partitions high, 184.248 x 257.850 um
+[[goal]]
+figure = "die_area_um2"
+max = 47510
