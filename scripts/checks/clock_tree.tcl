@@ -23,7 +23,30 @@ proc setting {name default} {
 set level      $::env(CHECK_LEVEL)
 set top_build  [setting CHECK_TOP_BUILD build/ulbf_top]
 set beam_build [setting CHECK_BEAM_BUILD build/ulbf_beam]
-set corners    {SS FF}
+set corners    [setting CHECK_CORNERS {SS FF}]
+
+# One corner a session. With SS and FF loaded together, the timer gave the
+# divided clocks the slow corner's latency up to their gates at FF too: the
+# top's clk_smp registers came out 50 ps late at FF (run top-r3), against
+# the same netlist read at FF alone.
+if {[llength $corners] > 1} {
+  set failed {}
+  foreach corner $corners {
+    set status [catch {exec env CHECK_CORNERS=$corner [info nameofexecutable] -no_init -no_splash \
+      -threads 3 -exit [info script] 2>@1} output]
+    puts $output
+    if {$status} {
+      lappend failed $corner
+    }
+  }
+  puts ""
+  if {[llength $failed]} {
+    puts "FAIL clock_tree $level: fails at [join $failed {, }]"
+    exit 1
+  }
+  puts "PASS clock_tree $level"
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -423,8 +446,8 @@ foreach other {clk_half clk_smp} {
 
 puts ""
 if {$failures > 0} {
-  puts "FAIL clock_tree $level: $failures figures over their limits"
+  puts "FAIL clock_tree $level at $corners: $failures figures over their limits"
   exit 1
 }
-puts "PASS clock_tree $level"
+puts "PASS clock_tree $level at $corners"
 exit 0

@@ -22,7 +22,30 @@ proc setting {name default} {
 }
 
 set level      $::env(CHECK_LEVEL)
-set corners    {SS FF}
+set corners    [setting CHECK_CORNERS {SS FF}]
+
+# One corner a session. With SS and FF loaded together, the timer gave the
+# divided clocks the slow corner's latency up to their gates at FF too: the
+# top's clk_smp registers came out 50 ps late at FF (run top-r3), against
+# the same netlist read at FF alone.
+if {[llength $corners] > 1} {
+  set failed {}
+  foreach corner $corners {
+    set status [catch {exec env CHECK_CORNERS=$corner [info nameofexecutable] -no_init -no_splash \
+      -threads 3 -exit [info script] 2>@1} output]
+    puts $output
+    if {$status} {
+      lappend failed $corner
+    }
+  }
+  puts ""
+  if {[llength $failed]} {
+    puts "FAIL flat_timing $level: fails at [join $failed {, }]"
+    exit 1
+  }
+  puts "PASS flat_timing $level"
+  exit 0
+}
 set clocks     {clk_fast clk_half clk_smp}
 set top_build  [setting CHECK_TOP_BUILD build/ulbf_top]
 set beam_build [setting CHECK_BEAM_BUILD build/ulbf_beam]
@@ -245,6 +268,7 @@ proc joined {from to} {
 
 set failures 0
 set untimed 0
+set failing_sides {}
 
 puts ""
 puts [format "%-6s %-10s %-10s %12s %12s  %s" corner from to "setup (ps)" "hold (ps)" result]
@@ -268,10 +292,98 @@ foreach corner $corners {
         set result FAIL
         incr failures
       }
+      if {$setup ne "" && $setup < 0} {
+        lappend failing_sides $corner $from $to max $setup
+      }
+      if {$hold ne "" && $hold < 0} {
+        lappend failing_sides $corner $from $to min $hold
+      }
       set setup_text [expr {$setup eq "" ? "-" : [format %.1f $setup]}]
       set hold_text [expr {$hold eq "" ? "-" : [format %.1f $hold]}]
       puts [format "%-6s %-10s %-10s %12s %12s  %s" $corner $from $to $setup_text $hold_text $result]
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths of the failing pairs
+# ----------------------------------------------------------------------------
+
+# Each path is classed by where it starts and ends, with the clock arrival
+# at its launch and capture register pins, so that a miss inside a
+# partition can be told from one across its edge.
+proc path_place {name} {
+  if {[regexp {^(u_beam\d+)/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc path_class {start end} {
+  set from [path_place $start]
+  set to [path_place $end]
+  if {$from eq "top" && $to eq "top"} {
+    return "top alone"
+  } elseif {$from eq "top"} {
+    return "top to partition"
+  } elseif {$to eq "top"} {
+    return "partition to top"
+  } elseif {$from eq $to} {
+    return "inside partition"
+  }
+  return "partition to partition"
+}
+
+# The clock network delays of one path at one corner, launch first, read
+# from its report, since pin arrival properties mix the corners.
+proc path_object {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
+proc clock_delays {start end side corner} {
+  sta::redirect_string_begin
+  report_checks -from [path_object $start] -to [path_object $end] -path_delay $side \
+    -scenes $corner
+  set report [sta::redirect_string_end]
+  set delays [regexp -all -inline {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $report]
+  set values {}
+  foreach {match delay} $delays {
+    lappend values [format %.1f $delay]
+  }
+  if {[llength $values] != 2} {
+    return [list - -]
+  }
+  return $values
+}
+
+set path_count [setting CHECK_PATHS 20]
+foreach {corner from to side slack} $failing_sides {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+    -path_delay $side -scenes $corner -group_path_count $path_count \
+    -endpoint_path_count 1 -slack_max 0]
+  # Path objects do not survive a later arrival query, so every field is
+  # read off them first.
+  set sorted {}
+  foreach path $paths {
+    set capture_pin [get_property $path endpoint_clock_pin]
+    lappend sorted [list [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] \
+      [expr {$capture_pin eq "" ? "" : [get_full_name $capture_pin]}]]
+  }
+  set sorted [lsort -real -index 0 $sorted]
+  set name [expr {$side eq "max" ? "setup" : "hold"}]
+  puts ""
+  puts "worst $name paths $from to $to at $corner (slack, launch and capture clock arrival in ps)"
+  foreach entry [lrange $sorted 0 [expr {$path_count - 1}]] {
+    lassign $entry path_slack start end capture_name
+    lassign [clock_delays $start $end $side $corner] launch capture
+    puts [format "  %8.1f %8s %8s  %-22s %s -> %s" $path_slack $launch $capture \
+      [path_class $start $end] $start $end]
   }
 }
 
@@ -308,9 +420,9 @@ foreach endpoint [lrange $unconstrained 0 19] {
 
 puts ""
 if {$failures > 0 || [llength $unconstrained] > 0} {
-  puts "FAIL flat_timing $level: $failures pairs fail, $untimed of them untimed,\
+  puts "FAIL flat_timing $level at $corners: $failures pairs fail, $untimed of them untimed,\
     [llength $unconstrained] endpoints unconstrained"
   exit 1
 }
-puts "PASS flat_timing $level"
+puts "PASS flat_timing $level at $corners"
 exit 0
