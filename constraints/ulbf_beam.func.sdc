@@ -17,6 +17,24 @@ set_clock_uncertainty -setup 49 [get_clocks clk_half]
 set_clock_uncertainty -setup 98 [get_clocks clk_smp]
 set_clock_uncertainty -hold  10 [get_clocks {clk_fast clk_half clk_smp}]
 
+# The top brings the three clocks to these pins within 15 ps of one another
+# at every corner, and its branches past their common point add up to 20 ps
+# of on-chip variation between them. Every crossing between the three clocks
+# carries that 35 ps on top of its own uncertainty, since the partition's
+# registers see it at the top and not here.
+set_clock_uncertainty -from clk_smp  -to clk_fast -setup 59
+set_clock_uncertainty -from clk_half -to clk_fast -setup 59
+set_clock_uncertainty -from clk_fast -to clk_half -setup 84
+set_clock_uncertainty -from clk_smp  -to clk_half -setup 84
+set_clock_uncertainty -from clk_fast -to clk_smp  -setup 133
+set_clock_uncertainty -from clk_half -to clk_smp  -setup 133
+set_clock_uncertainty -from clk_smp  -to clk_fast -hold  45
+set_clock_uncertainty -from clk_half -to clk_fast -hold  45
+set_clock_uncertainty -from clk_fast -to clk_half -hold  45
+set_clock_uncertainty -from clk_smp  -to clk_half -hold  45
+set_clock_uncertainty -from clk_fast -to clk_smp  -hold  45
+set_clock_uncertainty -from clk_half -to clk_smp  -hold  45
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {clk_fast clk_half clk_smp}]
 }

@@ -108,7 +108,7 @@ repair_timing -setup \
   -setup_margin $repair_setup_margin \
   -max_utilization $repair_max_utilization
 
-repair_timing -hold \
+flow_repair_hold \
   -hold_margin $repair_hold_margin \
   -max_utilization $repair_max_utilization
 

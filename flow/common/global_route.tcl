@@ -31,7 +31,7 @@ repair_design -max_utilization $repair_max_utilization
 repair_timing -setup \
   -setup_margin $repair_setup_margin \
   -max_utilization $repair_max_utilization
-repair_timing -hold \
+flow_repair_hold \
   -hold_margin $repair_hold_margin \
   -max_utilization $repair_max_utilization
 

@@ -57,6 +57,24 @@ proc flow_save {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold repair with the kit's delay cells free for that repair alone
+proc flow_repair_hold {args} {
+  set cells [get_lib_cells -quiet [join $::kit_hold_cells]]
+  if {[llength $cells] == 0} {
+    error "no hold delay cells among [join $::kit_hold_cells]"
+  }
+  unset_dont_use $cells
+  set status [catch {repair_timing -hold {*}$args} message]
+  set_dont_use $cells
+  if {$status} {
+    error $message
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 

@@ -70,6 +70,15 @@ set kit_dont_use {
   DFFASRHQN*
 }
 
+# Hold delay cells, left out above with the other xp cells. Hold repair
+# takes them in, since one of them gives the delay of three BUFx2.
+set kit_hold_cells {
+  HB1xp67_ASAP7*
+  HB2xp67_ASAP7*
+  HB3xp67_ASAP7*
+  HB4xp67_ASAP7*
+}
+
 # Scan twins of the flops that synthesis maps to
 set kit_scan_swap {
   DFFHQNx1 SDFHx1

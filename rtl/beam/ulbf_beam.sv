@@ -216,7 +216,10 @@ module ulbf_beam #(
   );
 
   ulbf_out_reg u_out (
+    .clk_half          (gclk_half),
     .clk_smp           (gclk_smp),
+    .rst_fast_n        (rst_fast_n),
+    .rst_half_n        (rst_half_n),
     .rst_smp_n         (rst_smp_n),
     .late_uplink_valid (late_uplink_valid),
     .late_uplink_first (late_uplink_first),

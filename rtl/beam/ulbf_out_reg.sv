@@ -3,7 +3,10 @@
 // ============================================================================
 
 module ulbf_out_reg (
+  input  logic               clk_half,
   input  logic               clk_smp,
+  input  logic               rst_fast_n,
+  input  logic               rst_half_n,
   input  logic               rst_smp_n,
   input  logic               late_uplink_valid,
   input  logic               late_uplink_first,
@@ -17,6 +20,8 @@ module ulbf_out_reg (
   logic        valid;
   logic        first;
   logic [31:0] data;
+  logic        fast_released;
+  logic        port_enable;
 
   always_ff @(posedge clk_smp) begin
     if (!rst_smp_n) begin
@@ -32,10 +37,23 @@ module ulbf_out_reg (
     data <= {beam_q, beam_i} & {32{late_uplink_valid}};
   end
 
-  // The reset level gates the port as well, so nothing is offered in the
-  // first cycle of a reset, before the registers have seen an edge.
-  assign out_valid = valid & rst_smp_n;
-  assign out_first = first & rst_smp_n;
-  assign out_data  = data & {32{rst_smp_n}};
+  // Port gating
+  // rst_fast_n is taken on clk_half before it gates the port, because its
+  // clk_fast input budget and the clk_smp output budget together exceed one
+  // clk_fast cycle. A beam sum taken while the array is in reset passes
+  // three clk_half stages before the output register, so the port is still
+  // closed in time.
+  always_ff @(posedge clk_half) begin
+    fast_released <= rst_fast_n;
+  end
+
+  // The two other reset levels gate the port directly, so nothing is
+  // offered in the first cycle of their reset, before any register has seen
+  // an edge.
+  assign port_enable = rst_smp_n & rst_half_n & fast_released;
+
+  assign out_valid = valid & port_enable;
+  assign out_first = first & port_enable;
+  assign out_data  = data & {32{port_enable}};
 
 endmodule
