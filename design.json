@@ -18,6 +18,7 @@
     "rtl/beam/ulbf_stage_buffer.sv",
     "rtl/beam/ulbf_weight_bus.sv",
     "rtl/top/ulbf_axil_port.sv",
+    "rtl/top/ulbf_beam_drive.sv",
     "rtl/top/ulbf_clock_gen.sv",
     "rtl/top/ulbf_clock_mux.sv",
     "rtl/top/ulbf_collector.sv",

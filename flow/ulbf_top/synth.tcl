@@ -28,6 +28,15 @@ yosys hierarchy -check -top ulbf_top
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Each partition's run and reset registers are copies of the top's own,
+# so that each copy can stand beside its partition. Synthesis would merge
+# the equal registers into one.
+yosys proc
+yosys select -assert-count 16 {t:$dff} {n:$driver$u_beam*_drive.*} %i
+yosys setattr -set keep 1 {t:$dff} {n:$driver$u_beam*_drive.*} %i
+yosys select -assert-count 3 {t:$dff} {n:$driver$u_reset_seq.rst_*} {n:$driver$u_run_ctrl.run} %u %i
+yosys setattr -set keep 1 {t:$dff} {n:$driver$u_reset_seq.rst_*} {n:$driver$u_run_ctrl.run} %u %i
+
 yosys synth -top ulbf_top -flatten -noabc
 yosys opt_clean -purge
 

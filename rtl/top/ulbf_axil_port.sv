@@ -4,7 +4,8 @@
 
 module ulbf_axil_port (
   input  logic        clk_half,
-  input  logic        port_rst_n,
+  input  logic        rst_n,
+  input  logic        s_axil_aresetn,
   input  logic        running,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -36,6 +37,9 @@ module ulbf_axil_port (
 
   localparam logic [1:0] SLVERR = 2'b10;
 
+  logic port_rst_n;
+  logic design_rst_n;
+  logic output_enable;
   logic accept_enable;
   logic write_ready;
   logic write_accept;
@@ -51,16 +55,40 @@ module ulbf_axil_port (
   logic rvalid_reg;
 
   // --------------------------------------------------------------------------
+  // Port resets
+  // --------------------------------------------------------------------------
+
+  // The port has its own synchronizers of both resets, placed with it at the
+  // north pins. Only these gate the outputs, so no path from the reset
+  // sequence at the south end reaches a host pin.
+  ulbf_reset_sync u_sync_port_rst (
+    .clk         (clk_half),
+    .async_rst_n (s_axil_aresetn),
+    .sync_rst_n  (port_rst_n)
+  );
+
+  ulbf_reset_sync u_sync_design_rst (
+    .clk         (clk_half),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (design_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Handshake gating
   // --------------------------------------------------------------------------
 
-  // Readies need both resets released. A response already offered stays
-  // offered through a design reset, so the valids follow the port reset only.
+  // running also holds the clk_half domain reset of the release sequence.
+  // It enters the readies through their next state only, which is enough
+  // because that reset is asserted only after rst_n has already closed the
+  // port through design_rst_n, and is released only after design_rst_n.
   assign accept_enable = port_rst_n & running;
+  assign output_enable = port_rst_n & design_rst_n;
 
-  assign s_axil_awready = write_ready & accept_enable;
-  assign s_axil_wready  = write_ready & accept_enable;
-  assign s_axil_arready = read_ready & accept_enable;
+  // A response already offered stays offered through a design reset, so the
+  // valids follow the port reset only.
+  assign s_axil_awready = write_ready & output_enable;
+  assign s_axil_wready  = write_ready & output_enable;
+  assign s_axil_arready = read_ready & output_enable;
   assign s_axil_bvalid  = bvalid_reg & port_rst_n;
   assign s_axil_rvalid  = rvalid_reg & port_rst_n;
 

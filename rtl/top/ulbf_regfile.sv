@@ -241,8 +241,10 @@ module ulbf_regfile (
     if (is_id) begin
       register_data = ID;
     end
+    // SWAP reads 0, so that a read-modify-write of GUARD_LOG2 cannot
+    // request a second swap. STATUS shows the pending request.
     if (is_control) begin
-      register_data = {24'd0, guard_log2, 3'd0, swap_pending};
+      register_data = {24'd0, guard_log2, 4'd0};
     end
     if (is_status) begin
       register_data = {20'd0, beam_overflow, 4'd0, overrun_flag, sysref_error, swap_pending, active_bank};

@@ -11,7 +11,7 @@ module ulbf_reset_seq (
   input  logic       smp_rst_n_async,
   input  logic       aligned,
   input  logic [1:0] phase,
-  output logic       rst_fast_n,
+  output logic       release_domains,
   output logic       rst_half_n,
   output logic       rst_smp_n,
   output logic       half_running,
@@ -19,7 +19,6 @@ module ulbf_reset_seq (
 );
 
   logic [2:0] smp_edge_count;
-  logic       release_domains;
   logic       smp_edge_next;
 
   // --------------------------------------------------------------------------
@@ -48,10 +47,6 @@ module ulbf_reset_seq (
   // --------------------------------------------------------------------------
   // Domain resets
   // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk_fast) begin
-    rst_fast_n <= release_domains;
-  end
 
   always_ff @(posedge clk_half) begin
     rst_half_n <= release_domains;

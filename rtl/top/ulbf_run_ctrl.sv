@@ -7,6 +7,7 @@ module ulbf_run_ctrl (
   input  logic       clk_half,
   input  logic       rst_smp_n,
   input  logic       rst_half_n,
+  input  logic       guard_strobe,
   input  logic       guard_busy,
   input  logic       guard_marker,
   input  logic       uplink_marker,
@@ -14,14 +15,18 @@ module ulbf_run_ctrl (
   input  logic [7:0] agc_target,
   input  logic [2:0] agc_shift,
   output logic       run,
+  output logic       run_next,
   output logic [3:0] cfg_guard_log2,
   output logic [7:0] cfg_agc_target,
   output logic [2:0] cfg_agc_shift
 );
 
+  localparam logic [8:0] GUARD_TIMEOUT = 9'd511;
+
   logic       window_open;
+  logic [8:0] guard_age;
+  logic       timed_out;
   logic [2:0] drain_count;
-  logic       run_next;
 
   // --------------------------------------------------------------------------
   // Run
@@ -38,10 +43,27 @@ module ulbf_run_ctrl (
       window_open <= 1'b0;
     end else if (guard_marker) begin
       window_open <= 1'b1;
-    end else if (uplink_marker) begin
+    end else if (uplink_marker || timed_out) begin
       window_open <= 1'b0;
     end
   end
+
+  // Uplink time-out
+  // A guard that no uplink follows would keep the trees on through the
+  // downlink, so the window closes at edge g+512, with g the edge that
+  // captured the last ctl_guard. That is well past the longest guard window
+  // (256 slots) plus the strobe lead (8) and the drain (9).
+  always_ff @(posedge clk_smp) begin
+    if (!rst_smp_n) begin
+      guard_age <= GUARD_TIMEOUT;
+    end else if (guard_strobe) begin
+      guard_age <= 9'd1;
+    end else if (guard_age != GUARD_TIMEOUT) begin
+      guard_age <= guard_age + 9'd1;
+    end
+  end
+
+  assign timed_out = window_open & (guard_age == GUARD_TIMEOUT);
 
   always_ff @(posedge clk_smp) begin
     if (!rst_smp_n) begin
@@ -53,7 +75,7 @@ module ulbf_run_ctrl (
     end
   end
 
-  assign run_next = guard_busy | (run & (window_open | uplink_marker | (drain_count != 3'd0)));
+  assign run_next = guard_busy | (run & ((window_open & ~timed_out) | uplink_marker | (drain_count != 3'd0)));
 
   always_ff @(posedge clk_smp) begin
     if (!rst_smp_n) begin

@@ -61,10 +61,13 @@ module ulbf_top (
   logic aligned;
   logic root_rst_n;
   logic root_port_rst_n;
-  logic port_rst_n;
-  logic rst_fast_n;
   logic rst_half_n;
   logic rst_smp_n;
+  logic release_domains;
+  logic [3:0] beam_rst_fast_n;
+  logic [3:0] beam_rst_half_n;
+  logic [3:0] beam_rst_smp_n;
+  logic [3:0] beam_run;
   logic half_running;
   logic half_rst_n_async;
   logic smp_rst_n_async;
@@ -82,6 +85,7 @@ module ulbf_top (
   logic         guard_strobe;
   logic         guard_busy;
   logic         run;
+  logic         run_next;
 
   // Host side
   logic        write_request;
@@ -181,12 +185,6 @@ module ulbf_top (
     .sync_rst_n  (root_port_rst_n)
   );
 
-  ulbf_reset_sync u_sync_port_rst (
-    .clk         (clk_half),
-    .async_rst_n (s_axil_aresetn),
-    .sync_rst_n  (port_rst_n)
-  );
-
   ulbf_reset_sync u_sync_half_rst (
     .clk         (clk_half),
     .async_rst_n (rst_n),
@@ -208,7 +206,7 @@ module ulbf_top (
     .smp_rst_n_async  (smp_rst_n_async),
     .aligned          (aligned),
     .phase            (phase),
-    .rst_fast_n       (rst_fast_n),
+    .release_domains  (release_domains),
     .rst_half_n       (rst_half_n),
     .rst_smp_n        (rst_smp_n),
     .half_running     (half_running),
@@ -243,6 +241,7 @@ module ulbf_top (
     .clk_half       (clk_half),
     .rst_smp_n      (rst_smp_n),
     .rst_half_n     (rst_half_n),
+    .guard_strobe   (guard_strobe),
     .guard_busy     (guard_busy),
     .guard_marker   (smp_guard),
     .uplink_marker  (smp_uplink),
@@ -250,6 +249,7 @@ module ulbf_top (
     .agc_target     (agc_target),
     .agc_shift      (agc_shift),
     .run            (run),
+    .run_next       (run_next),
     .cfg_guard_log2 (cfg_guard_log2),
     .cfg_agc_target (cfg_agc_target),
     .cfg_agc_shift  (cfg_agc_shift)
@@ -261,7 +261,8 @@ module ulbf_top (
 
   ulbf_axil_port u_axil_port (
     .clk_half       (clk_half),
-    .port_rst_n     (port_rst_n),
+    .rst_n          (rst_n),
+    .s_axil_aresetn (s_axil_aresetn),
     .running        (half_running),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -468,14 +469,66 @@ module ulbf_top (
   // Beam partitions
   // ==========================================================================
 
+  ulbf_beam_drive u_beam0_drive (
+    .clk_fast        (clk_fast_gated),
+    .clk_half        (clk_half),
+    .clk_smp         (clk_smp),
+    .release_domains (release_domains),
+    .run_rst_n       (rst_smp_n),
+    .run_next        (run_next),
+    .rst_fast_n      (beam_rst_fast_n[0]),
+    .rst_half_n      (beam_rst_half_n[0]),
+    .rst_smp_n       (beam_rst_smp_n[0]),
+    .run             (beam_run[0])
+  );
+
+  ulbf_beam_drive u_beam1_drive (
+    .clk_fast        (clk_fast_gated),
+    .clk_half        (clk_half),
+    .clk_smp         (clk_smp),
+    .release_domains (release_domains),
+    .run_rst_n       (rst_smp_n),
+    .run_next        (run_next),
+    .rst_fast_n      (beam_rst_fast_n[1]),
+    .rst_half_n      (beam_rst_half_n[1]),
+    .rst_smp_n       (beam_rst_smp_n[1]),
+    .run             (beam_run[1])
+  );
+
+  ulbf_beam_drive u_beam2_drive (
+    .clk_fast        (clk_fast_gated),
+    .clk_half        (clk_half),
+    .clk_smp         (clk_smp),
+    .release_domains (release_domains),
+    .run_rst_n       (rst_smp_n),
+    .run_next        (run_next),
+    .rst_fast_n      (beam_rst_fast_n[2]),
+    .rst_half_n      (beam_rst_half_n[2]),
+    .rst_smp_n       (beam_rst_smp_n[2]),
+    .run             (beam_run[2])
+  );
+
+  ulbf_beam_drive u_beam3_drive (
+    .clk_fast        (clk_fast_gated),
+    .clk_half        (clk_half),
+    .clk_smp         (clk_smp),
+    .release_domains (release_domains),
+    .run_rst_n       (rst_smp_n),
+    .run_next        (run_next),
+    .rst_fast_n      (beam_rst_fast_n[3]),
+    .rst_half_n      (beam_rst_half_n[3]),
+    .rst_smp_n       (beam_rst_smp_n[3]),
+    .run             (beam_run[3])
+  );
+
   ulbf_beam u_beam0 (
     .clk_fast       (clk_fast_gated),
     .clk_half       (clk_half),
     .clk_smp        (clk_smp),
-    .rst_fast_n     (rst_fast_n),
-    .rst_half_n     (rst_half_n),
-    .rst_smp_n      (rst_smp_n),
-    .run            (run),
+    .rst_fast_n     (beam_rst_fast_n[0]),
+    .rst_half_n     (beam_rst_half_n[0]),
+    .rst_smp_n      (beam_rst_smp_n[0]),
+    .run            (beam_run[0]),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
     .smp_guard      (smp_guard),
@@ -503,10 +556,10 @@ module ulbf_top (
     .clk_fast       (clk_fast_gated),
     .clk_half       (clk_half),
     .clk_smp        (clk_smp),
-    .rst_fast_n     (rst_fast_n),
-    .rst_half_n     (rst_half_n),
-    .rst_smp_n      (rst_smp_n),
-    .run            (run),
+    .rst_fast_n     (beam_rst_fast_n[1]),
+    .rst_half_n     (beam_rst_half_n[1]),
+    .rst_smp_n      (beam_rst_smp_n[1]),
+    .run            (beam_run[1]),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
     .smp_guard      (smp_guard),
@@ -534,10 +587,10 @@ module ulbf_top (
     .clk_fast       (clk_fast_gated),
     .clk_half       (clk_half),
     .clk_smp        (clk_smp),
-    .rst_fast_n     (rst_fast_n),
-    .rst_half_n     (rst_half_n),
-    .rst_smp_n      (rst_smp_n),
-    .run            (run),
+    .rst_fast_n     (beam_rst_fast_n[2]),
+    .rst_half_n     (beam_rst_half_n[2]),
+    .rst_smp_n      (beam_rst_smp_n[2]),
+    .run            (beam_run[2]),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
     .smp_guard      (smp_guard),
@@ -565,10 +618,10 @@ module ulbf_top (
     .clk_fast       (clk_fast_gated),
     .clk_half       (clk_half),
     .clk_smp        (clk_smp),
-    .rst_fast_n     (rst_fast_n),
-    .rst_half_n     (rst_half_n),
-    .rst_smp_n      (rst_smp_n),
-    .run            (run),
+    .rst_fast_n     (beam_rst_fast_n[3]),
+    .rst_half_n     (beam_rst_half_n[3]),
+    .rst_smp_n      (beam_rst_smp_n[3]),
+    .run            (beam_run[3]),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
     .smp_guard      (smp_guard),
