@@ -153,6 +153,16 @@ A net with a single load beyond the columns crosses once anyway and is
 left alone. Most of the 298 logic nets that still cross belong to the
 weight multiplexers, whose inputs come from both columns.
 
+3.4 SRAM pin edges
+------------------
+
+The SRAM's pins are M4 slivers on its pin edge, and its obstruction covers
+M1 to M4 up to that edge. The router of run top-r3 dropped to M2 beside
+seven of these pins and left the wire within 15 nm of the obstruction. The
+floorplan therefore puts a strip of M2 blockage 0.216 um wide along the
+pin edge of every SRAM, inside the 0.54 um halo, so that a pin is left on
+M4 or M3 and reaches M2 only clear of the macro.
+
 4 Pins
 ======
 
@@ -218,14 +228,27 @@ sysref aligner and root reset synchronizers) get a root of their own
 beside the test clock mux, since at the root's early arrival each of their
 paths into a gated domain would need some 300 ps of hold delay.
 
-Balance buffers (BUFx4, about 20 ps each at SS) are then added behind the
-roots. Every partition pin is brought to one common arrival, the latest
-pin. Each register tree is brought to that arrival plus the partition's
-own insertion behind its clock pin, the mean of the shortest and longest
-tree in the partition's Liberty view, less a lead of 30 ps. The top's
-registers then sit just ahead of the partition's registers, which helps
-both the setup paths from the top into the partitions and the hold paths
-from the partitions into the top, the two kinds that run top-s1 missed.
+The three partition trunks are built alike, from the same cells at the
+same places, and get no balance buffers, so that the three clocks reach
+each partition's pins together at every corner. A buffer that evens out
+one pin on placement estimates at SS leaves it apart once routed, and more
+so at FF, where wire and cell delays scale differently (run top-r3, whose
+two padded east clk_half pins came about 35 ps late at SS; see the record
+of run top-d1). The specification promises the partition that its three
+clocks arrive within 15 ps of one another, and the partition carries that
+and the on-chip variation of the trunks as inter-clock uncertainty.
+
+Balance buffers (BUFx4, about 20 ps each at SS) are added behind the
+register roots only. Each register tree is brought to the latest
+partition pin plus the partition's own insertion behind its clock pin, the
+mean of the shortest and longest tree in the partition's Liberty view,
+less a lead of 30 ps. The top's registers then sit just ahead of the
+partition's registers, which helps both the setup paths from the top into
+the partitions and the hold paths from the partitions into the top, the
+two kinds that run top-s1 missed. The partitions' run and reset pins are
+driven by a copy of those registers for each partition, placed beside its
+pins, because the partition's clock gates take them at the pins, about
+240 ps before the registers behind the gates.
 Each SRAM clock pin hangs on the register tree one level above its leaves,
 through a buffer of its own beside the pin.
 
@@ -235,9 +258,12 @@ it. The global-route stage therefore balances the register trees again on
 the global routes, taking balance buffers out behind a root or adding
 them, before its setup repair. With two corners loaded the timer mixes
 their latencies on the generated clocks (clk_smp read 22 ps early at SS),
-so the clock tree and global-route stages run with the SS corner alone,
-and hold is repaired at both corners on the global routes just before
-detailed routing.
+so the clock tree and global-route stages run with the SS corner alone.
+Functional hold is repaired at FF alone on the global routes, then shift
+hold with the shift constraints at both corners (shift has one clock and no
+generated ones), and the electrical repair runs once more at SS before
+detailed routing. Two ECO passes on the routed database repair what is
+left, hold at FF and then slew, capacitance and setup at SS.
 
 The arrivals at SS after the clock tree stage of run top-r3 are given in
 the following table, in ps from the clk_fast pin. The targets are 30 ps

@@ -286,7 +286,12 @@ aligner) or one of the three clock gates. A flop whose clock comes from
 anything else stops the stage. The top's flops stand in tall strips along
 the partitions' pin edges and in the spine's logic channels, so each domain
 is walked in columns 6.48 um wide, south to north in one and back in the
-next, and the domains follow one another from the west. The sysref sample
+next. The domains follow one another from the fastest clock to the
+slowest (clk_root, clk_fast, clk_half, clk_smp), so that every lockup latch
+launches on the faster clock's falling edge. Functional mode times the hop
+from the latch into the next flop's SI pin as well, and in run top-r3,
+whose domains followed one another from the west, a clk_smp latch ahead of
+a root-clock flop missed setup there by 43.5 ps. The sysref sample
 register and the synchronizers' first stages may not end a chain. A hop of
 more than 20 um between two flops gets a BUFx2 beside the launching flop,
 because the hop shares that flop's QN net with its functional loads.
@@ -378,7 +383,13 @@ the port budgets count from the mean arrival of the built trees. Slew,
 capacitance and fanout are repaired, then setup at no margin and hold with
 a margin of 12 ps, with the SS and FF corners both loaded. The hold margin
 covers the loss from estimated to extracted parasitics and the 4 to 6 ps
-by which hold inside a partition reads worse in flat timing.
+by which hold inside a partition reads worse in flat timing. The crossings
+between the partition's clocks also carry the 35 ps of inter-clock
+uncertainty that the specification gives the top's clock arrival (section
+5.5). Hold repair takes the kit's delay cells (HB1xp67 to HB4xp67), which
+the flow otherwise leaves out with the other xp cells. With BUFx2 alone,
+the repair of 1,004 endpoints took 2,252 buffers and global routing then
+overflowed (190 edges, M4 and M2), while the delay cells needed 16.
 
 The repairs run with ``scan_en`` released from its case analysis, for two
 reasons. Held at 0, its net to the 4,380 scan flops and lockup latches is a

@@ -258,21 +258,14 @@ proc pin_arrivals {} {
   return $arrivals
 }
 
-# The common arrival at the partition pins is the latest pin, or later if a
-# register tree already reaches past its partition's registers.
+# The register trees are balanced to the latest partition pin.
 set arrivals [pin_arrivals]
 set common [tcl::mathfunc::max {*}[dict values $arrivals]]
-dict for {gate_net branch} $branches {
-  set registers [register_latency [dict get $branch clock] $balance_corner]
-  set common [expr {max($common, $registers - [dict get $branch insertion] + $cts_register_lead)}]
-}
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
-# Early branches are delayed with buffers: a whole trunk while all four of
-# its pins are early, then each pin alone.
 set pads 0
 proc pad {net load_pins location} {
   if {$::pads >= $::cts_balance_limit} {
@@ -299,32 +292,11 @@ proc root_loads {name} {
   return $loads
 }
 
+# The three trunks are built alike and get no balance buffers. A buffer that
+# evens out one pin on placement estimates at the slow corner leaves it
+# apart once routed: in run top-r3 one BUFx4 behind each east clk_half pin
+# brought those two pins about 35 ps after the other clocks at SS.
 set step $cts_balance_step
-dict for {gate_net pins} $partition_pins {
-  set location [iterm_xy [net_driver [$block findNet $gate_net]]]
-  set root [dict get $trunk_roots $gate_net]
-  while {1} {
-    set arrivals [pin_arrivals]
-    set earliest [tcl::mathfunc::min {*}[lmap iterm $pins {dict get $arrivals $iterm}]]
-    if {$common - $earliest < 1.5 * $step} {
-      break
-    }
-    set net [[[$block findInst $root] findITerm Y] getNet]
-    pad [$net getName] [root_loads $root] $location
-  }
-}
-
-foreach gate_net [dict keys $partition_pins] {
-  foreach iterm [dict get $partition_pins $gate_net] {
-    while {1} {
-      set arrival [pin_latency $iterm $gate_net $balance_corner]
-      if {$common - $arrival < $step / 2} {
-        break
-      }
-      pad [[$iterm getNet] getName] [sta_pin $iterm] [iterm_xy $iterm]
-    }
-  }
-}
 
 # Register trees are delayed between the gate and the tree's root until
 # their mean arrival meets the partition registers behind the pins.

@@ -231,6 +231,31 @@ foreach inst [concat $partitions $srams] {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM pin edges
+# ----------------------------------------------------------------------------
+
+# The SRAM's pins are slivers on M4 at its edge, and its obstruction covers
+# M1 to M4 up to that edge. Where the router dropped to M2 beside a pin,
+# the wire stood closer than the M2 spacing to the obstruction (run top-r3,
+# seven cases on the east column). A strip of M2 blockage along each pin
+# edge keeps the pin access off M2 until it is clear of the macro.
+set tech [$db getTech]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set strip [expr {round($floorplan_pin_edge_strip * $dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {[$box xMin] - $strip}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $strip}]
+  }
+  foreach layer $floorplan_pin_edge_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Rows around the macros
 # ----------------------------------------------------------------------------
 

@@ -84,8 +84,11 @@ if {[dict size $domains] == 0} {
 # ----------------------------------------------------------------------------
 
 # Each domain is walked in columns, south to north in one and back in the
-# next. Domains follow one another from the westmost mean, every second one
-# walked from the east, so that the step between domains stays short.
+# next. Domains follow one another from the fastest clock to the slowest,
+# every second one walked from the east. A hop between domains then always
+# launches from a lockup latch on the faster clock, which opens half a fast
+# cycle after the edge, so the hop has most of the slower clock's cycle in
+# functional mode as well, where it is timed too.
 set column [expr {round($scan_column_width * $dbu)}]
 
 proc walk_key {inst} {
@@ -100,17 +103,17 @@ proc walk_key {inst} {
 }
 
 set ranked {}
-dict for {domain members} $domains {
-  set sum 0.0
-  foreach inst $members {
-    set sum [expr {$sum + [[$inst getBBox] xMin]}]
+foreach domain [dict keys $domains] {
+  set rank [lsearch -exact $scan_domain_order $domain]
+  if {$rank < 0} {
+    error "scan domain $domain is not in scan_domain_order"
   }
-  lappend ranked [list [expr {$sum / [llength $members]}] $domain]
+  lappend ranked [list $rank $domain]
 }
 
 set order {}
 set eastward 1
-foreach entry [lsort -real -index 0 $ranked] {
+foreach entry [lsort -integer -index 0 $ranked] {
   set keyed {}
   foreach inst [dict get $domains [lindex $entry 1]] {
     lappend keyed [list {*}[walk_key $inst] [plain_name $inst] $inst]

@@ -37,6 +37,9 @@ set scan_domains {
   u_clock_gen.u_gate_smp.u_icg    clk_smp
 }
 
+# Order of the domains along the chains, fastest clock first
+set scan_domain_order {clk_root clk_fast clk_half clk_smp}
+
 # First stages of synchronizers, which must not end a chain
 set scan_sync_first_stages {
   u_sysref_align.sysref_sample_reg

@@ -8,6 +8,7 @@
 
 set flow_corners           {SS}
 set sdc_func               constraints/ulbf_top.func.sdc
+set sdc_shift              constraints/ulbf_top.shift.sdc
 
 # Setup and hold uncertainty of the flow's own clocks behind open gates, by
 # the clock at the pins
@@ -31,6 +32,8 @@ set floorplan_macro_grid_x    0.054
 set floorplan_macro_grid_y    0.192
 set floorplan_halo_x          0.540
 set floorplan_halo_y          0.540
+set floorplan_pin_edge_strip  0.216
+set floorplan_pin_edge_layers {M2}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -100,10 +103,12 @@ set tap_distance           25
 # Fences for global placement: the input registers along the west
 # partitions' pin edges, the collector along the east ones, and the clock
 # gates, test clock mux, sysref aligner and reset synchronizers in the free
-# SRAM slot at the south end, next to the clock pins.
+# SRAM slot at the south end, next to the clock pins. Each partition's run
+# and reset registers stand in the strip along its pin edge, since its clock
+# gates take them at the pins.
 set place_fences {
-  west_inputs     {smp_*_reg u_input_reg.*}
-  east_collector  {u_collector.*}
+  west_inputs     {smp_*_reg u_input_reg.* u_beam0_drive.* u_beam2_drive.*}
+  east_collector  {u_collector.* u_beam1_drive.* u_beam3_drive.*}
   south_clocks    {u_clock_gen.* u_sysref_align.* u_sync_* u_reset_seq.*}
 }
 set place_strip_width      6.480
@@ -167,6 +172,12 @@ set cts_register_lead      30
 # 20 to 25 ps of hold from the partition outputs in run top-r1.
 set repair_hold_margin     25
 
+# Shift mode has one clock and no generated ones, so its hold is repaired
+# with both corners loaded. Run top-s2 missed shift hold at the scan inputs
+# by 39.7 ps at SS and 28.9 ps at FF.
+set shift_hold_corners     {SS FF}
+set repair_shift_hold_margin 15
+
 # Repair on global routes: setup margin for the rest of the way to
 # extraction, and slew and capacitance margins (%) for the long spine nets
 # that extraction read over the Liberty limit in run top-s1
@@ -193,6 +204,17 @@ set route_congestion_iterations 30
 # Run top-r2 stood at 15 to 20 router violations from the 12th round to the
 # 49th, at 3 minutes a round, so the router stops after 40.
 set route_end_iteration    40
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Margins for the last repairs on the routed database, which the repair
+# reads on global-route estimates
+set eco_hold_margin        8
+set eco_setup_margin       5
+set eco_slew_margin        10
+set eco_cap_margin         5
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -10,7 +10,10 @@
 #                           pins, taps, scan, global-place, resize, stitch)
 #   make top-cts            clock trees, partition clock pins, repair
 #   make top-global-route   global routing and repair
-#   make top-detail-route   detailed routing
+#   make top-hold           functional hold repair at FF
+#   make top-hold-shift     scan shift hold repair
+#   make top-detail-route   electrical repair and detailed routing
+#   make top-eco            hold, then slew and setup, repaired on the routes
 #   make top-final          fill, final database, DEF, netlist and SPEF
 #   make top-gds            GDS with the partition's layout merged
 #   make top-report         setup per clock at the slow corner
@@ -132,8 +135,34 @@ $(eval $(call top_stage,stitched,flow/ulbf_top/scan_chains.tcl,$(TOP_BUILD)/plac
 
 $(eval $(call top_stage,cts,flow/ulbf_top/cts.tcl,$(TOP_BUILD)/stitched.odb))
 $(eval $(call top_stage,global_route,flow/ulbf_top/global_route.tcl,$(TOP_BUILD)/cts.odb))
-$(eval $(call top_stage,detail_route,flow/ulbf_top/detail_route.tcl,$(TOP_BUILD)/global_route.odb))
-$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/detail_route.odb))
+$(eval $(call top_stage,hold,flow/ulbf_top/hold.tcl,$(TOP_BUILD)/global_route.odb))
+$(eval $(call top_stage,hold_shift,flow/ulbf_top/hold_shift.tcl,$(TOP_BUILD)/hold.odb))
+$(eval $(call top_stage,detail_route,flow/ulbf_top/detail_route.tcl,$(TOP_BUILD)/hold_shift.odb))
+
+# The ECO passes run on the routed database and its extraction, one
+# corner a session
+$(TOP_BUILD)/stamps/routed.sha: $(TOP_BUILD)/detail_route.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/detail_route.odb flow/ulbf_top/extract.tcl $(TOP_COMMON) \
+	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/routed.spef: $(TOP_BUILD)/stamps/routed.sha
+	@$(TOP_RUN) routed env $(TOP_ENV) $(TOP_OPENROAD) flow/ulbf_top/extract.tcl
+
+$(TOP_BUILD)/stamps/eco_hold.sha: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/routed.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=hold" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/stamps/eco_hold.sha
+	@$(TOP_RUN) eco_hold env $(TOP_ENV) ECO_PASS=hold $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/eco_hold.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_hold.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=setup" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sha
+	@$(TOP_RUN) eco env $(TOP_ENV) ECO_PASS=setup $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco.odb))
 
 # Files that a stage writes beside its checkpoint
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/stitched.odb ;
@@ -163,7 +192,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
 
 .PHONY: top-synth top-abstract top-floorplan top-pdn top-pins top-taps top-scan \
         top-global-place top-stitch top-resize top-place top-report clean-top \
-        top-cts top-global-route top-detail-route top-final top-gds
+        top-cts top-global-route top-hold top-hold-shift top-detail-route top-eco top-final top-gds
 top-synth:        $(TOP_BUILD)/synth.v
 top-abstract:     $(TOP_VIEW_DEPS)
 top-floorplan:    $(TOP_BUILD)/floorplan.odb
@@ -177,7 +206,10 @@ top-place:        $(TOP_BUILD)/placed.odb
 top-stitch:       $(TOP_BUILD)/stitched.odb
 top-cts:          $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
+top-hold:         $(TOP_BUILD)/hold.odb
+top-hold-shift:   $(TOP_BUILD)/hold_shift.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
+top-eco:          $(TOP_BUILD)/eco.odb
 top-final:        $(TOP_BUILD)/final.odb
 top-gds:          $(TOP_BUILD)/final.gds
 

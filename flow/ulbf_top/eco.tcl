@@ -1,0 +1,123 @@
+# ============================================================================
+# eco.tcl -- ulbf_top repair on the routed database
+# ============================================================================
+
+source flow/ulbf_top/setup.tcl
+
+# One pass a session: hold at FF, then slew, capacitance and setup at SS,
+# since the timer mixes the generated clocks' latencies with both loaded.
+set pass $::env(ECO_PASS)
+switch $pass {
+  hold {
+    set input  $build/detail_route.odb
+    set output eco_hold
+    set corners $hold_corners
+  }
+  setup {
+    set input  $build/eco_hold.odb
+    set output eco
+    set corners $setup_corners
+  }
+  default {
+    error "unknown ECO pass $pass"
+  }
+}
+
+set ::clock_tree_built 1
+top_open $input $corners
+
+# ----------------------------------------------------------------------------
+# Timing on the routes
+# ----------------------------------------------------------------------------
+
+# The routed database is extracted once ahead of the passes (routed.spef).
+# Nets that a pass adds or reroutes keep the global-route estimate, which
+# the extraction then overrides everywhere else.
+estimate_parasitics -global_routing
+foreach corner $corners {
+  read_spef -corner $corner $build/routed.spef
+}
+top_flow_clock_latency $corners
+flow_report_timing $build/reports/${output}_before.txt $corners
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Nets whose pins change lose their routes, and the router takes them up
+# again incrementally. Unchanged cells stay where they are.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+if {$pass eq "hold"} {
+  flow_repair_hold \
+    -hold_margin $eco_hold_margin \
+    -max_buffer_percent 10 \
+    -max_utilization $repair_max_utilization
+} else {
+  repair_design -max_utilization $repair_max_utilization \
+    -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup \
+    -setup_margin $eco_setup_margin \
+    -max_utilization $repair_max_utilization
+}
+detailed_placement
+check_placement -verbose
+
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental \
+  -congestion_report_file $build/reports/${output}_congestion.rpt
+puts "ECO pass $pass: $changed cells added or changed"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $build/reports/${output}_drc.rpt \
+  -verbose 1
+
+estimate_parasitics -global_routing
+top_flow_clock_latency $corners
+flow_report_timing $build/reports/${output}_after.txt $corners
+
+set violations 0
+if {[file exists $build/reports/${output}_drc.rpt]} {
+  set channel [open $build/reports/${output}_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+set channel [open $build/reports/${output}_summary.txt w]
+puts $channel [format "%-24s %d" "cells added or changed" $changed]
+puts $channel [format "%-24s %d" "router violations" $violations]
+close $channel
+
+flow_save $output
