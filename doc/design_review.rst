@@ -212,52 +212,70 @@ following table. "Open" marks a fix that is not in the RTL yet.
      - A partition reset of one domain alone (rst_half_n) left out_valid
        offering samples computed by logic in reset.
      - medium
-     - The specification now states that the top drives the three
-       partition resets together and that a single one is outside the
-       partition's input rules (section 6). Open: gating out_valid with
-       all three resets would make the partition safe on its own.
-     - Partition bench ``case=beam_resets`` (resets within one cycle of
-       each other); no test of a single partition reset.
+     - The beam port is gated by all three partition resets. rst_smp_n and
+       rst_half_n gate it directly. rst_fast_n gates it through a clk_half
+       register, because a direct path from that input to the clk_smp
+       output would exceed one clk_fast cycle within the partition's port
+       budgets (specification, section 6).
+     - Partition bench run ``case=beam_single_reset`` (each reset alone, in
+       mid-traffic).
    * - 18
      - run had no stated outcome when a guard came in the edge at which
        run falls, or when no uplink followed a guard.
      - medium
-     - The guard wins over the fall; without an uplink run stays high
-       until the next uplink ends (section 5.4). Open: a time-out would
-       stop the trees when no uplink follows.
-     - Bench runs ``test=conflict`` (guards 8 apart) and the model cases.
+     - The guard wins over the fall. When no uplink slot is captured after
+       a guard, a time-out takes run low at edge g+512 after the last
+       captured ctl_guard, and a ramp still running holds until run next
+       rises (specification, section 5.4).
+     - Bench runs ``test=conflict`` (guards 8 apart) and
+       ``test=run_timeout``.
    * - 19
      - The last slot that a partition steps after the uplink, read from the
        load timeline, is u+7 rather than the stated u+4.
      - low
-     - Open. The RTL and the top bench agree on u+4 in every run, but no
-       run stops a ramp with run and checks where it resumes.
-     - Not covered yet.
+     - No change. The RTL and the specification agree on u+4
+       (section 5.4), and the run ``test=ramp_stop`` covers where a
+       stopped ramp resumes.
+     - Bench run ``test=ramp_stop``.
    * - 20
      - The AXI4-Lite outcomes of a reset or a bank swap in the cycles after
        a handshake depend on a "performed" cycle that was not stated.
      - medium
-     - Open: the specification must give the access pipeline and the
-       registers that each reset clears.
-     - Bench runs ``test=reset_design`` and ``test=conflict`` sweep these
-       cycles against the RTL's behaviour.
+     - The interface specification gives the edges at which an access is
+       accepted, performed and answered, and what each reset clears
+       (interface, sections 3.1, 3.2 and 5). The RTL already behaved so.
+       Separately, every AXI4-Lite output now leaves from a register of the
+       port and is gated only by the port's own reset synchronizers, with
+       the same cycles at the pins.
+     - Bench runs ``test=axil_pipeline``, ``test=reset_design`` and
+       ``test=conflict``.
    * - 21
      - sysref, budgeted against the mean clk_fast arrival (about 580 ps),
        reaches a flop on the root clock (about 100 ps) with an estimated
        -55 ps of setup after the clock tree.
      - medium
-     - Open: sample sysref on the gated clk_fast branch, balanced with the
-       registers, and state the fixed one-cycle offset of edge R.
-     - +83 ps with ideal clocks at placement. Sign-off of the routed top
-       (run top-s2) finds no failing setup path from sysref; the stated
-       budget still counts from the mean arrival.
+     - No change to the RTL. The budget now counts from the clock arrival
+       at the sampling flop (interface, section 6). In the routed top that
+       flop's clock arrives at 378 ps at SS (early arrival, run top-s2),
+       and the clk_fast registers behind the gates at 431 to 454 ps
+       (``check-clock-top`` on run top-r3), so the estimated miss does not
+       occur. The constraints still apply the budget at the register
+       nearest the mean arrival, which is later than the sampling flop.
+       Setup is thus timed with margin to spare, but hold counted from the
+       sampling flop's own arrival is shorter than the timed figure by the
+       difference of the two arrivals, and is not timed yet.
+     - Sign-off of the routed top (run top-s2): +190.5 ps setup at SS and
+       +28.7 ps hold at FF from sysref, both against the mean reference.
    * - 22
      - The settling claim gave no signal or tolerance and misstated the
        target level; on noise-like signals the gain moves about 1 dB
        between symbols.
      - medium
-     - Test signal, tolerance and level now stated (section 4.3). Open:
-       a longer loop filter would cut the symbol-to-symbol movement.
+     - Test signal, tolerance and level now stated (section 4.3). No
+       further change: the requirement is settling within the cyclic
+       prefix, which is met. The movement between symbols is a property of
+       a first-order loop on noise-like signals, and a longer loop filter
+       would slow the settling.
      - Model tests and bench run ``case=ramp256_agc``.
    * - 23
      - cfg_agc_shift values 0, 1, 6 and 7 do not settle in 180 slots.
@@ -268,9 +286,10 @@ following table. "Open" marks a fix that is not in the RTL yet.
      - Reading CONTROL.SWAP as 1 while pending lets a read-modify-write
        request a second swap.
      - low
-     - Stated as a software rule (interface, section 4). Open: make the
-       bit read 0.
-     - Bench run ``test=host``.
+     - CONTROL.SWAP reads 0, and a pending request shows in
+       STATUS.SWAP_PENDING (interface, section 4).
+     - Bench run ``test=host``, extended to read CONTROL.SWAP as 0 while a
+       swap is pending.
    * - 25
      - The reset release was said not to depend on when rst_n rose,
        though it moves by whole sysref periods.

@@ -10,9 +10,10 @@ Harmotome-ULBF interface specification
 ===========
 
 The top's ports are listed by interface in the following table. All inputs
-are captured by a register at the port. All outputs leave from a register,
-and the valid, ready and beam stream outputs then pass one AND gate with
-their domain's reset level.
+are captured by a register at the port. All outputs leave from a register.
+The beam stream outputs then pass one AND gate with the clk_smp domain's
+reset level, and the AXI4-Lite valid and ready outputs one AND gate with
+the levels of the port's own reset synchronizers (section 3.2).
 
 ================  ======  ======  =========  ================================================================
 Port              Dir     Width   Clock      Meaning
@@ -91,21 +92,98 @@ scan_out          out     4       scan_clk   chain outputs
 3 AXI4-Lite port
 ================
 
-The port takes one write and one read at a time. A write needs both its
-address and its data: ``awready`` and ``wready`` rise together for one cycle
-when both ``awvalid`` and ``wvalid`` are high and no write response is
-outstanding. ``bvalid`` follows two cycles later at the earliest. A read is
-taken when ``arvalid`` is high and no read response is outstanding, and
-``rvalid`` follows two cycles later at the earliest. ``bresp`` and ``rresp``
-are OKAY (0), SLVERR (2) or DECERR (3), as the register and memory map
-state.
+3.1 Access pipeline
+-------------------
 
-While either reset is asserted ``awready``, ``wready`` and ``arready`` are
-low. ``s_axil_aresetn`` clears the whole port, ``bvalid`` and ``rvalid``
-included. ``rst_n`` alone does not clear an accepted access: a response
-already offered stays offered until its handshake, and an access accepted
-but not yet performed when ``rst_n`` is asserted is answered with SLVERR
-(and read data 0) once the port leaves reset.
+The port takes one write and one read at a time, each through the steps
+below. Edges are clk_half rising edges, and a handshake takes place at an
+edge at which both valid and ready are high. Every response is OKAY (0),
+SLVERR (2) or DECERR (3), as the register and memory map states.
+
+1. Ready. At an edge at which the request's valids are high, the port is
+   out of reset (section 3.2), no access of the same kind is pending and no
+   response of the same kind is offered, the port raises its readies for the
+   following cycle. For a write, ``awvalid`` and ``wvalid`` must both be
+   high, and ``awready`` and ``wready`` rise together. For a read,
+   ``arvalid`` raises ``arready``. A ready stays high for one cycle only.
+2. Accept. The handshake edge A accepts the access and captures its address
+   and data. The address and data of a write are accepted at the same edge.
+3. Perform. The access starts at the first edge from A+1 on at which the
+   design is out of reset, the access does not meet the sequencer's read of
+   the schedule SRAM (section 5), and, for a read, no write is pending. A
+   write takes effect at that edge, which is its performing edge P. A read
+   of a register, or a read that is answered with an error, takes its data
+   at that edge, which is its P. A read of an SRAM word reads the macro at
+   that edge and takes the data at the next edge, which is its P. If the
+   design enters reset between the two, the read is not performed.
+4. Answer. ``bvalid``, or ``rvalid``, is high from the cycle after P, with
+   ``bresp``, or ``rresp`` and ``rdata``. It stays high up to and including
+   the first edge at which ``bready``, or ``rready``, is high.
+
+The earliest timings are given in the following table, for a request whose
+valids are first seen at edge n and a host that holds ``bready`` and
+``rready`` high.
+
+==================================  ========  ==============  =========
+Step                                Write     Register read   SRAM read
+==================================  ========  ==============  =========
+Readies high (cycle after edge)     n         n               n
+Accept (A)                          n+1       n+1             n+1
+Perform (P)                         n+2       n+2             n+3
+Response handshake                  n+3       n+3             n+4
+Next accept of the same kind        n+5       n+5             n+6
+==================================  ========  ==============  =========
+
+A write and a read accepted at the same edge are performed in that order,
+so the read starts at A+2 at the earliest.
+
+3.2 Reset of the port
+---------------------
+
+``rst_n`` and ``s_axil_aresetn`` are asserted asynchronously. The port has
+its own two-stage synchronizer of each on clk_half, next to its pins, and
+only these gate its outputs. The readies are high only when both
+synchronized levels are high and the design's clk_half domain was out of
+reset at the previous edge. The valids are high only when the synchronized
+level of ``s_axil_aresetn`` is high. A response offered before ``rst_n``
+stays offered until its handshake, which the host may complete while
+``rst_n`` is low.
+
+The design's clk_half domain reset is the one that the release sequence
+drives (specification, section 6). It is asserted within three clk_fast
+cycles of ``rst_n`` and released at an edge R, the 8th clk_smp edge after
+alignment, which always comes after the port's own synchronizer of
+``rst_n`` has released. The outcome of each reset is given in the following
+table.
+
+===================================  ===============================================  ===============================================
+Item                                 ``rst_n`` alone                                  ``s_axil_aresetn`` alone
+===================================  ===============================================  ===============================================
+Readies                              low at once, high again from the cycle after     low at once, high again from the cycle after
+                                     R+1 at the earliest                              k+2 at the earliest
+``bvalid``, ``rvalid``               kept until the response handshake                low at once, cleared at the next edge
+``bresp``, ``rresp``, ``rdata``      kept                                             cleared to 0 at the next edge
+Accepted access not yet performed    not performed, answered SLVERR (``rdata`` 0)     dropped and never answered, except that a
+                                     from the cycle after R+1                         write whose P is the first edge after the
+                                                                                      assertion is still performed there
+CONTROL, AGC_CONFIG, WDATA_LOW       reset values (section 4)                         kept
+STATUS, SYMBOL, AGC_GAIN             0 in every field                                 kept
+Schedule and codebook SRAMs          kept                                             kept
+===================================  ===============================================  ===============================================
+
+Here k is the first edge that sees ``s_axil_aresetn`` high again. A
+synchronizer releases at the second edge at which its reset is seen high
+(k+1), or one edge later when the release falls close to an edge. A first
+access after ``s_axil_aresetn`` alone is therefore accepted at k+3 at the
+earliest, and one after ``rst_n`` at R+2. An aborted access holds the
+readies of its kind low until its response handshake.
+
+With both resets asserted the union of both columns applies, so an accepted
+access is neither performed nor answered. While both are low the divider is
+cleared and clk_half stops (specification, section 5.2). The port's
+registers are then cleared at the clk_half edges that follow the first
+release, at least two of which pass before the port's synchronizer of
+``s_axil_aresetn`` releases.
 
 4 Register and memory map
 =========================
@@ -117,7 +195,7 @@ addresses. The map is given in the following table.
 Address                        Name             Type     Content
 =============================  ===============  =======  =================================================================================================================
 0x0000                         ID               RO       0x554C4246
-0x0004                         CONTROL          RW       [0] SWAP request (reads 1 while pending), [7:4] GUARD_LOG2
+0x0004                         CONTROL          RW       [0] SWAP request (reads 0), [7:4] GUARD_LOG2
 0x0008                         STATUS           RO, W1C  [0] ACTIVE_BANK, [1] SWAP_PENDING, [2] SYSREF_ERR (W1C), [3] GUARD_OVERRUN (W1C), [11:8] OVERFLOW of beams 3 to 0
 0x000C                         AGC_CONFIG       RW       [7:0] TARGET, [10:8] SHIFT
 0x0010                         SYMBOL           RO       [7:0] symbol index
@@ -128,14 +206,14 @@ Address                        Name             Type     Content
 =============================  ===============  =======  =================================================================================================================
 
 Reset values: CONTROL.GUARD_LOG2 = 4, AGC_CONFIG.TARGET = 192,
-AGC_CONFIG.SHIFT = 4, ACTIVE_BANK = 0, all flags 0. Unlisted register
+AGC_CONFIG.SHIFT = 4, WDATA_LOW = 0, ACTIVE_BANK = 0, all flags 0. Unlisted register
 addresses and addresses that are not 4-byte aligned read 0 and answer
 DECERR, with no effect. Writes to RO fields are ignored, and reserved bits
 read 0.
 
-CONTROL.SWAP reads 1 while a request is pending. Software writes bit 0 as
-1 only to request a swap: a read-modify-write that copies a pending bit
-after the swap has taken effect requests a second one.
+Writing 1 to CONTROL.SWAP requests a bank swap. The bit reads 0, so a
+read-modify-write of GUARD_LOG2 requests no swap, and a pending request
+shows in STATUS.SWAP_PENDING until the swap takes effect.
 
 An SRAM word is 64 bits and is written as two 32-bit writes. A write to the
 low half (+0) stores the data in WDATA_LOW. A write to the high half (+4)
@@ -154,14 +232,15 @@ Case                                                  Outcome
 ====================================================  ==================================================================================
 Host write to the active codebook bank                The high-half write is not performed and is answered SLVERR. A low-half write
                                                       only fills WDATA_LOW and is answered OKAY. The bank that is active in the cycle
-                                                      of the SRAM write decides.
+                                                      that ends at the write's P decides.
 Host read of the active codebook bank                 Answered SLVERR with data 0.
 Bank swap request against a guard strobe              The swap takes effect at the first ctl_guard captured after the CONTROL write;
-                                                      that strobe's load reads the new active bank. A write completing in the same
-                                                      clk_half cycle as the capture counts as before it.
+                                                      that strobe's load reads the new active bank. A write whose P is the clk_half
+                                                      edge that captures the strobe counts as before it.
 Host access to the schedule SRAM while the            The sequencer has priority. The host access waits until the SRAM is free, so
 sequencer reads it                                    a host write to the entry being fetched lands after the fetch.
-AXI write and read to one address in one cycle        The write is performed first; the read returns the written data.
+AXI write and read to one address, accepted at one   The write is performed first and the read starts one edge later, so it returns
+edge                                                  the written data.
 Load into a full stage buffer                         Dropped; the partition's sticky overflow flag is set (STATUS.OVERFLOW).
 Back-to-back guard strobes                            Each strobe 8 or more clk_smp cycles after the previous one loads a vector;
                                                       the ramps run in order, each starting after the previous ends. A strobe
@@ -171,16 +250,18 @@ Strobes in one cycle                                  ctl_symbol (with ctl_frame
                                                       cycle fetches entry (new index + 1). ctl_uplink and the markers act alone.
 Host write of CONTROL or AGC_CONFIG while a           The register is written; the partitions see the new value when run is next
 partition runs                                        low.
-W1C write to STATUS in the cycle in which the         The hardware set wins and the flag stays set.
-hardware sets that flag
+W1C write to STATUS whose P is the edge at which     The hardware set wins and the flag stays set.
+the hardware sets that flag
 ====================================================  ==================================================================================
 
 6 Sysref timing
 ===============
 
-``sysref`` is sampled by the root clk_fast. Like the other inputs it is
-budgeted against the mean clk_fast arrival at the top's registers: it may
-change from 0 ps to 350 ps after that arrival, and it must be high for at
-least one clk_fast cycle. Its period must be a multiple of 4
+``sysref`` is sampled by a register on the root clk_fast, after the test
+clock mux and ahead of the clock gates. Unlike the other inputs, whose
+budgets count from the mean clock arrival at the top's registers, its budget
+counts from the clock arrival at that sampling register: ``sysref`` may
+change from 0 ps to 350 ps after the clk_fast edge reaches it, and it must
+be high for at least one clk_fast cycle. Its period must be a multiple of 4
 clk_fast cycles. The first rising edge after ``rst_n`` is released sets the
 divider phase (specification, section 5.3).

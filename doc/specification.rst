@@ -35,8 +35,9 @@ given in the interface specification.
 
 The RTL (``rtl/``) is frozen as of commit e889cd3. A later change to it
 needs a reason from a sign-off or flow report, a review finding or a
-failing test, which its commit names. The changes since then have been to
-synthesis, the flow and the constraints.
+failing test, which its commit names. Since then the RTL has changed for
+findings of the specification review (design review record, section 4) and
+for the timing of the AXI4-Lite outputs in the top's sign-off.
 
 2 Data flow and latency
 =======================
@@ -314,16 +315,56 @@ pins. Their enable is ``run`` or any of the partition's resets, and their
 test enable is ``test_mode``. ``run`` rises at the clk_smp edge after the
 top captures ``ctl_guard``, stays high through the guard window and the
 uplink slots, and falls at the 9th clk_smp edge after the top captured the
-last uplink slot. A ``ctl_guard`` captured in that edge keeps ``run``
-high, so the guard wins over the fall. A ``ctl_guard`` must be followed by
-an uplink: without one ``run`` stays high until the next uplink ends. The partition has then registered ``out_valid`` low.
-An uplink that no ``ctl_guard`` precedes does not raise ``run`` and gives
-no beam samples.
+last uplink slot. The partition has then registered ``out_valid`` low. A
+``ctl_guard`` captured in that edge keeps ``run`` high, so the guard wins
+over the fall. An uplink that no ``ctl_guard`` precedes does not raise
+``run`` and gives no beam samples.
+
+A time-out stops the trees when no uplink follows a guard. With g the
+clk_smp edge that captures the last ``ctl_guard``, ``run`` falls at edge
+g+512 unless the top captures an uplink slot at one of the edges g+9 to
+g+511, in which case it falls after that uplink as above. The 512 cycles
+cover the longest guard window (256 slots), the strobe lead (8 cycles) and
+the drain (9 cycles) with margin.
 
 A partition's interpolator and AGC step every slot from the slot after the
 one that carried ``ctl_guard`` through the 4th slot after the last uplink
-slot, and hold their state while ``run`` is low. A ramp that is still
-running when ``run`` falls continues when ``run`` next rises.
+slot, or through slot g+507 after a time-out, and hold their state while
+``run`` is low. A ramp started by the last ``ctl_guard`` ends by slot g+263,
+so only a ramp that waited behind another can still run at a time-out. A
+ramp that is still running when ``run`` falls continues when ``run`` next
+rises.
+
+5.5 Clock arrival at the partitions
+-----------------------------------
+
+The top brings clk_fast, clk_half and clk_smp to each partition's clock
+pins within 15 ps of one another at SS and at FF. The three branches from
+the gates at the south end to the pins are built alike and are not
+balanced with buffers, so that this holds across corners. Past their
+common point, ahead of the gates, each branch also varies by the 5%
+on-chip derate, which adds up to 20 ps between two branches of at most
+200 ps.
+
+The partition is closed with that 35 ps as inter-clock uncertainty on
+every crossing between its three clocks, in addition to the capture
+clock's own setup uncertainty and the 10 ps of hold uncertainty. The
+budgets are given in the following table, in ps.
+
+======================  ===========  ===========  ==========
+Crossing into           Setup        Hold         Top share
+======================  ===========  ===========  ==========
+clk_fast                24 + 35      10 + 35      35
+clk_half                49 + 35      10 + 35      35
+clk_smp                 98 + 35      10 + 35      35
+======================  ===========  ===========  ==========
+
+The partition's clock gates take ``run`` and the three resets at the
+clock pins, about 240 ps at SS before the registers behind them. The top
+therefore drives each partition's ``run`` and reset pins from four
+registers of that partition's own (``u_beam<b>_drive``), which are placed
+beside its pins. They take the same next state as the top's own reset and
+run registers, so every copy holds the same value in every cycle.
 
 6 Resets
 ========
@@ -352,16 +393,44 @@ rst_n             8 clk_fast cycles                         its synchronizer; th
 s_axil_aresetn    4 clk_half cycles                         its synchronizer and the port state
 ================  ========================================  =====================================
 
-The partition's three resets are driven together by the top's release
-sequence: they are asserted within one clk_smp cycle of one another and
-released at the same clk_fast edge. A reset of one partition domain alone
-is outside the partition's input rules.
+The top drives the partition's three resets together from its release
+sequence. They are asserted within one clk_smp cycle of one another and
+released at the same clk_fast edge.
 
 Every valid and ready output of a port is gated with its domain's
 synchronized reset, so no port accepts or offers a transfer while the logic
-behind it is in reset. The AXI4-Lite port is the exception given in the
-interface specification: an access accepted before ``rst_n`` is still
-answered.
+behind it is in reset. The AXI4-Lite port has its own synchronizers of
+``rst_n`` and ``s_axil_aresetn`` beside its pins, and only these gate its
+outputs. It is also the exception given in the interface specification: an
+access accepted before ``rst_n`` is still answered.
+
+The partition's beam port is gated by all three of its resets, so it also
+stays closed when one of them is asserted alone. The port is open when all
+of the following hold. Otherwise ``out_valid`` and ``out_first`` are low and
+``out_data`` is zero.
+
+- ``rst_smp_n`` is high.
+- ``rst_half_n`` is high.
+- ``rst_fast_n`` was high at the last clk_half edge that the partition's
+  clock gate passed.
+
+The first two gate the port level directly, so the port closes in the cycle
+in which either is asserted, before any edge. ``rst_fast_n`` is registered
+on clk_half first, because a path from that clk_fast input to the clk_smp
+output does not fit in one clk_fast cycle within the partition's port
+budgets. A clk_smp edge therefore sees the port closed when ``rst_fast_n``
+was low at the clk_half edge one clk_half cycle before it, and open again
+when ``rst_fast_n`` was high there. A beam sum formed while the array is in
+reset passes three clk_half stages before the output register, so it is
+never offered. Outside the port, a reset of one domain clears that domain
+alone, and the samples after it are computed from the cleared state.
+
+The partition's clock gates are enabled by ``run`` or by any reset, so the
+clk_half register sees every edge while a reset is asserted. When the
+resets are released with ``run`` low, the gated clocks stop at the release.
+If ``rst_fast_n`` rose last, or with the others, the register then stays
+low, and the port reopens at the first clk_half edge after ``run`` rises.
+No sample can reach the port that early.
 
 7 Top
 =====
@@ -421,8 +490,10 @@ The spine holds the SRAMs in columns, each macro's pin edge facing a logic
 channel, with the codebook banks toward the north end. The input register
 and broadcast run along the west partitions' pin edges and the collector
 along the east ones. The clock gates, test clock mux, sysref aligner and
-reset synchronizers sit at the south end next to the clock pins. Plain
-channels between macros are at most 10 um wide.
+reset synchronizers sit at the south end next to the clock pins. The
+AXI4-Lite port's own two synchronizers are the exception and sit with the
+port at the north end. Plain channels between macros are at most 10 um
+wide.
 
 The sizes are derived by the floorplan scripts from the synthesized area.
 The plan's first estimate was 0.11 um2 a cell and 10% for scan, so a
