@@ -26,9 +26,8 @@ $(TOP_VIEW_DIR)/ulbf_top.lef: $(TOP_BUILD)/stamps/view_lef.sha
 # Timing models, one corner a session
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/model.func.sdc: constraints/ulbf_top.func.sdc
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+$(TOP_BUILD)/model.func.sdc: constraints/ulbf_top.func.sdc flow/ulbf_top/model_sdc.tcl
+	tclsh flow/ulbf_top/model_sdc.tcl $< $@
 
 $(TOP_BUILD)/stamps/view_lib_%.sha: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
                                     $(TOP_BUILD)/model.func.sdc FORCE
