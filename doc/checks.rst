@@ -406,3 +406,119 @@ output ports, so the flat netlist and the timing views disagree by up to
 about 100 ps on paths that cross the partition boundary. The cause has not
 been found yet. With the partition alone, flat timing and the partition's
 own sign-off agree within 1 ps.
+
+9 Clock gating simulation
+=========================
+
+``scripts/checks/clock_gating_tb.sv`` drives the top's RTL in Icarus with
+the cell and SRAM models of section 2 and watches 15 gated clocks: the
+outputs of the top's three clock gates and of the three gates in
+``u_clocks`` of each partition. ``make check-gating`` runs it through
+``scripts/checks/clock_gating.sh`` in about 5 s.
+
+Both resets are low from time 0, with every input at a known level.
+``s_axil_aresetn`` is released after 24 clk_fast cycles, while ``rst_n``
+stays low until edge 96 and no sysref comes before edge 128. A read of ID
+is requested at edge 40 and held until it is taken. sysref then rises at
+edge 128 and every 128 edges after it, so every clk_smp edge is a clk_fast
+edge whose index is a multiple of 4. After the read and four idle slots,
+every slot carries valid random samples, with ``ctl_symbol`` every 32
+downlink slots and on the first uplink slot. The slots are 96 of downlink,
+a guard window of 16 and 64 uplink slots, 64 of downlink, a guard window
+of 256 and 32 uplink slots, and 64 of downlink. Each ``ctl_guard`` leads
+its window by 8 slots and is followed by an uplink. The SRAMs are not written, so the beam data
+are unknown and only valids and clocks are checked.
+
+The expected counts follow from the specification (section 5.4). The top
+captures ``ctl_guard`` at clk_smp edge g and run rises at edge g+1. The
+partition gates latch run while their clock is low, so they pass clk_smp
+edges g+2 to u+9, where u captures the last uplink slot and run falls
+after edge u+9. A window of G guard slots and U uplink slots thus gives
+N = G + U + 15 clk_smp edges, 2N clk_half edges and 4N clk_fast edges.
+The count runs from the slot that carries ``ctl_guard`` through edge u+9,
+so an edge too many at either end is counted there or in the downlink.
+
+The measurements are given in the following table.
+
+=============================  ====================================  ========================================
+Measured                       When                                  Required
+=============================  ====================================  ========================================
+Phase counter, gate enables    falling clk_fast edges from edge 8    known
+                               until rst_n is released
+s_axil_arready                 the same                              low
+Edges of each gated clock      clk_fast edges 33 to 64, rst_n low    32, 16 and 8 (clk_fast, clk_half,
+                                                                     clk_smp) at the top and in each
+                                                                     partition
+Host port reset level          edge 64                               released
+Read of ID                     after the domains leave reset         0x554C4246, OKAY
+run, partition resets          start of each downlink                run low, resets released
+Partition gated edges          downlink                              none
+Partition gated edges          each guard window and uplink          4N, 2N and N (380, 190, 95 and 1,212,
+                                                                     606, 303)
+beam_tvalid                    clk_smp edges of each burst           U slots, none in the downlink
+Edge lag                       every edge of the 15 gated clocks     at most 1 ps behind the last clk_fast
+                                                                     pin edge of the same direction
+Gated clocks                   falling clk_fast edges from the       known
+                               first downlink
+clk_smp edges                  from the first downlink               on clk_fast edges that are multiples
+                                                                     of 4
+=============================  ====================================  ========================================
+
+The check prints ``PASS clock_gating`` only when every row holds. Misses
+of single edges and samples are printed up to ten, and the summary misses
+all.
+
+The simulation has no cell delays, so a correct gated edge falls in the
+same time step as the clk_fast pin edge. The lag therefore finds a clock
+inverted at a gate or a clipped pulse, but no delay or skew, which the
+clock tree check measures on the layout. Only the gate outputs are
+watched, so the check does not show that every partition register hangs
+on them. It runs the normal sequence alone. An uplink without a guard, a
+guard in the edge at which run falls, a guard without an uplink, a reset
+during a downlink and shift mode are not run. Because the interface holds
+``s_axil_arready`` low while either reset is asserted, the read is taken
+only after ``rst_n`` is released. With ``rst_n`` low the check shows the
+divider running and the host port's own reset released, but no access.
+That reset level is read inside the port (``u_axil_port.port_rst_n``). In
+Icarus a rise to X counts as a clock edge, so the port's synchronizer is
+released even by an unknown clk_half, and that row alone would miss an
+unknown divider. The testbench also reads ``u_clock_gen.phase``,
+``half_enable``, ``smp_enable``, ``run`` and the three domain resets by
+name, so a renamed signal fails the build and the check.
+
+The bad inputs are listed in the following table. Each is a patch that
+``clock_gating.sh`` applies to a copy of the RTL in ``build/checks``, and
+``make test-check-gating`` passes only when the check fails with the
+finding.
+
+===========================  ===========================================  ===========================================
+Input                        Change                                       Finding
+===========================  ===========================================  ===========================================
+gating_held_on.patch         ``~rst_smp_n`` replaced by 1 in the          u_beam0 gclk_smp has edges in the downlink
+                             partition's gate enable
+gating_inverted_clock.patch  clock inverted at pin CLK of                 u_beam0 gclk_fast rises 0.407 ns after a
+                             ``u_beam0.u_clocks.u_gate_fast.u_icg``,      clk_fast edge
+                             through a parameter set by defparam
+divider_clear.patch          ``root_port_rst_n`` held at 1 in the         the phase counter is unknown during
+                             divider clear of ``ulbf_top``                power-on
+===========================  ===========================================  ===========================================
+
+The three changes are mutants that survive sign-off's mutant run at the
+top, because its bench compares port values in a zero-delay simulation. A
+held-on gate changes nothing at the ports, an inverted gate clock is not
+seen without cell delays, and without the power-on clear the counter only
+starts from an unknown value. This check fails on each of them. It is
+not part of sign-off's mutant run, which was not repeated for it.
+
+The results on the RTL of this checkout are given in the following table.
+
+======================  ============================================================  =======
+Run                     Figures                                                       Verdict
+======================  ============================================================  =======
+check-gating            32, 16 and 8 edges with rst_n low at the top and in every     PASS
+                        partition, and ID read at edge 170. 380, 190 and 95 edges in
+                        every partition through the first burst, 1,212, 606 and 303
+                        through the second, and none in 224 downlink slots.
+                        beam_tvalid high at 64 and 32 slots.
+test-check-gating       each bad input fails with its finding                         PASS
+======================  ============================================================  =======

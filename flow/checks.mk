@@ -10,13 +10,14 @@ CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 
 .PHONY: checks checks-beam checks-top test-checks \
         check-reset-x check-scan-beam check-scan-top check-clock-beam check-clock-top \
-        check-layout-beam check-layout-top check-flat check-flat-beam \
-        test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat
+        check-layout-beam check-layout-top check-flat check-flat-beam check-gating \
+        test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat \
+        test-check-gating
 
 # make -k checks runs every check even when one before it fails.
 checks: checks-beam checks-top
 
-checks-beam: check-reset-x check-scan-beam check-clock-beam check-layout-beam
+checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam
 checks-top: check-scan-top check-clock-top check-layout-top check-flat
 
 # ----------------------------------------------------------------------------
@@ -26,6 +27,14 @@ checks-top: check-scan-top check-clock-top check-layout-top check-flat
 check-reset-x:
 	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/reset_xcheck.log -- \
 	  scripts/checks/reset_xcheck.sh $(CHECK_BUILD)/reset_xcheck
+
+# ----------------------------------------------------------------------------
+# Clock gating simulation (RTL)
+# ----------------------------------------------------------------------------
+
+check-gating:
+	@$(CHECK_RUN) clock_gating $(CHECK_BUILD)/logs/clock_gating.log -- \
+	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation (final netlists)
@@ -100,7 +109,8 @@ check-flat-beam:
 
 # Each target runs a check on its kept bad input, and succeeds only when the
 # check fails with the finding that the input was made for.
-test-checks: test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat
+test-checks: test-check-reset-x test-check-gating test-check-scan test-check-clock test-check-layout \
+             test-check-flat
 
 test-check-reset-x:
 	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/bad_reset_xcheck.log \
@@ -111,6 +121,20 @@ test-check-reset-x:
 	  --bad '^XCHECK FAIL unknown at .* rvalid x' -- \
 	  scripts/checks/reset_xcheck.sh $(CHECK_BUILD)/bad_reset_xcheck_rvalid \
 	  $(CHECK_CASES)/reset_xcheck_rvalid_unreset.patch
+
+test-check-gating:
+	@$(CHECK_RUN) clock_gating $(CHECK_BUILD)/logs/clock_gating_held_on.log \
+	  --bad '^GATING FAIL u_beam0 gclk_smp: [1-9][0-9]* edges in downlink, expected 0' -- \
+	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating_held_on \
+	  $(CHECK_CASES)/gating_held_on.patch
+	@$(CHECK_RUN) clock_gating $(CHECK_BUILD)/logs/clock_gating_inverted_clock.log \
+	  --bad '^GATING FAIL u_beam0 gclk_fast rose 0\.40[0-9] ns after clk_fast edge' -- \
+	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating_inverted_clock \
+	  $(CHECK_CASES)/gating_inverted_clock.patch
+	@$(CHECK_RUN) clock_gating $(CHECK_BUILD)/logs/clock_gating_divider_clear.log \
+	  --bad '^GATING FAIL power-on: phase counter xx' -- \
+	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating_divider_clear \
+	  $(CHECK_CASES)/divider_clear.patch
 
 test-check-scan:
 	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/bad_scan_swap.log \
