@@ -214,6 +214,7 @@ clean-beam:
 -include flow/ulbf_top/top.mk
 -include flow/ulbf_top/views.mk
 -include flow/checks.mk
+-include flow/reports.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1,0 +1,475 @@
+.. ===========================================================================
+.. integration.rst -- integration notes for the chip team
+.. ===========================================================================
+
+=====================================
+Harmotome-ULBF integration notes
+=====================================
+
+1 Design
+========
+
+Harmotome-ULBF is handed to chip integration as one hardened block,
+``ulbf_top``, which contains four placements of the hardened beam partition
+``ulbf_beam`` and 11 fakeram_256x64 SRAMs. The hand-off holds GDS and
+netlists of both levels, the abstract and timing views of both levels, the
+constraints of the functional and shift modes, and the crossing report.
+The design is not signed off: the open items are listed in section 11.
+
+The figures in these notes name the run that gave them. Run beam-r3 is the
+partition that the top was built on, run top-r3 the routed top, and run
+top-s2 the sign-off run on top-r3. The run records hold the details.
+
+2 Clocks
+========
+
+2.1 Clock pins
+--------------
+
+The clock pins are listed in the following table. All of them enter the
+south end of the top's spine on M5, with clk_fast at its middle.
+
+==========  ===========  ===========================================
+Pin         Frequency    Use
+==========  ===========  ===========================================
+clk_fast    1,228.8 MHz  root of every functional clock (813.802 ps)
+scan_clk    100 MHz      scan shift only (10 ns)
+sysref      see 3        phase reference, sampled by clk_fast
+==========  ===========  ===========================================
+
+2.2 Functional clocks
+---------------------
+
+clk_fast passes one test clock mux next to its pin, which selects scan_clk
+while test_mode is 1. Three identical ICGx2 clock gates follow it. The
+clk_fast gate is always open, the clk_half gate passes every second edge
+and the clk_smp gate every fourth, so the divided clocks are formed at the
+top and nowhere else. The SDC defines clk_half and clk_smp at the gate
+outputs as generated clocks of clk_fast.
+
+Note that a divided clock is high for one half clk_fast period only
+(406.9 ps), since each gate passes a single clk_fast pulse. The gate
+enables come from a 2-bit phase counter, decoded so that every clk_smp
+edge is also a clk_half edge. The counter is aligned to sysref (section 3),
+so clk_smp edges fall on clk_fast edges R+8+4i, where R is the clk_fast
+edge that first samples sysref high. The top bench run ``test=divider``
+released rst_n at 20 random offsets and saw one latency and one divider
+phase each time (run top-s2).
+
+The test clock mux is a plain AND-OR cell (AO22x2), not a glitch-free
+mux. test_mode must therefore change only while clk_fast and scan_clk are
+both held low, and the design must be reset afterwards.
+
+2.3 Arrival at the partition clock pins
+---------------------------------------
+
+The top brings each of the three clocks to the clock pins of all four
+partitions at one common arrival of 330 ps from the clk_fast pin at SS.
+This is the current budget, as the project checks document gives it in
+section 4. The partition has 250 ps of insertion behind its pins and 50 ps
+of the 100 ps skew within a clock. The partition's functional constraints
+add 35 ps of uncertainty to every crossing between its clocks, for a
+spread of up to 15 ps between the three arrivals at its pins and 20 ps of
+variation on the top's branches past their common point.
+
+The arrivals are given in the following table, in ps at SS. The pin
+arrivals were measured after the clock tree stage of run top-r3, on
+estimated parasitics, and have not been measured again on the extracted
+layout. The partition insertion is the latest register arrival behind the
+pin, from ``check-clock-beam`` on run beam-r3.
+
+==========  ======================  ======================
+Clock       Partition pins (top)    Partition insertion
+==========  ======================  ======================
+clk_fast    261 to 263              192.9
+clk_half    255 to 281              188.2
+clk_smp     256 to 258              215.4
+==========  ======================  ======================
+
+2.4 Insertion and skew
+----------------------
+
+The specification limits insertion from the clk_fast pin to 595 ps for
+clk_fast and 714 ps for the divided clocks, skew within a clock to 100 ps,
+and skew between clk_fast and a divided clock at crossing registers to
+100 ps. The figures of ``check-clock-top`` on run top-r3 are given in the
+following table, in ps.
+
+======  ========================  ===================  ==================
+Corner  Insertion (fast, half,    Skew within a clock  Skew at crossings
+        smp)                      (worst)              (half, smp)
+======  ========================  ===================  ==================
+SS      454.2, 495.9, 497.0       85.4 (clk_half)      49.4, 58.5
+FF      293.3, 360.7, 368.0       60.2 (clk_half)      109.5, 112.0
+======  ========================  ===================  ==================
+
+The skew at crossings misses its limit at FF and stands open.
+
+3 Sysref
+========
+
+sysref comes from the RU clock generator and is synchronous to clk_fast.
+It is sampled on the root clk_fast branch ahead of the clock gates. Its
+timing is given in the following table.
+
+=========================  ============================================================
+Item                       Rule
+=========================  ============================================================
+Window                     changes from 0 to 350 ps after the mean clk_fast arrival at
+                           the top's registers
+High time                  at least one clk_fast cycle
+Period                     a multiple of 4 clk_fast cycles
+First rising edge after    aligns the phase counter (clk_smp edges at R+8+4i)
+rst_n is released
+Later rising edges         compared with the counter; a mismatch sets STATUS.SYSREF_ERR
+=========================  ============================================================
+
+The mean clk_fast arrival at the top's clk_fast port registers was
+407.2 ps at SS, 298.6 ps at TT and 235.1 ps at FF in run top-s2. The
+counter is aligned by holding its count, so a divided cycle is only ever
+lengthened. The design stays in reset until the first sysref edge after
+rst_n is released (section 5), so sysref must run whenever rst_n is
+released.
+
+4 Port budgets
+==============
+
+4.1 Top
+-------
+
+Every input is captured by a register at the pin, and every output leaves
+from a register, through one AND gate with its domain's reset level for
+the valid, ready and beam stream outputs. A port on a divided clock is
+timed against that clock. The budgets of ``constraints/ulbf_top.func.sdc``
+are given in the following table, in ps. Every minimum delay is 0.
+
+================  ==============================================  ======  ========  =====  ======
+Interface         Ports                                           Side    Clock     Input  Output
+================  ==============================================  ======  ========  =====  ======
+Antenna stream    ant_tvalid, ant_tdata[383:0]                    west    clk_smp   1,300
+Strobes           ctl_symbol, ctl_frame, ctl_guard, ctl_uplink    east    clk_smp   1,140
+Beam stream       beam_tvalid, beam_tuser, beam_tdata[127:0]      east    clk_smp           1,630
+Host              s_axil_* but s_axil_aresetn                     north   clk_half  730    730
+Phase reference   sysref                                          south   clk_fast  350
+Scan chain ends   scan_out[19:0] (functional mode)                south   clk_fast          300
+Resets            rst_n, s_axil_aresetn                           south,  none      see 5
+                                                                  north
+================  ==============================================  ======  ========  =====  ======
+
+Each budget counts from the mean arrival of its clock at the top's port
+registers. These arrivals are given in the following table, in ps, from
+sign-off's clock check of run top-s2.
+
+==========  =====  =====  =====
+Clock       SS     TT     FF
+==========  =====  =====  =====
+clk_fast    407.2  298.6  235.1
+clk_half    420.9  321.4  265.2
+clk_smp     437.2  332.1  272.6
+==========  =====  =====  =====
+
+Every input is driven by a BUFx4_ASAP7_75t_L in LVT. Every output is
+loaded with 5 fF, and the beam stream with 10 fF. The host outputs miss
+their budget by up to 47.4 ps at SS (s_axil_wready and one other output,
+run top-s2).
+
+In functional mode test_mode, scan_en and scan_in[19:0] must be held at 0,
+as the constraints assume. scan_out carries the state of the last flop of
+each chain and is timed as an output.
+
+4.2 Partition
+-------------
+
+The partition abstract and its views are handed off with the top. The
+budgets of ``constraints/ulbf_beam.func.sdc`` are given in the following
+table, in ps. They count from the mean arrival of the port's clock at the
+partition's own registers, which was 174.8 ps (clk_fast), 170.4 ps
+(clk_half) and 195.4 ps (clk_smp) at SS in the sign-off run of beam-r3.
+
+=====================  ======================================  ========  ======  ======
+Group                  Ports                                   Clock     Input   Output
+=====================  ======================================  ========  ======  ======
+Clock enable, resets   run, rst_fast_n, rst_half_n, rst_smp_n  own       300
+Samples                smp_*                                   clk_smp   600
+Weight bus, settings   wt_*, cfg_*                             clk_half  400
+Status                 stat_*                                  clk_half          400
+Beam out               out_*                                   clk_smp           600
+Scan, functional mode  scan_in, scan_out                       clk_fast  300     300
+All, shift mode        every port                              scan_clk  2,500   2,500
+=====================  ======================================  ========  ======  ======
+
+run and the three resets meet at the enable of the partition's clock
+gates, which every clk_fast edge samples, so their budget is taken from
+one clk_fast period whatever the port's own clock.
+
+5 Resets
+========
+
+rst_n resets the design and s_axil_aresetn the AXI4-Lite port alone. Both
+are asynchronous and active low, and reach only two-stage reset
+synchronizers, which the crossing report lists. The minimum lengths are those of the
+specification, section 6, given in the following table.
+
+===============  ===================  ===========================================
+Reset            Minimum length       Clears
+===============  ===================  ===========================================
+rst_n            8 clk_fast cycles    its synchronizers; the top stretches the
+                                      rest
+s_axil_aresetn   4 clk_half cycles    its synchronizers and the port state
+===============  ===================  ===========================================
+
+clk_fast must run while either reset is asserted, because every register
+but the synchronizers has a synchronous reset. The phase counter runs on
+through rst_n and is cleared only while both resets are low, as at
+power-on. After rst_n is released the top waits for the first sysref edge,
+aligns the counter, and releases every domain of the top and of the
+partitions at the 8th clk_smp edge after the alignment. The release
+therefore moves with rst_n by whole sysref periods, while the divider
+phase and the latency do not move.
+
+While either reset is asserted, no port accepts or offers a transfer:
+beam_tvalid is low from the first cycle, and so are s_axil_awready,
+s_axil_wready and s_axil_arready. An AXI4-Lite access that was accepted
+before rst_n is still answered (interface specification, section 3).
+
+The constraints bound the way from rst_n and s_axil_aresetn to their
+synchronizers to 813.802 ps, so that every synchronizer sees a release
+within one clk_fast cycle of the others. Sign-off reported at least
+581.1 ps of recovery slack at the synchronizers at SS (run top-s2).
+
+6 Strobes and sample timeline
+=============================
+
+The strobes are registered with the antenna samples on clk_smp. Every
+clk_smp cycle carries one sample slot, and slots are processed in order at
+a fixed latency whether valid or not. The strobes are listed in the
+following table.
+
+==========  ===========  ===================================================================
+Strobe      Form         Meaning
+==========  ===========  ===================================================================
+ctl_symbol  one cycle    with the first sample of each symbol; advances the symbol index
+ctl_frame   one cycle    with ctl_symbol, sets the symbol index to 0; ignored alone
+ctl_guard   one cycle    8 clk_smp cycles ahead of the first guard-window slot; starts the
+                         weight loads
+ctl_uplink  level        high with the uplink slots
+==========  ===========  ===================================================================
+
+The events that follow a ctl_guard captured at clk_smp edge 0 (slot a)
+are given in the following table. Edges h count clk_half edges from the
+same edge.
+
+============================================  ===========================================
+Event                                         Time
+============================================  ===========================================
+run rises, partition clocks on                clk_smp edge 1
+Schedule SRAM read                            h = 2
+Word w of beam b captured by its partition    h = 6 + b + w (w = 0 to 4, b = 0 to 3)
+First guard-window slot, ramp starts          slot a+8
+Ramp of 2^GUARD_LOG2 slots ends               slot a+8+2^GUARD_LOG2-1, GUARD_LOG2 clamped
+                                              to 4 to 8
+First uplink slot                             slot a+8+W for a guard window of W slots
+run falls                                     9th clk_smp edge after the last uplink slot
+                                              was captured
+============================================  ===========================================
+
+The following rules bind the strobe source:
+
+- A ctl_guard less than 8 clk_smp cycles after the previous one loads no
+  vector and sets STATUS.GUARD_OVERRUN, although its ramp request still
+  counts.
+- A ctl_guard must be followed by an uplink. An uplink that no ctl_guard
+  precedes does not raise run and gives no beam samples.
+- The first uplink slot takes the target weights exactly when the guard
+  window is exactly 2^GUARD_LOG2 slots long.
+- CONTROL and AGC_CONFIG take effect in the partitions when run is next
+  low.
+
+A beam sample leaves as valid only for an uplink slot, and beam_tuser
+marks the first sample of a symbol. The latency from the edge that
+captures an antenna sample to the edge at which the next block captures
+its beam sample is 8 clk_smp cycles, within the specification's 10, and
+was the same in every top bench run of run top-s2.
+
+7 Scan
+======
+
+Scan is mux-D with SDFH flops, in two modes. In functional mode test_mode
+and scan_en are 0. In shift mode both are 1, the test clock mux selects
+scan_clk ahead of the clock gates, and the test enables of the top's and
+the partitions' gates pass every edge, so one clock of 10 ns drives every
+register. The shift constraints time every port against scan_clk with
+2,000 ps at the top and 2,500 ps at the partition pins. No capture mode is
+constrained.
+
+The 20 chains run from scan_in[k] to scan_out[k]. Bits 0 to 15 carry the
+partitions' chains, chain c of u_beamb on bit 4b+c, through buffers only.
+Bits 16 to 19 are the top's own. The chains of run top-r3 are given in the
+following table.
+
+=====  =====================  =======  ===========================================  =============
+Bits   Chain                  Flops    Clock domains in shift order                 Lockup
+                                                                                    latches
+=====  =====================  =======  ===========================================  =============
+4b     partition chain 0      1,095    clk_fast                                     0
+4b+1   partition chain 1      1,095    clk_fast, clk_smp, clk_half                  2
+4b+2   partition chain 2      1,095    clk_half                                     0
+4b+3   partition chain 3      1,094    clk_half                                     0
+16     top chain              294      clk_smp                                      0
+17     top chain              294      clk_smp, clk_fast root, clk_half             2
+18     top chain              294      clk_half                                     0
+19     top chain              293      clk_half, clk_fast                           1
+=====  =====================  =======  ===========================================  =============
+
+A lockup latch (DLLx1, open while its clock is low) is clocked by the
+launching flop's clock and stands wherever a chain changes clock domain.
+Every SDFH flop inverts, so scan_out of a chain of n flops shows the bit
+applied n-1 shifts earlier, inverted when n is odd. The ten flops of the
+five reset synchronizers (DFFASRHQNx1) have no scan twin and stay outside
+every chain. No chain ends on the first stage of a synchronizer or on the
+sysref sample register. The chain order is written to
+``build/ulbf_top/scan_chains.txt`` and ``build/ulbf_beam/scan_chains.txt``.
+
+``check-scan-top`` shifted patterns through all 20 chains of the final
+netlists of both levels and compared 490,321 bits with none wrong (run
+top-r3). Shift hold at ``scan_in[16]`` misses by 39.7 ps at SS and 28.9 ps
+at FF (run top-s2).
+
+8 Power
+=======
+
+The supply pins of both levels are listed in the following table.
+
+=========  ========  ========  ==============================================
+Level      Nets      Layers    Shapes
+=========  ========  ========  ==============================================
+ulbf_beam  VDD, VSS  M5        vertical straps 0.120 um wide, a VDD and VSS
+                               pair every 5.4 um
+ulbf_top   VDD, VSS  M9, M8    M9 straps 1.6 um wide at an 8.0 um pitch of
+                               each net, and the M8 straps (0.8 um, 4.0 um
+                               pitch) under them
+=========  ========  ========  ==============================================
+
+The partition has follow-pin rails on M1 and M2 and straps on M5. The top
+adds rails and straps up to M7 in the spine, and a mesh on M8 and M9 over
+the whole die, which reaches every partition M5 strap through a via stack.
+The SRAMs' supply pins run on M4 and meet the spine's M5 straps. The
+grid was analysed with an assumed bump array of one bump per rail every
+50 um, each a 16 um pad, with 16 VDD and 15 VSS bumps (top floorplan
+document, section 8).
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The shares and the results are given in the following
+table.
+
+=========  =====  ==============  ==============  ==============
+Level      Share  VDD             VSS             Run
+=========  =====  ==============  ==============  ==============
+ulbf_top   2.5%   1.86%           1.38%           top-s2
+ulbf_beam  0.5%   0.216%          0.238%          beam-r3 sign-off
+=========  =====  ==============  ==============  ==============
+
+The power of the workload bench run at TT was 19.75 mW for one partition
+(beam-r3) and 135.1 mW for the top with its partitions (top-s2), with
+every SRAM counted active at 3 mW.
+
+9 Layers
+========
+
+The routing layers of both levels are given in the following table.
+
+=========  ==============  ==========================  ====================================
+Level      Signals         Pins                        Left free above
+=========  ==============  ==========================  ====================================
+ulbf_beam  M1 to M5        M4, east edge; supply M5    M6 to M9
+ulbf_top   M1 to M7        M5 north and south, M6      none; the abstract blocks M1 to M9
+                           west and east; supply M8
+                           and M9
+=========  ==============  ==========================  ====================================
+
+The partition abstract blocks M1 to M5 over its core, so the top crosses
+the partitions from M6 upwards. The antenna and beam buses of the
+top run over the partitions on M6, and the top keeps M6 and M7 free of
+straps there. The top's abstract blocks every layer over its outline.
+
+10 Hand-off views
+=================
+
+``make beam-views`` writes the partition's views into
+``build/ulbf_beam/views`` and ``make top-gds top-views`` the top's into
+``build/ulbf_top/views``, each after the flow stages that they need. The
+views are given in the following table.
+
+======================  ================================================================
+View                    How it is made
+======================  ================================================================
+NAME.lef                ``write_abstract_lef`` on the final database; the partition's
+                        blocks every used layer whole, the top's uses
+                        ``-bloat_occupied_layers``
+NAME.gds                copy of ``final.gds``, streamed from ``final.def`` by KLayout
+                        with the kit's cell layouts; the top's holds the partition's
+                        GDS, and the SRAMs as empty cells
+NAME.v                  copy of the final netlist, without fill and taps
+NAME_SS.lib, _TT, _FF   ``write_timing_model`` in one OpenROAD session a corner, on the
+                        extracted parasitics and the functional constraints, without
+                        the port drivers
+NAME_SS.spef, _TT, _FF  copies of one ``final.spef``, since ASAP7 has one set of
+                        extraction rules
+NAME.func.sdc,          copies of the level's constraints
+NAME.shift.sdc
+======================  ================================================================
+
+Note that the constraints source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, which sets each port budget against the mean clock
+arrival of the loaded layout. A tool that reads the SDC needs that file
+or an equivalent procedure.
+
+11 Estimates and open items
+===========================
+
+The following figures and views are estimates:
+
+- fakeram_256x64 has one Liberty view, of the typical corner, which is
+  read at SS, TT and FF alike. The constraints of both top modes derate
+  its cell delays by 10% either way (0.90 early, 1.10 late) in place of
+  corner data. Every timing figure of the top that passes an SRAM, the
+  top's Liberty views and the flat timing of the hierarchy therefore rest
+  on that model.
+- The kit ships no layout for fakeram_256x64, so the 11 SRAMs stand as
+  empty cells in the top's GDS. Sign-off's DRC and LVS of the top passed
+  with them empty (run top-s2), and a layout of the SRAM must be merged
+  into these cells before the GDS is complete.
+- The IR drop and the power count every SRAM as active at 3 mW, and the
+  IR drop assumes the bump array of section 8.
+- The top's Liberty views, as written for run top-r3, carry arcs against
+  clk_fast only: setup and hold of sysref, setup of rst_n and
+  s_axil_aresetn, and the clock tree of clk_fast. The ports timed against
+  clk_half and clk_smp (antenna, strobes, beam stream and host) have no
+  arcs, because the timing model follows no generated clock. Those
+  budgets hold only through the SDC of section 4.
+- The partition's Liberty views are timing models of its extracted
+  layout. The flat timing check of the hierarchy reads its netlist
+  instead, and the two disagreed by up to about 100 ps on paths across the
+  partition boundary in run top-r3, for a cause that has not been found.
+
+The design is not signed off. The open items at the time of run top-s2
+are listed in the following table, and each one stands in the project's
+pending list with its figure.
+
+=================================  ==============================================================
+Item                               Figure
+=================================  ==============================================================
+Top functional setup               -43.5 ps at a scan hop into the sysref aligner, -47.4 ps at
+                                   two AXI4-Lite outputs (top-s2)
+Top shift hold                     -39.7 ps at SS, -28.9 ps at FF from scan_in[16] (top-s2)
+Slew at SS                         81 pins over 0.32 ns, worst 0.533 ns (top-s2)
+Routing                            7 M2 spacing violations at the east SRAM column (top-s2)
+Crossing skew                      109.5 and 112.0 ps at FF against 100 ps (``check-clock-top``,
+                                   top-r3)
+Flat timing across the hierarchy   failing clock pairs at SS and FF (``check-flat`` on top-r3, see
+                                   the crossing report)
+=================================  ==============================================================
+
+The crossing report gives every clock-domain crossing of both levels with
+its scheme, what times it, its worst slack in the flat timing check and
+sign-off's crossing verdict at each level.
