@@ -13,23 +13,26 @@ standard-cell area without taps.
 
 The runs are listed in the following table.
 
-=======  ========  ============  ===========  ===========  ==========  ========  =======  ========  ============
-Run      Commit    Stage         WNS fast     WNS half     WNS smp     TNS fast  Hold     DRC       Area (um2)
-=======  ========  ============  ===========  ===========  ==========  ========  =======  ========  ============
-beam-p1  849ac2e   placed        -1.8         +317.2       +268.2      -3.2      not run  n/a       4,933 (syn.)
-top-p1   365c0bd   placed        +83.5        +174.3       +139.2      0.0       not run  n/a       1,189 (top)
-beam-r1  see note  final         +11.7        +93.2        +43.4       0.0       +9.6     0         5,323
-beam-r2  b2d951c   global route  -0.4 (cts)   +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    GRT-0232  n/a
-beam-r3  5b98fd4   final         +15.9        +95.5        +44.4       0.0       +4.2     0         5,347
-top-r1   see note  final         -50.2        +48.6        +2.8        -150.7    -12.0    1         see record
-top-s1   see note  sign-off      -54.7 (all)  see record   see record  n/a       -12.0    1 + 203   1,340
-top-r2   3f0b6c3   detail route  see record   see record   see record  n/a       n/a      15        n/a
-top-r3   ffcde93   final         -49.3        -75.5        -19.5       -128.4    -27.2    7         1,586
-top-s2   see note  sign-off      -43.5 (all)  see record   see record  n/a       +4.5     7 + 0     1,586
-=======  ========  ============  ===========  ===========  ==========  ========  =======  ========  ============
+=======  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ========  ============
+Run      Commit    Stage         WNS fast     WNS half     WNS smp     TNS fast  Hold     Overflow    DRC       Area (um2)
+=======  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ========  ============
+beam-p1  849ac2e   placed        -1.8         +317.2       +268.2      -3.2      not run  not run     n/a       4,933 (syn.)
+top-p1   365c0bd   placed        +83.5        +174.3       +139.2      0.0       not run  630 (p)     n/a       1,189 (top)
+beam-r1  see note  final         +11.7        +93.2        +43.4       0.0       +9.6     0           0         5,323
+beam-r2  b2d951c   global route  -0.4 (cts)   +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    0 (a)       GRT-0232  n/a
+beam-r3  5b98fd4   final         +15.9        +95.5        +44.4       0.0       +4.2     0           0         5,347
+top-r1   see note  final         -50.2        +48.6        +2.8        -150.7    -12.0    0           1         see record
+top-s1   see note  sign-off      -54.7 (all)  see record   see record  n/a       -12.0    n/a         1 + 203   1,340
+top-r2   3f0b6c3   detail route  see record   see record   see record  n/a       n/a      0           15        n/a
+top-r3   ffcde93   final         -49.3        -75.5        -19.5       -128.4    -27.2    0           7         1,586
+top-s2   see note  sign-off      -43.5 (all)  see record   see record  n/a       +4.5     n/a         7 + 0     1,586
+=======  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ========  ============
 
-Global-route overflow was 0 in beam-r1. Run beam-r1 is the flow of the
-commit that adds the partition back end, on the RTL of commit 849ac2e, and
+Overflow is the global router's total at the end of global routing, (p)
+after placement with the router stopped early (top-p1) and (a) for the
+first global route of beam-r2, whose incremental route after repair then
+failed. Run beam-r1 is the flow of the commit that adds the partition back
+end, on the RTL of commit 849ac2e, and
 run top-r1 the flow of the commit that adds the top back end. WNS fast of
 top-r1 is that of the gated clk_fast branch; top-s1 gives the worst setup
 of all paths, and its DRC column counts the routing violation and the deck's

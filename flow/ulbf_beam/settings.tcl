@@ -87,7 +87,10 @@ set scan_sync_first_stages {*u_stage1}
 set cts_root_buffer        BUFx12_ASAP7_75t_L
 set cts_buffers            {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_balance_cell       BUFx4_ASAP7_75t_L
-set repair_hold_margin     12
+# Hold margin on estimated and global-route parasitics. One crossing
+# into clk_fast lost 12.4 ps of it to routing and extraction in run
+# beam-r4 (-0.4 ps at FF with a margin of 12).
+set repair_hold_margin     18
 
 # The placement estimate of a tree's mean arrival came out up to 28 ps off
 # the extracted one in the routed runs, so a smaller difference between the
