@@ -97,7 +97,7 @@ puts "ECO pass $pass: $changed cells added or changed"
 # ----------------------------------------------------------------------------
 
 detailed_route \
-  -droute_end_iter $route_end_iteration \
+  -droute_end_iter $eco_route_end_iteration \
   -output_drc $build/reports/${output}_drc.rpt \
   -verbose 1
 

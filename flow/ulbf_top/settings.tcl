@@ -216,6 +216,11 @@ set eco_setup_margin       5
 set eco_slew_margin        10
 set eco_cap_margin         5
 
+# The ECO passes reroute only what they touched. A test pass on the routed
+# top of run top-r3 fixed its new nets in the first rounds and then spent
+# 1.5 minutes a round on the seven violations left by the first routing.
+set eco_route_end_iteration 15
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
