@@ -70,17 +70,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=ramp16",
-      "+case=ramp256_agc",
-      "+case=backtoback",
-      "+case=schedule+agc_hold+downlink_valid+guard_noise",
+      "+case=ramp16+ramp256_agc+backtoback+schedule+agc_hold+downlink_valid+guard_noise",
       "+test=host",
       "+test=conflict",
       "+test=reset_design",
       "+test=reset_host",
       "+test=reset_both",
       "+test=divider",
-      "+test=sysref"
+      "+test=sysref",
+      "+test=ramp_stop",
+      "+test=run_timeout",
+      "+test=axil_pipeline"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,7 +71,8 @@
       "+case=beam_agc",
       "+case=beam_resets",
       "+case=beam_resets +fast_reset_lag=1",
-      "+case=beam_resets +fast_reset_lag=3"
+      "+case=beam_resets +fast_reset_lag=3",
+      "+case=beam_single_reset"
     ]
   },
   "spec": "doc/specification.rst",

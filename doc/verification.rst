@@ -226,9 +226,16 @@ hold through the gated lines.
 4 Cases
 =======
 
+4.1 Top-level cases
+-------------------
+
 The top-level cases are listed in the following table. Every case writes
 bank 1 of the codebook and the schedule entries that it fetches, and
 requests a bank swap, so the first guard strobe makes bank 1 active.
+``workload`` is played in a run of its own, which gives the activity for
+power. The other seven are played one after another in the run
+``case=ramp16+ramp256_agc+backtoback+schedule+agc_hold+downlink_valid+guard_noise``,
+each after its own power-on.
 
 ================  =====  ==========================================================================
 Case              Slots  Content
@@ -248,15 +255,45 @@ guard_noise       900    guard-window noise 40 dB below the target, which must n
 downlink_valid    1200   ant_tvalid high through downlink, beam_tvalid only on uplink slots
 ================  =====  ==========================================================================
 
+4.2 Top-level directed runs
+---------------------------
+
 The directed runs of the top bench (``+test=NAME``) form their own traffic
-and check it against the bench's own model of the specification. Most of
-them repeat a frame of 64 slots, with the guard strobe in slot 0 and 32
-uplink slots from slot 24, which also carries ctl_symbol. ctl_frame comes
-with every fourth ctl_symbol only, so the symbol index runs from 0 to 3
-and the guards fetch schedule entries 1 to 4 in turn. These entries hold
-different gain presets, so a design reset in mid-frame usually finds a
-symbol index other than 0, and the first fetch after the reset shows
-whether the index was cleared.
+and check it against the bench's own model of the specification. That
+model steps the partitions through the 8th slot after the last uplink
+slot, or through slot g+511 when no uplink slot comes from g+9 to g+511
+after the last guard at g, and holds them while ``run`` is low. The
+partitions step through the 7th slot (g+510) and once more on the held
+sample when ``run`` rises, and the model takes that step at once, which
+gives the same ramps. Most runs
+repeat a frame of 64 slots, with the guard strobe in slot 0 and 32 uplink
+slots from slot 24, which also carries ctl_symbol. ctl_frame comes with
+every fourth ctl_symbol only, so the symbol index runs from 0 to 3 and the
+guards fetch schedule entries 1 to 4 in turn. These entries hold different
+gain presets, so a design reset in mid-frame usually finds a symbol index
+other than 0, and the first fetch after the reset shows whether the index
+was cleared. The runs are listed in the following table.
+
+=================  ====================================================================================
+Run                Content
+=================  ====================================================================================
+host               reset values, read-write fields, decode errors, both codebook banks, the bank swap,
+                   CONTROL.SWAP read as 0 while a swap is pending and written back after it (no second
+                   swap), write and read of one address at one edge, the symbol index
+conflict           bank swap and schedule writes in every clk_half cycle around a guard capture,
+                   strobes in one cycle, guards 8 apart and an overrun, settings written while the
+                   partitions run, the stage buffer depth from the overflow flag
+reset_design       rst_n at random points, in downlink, in every clk_half cycle of a guard load and of
+                   an AXI4-Lite access, and with a read response offered
+reset_host         s_axil_aresetn at the same points, except the offered response
+reset_both         both resets together at the same points, except the offered response
+divider            rst_n released at 20 random offsets against sysref: one latency, one divider phase
+sysref             a sysref pulse moved by 1 to 3 clk_fast cycles sets STATUS.SYSREF_ERR
+ramp_stop          a 256-slot ramp stopped by run and resumed by the next guard (section 4.3)
+run_timeout        a queued 256-slot ramp stopped by the time-out of a guard without uplink
+                   (section 4.3)
+axil_pipeline      every AXI4-Lite output against the access pipeline in every cycle (section 4.4)
+=================  ====================================================================================
 
 The conflict run also makes four host writes to a schedule entry that no
 guard fetches, each accepted one clk_half cycle before the sequencer's
@@ -264,29 +301,160 @@ schedule read, which holds the write back for one cycle. The two halves
 are written with all-zero and all-one data in both orders, and WDATA_LOW
 and the entry are read back after each pair.
 
+4.3 Ramps across a stop of the partition clocks
+-----------------------------------------------
+
+Both runs load three vector sets into bank 1, so that every ramp moves
+every weight, and let a short uplink end before they set GUARD_LOG2 to 8.
+Slot numbers below count from the first guard g of the run.
+
+In ``ramp_stop`` guards at g and g+8 queue two 256-slot ramps, the second
+starting at g+264. The uplink runs from g+24 to g+299, so the partitions
+step through g+306 and once more on the held sample, and the second ramp
+stops after 44 of its steps. GUARD_LOG2 is then written to 4, which must
+not change the running ramp. A guard at g+400 resumes the ramp at g+401,
+so it ends at g+612, and that guard's own 16-slot ramp follows at g+613. The uplink from g+424 to g+699
+shows both on the beam stream.
+
+In ``run_timeout`` guards at g, g+8 and g+260 queue three 256-slot ramps
+and no uplink follows. The time-out of the guard at g+260 stops the
+partitions after slot g+770 and one step on the held sample, with the
+third ramp (started at g+520) 4 steps short of its end. AGC_CONFIG is
+written while the partitions are stopped, which they must take. After a
+guard at h the ramp ends at h+4, and the ramp that this guard requests
+starts at h+5. A time-out one slot earlier or
+later moves that start, which the uplink from h+24 shows.
+
+Both runs check in the bench's model that the ramps were running where
+``run`` fell, at the planned step.
+
+4.4 AXI4-Lite access pipeline
+-----------------------------
+
+``axil_pipeline`` runs a model of the port's registers next to the design.
+The model is stepped at every clk_half edge from the inputs and reset pins
+seen there, following the steps of the access pipeline and the reset table
+of the interface specification, and every output (readies, valids,
+``bresp``, ``rresp``, ``rdata``) is compared with it in every cycle and at
+once when a reset is asserted. No guard strobe comes during the run, so no
+access meets the sequencer's schedule read. While both resets are low
+clk_half stops, and ``bresp``, ``rresp`` and ``rdata`` are not compared
+until the port's synchronizer of s_axil_aresetn has released.
+
+The run checks the following.
+
+- The earliest timings of a register write, a register read, an SRAM write,
+  an SRAM read and a read answered DECERR, and the spacing of accepts of one
+  kind with the valids and readies held high (4 clk_half cycles, 5 for SRAM
+  reads).
+- A write and a read accepted at one edge, the read performed at A+2
+  (A+3 for an SRAM read).
+- A write response held back by the host, with reads going on.
+- awvalid high for four cycles ahead of wvalid, with no ready raised.
+- rst_n, s_axil_aresetn and both, each asserted inside every one of 7
+  clk_half cycles from the start of an SRAM write, a register read and an
+  SRAM read (63 resets), with an access of the other kind offered from the
+  first cycle after the reset ends. That access must be accepted at R+2
+  after rst_n and at k+3 after s_axil_aresetn alone. Each reset is
+  released at least 8 clk_fast edges ahead of a sysref edge, so that R is
+  known. An SRAM word written in the trial is read back.
+
+4.5 Partition cases
+-------------------
+
 The partition cases are listed in the following table. Each is a run of
 tb/ulbf_beam_tb.sv, and each starts with all three resets asserted for
 10 slots. The slot counts hold for ``WEIGHT_STAGES`` = 2, and beam_stages
 grows by 40 slots for each further stage.
 
-================  =====  ==========================================================================
-Case              Slots  Content
-================  =====  ==========================================================================
-beam_ramps        960    16-slot and 256-slot ramps, run low for 60 slots with random inputs and
-                         a new guard length
-beam_stages       780    buffer fill without requests, overflow, draining in order, bus words 5
-                         to 7, held words 0 to 3, a load taken at the step of a pop, the due count
-                         at 7, overflow cleared by a clk_half reset with run low
-beam_agc          2100   settling after 20 dB steps up and down, the hold after slot 178, quiet
-                         guard noise, the gain clamps at 4095 and 0
-beam_resets       1900   each reset alone in traffic, all three together, a load in the first
-                         clk_half cycle after a reset, a clk_half reset from each word of a load,
-                         run low inside an uplink window
-beam_workload     1500   three uplink symbols of two OFDM-like users, for latency and throughput
-================  =====  ==========================================================================
+=================  =====  ==========================================================================
+Case               Slots  Content
+=================  =====  ==========================================================================
+beam_ramps         960    16-slot and 256-slot ramps, run low for 60 slots with random inputs and
+                          a new guard length
+beam_stages        780    buffer fill without requests, overflow, draining in order, bus words 5
+                          to 7, held words 0 to 3, a load taken at the step of a pop, the due count
+                          at 7, overflow cleared by a clk_half reset with run low
+beam_agc           2100   settling after 20 dB steps up and down, the hold after slot 178, quiet
+                          guard noise, the gain clamps at 4095 and 0
+beam_resets        1900   each reset alone in traffic, all three together, a load in the first
+                          clk_half cycle after a reset, a clk_half reset from each word of a load,
+                          run low inside an uplink window
+beam_single_reset  1300   each reset alone for its minimum of 8 slots, twice each, in valid uplink
+                          traffic past slot 176 of the symbol, with a load in the first clk_half
+                          cycle after each reset
+beam_workload      1500   three uplink symbols of two OFDM-like users, for latency and throughput
+=================  =====  ==========================================================================
 
 beam_resets is run three times: as generated, and with
 ``+fast_reset_lag=1`` and ``+fast_reset_lag=3``.
 
+In every partition case the bench also checks the beam port gate that the
+specification states. It keeps its own copy of the clk_half register that
+takes rst_fast_n at every edge that the partition's clock gate passes. The
+port must show out_valid and out_first low and out_data zero while
+rst_smp_n or rst_half_n is low or that register is low, checked a quarter
+of a clk_fast period after each line is driven, just before each clk_smp
+edge, and a quarter period after it.
+
 The partition bench prints ``FIGURE partition_latency_smp_cycles`` (5)
 and ``FIGURE uplink_throughput_pct`` (100 in beam_workload).
+
+4.6 Stopped ramps and the specification
+---------------------------------------
+
+``ramp_stop`` and ``run_timeout`` first failed on the RTL. In both, the
+beam stream matched slot for slot before ``run`` fell and differed from
+the first uplink slot after it rose. The RTL steps the partitions through
+the 7th slot after the last uplink slot (slot g+510 after a time-out) and,
+when ``run`` rises, takes one more step with the sample held in the
+partition's sample register, while the specification then stated the 4th
+slot (g+507). This is finding 19 of the review record, whose reading of
+the load timeline (u+7) the run confirmed. The specification was corrected
+to the RTL's timing (section 5.4), and the bench's model steps through the
+8th slot (g+511), which gives the same ramps.
+
+5 Mutants
+=========
+
+The mutant runs of sign-off left the survivors in the following table.
+Each was applied by hand to a copy of the RTL, and the benches were run on
+that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - Partition 3
+     - ``ulbf_interp.sv`` line 130: component 26 (weight 13, Q) takes the
+       step carry of component 10.
+     - Equivalent. The carry is non-zero only for a negative distance that
+       N does not divide. A ramp starts only from a zero accumulator or
+       from one that its last step set to ``t << 8``, so every distance is
+       a multiple of 256 and N divides it. Every step carry is therefore
+       zero. On the copy every run of both benches gives the same result
+       as on the RTL.
+   * - Partition 92
+     - ``ulbf_interp.sv`` line 174: the target registers load whenever a
+       ramp could start, not only at the slot edge.
+     - Equivalent. The targets are read only by the last step of a ramp.
+       A ramp loads them at its own start, and no load can come while it
+       runs, since a start needs the interpolator idle. An early load in
+       the other half of the slot is overwritten at the start, and one
+       that no start follows is overwritten by the next start. On the
+       copy every run of both benches gives the same result as on the
+       RTL.
+   * - Top 92
+     - ``ulbf_phase_track.sv`` line 49 in u_beam3: ``fast_toggle`` is set
+       to 1 out of reset instead of taking the clk_smp toggle.
+     - Equivalent at the top's ports. The selection phase is then set once,
+       from the clk_fast edge at which rst_fast_n rises, and the ring
+       rotates on from there. The top always releases the three partition
+       resets at one clk_fast edge that is also a clk_smp edge, which
+       gives the same phase as the toggle. The partition bench catches the
+       same change: ``case=beam_resets`` with ``+fast_reset_lag=1`` and
+       ``+fast_reset_lag=3`` fail on the copy (from line 61), while every
+       run of the top bench gives the same result as on the RTL.

@@ -497,7 +497,7 @@ class Top:
             return RESP_OKAY, (value >> (32 * high)) & 0xFFFFFFFF
         registers = {
             ADDR_ID: ID_VALUE,
-            ADDR_CONTROL: (self.guard_log2 << 4) | int(self.swap_pending),
+            ADDR_CONTROL: self.guard_log2 << 4,
             ADDR_STATUS: self.status(),
             ADDR_AGC_CONFIG: self.agc_target | (self.agc_shift << 8),
             ADDR_SYMBOL: self.symbol_index,

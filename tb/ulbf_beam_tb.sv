@@ -180,6 +180,32 @@ module ulbf_beam_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Beam port gate
+  // --------------------------------------------------------------------------
+
+  // rst_smp_n and rst_half_n close the port at once. rst_fast_n closes it
+  // through a clk_half register, which only sees the edges that the
+  // partition's clock gate passes.
+  logic fast_released = 1'b0;
+
+  always @(posedge clk_half) begin
+    if (run || !rst_fast_n || !rst_half_n || !rst_smp_n) begin
+      fast_released <= rst_fast_n;
+    end
+  end
+
+  function automatic logic port_open();
+    return rst_smp_n && rst_half_n && fast_released;
+  endfunction
+
+  task automatic check_closed(input int line, input string when);
+    if (!port_open() && (out_valid !== 1'b0 || out_first !== 1'b0 || out_data !== '0)) begin
+      fail($sformatf("line %0d: beam port open %s (out valid/first/data %0b/%0b/%08h, resets fast/half/smp %0b/%0b/%0b)",
+                     line, when, out_valid, out_first, out_data, rst_fast_n, rst_half_n, rst_smp_n));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Checks after each clk_smp edge
   // --------------------------------------------------------------------------
 
@@ -196,6 +222,7 @@ module ulbf_beam_tb;
     if (want[35] && out_valid !== 1'b0) begin
       fail($sformatf("line %0d: out_valid high in clk_smp reset", line));
     end
+    check_closed(line, "after the clk_smp edge");
     if (want[36]) begin
       if (stat_agc_gain !== want[63:48] || stat_overflow !== want[37]) begin
         fail($sformatf("line %0d: stat gain/overflow expected %04h/%0b, got %04h/%0b",
@@ -267,13 +294,14 @@ module ulbf_beam_tb;
       if (line + 1 < line_count) begin
         drive_line(stim[line + 1]);
 
-        // The next block captures these values at the coming edge. out_valid
-        // must fall with rst_smp_n, before any edge has reset it.
+        // The next block captures these values at the coming edge. The port
+        // must close with rst_smp_n or rst_half_n, before any edge.
         #(period_ns / 8.0);
         if (!rst_smp_n && out_valid !== 1'b0) begin
           fail($sformatf("line %0d: out_valid high in the first cycle of clk_smp reset", line + 1));
         end
-        if (rst_smp_n && expected[line][34]) begin
+        check_closed(line + 1, "in the first cycle of the line");
+        if (port_open() && expected[line][34]) begin
           if (out_valid !== expected[line][32] || out_first !== expected[line][33]
               || out_data !== expected[line][31:0]) begin
             fail($sformatf("line %0d: outputs changed with the inputs of line %0d", line, line + 1));
@@ -295,6 +323,12 @@ module ulbf_beam_tb;
         drive_bus(stim[line + 1][543:468]);
       end else begin
         drive_bus('0);
+      end
+
+      // what the next block captures at the coming clk_smp edge
+      #(period_ns * 1.5);
+      if (line + 1 < line_count) begin
+        check_closed(line + 1, "before the clk_smp edge");
       end
     end
 

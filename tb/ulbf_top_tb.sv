@@ -23,6 +23,7 @@ module ulbf_top_tb;
   localparam int  SPARE_ENTRY   = 200;
 
   localparam int  LATENCY       = 8;
+  localparam int  TIMEOUT_LAST  = 511;
   localparam int  LAG           = 40;
   localparam int  LOG           = 8192;
   localparam int  MAX_STIM      = 32768;
@@ -405,6 +406,7 @@ module ulbf_top_tb;
   longint       sh_last_guard;
 
   function automatic void shadow_design_reset();
+    sh_wdata_low    = '0;
     sh_glog2        = 4'd4;
     sh_target       = 8'd192;
     sh_shift        = 3'd4;
@@ -557,6 +559,7 @@ module ulbf_top_tb;
   bit          m_run;
   bit          m_seen_uplink;
   int          m_drain;
+  longint      m_guard_slot;
   logic [7:0]  m_guard_pipe;
   logic [3:0]  m_cfg_glog2;
   logic [7:0]  m_cfg_target;
@@ -599,6 +602,7 @@ module ulbf_top_tb;
     m_run         = 0;
     m_seen_uplink = 0;
     m_drain       = 0;
+    m_guard_slot  = 0;
     m_guard_pipe  = '0;
     m_cfg_glog2   = 4'd4;
     m_cfg_target  = 8'd192;
@@ -785,23 +789,60 @@ module ulbf_top_tb;
       result[129] = s.valid && s.uplink && s.symbol;
     end
 
-    // partition clock enable, kept for a few idle slots after the uplink so
-    // that the last gain updates reach the gain multiplier
+    // Partition clock enable. The partitions step through the 7th slot
+    // after the last uplink slot, or through slot g+510 when no uplink slot
+    // comes from g+9 to g+511 after the last guard at g, and take one more
+    // step on the held sample when run rises again. The model takes that
+    // step at once, through slot u+8 or g+511, which gives the same ramps.
     if (s.guard) begin
+      if (!m_run)
+        note_run_start(k + 1);
       m_run         = 1;
       m_seen_uplink = 0;
       m_drain       = 0;
-    end else if (m_run && s.uplink) begin
+      m_guard_slot  = k;
+    end else if (m_run && s.uplink && k >= m_guard_slot + 9) begin
       m_seen_uplink = 1;
       m_drain       = 0;
     end else if (m_run && m_seen_uplink) begin
       m_drain++;
-      if (m_drain == 4) begin
+      if (m_drain == 8) begin
         m_run         = 0;
         m_seen_uplink = 0;
+        note_run_stop(k);
       end
+    end else if (m_run && k == m_guard_slot + TIMEOUT_LAST) begin
+      m_run = 0;
+      note_run_stop(k);
     end
     return result;
+  endfunction
+
+  // ramp state where run falls, and the first slot stepped after it rises
+  longint run_stop_slot;
+  longint run_start_slot;
+  int     run_stops;
+  bit     stop_running [4];
+  int     stop_step    [4];
+  int     stop_length  [4];
+
+  function automatic void note_run_stop(longint k);
+    run_stop_slot = k;
+    run_stops++;
+    for (int b = 0; b < 4; b++) begin
+      stop_running[b] = m_running[b];
+      stop_step[b]    = m_ramp_i[b];
+      stop_length[b]  = m_ramp_n[b];
+    end
+    if (verbose)
+      $display("model: run falls after slot %0d, beam 0 ramp %s at step %0d of %0d",
+               k, m_running[0] ? "running" : "idle", m_ramp_i[0], m_ramp_n[0]);
+  endfunction
+
+  function automatic void note_run_start(longint k);
+    run_start_slot = k;
+    if (verbose)
+      $display("model: run rises, first slot stepped %0d", k);
   endfunction
 
   // ==========================================================================
@@ -1148,7 +1189,7 @@ module ulbf_top_tb;
     end else begin
       case (address)
         A_ID:         value = ID_VALUE;
-        A_CONTROL:    value = {24'd0, sh_glog2, 3'd0, sh_swap_pending};
+        A_CONTROL:    value = {24'd0, sh_glog2, 4'd0};
         A_STATUS:     value = {20'd0, m_overflow[3], m_overflow[2], m_overflow[1], m_overflow[0], 4'd0,
                                sh_overrun, sh_sysref_err, sh_swap_pending, sh_active_bank};
         A_AGC_CONFIG: value = {21'd0, sh_shift, sh_target};
@@ -1525,11 +1566,23 @@ module ulbf_top_tb;
     write_expect(A_CONTROL, 32'h41);
     read_expect(A_CONTROL);
     read_expect(A_STATUS);
+
+    // CONTROL.SWAP reads 0 while the request is pending, so writing back
+    // what was read after the swap requests no second one
+    axi_read(A_CONTROL, value, response);
+    if (response !== OKAY || value[0] !== 1'b0)
+      fail($sformatf("CONTROL read %h (response %0d) with a swap pending, SWAP must read 0", value, response));
     capture = slot_now() + 6;
     plan_guard(capture);
     wait_capture(capture + 40 + LAG);
     read_expect(A_STATUS);
     read_expect(A_CONTROL);
+    write_expect(A_CONTROL, (value & 32'hFFFF_FF0F) | 32'h50);
+    read_expect(A_STATUS);
+    plan_guard(slot_now() + 3);
+    wait_slots(20);
+    read_expect(A_STATUS, 32'hF00);
+    write_expect(A_CONTROL, 32'h40);
     for (int b = 0; b < 4; b++)
       read_expect(A_AGC_GAIN + 16'(4 * b));
     if (m_gain[2] != presets[2] << 4)
@@ -2071,6 +2124,661 @@ module ulbf_top_tb;
   endtask
 
   // ==========================================================================
+  // Tests: ramps stopped and resumed by run
+  // ==========================================================================
+
+  function automatic slot_t uplink_slot(bit symbol);
+    slot_t s;
+    s        = '0;
+    s.symbol = symbol;
+    s.uplink = 1;
+    s.valid  = 1;
+    s.data   = random_samples(amplitude);
+    return s;
+  endfunction
+
+  task automatic plan_uplink(longint first, int count, int symbol_length = 0);
+    for (int i = 0; i < count; i++)
+      planned[first + i] = uplink_slot(i == 0 || (symbol_length > 0 && i % symbol_length == 0));
+  endtask
+
+  // Three vector sets in bank 1, so that every ramp moves every weight.
+  // Entry e holds set (e - 1) mod 3. A guard fetching entry 1 makes bank 1
+  // active and ramps to set 0. A short uplink then lets run fall, so the
+  // partitions take GUARD_LOG2 = 8.
+  task automatic setup_long_ramps();
+    longint capture;
+    longint flush;
+    int     entry_vectors [4];
+    int     entry_presets [4];
+    for (int e = 1; e <= 5; e++) begin
+      for (int b = 0; b < 4; b++) begin
+        entry_vectors[b] = 4 * b + 1 + (e - 1) % 3;
+        entry_presets[b] = $urandom_range(30, 44);
+      end
+      write_word(schedule_address(e, 0), schedule_entry(entry_vectors, entry_presets));
+    end
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 3; set++)
+        write_vector(1, 4 * b + 1 + set, random_vector(400));
+    write_expect(A_CONTROL, 32'h41);
+    capture = slot_now() + 4;
+    plan_guard(capture);
+    wait_capture(capture + 2);
+
+    flush = capture + 30;
+    plan_uplink(flush, 8);
+    wait_capture(flush + 16);
+    write_expect(A_CONTROL, 32'h80);
+    wait_slots(4);
+  endtask
+
+  // the model runs LAG slots behind the captures
+  task automatic wait_model(longint k);
+    wait_capture(k + LAG + LATENCY + 2);
+  endtask
+
+  task automatic check_stop(string name, longint stop_slot, int steps, int length);
+    if (run_stop_slot != stop_slot)
+      fail($sformatf("bench: %s: run falls after slot %0d in the model, planned %0d", name, run_stop_slot, stop_slot));
+    for (int b = 0; b < 4; b++)
+      if (!stop_running[b] || stop_step[b] != steps || stop_length[b] != length)
+        fail($sformatf("bench: %s: beam %0d ramp at step %0d of %0d where run falls, planned %0d of %0d",
+                       name, b, stop_step[b], stop_length[b], steps, length));
+    $display("%s: run falls after slot %0d with every ramp at step %0d of %0d", name, stop_slot, steps, length);
+  endtask
+
+  task automatic test_ramp_stop();
+    longint g;
+    power_on();
+    amplitude = 1200;
+    setup_long_ramps();
+
+    // Two 256-slot ramps queued. The guard at g+8 comes with a symbol
+    // strobe so that it fetches the next entry. The uplink ends at g+299,
+    // the partitions step through g+306 and once more on the held sample,
+    // which the model counts as g+307, and the second ramp, started at
+    // g+264, stops after 44 of its steps.
+    g = slot_now() + 8;
+    plan_guard(g);
+    planned[g + 8] = guard_symbol_slot();
+    plan_uplink(g + 24, 276);
+    wait_model(g + 307);
+    check_stop("ramp_stop", g + 307, 44, 256);
+
+    // a new guard length while stopped must not change the running ramp
+    write_expect(A_CONTROL, 32'h40);
+    read_expect(A_CONTROL);
+
+    // The ramp resumes at g+401, the slot after the next guard, and ends at
+    // g+612. The guard's own 16-slot ramp follows at g+613. Both show on
+    // the uplink from g+424.
+    plan_guard(g + 400);
+    plan_uplink(g + 424, 276, 200);
+    wait_model(g + 401);
+    if (run_start_slot != g + 401)
+      fail($sformatf("bench: ramp_stop: run rises for slot %0d in the model, planned %0d", run_start_slot, g + 401));
+    wait_capture(g + 710 + LAG);
+    read_expect(A_STATUS);
+    for (int b = 0; b < 4; b++)
+      read_expect(A_AGC_GAIN + 16'(4 * b));
+  endtask
+
+  function automatic slot_t guard_symbol_slot();
+    slot_t s;
+    s        = '0;
+    s.guard  = 1;
+    s.symbol = 1;
+    return s;
+  endfunction
+
+  task automatic test_run_timeout();
+    longint g;
+    longint h;
+    power_on();
+    amplitude = 1200;
+    setup_long_ramps();
+
+    // Three 256-slot ramps from guards at g, g+8 and g+260, the second and
+    // third queued, and no uplink. The last guard times out, so the
+    // partitions step through g+770 and once more on the held sample (g+771
+    // in the model), and the third ramp, started at g+520, stops with 4 of
+    // its steps left.
+    g = slot_now() + 8;
+    plan_guard(g);
+    planned[g + 8]   = guard_symbol_slot();
+    planned[g + 260] = guard_symbol_slot();
+    wait_model(g + 771);
+    check_stop("run_timeout", g + 771, 252, 256);
+
+    // the settings shadow follows the host only while run is low
+    write_expect(A_AGC_CONFIG, {21'd0, 3'd3, 8'd184});
+    read_expect(A_AGC_CONFIG);
+
+    // The stopped ramp takes its last 4 steps from h+1 and ends at h+4, so
+    // the ramp that the guard at h requests starts at h+5. A time-out one
+    // slot away moves that start by one slot, which the uplink from h+24
+    // shows.
+    h = slot_now() + 8;
+    planned[h] = guard_symbol_slot();
+    plan_uplink(h + 24, 300, 150);
+    wait_model(h + 1);
+    if (run_start_slot != h + 1)
+      fail($sformatf("bench: run_timeout: run rises for slot %0d in the model, planned %0d", run_start_slot, h + 1));
+    wait_capture(h + 340 + LAG);
+    read_expect(A_STATUS);
+    for (int b = 0; b < 4; b++)
+      read_expect(A_AGC_GAIN + 16'(4 * b));
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite access pipeline, cycle by cycle
+  // ==========================================================================
+
+  // The port's registers as the access pipeline states them. The model is
+  // stepped at every clk_half edge from the inputs and reset pins seen
+  // there, and every output is compared with it in every cycle. It performs
+  // the writes on the bench's view of the registers, so the tasks that use
+  // it call axi_access alone. No guard strobe comes while it runs, so no
+  // access meets the sequencer's schedule read.
+  bit          pm_on = 0;
+  int          pm_port_count;
+  int          pm_design_count;
+  bit          pm_running;
+  bit          pm_first_edge;
+  bit          pm_stopped;
+  longint      pm_release_edge;
+  bit          pm_w_ready;
+  bit          pm_w_pend;
+  bit          pm_w_abort;
+  logic [15:0] pm_w_address;
+  logic [31:0] pm_w_data;
+  bit          pm_b_valid;
+  logic [1:0]  pm_b_resp;
+  bit          pm_r_ready;
+  bit          pm_r_pend;
+  bit          pm_r_abort;
+  bit          pm_r_macro;
+  logic [15:0] pm_r_address;
+  logic [31:0] pm_r_word;
+  bit          pm_r_valid;
+  logic [1:0]  pm_r_resp;
+  logic [31:0] pm_r_data;
+
+  // clk_half edges of the last access of each kind (0 write, 1 read)
+  longint      pm_seen    [2];
+  longint      pm_accept  [2];
+  longint      pm_perform [2];
+  longint      pm_answer  [2];
+
+  function automatic void pm_clear();
+    pm_w_ready = 0;
+    pm_w_pend  = 0;
+    pm_w_abort = 0;
+    pm_b_valid = 0;
+    pm_b_resp  = OKAY;
+    pm_r_ready = 0;
+    pm_r_pend  = 0;
+    pm_r_abort = 0;
+    pm_r_macro = 0;
+    pm_r_valid = 0;
+    pm_r_resp  = OKAY;
+    pm_r_data  = '0;
+  endfunction
+
+  // start at a quiet point, with no access in flight
+  function automatic void pm_start();
+    pm_clear();
+    pm_b_resp       = s_axil_bresp;
+    pm_r_resp       = s_axil_rresp;
+    pm_r_data       = s_axil_rdata;
+    pm_port_count   = 2;
+    pm_design_count = 2;
+    pm_running      = 1;
+    pm_first_edge   = 0;
+    pm_stopped      = 0;
+    pm_release_edge = -1;
+    pm_on           = 1;
+  endfunction
+
+  function automatic void pm_finish_write(longint h);
+    if (pm_w_abort) begin
+      pm_b_resp = SLVERR;
+    end else begin
+      pm_b_resp = map_response(pm_w_address, 1);
+      if (pm_b_resp == OKAY)
+        shadow_write(pm_w_address, pm_w_data);
+    end
+    pm_w_pend     = 0;
+    pm_w_abort    = 0;
+    pm_b_valid    = 1;
+    pm_perform[0] = h;
+  endfunction
+
+  function automatic void pm_finish_read(longint h, logic [1:0] response, logic [31:0] data);
+    pm_r_pend     = 0;
+    pm_r_abort    = 0;
+    pm_r_macro    = 0;
+    pm_r_valid    = 1;
+    pm_r_resp     = response;
+    pm_r_data     = data;
+    pm_perform[1] = h;
+  endfunction
+
+  function automatic void pm_step(longint h);
+    bit          port_level;
+    bit          design_level;
+    bit          aw_ready;
+    bit          ar_ready;
+    bit          w_handshake;
+    bit          r_handshake;
+    bit          b_handshake;
+    bit          r_taken;
+    bit          w_finished;
+    bit          r_finished;
+    bit          w_pend_before;
+    bit          w_ready_next;
+    bit          r_ready_next;
+    logic [1:0]  response;
+
+    port_level   = pm_port_count >= 2;
+    design_level = pm_design_count >= 2;
+    aw_ready     = pm_w_ready && port_level && design_level;
+    ar_ready     = pm_r_ready && port_level && design_level;
+    w_handshake  = s_axil_awvalid && s_axil_wvalid && aw_ready;
+    r_handshake  = s_axil_arvalid && ar_ready;
+    b_handshake  = pm_b_valid && port_level && s_axil_bready;
+    r_taken      = pm_r_valid && port_level && s_axil_rready;
+
+    if (!port_level) begin
+      // a write whose P is the first edge after the assertion is performed
+      if (pm_first_edge && pm_w_pend && !pm_w_abort && pm_running)
+        pm_finish_write(h);
+      pm_clear();
+    end else begin
+      // readies for the next cycle
+      w_ready_next = s_axil_awvalid && s_axil_wvalid && pm_running && !pm_w_ready && !pm_w_pend && !pm_b_valid;
+      r_ready_next = s_axil_arvalid && pm_running && !pm_r_ready && !pm_r_pend && !pm_r_valid;
+      if (w_ready_next)
+        pm_seen[0] = h;
+      if (r_ready_next)
+        pm_seen[1] = h;
+
+      // write channel
+      w_pend_before = pm_w_pend;
+      w_finished    = 0;
+      if (w_handshake) begin
+        pm_w_pend     = 1;
+        pm_w_abort    = 0;
+        pm_w_address  = s_axil_awaddr;
+        pm_w_data     = s_axil_wdata;
+        pm_accept[0]  = h;
+      end else if (pm_w_pend && pm_running) begin
+        pm_finish_write(h);
+        w_finished = 1;
+      end else if (pm_w_pend) begin
+        pm_w_abort = 1;
+      end
+      if (!w_finished && b_handshake) begin
+        pm_b_valid   = 0;
+        pm_answer[0] = h;
+      end
+
+      // read channel: a register read or an error takes its data at the
+      // start edge, an SRAM read one edge later
+      r_finished = 0;
+      if (r_handshake) begin
+        pm_r_pend    = 1;
+        pm_r_abort   = 0;
+        pm_r_macro   = 0;
+        pm_r_address = s_axil_araddr;
+        pm_accept[1] = h;
+      end else if (pm_r_pend && pm_running && pm_r_abort) begin
+        pm_finish_read(h, SLVERR, '0);
+        r_finished = 1;
+      end else if (pm_r_pend && pm_running && pm_r_macro) begin
+        pm_finish_read(h, OKAY, pm_r_word);
+        r_finished = 1;
+      end else if (pm_r_pend && pm_running && !w_pend_before) begin
+        response = map_response(pm_r_address, 0);
+        if (response == OKAY && is_sram(pm_r_address)) begin
+          pm_r_macro = 1;
+          pm_r_word  = register_value(pm_r_address, '0);
+        end else begin
+          pm_finish_read(h, response, response == OKAY ? register_value(pm_r_address, '0) : '0);
+          r_finished = 1;
+        end
+      end else if (pm_r_pend && !pm_running) begin
+        pm_r_abort = 1;
+        pm_r_macro = 0;
+      end
+      if (!r_finished && r_taken) begin
+        pm_r_valid   = 0;
+        pm_answer[1] = h;
+      end
+
+      pm_w_ready = w_ready_next;
+      pm_r_ready = r_ready_next;
+    end
+
+    // synchronizers and the clk_half domain reset of the release sequence
+    pm_first_edge = 0;
+    if (s_axil_aresetn && pm_port_count < 2)
+      pm_port_count++;
+    if (pm_port_count >= 2)
+      pm_stopped = 0;
+    if (rst_n && pm_design_count < 2)
+      pm_design_count++;
+    if (2 * h == pm_release_edge)
+      pm_running = 1;
+  endfunction
+
+  // While both resets are low, clk_half stops and the port's registers are
+  // cleared only at the edges after the release, before its synchronizer of
+  // s_axil_aresetn releases. Until then the response fields are not judged.
+  task automatic pm_compare(string when);
+    bit port_level;
+    bit design_level;
+    bit fields;
+    port_level   = pm_port_count >= 2;
+    design_level = pm_design_count >= 2;
+    fields       = !pm_stopped;
+    if (s_axil_awready !== (pm_w_ready && port_level && design_level) ||
+        s_axil_wready  !== (pm_w_ready && port_level && design_level) ||
+        s_axil_arready !== (pm_r_ready && port_level && design_level) ||
+        s_axil_bvalid  !== (pm_b_valid && port_level) ||
+        s_axil_rvalid  !== (pm_r_valid && port_level) ||
+        (fields && (s_axil_bresp !== pm_b_resp || s_axil_rresp !== pm_r_resp || s_axil_rdata !== pm_r_data)))
+      fail($sformatf("AXI4-Lite outputs %s, clk_half cycle after edge %0d: awready %b wready %b arready %b bvalid %b bresp %0d rvalid %b rresp %0d rdata %h, expected %b %b %b %b %0d %b %0d %h",
+                     when, fast_edge / 2, s_axil_awready, s_axil_wready, s_axil_arready,
+                     s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, s_axil_rdata,
+                     pm_w_ready && port_level && design_level, pm_w_ready && port_level && design_level,
+                     pm_r_ready && port_level && design_level, pm_b_valid && port_level, pm_b_resp,
+                     pm_r_valid && port_level, pm_r_resp, pm_r_data));
+  endtask
+
+  always @(half_edge)
+    if (pm_on)
+      pm_step(fast_edge / 2);
+
+  always @(half_sample)
+    if (pm_on)
+      pm_compare("");
+
+  // The synchronizers assert at once. rst_n also takes the clk_half domain
+  // into reset, which is released at R, 36 clk_fast edges after the first
+  // sysref edge that follows the release of rst_n.
+  always @(negedge s_axil_aresetn) begin
+    pm_port_count = 0;
+    pm_first_edge = 1;
+    if (!rst_n)
+      pm_stopped = 1;
+    if (pm_on) begin
+      #0.001;
+      pm_compare("as s_axil_aresetn falls");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    pm_design_count = 0;
+    pm_running      = 0;
+    if (!s_axil_aresetn)
+      pm_stopped = 1;
+    if (pm_on) begin
+      #0.001;
+      pm_compare("as rst_n falls");
+    end
+  end
+
+  always @(posedge rst_n)
+    if (pm_on) begin
+      if (next_sysref_edge(fast_edge) - fast_edge < 8)
+        fail("bench: rst_n released within 8 clk_fast edges of a sysref edge");
+      pm_release_edge = next_sysref_edge(fast_edge) + 36;
+    end
+
+  // The host keeps its valids high and its readies high, so accesses of one
+  // kind follow each other at the stated earliest spacing.
+  task automatic pipe_burst(bit write, logic [15:0] address, int count, output int spacing_min, output int spacing_max);
+    int     accepted;
+    longint last;
+    longint now;
+    accepted    = 0;
+    last        = -1;
+    spacing_min = 1000;
+    spacing_max = -1;
+    @(half_edge);
+    #(AXI_DELAY);
+    if (write) begin
+      s_axil_awvalid = 1;
+      s_axil_wvalid  = 1;
+      s_axil_awaddr  = address;
+      s_axil_wdata   = $urandom;
+      s_axil_bready  = 1;
+    end else begin
+      s_axil_arvalid = 1;
+      s_axil_araddr  = address;
+      s_axil_rready  = 1;
+    end
+    while (accepted < count) begin
+      @(half_sample);
+      if (write ? (s_axil_awready && s_axil_wready) : s_axil_arready) begin
+        now = fast_edge / 2 + 1;
+        if (last >= 0) begin
+          if (now - last < spacing_min)
+            spacing_min = int'(now - last);
+          if (now - last > spacing_max)
+            spacing_max = int'(now - last);
+        end
+        last = now;
+        accepted++;
+        @(half_edge);
+        #(AXI_DELAY);
+        if (write)
+          s_axil_wdata = $urandom;
+      end
+    end
+    if (write) begin
+      s_axil_awvalid = 0;
+      s_axil_wvalid  = 0;
+    end else begin
+      s_axil_arvalid = 0;
+    end
+    wait_half_cycles(6);
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+  endtask
+
+  task automatic wait_half_cycles(int count);
+    repeat (count) @(half_edge);
+  endtask
+
+  task automatic check_timing(string name, int kind, int perform, int answer);
+    if (pm_accept[kind] - pm_seen[kind] != 1 || pm_perform[kind] - pm_seen[kind] != perform ||
+        pm_answer[kind] - pm_seen[kind] != answer)
+      fail($sformatf("%s: accept, perform and answer at n+%0d, n+%0d and n+%0d, expected n+1, n+%0d and n+%0d",
+                     name, pm_accept[kind] - pm_seen[kind], pm_perform[kind] - pm_seen[kind],
+                     pm_answer[kind] - pm_seen[kind], perform, answer));
+  endtask
+
+  // next sysref edge plus 16, so that a reset given within the next 20
+  // clk_fast edges is released well ahead of the following sysref edge
+  task automatic wait_after_sysref();
+    wait_fast_edge(next_sysref_edge(fast_edge) + 16);
+    while (fast_edge % 2 != 1)
+      @(posedge clk_fast);
+  endtask
+
+  // An access of the given type (0 SRAM write, 1 register read, 2 SRAM read)
+  // whose valids rise in the cycle before edge n, and a reset asserted
+  // inside clk_half cycle n-1+k. An access of the other kind is offered from
+  // the first cycle after the reset ends.
+  task automatic pipe_reset_trial(int kind, int access, int k, int trial);
+    logic [15:0] address;
+    logic [15:0] after_address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  after_response;
+    bit          done;
+    bit          after_done;
+    longint      start_edge;
+    longint      release_edge;
+    longint      k_edge;
+    case (access)
+      0:       address = schedule_address(20 + trial % 8, 1);
+      1:       address = A_ID;
+      default: address = schedule_address(20 + trial % 8, trial % 2);
+    endcase
+    after_address = access == 0 ? A_ID : A_AGC_CONFIG;
+    value         = $urandom;
+    wait_after_sysref();
+    start_edge = fast_edge + 1;
+    fork
+      axi_access(access == 0, address, value, response, data, done);
+      begin
+        wait_inside_cycle(start_edge + 2 * k - 2);
+        fork
+          reset_pulse(kind);
+          begin
+            wait (rst_n == 1 && s_axil_aresetn == 1);
+            release_edge = fast_edge;
+            release_kind = kind;
+            axi_access(access != 0, after_address, {21'd0, 3'd3, 8'd180}, after_response, data, after_done, 1);
+            if (!after_done || after_response !== OKAY)
+              fail($sformatf("first access after reset %0d (trial %0d) not answered OKAY", kind, trial));
+            k_edge = release_edge / 2 + 1;
+            if (kind == RESET_HOST && last_accept_edge / 2 != k_edge + 3)
+              fail($sformatf("first access after s_axil_aresetn accepted at k+%0d, expected k+3",
+                             last_accept_edge / 2 - k_edge));
+            if (kind != RESET_HOST && last_accept_edge != pm_release_edge + 4)
+              fail($sformatf("first access after rst_n accepted at R+%0d clk_half edges, expected R+2",
+                             (last_accept_edge - pm_release_edge) / 2));
+          end
+        join
+      end
+    join
+    if (verbose)
+      $display("pipeline trial %0d: reset %0d at cycle %0d of access %0d: %s", trial, kind, k, access,
+               done ? (response === OKAY ? "OKAY" : "SLVERR") : "not answered");
+    wait_half_cycles(4);
+    if (access == 0)
+      pipe_read_back(address);
+  endtask
+
+  task automatic pipe_read_back(logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    axi_access(0, address, '0, response, data, done);
+    if (!done || response !== OKAY)
+      fail($sformatf("read back of %h not answered OKAY", address));
+  endtask
+
+  task automatic test_axil_pipeline();
+    logic [1:0]  response;
+    logic [1:0]  response_read;
+    logic [31:0] data;
+    logic [31:0] data_read;
+    bit          done;
+    bit          done_read;
+    int          spacing_min;
+    int          spacing_max;
+    int          trial;
+
+    power_on();
+    for (int e = 16; e < 32; e++)
+      write_word(schedule_address(e, 0), {$urandom, $urandom});
+    wait_half_cycles(8);
+    pm_start();
+
+    // earliest timings with the readies held high
+    axi_access(1, A_AGC_CONFIG, {21'd0, 3'd5, 8'd170}, response, data, done);
+    check_timing("register write", 0, 2, 3);
+    wait_half_cycles(3);
+    axi_access(0, A_AGC_CONFIG, '0, response, data, done);
+    check_timing("register read", 1, 2, 3);
+    wait_half_cycles(3);
+    axi_access(1, schedule_address(17, 1), $urandom, response, data, done);
+    check_timing("SRAM write", 0, 2, 3);
+    wait_half_cycles(3);
+    axi_access(0, schedule_address(17, 0), '0, response, data, done);
+    check_timing("SRAM read", 1, 3, 4);
+    wait_half_cycles(3);
+    axi_access(0, 16'h0030, '0, response, data, done);
+    check_timing("read answered DECERR", 1, 2, 3);
+
+    // next accept of the same kind
+    pipe_burst(1, A_WDATA_LOW, 6, spacing_min, spacing_max);
+    if (spacing_min != 4 || spacing_max != 4)
+      fail($sformatf("writes accepted %0d to %0d edges apart, expected 4", spacing_min, spacing_max));
+    pipe_burst(0, A_ID, 6, spacing_min, spacing_max);
+    if (spacing_min != 4 || spacing_max != 4)
+      fail($sformatf("register reads accepted %0d to %0d edges apart, expected 4", spacing_min, spacing_max));
+    pipe_burst(0, schedule_address(18, 1), 6, spacing_min, spacing_max);
+    if (spacing_min != 5 || spacing_max != 5)
+      fail($sformatf("SRAM reads accepted %0d to %0d edges apart, expected 5", spacing_min, spacing_max));
+
+    // a write and a read accepted at one edge: the read starts at A+2
+    for (int i = 0; i < 2; i++) begin
+      fork
+        axi_access(1, i == 0 ? A_WDATA_LOW : schedule_address(19, 1), $urandom, response, data, done);
+        axi_access(0, i == 0 ? A_WDATA_LOW : schedule_address(19, 1), '0, response_read, data_read, done_read);
+      join
+      if (pm_accept[0] != pm_accept[1])
+        fail("bench: write and read not accepted at one edge");
+      else if (pm_perform[1] - pm_accept[1] != (i == 0 ? 2 : 3))
+        fail($sformatf("read accepted with a write performed at A+%0d", pm_perform[1] - pm_accept[1]));
+      wait_half_cycles(3);
+    end
+
+    // a response held by the host blocks its own kind only
+    response_wait = 5;
+    fork
+      axi_access(1, A_WDATA_LOW, $urandom, response, data, done);
+      begin
+        wait_half_cycles(1);
+        response_wait = 0;
+        axi_access(0, A_CONTROL, '0, response_read, data_read, done_read);
+        axi_access(0, A_WDATA_LOW, '0, response_read, data_read, done_read);
+      end
+    join
+    response_wait = 0;
+    wait_half_cycles(3);
+
+    // awvalid alone raises no ready
+    @(half_edge);
+    #(AXI_DELAY);
+    s_axil_awvalid = 1;
+    s_axil_awaddr  = A_WDATA_LOW;
+    s_axil_bready  = 1;
+    wait_half_cycles(4);
+    #(AXI_DELAY);
+    s_axil_wvalid = 1;
+    s_axil_wdata  = 32'h5A5A_0F0F;
+    wait (s_axil_awready == 1);
+    @(half_edge);
+    #(AXI_DELAY);
+    s_axil_awvalid = 0;
+    s_axil_wvalid  = 0;
+    wait_half_cycles(4);
+    s_axil_bready = 0;
+    pipe_read_back(A_WDATA_LOW);
+
+    // each reset in every cycle of an access, and an access right after it
+    trial = 0;
+    for (int kind = RESET_DESIGN; kind <= RESET_BOTH; kind++)
+      for (int access = 0; access < 3; access++)
+        for (int k = 0; k <= 6; k++)
+          pipe_reset_trial(kind, access, k, trial++);
+    pipe_read_back(A_AGC_CONFIG);
+    pipe_read_back(A_CONTROL);
+    wait_half_cycles(4);
+    pm_on = 0;
+    $display("axil_pipeline: %0d resets", trial);
+  endtask
+
+  // ==========================================================================
   // Model-driven cases
   // ==========================================================================
 
@@ -2278,6 +2986,9 @@ module ulbf_top_tb;
     b_previous_wait      = 0;
     r_previous_wait      = 0;
     host_reset_count     = 0;
+    run_stops            = 0;
+    run_stop_slot        = -1;
+    run_start_slot       = -1;
     expect_valid_previous = 0;
     foreach (sched_known[e])
       sched_known[e] = 0;
@@ -2326,6 +3037,9 @@ module ulbf_top_tb;
         "reset_both":   test_reset(RESET_BOTH);
         "divider":      test_divider();
         "sysref":       test_sysref();
+        "ramp_stop":    test_ramp_stop();
+        "run_timeout":  test_run_timeout();
+        "axil_pipeline": test_axil_pipeline();
         default:        fail($sformatf("unknown run: +test=%s +case=%s", test_name, case_list));
       endcase
       wait_slots(LAG + LATENCY + 4);
@@ -2340,7 +3054,7 @@ module ulbf_top_tb;
         fail("latency not equal in every measurement");
       else if (latency_seen != LATENCY)
         fail($sformatf("latency %0d clk_smp cycles, specified %0d", latency_seen, LATENCY));
-    end else if (test_name != "host") begin
+    end else if (test_name != "host" && test_name != "axil_pipeline") begin
       fail("no latency measured");
     end
     if (test_name == "workload" || case_list == "workload") begin

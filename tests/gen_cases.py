@@ -871,6 +871,42 @@ def case_beam_resets(weight_stages):
     return case, check
 
 
+def case_beam_single_reset(weight_stages):
+    length = 1300
+    case = BeamCase("beam_single_reset", length, seed=26)
+    beam_start(case)
+    case.settings(0, guard_log2=4)
+    case.field.wave(0, length, 20, 250, symbol_length=300)
+    case.field.noise(0, length, 6)
+    for start in (56, 356, 656, 956):
+        case.symbol(start, start + 300)
+
+    case.load(20, weight_vector(20), 46)
+    case.guard[40] = True
+
+    # Each reset alone for its minimum of 8 lines, in uplink traffic past
+    # slot 176 of the symbol, so that no reset meets an active AGC slot. A
+    # load starts in the first clk_half cycle after each reset.
+    angles = [-35, 0, 50, -10, 35, -50]
+    resets = [(240, "fast"), (300, "half"), (540, "smp"),
+              (600, "fast"), (840, "half"), (1140, "smp")]
+    for k, (line, domain) in enumerate(resets):
+        case.reset(line, line + 8, fast=domain == "fast", half=domain == "half",
+                   smp=domain == "smp")
+        case.load(line + 8, weight_vector(angles[k]), 44 + 2 * k)
+        case.guard[line + 20] = True
+
+    def check(results, outputs, states, passed):
+        started = [passed[p] for p, out in enumerate(outputs) if out.ramp_started]
+        require(started == [40] + [line + 20 for line, _ in resets],
+                f"beam_single_reset: ramps start at {started}")
+        for line, _ in resets:
+            slots = range(line - m.PARTITION_LATENCY, line + 8)
+            require(all(case.valid[t] and case.uplink[t] for t in slots),
+                    f"beam_single_reset: the reset at line {line} is not in uplink traffic")
+    return case, check
+
+
 def case_beam_workload(weight_stages):
     length = 1500
     case = BeamCase("beam_workload", length, seed=25)
@@ -898,7 +934,7 @@ def case_beam_workload(weight_stages):
 
 
 BEAM_CASES = [case_beam_ramps, case_beam_stages, case_beam_agc, case_beam_resets,
-              case_beam_workload]
+              case_beam_single_reset, case_beam_workload]
 
 
 # ----------------------------------------------------------------------------

@@ -504,7 +504,8 @@ def test_guard_fetches_next_entry_with_same_cycle_symbol_first():
 def test_bank_swap_takes_effect_at_next_guard():
     top = top_with_schedule(range(256))
     assert top.active_bank == 0 and top.swap_pending
-    assert top.read(m.ADDR_CONTROL)[1] & 1 == 1
+    assert top.read(m.ADDR_CONTROL)[1] & 1 == 0
+    assert top.read(m.ADDR_STATUS)[1] & 3 == 2
     top.run([m.TopSlot() for _ in range(5)])
     assert top.active_bank == 0
     top.step(m.TopSlot(guard=True))
