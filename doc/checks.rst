@@ -139,7 +139,11 @@ run on such a netlist until the routed top has chains.
 
 ``scripts/checks/clock_tree.tcl`` reads a level's final netlist and its
 extracted parasitics in sta, with the functional SDC of the level and
-propagated clocks, at SS and FF. The files are taken from
+propagated clocks, at SS and FF, each corner in an sta session of its own.
+With both corners loaded in one session, the timer gave the divided clocks
+the slow corner's latency up to their gates at FF too, which put the top's
+clk_smp registers of run top-r3 50 ps late at FF and its crossing skew at
+112.0 ps instead of 61.6 ps (record top-d1). The files are taken from
 ``build/ulbf_top`` and ``build/ulbf_beam`` unless the make variables
 ``CHECK_TOP_BUILD`` and ``CHECK_BEAM_BUILD`` name other folders.
 
@@ -241,7 +245,12 @@ partition's, links the top, and annotates the top's parasitics and the
 partition's on each of u_beam0 to u_beam3. The files, the annotation rule
 and the held clk_fast gate are treated as in section 4. The check reports
 the worst setup and hold slack for each ordered pair of clk_fast, clk_half
-and clk_smp, each with itself included, at SS and FF.
+and clk_smp, each with itself included, at SS and FF, each corner in a
+session of its own as in section 4. For every pair and side that fails it
+lists the worst 20 paths (``CHECK_PATHS``), each with its slack, the clock
+network delay at its launch and capture registers, and its class: inside a
+partition, top to partition, partition to top, between partitions or in
+the top alone.
 
 A pair fails on a negative slack, or when paths join registers of the two
 clocks but none of them is timed, as under a false path or clock groups.

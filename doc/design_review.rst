@@ -233,10 +233,12 @@ following table. "Open" marks a fix that is not in the RTL yet.
      - The last slot that a partition steps after the uplink, read from the
        load timeline, is u+7 rather than the stated u+4.
      - low
-     - No change. The RTL and the specification agree on u+4
-       (section 5.4), and the run ``test=ramp_stop`` covers where a
-       stopped ramp resumes.
-     - Bench run ``test=ramp_stop``.
+     - The finding holds. The run ``test=ramp_stop`` showed the RTL
+       stepping through u+7 and once more on the held sample when run
+       rises, which the load timeline needs (out_valid is registered low
+       at u+7). The specification now states that timing (section 5.4);
+       the RTL is unchanged.
+     - Bench runs ``test=ramp_stop`` and ``test=run_timeout``.
    * - 20
      - The AXI4-Lite outcomes of a reset or a bank swap in the cycles after
        a handshake depend on a "performed" cycle that was not stated.

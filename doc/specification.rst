@@ -328,12 +328,14 @@ cover the longest guard window (256 slots), the strobe lead (8 cycles) and
 the drain (9 cycles) with margin.
 
 A partition's interpolator and AGC step every slot from the slot after the
-one that carried ``ctl_guard`` through the 4th slot after the last uplink
-slot, or through slot g+507 after a time-out, and hold their state while
-``run`` is low. A ramp started by the last ``ctl_guard`` ends by slot g+263,
-so only a ramp that waited behind another can still run at a time-out. A
-ramp that is still running when ``run`` falls continues when ``run`` next
-rises.
+one that carried ``ctl_guard`` through the 7th slot after the last uplink
+slot, or through slot g+510 after a time-out, and hold their state while
+``run`` is low. When ``run`` rises again they take one step on the sample
+that the partition's sample register still holds, before the first new
+slot reaches them, so a ramp that was stopped resumes one step further on.
+A ramp started by the last ``ctl_guard`` ends by slot g+263, so only a
+ramp that waited behind another can still run at a time-out. A ramp that
+is still running when ``run`` falls continues when ``run`` next rises.
 
 5.5 Clock arrival at the partitions
 -----------------------------------

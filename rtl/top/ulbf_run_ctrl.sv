@@ -37,7 +37,7 @@ module ulbf_run_ctrl (
   // last uplink slot (captured at T) run falls at edge T+9, so the partition
   // gates, which take run without a register, pass edge T+9 last. By then
   // the partition has registered out_valid low (T+7), and its interpolator
-  // and AGC have stepped through slot T+4 and no further.
+  // and AGC have stepped through slot T+7 and no further.
   always_ff @(posedge clk_smp) begin
     if (!rst_smp_n) begin
       window_open <= 1'b0;
