@@ -72,14 +72,15 @@ The first review's findings are listed in the following table.
      - ctl_guard leads the guard window by 8 clk_smp cycles and the top
        forms a sample-aligned smp_guard marker; the load timeline ends at
        slot a+5 (specification, sections 2.2 and 7.1).
-     - Bench runs ``case=ramp16`` and ``case=ramp256_agc`` (first step on
-       the first guard slot, exact target on the first uplink slot).
+     - Cases ``ramp16`` and ``ramp256_agc`` of the combined model-case
+       bench run (first step on the first guard slot, exact target on the
+       first uplink slot).
    * - 5
      - The AGC loop ran on guard-window samples and lost its preset.
      - medium
      - The integrator is loaded with the preset at the ramp start and
        updated only by active uplink slots (specification, section 4.2).
-     - Bench run ``case=ramp256_agc``.
+     - Case ``ramp256_agc`` of the combined model-case bench run.
    * - 6
      - No sample-aligned symbol or uplink marker reached the partition,
        so out_first and beam_tuser had no source.
@@ -96,7 +97,8 @@ The first review's findings are listed in the following table.
      - Due ramps queue, the last step loads the target exactly, a load
        into a full stage buffer is dropped and flagged, cfg_guard_log2 is
        clamped to 4 to 8 (specification, sections 3.3 and 3.4).
-     - Bench run ``case=backtoback``; partition bench.
+     - Case ``backtoback`` of the combined model-case bench run; partition
+       bench.
    * - 8
      - Clock insertion and skew budgets did not close: the divided
        branch was 174 to 231 ps longer than clk_fast at SS.
@@ -143,9 +145,8 @@ The cases of the second review are listed in the following table.
        fetch reads entry index+1, the uplink symbol after the window
        (specification, section 7.1).
      - Case ``schedule`` (frame start, wrap past 255, strobes in one
-       cycle) in the bench run
-       ``case=schedule+agc_hold+downlink_valid+guard_noise``; the directed
-       runs frame every fourth symbol, so a reset finds a non-zero index.
+       cycle) of the combined model-case bench run; the directed runs
+       frame every fourth symbol, so a reset finds a non-zero index.
    * - 12
      - The AGC kept changing the gain inside the FFT window, about
        -27 dB of error on a noise-like symbol.
@@ -153,8 +154,7 @@ The cases of the second review are listed in the following table.
      - The integrator runs only for slots 0 to 175 of each uplink
        symbol; the gain is constant from slot 178 to the end of the
        symbol (specification, section 4.2).
-     - Case ``agc_hold`` in the bench run
-       ``case=schedule+agc_hold+downlink_valid+guard_noise``, and the
+     - Case ``agc_hold`` of the combined model-case bench run, and the
        model's tests.
    * - 13
      - Guard noise still moved the gain through the detector and the
@@ -278,7 +278,8 @@ following table. "Open" marks a fix that is not in the RTL yet.
        prefix, which is met. The movement between symbols is a property of
        a first-order loop on noise-like signals, and a longer loop filter
        would slow the settling.
-     - Model tests and bench run ``case=ramp256_agc``.
+     - Model tests and case ``ramp256_agc`` of the combined model-case
+       bench run.
    * - 23
      - cfg_agc_shift values 0, 1, 6 and 7 do not settle in 180 slots.
      - low

@@ -292,38 +292,6 @@ proc root_loads {name} {
   return $loads
 }
 
-# The three trunks are built alike and get no balance buffers. A buffer that
-# evens out one pin on placement estimates at the slow corner leaves it
-# apart once routed: in run top-r3 one BUFx4 behind each east clk_half pin
-# brought those two pins about 35 ps after the other clocks at SS.
-set step $cts_balance_step
-
-# Register trees are delayed between the gate and the tree's root until
-# their mean arrival meets the partition registers behind the pins.
-dict for {gate_net branch} $branches {
-  set clock  [dict get $branch clock]
-  set target [expr {$common + [dict get $branch insertion] - $cts_register_lead}]
-  set location [iterm_xy [net_driver [$block findNet $gate_net]]]
-  set root [dict get $register_roots $gate_net]
-  while {$target - [register_latency $clock $balance_corner] >= $step / 2} {
-    set net [[[$block findInst $root] findITerm Y] getNet]
-    pad [$net getName] [root_loads $root] $location
-  }
-}
-
-dict for {gate_net pins} $partition_pins {
-  if {[[[lindex $pins 0] getMTerm] getName] eq $root_clock} {
-    set target [expr {$common + [dict get $branches $gate_net insertion] - $cts_register_lead}]
-  }
-}
-set location [iterm_xy [net_driver $root_net]]
-while {$target - [register_latency $root_clock $balance_corner] >= $step / 2} {
-  set net [[$root_registers findITerm Y] getNet]
-  pad [$net getName] [root_loads [$root_registers getName]] $location
-}
-detailed_placement
-estimate_parasitics -placement
-
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
@@ -331,7 +299,8 @@ estimate_parasitics -placement
 # Each SRAM joins the register tree one level above its leaves, at the
 # nearest buffer, through a buffer of its own beside its clock pin. It is
 # then clocked about with the registers around it, without loading the
-# branch that they hang on.
+# branch that they hang on. The SRAMs join before the trees are balanced,
+# since their load makes the clk_half tree later.
 proc tree_leaves {net skip} {
   set leaves {}
   set queue [list $net]
@@ -390,6 +359,81 @@ foreach entry $sram_pins {
 }
 estimate_parasitics -placement
 
+# The three trunks are built alike and are delayed alike: a pin is never
+# padded alone. A buffer that evens out one pin on placement estimates at
+# the slow corner leaves it apart once routed: in run top-r3 one BUFx4
+# behind each east clk_half pin brought those two pins about 35 ps after
+# the other clocks at SS. When a register tree cannot come down to the
+# partition registers less the lead, every trunk gets the same number of
+# buffers behind its root, so that the top's registers stay ahead of the
+# partition's. Without them, in run top-r4, the clk_half tree stood 25 ps
+# past its target and hold repair took 1,643 buffers instead of 425.
+set step $cts_balance_step
+set trunk_step $cts_trunk_pad_step
+set need 0.0
+dict for {gate_net branch} $branches {
+  set registers [register_latency [dict get $branch clock] $balance_corner]
+  set late [expr {$registers + $cts_register_lead - [dict get $branch insertion] - $common}]
+  puts [format "register tree %s: %.1f ps, %.1f ps past the partition registers less the lead" \
+    [dict get $branch clock] $registers $late]
+  set need [expr {max($need, $late)}]
+}
+set trunk_pads [expr {max(0, int(round($need / $trunk_step)))}]
+dict for {gate_net root} $trunk_roots {
+  set location [iterm_xy [net_driver [$block findNet $gate_net]]]
+  for {set k 0} {$k < $trunk_pads} {incr k} {
+    set net [[[$block findInst $root] findITerm Y] getNet]
+    set loads [root_loads $root]
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cts_trunk_buffer \
+      -location $location -buffer_name trunk_pad
+    [[[buffer_before [lindex $loads 0]] findITerm Y] getNet] setSigType CLOCK
+  }
+}
+estimate_parasitics -placement
+set arrivals [pin_arrivals]
+set common [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts [format "trunk pads: %d on each trunk for %.1f ps, common pin arrival %.1f ps" \
+  $trunk_pads $need $common]
+
+# Register trees are delayed between the gate and the tree's root until
+# their mean arrival meets the partition registers behind the pins. A pad
+# stands beside the tree's first buffer, so that the root keeps driving the
+# long wire from the gate. Beside the gate, in run top-r4, one BUFx4 drove
+# that wire and added 49 ps to the clk_half tree instead of 20.
+proc load_location {name} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [root_loads $name]
+  foreach pin $loads {
+    lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+dict for {gate_net branch} $branches {
+  set clock  [dict get $branch clock]
+  set target [expr {$common + [dict get $branch insertion] - $cts_register_lead}]
+  set root [dict get $register_roots $gate_net]
+  while {$target - [register_latency $clock $balance_corner] >= $step / 2} {
+    set net [[[$block findInst $root] findITerm Y] getNet]
+    pad [$net getName] [root_loads $root] [load_location $root]
+  }
+}
+
+dict for {gate_net pins} $partition_pins {
+  if {[[[lindex $pins 0] getMTerm] getName] eq $root_clock} {
+    set target [expr {$common + [dict get $branches $gate_net insertion] - $cts_register_lead}]
+  }
+}
+while {$target - [register_latency $root_clock $balance_corner] >= $step / 2} {
+  set net [[$root_registers findITerm Y] getNet]
+  pad [$net getName] [root_loads [$root_registers getName]] [load_location [$root_registers getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
@@ -419,6 +463,7 @@ foreach entry $sram_pins {
 }
 puts $channel ""
 puts $channel [format "%-32s %10d" "common pin arrival target" [expr {round($common)}]]
+puts $channel [format "%-32s %10d" "trunk buffers on each trunk" $trunk_pads]
 puts $channel [format "%-32s %10d" "balance buffers" $pads]
 close $channel
 

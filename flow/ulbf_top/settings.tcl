@@ -158,6 +158,10 @@ set cts_held_cells         {u_clock_gen.*}
 set cts_trunk_buffer       BUFx12_ASAP7_75t_L
 set trunk_inset            3.000
 
+# Delay that one trunk buffer adds at SS (ps), when all three trunks wait
+# for the top's register trees
+set cts_trunk_pad_step     15
+
 # Balance buffers and the delay that one of them adds at SS (ps)
 set cts_balance_cell       BUFx4_ASAP7_75t_L
 set cts_balance_step       20

@@ -248,16 +248,24 @@ proc top_rebalance_registers {corner step estimate report} {
     while {$removed < 0 || ($removed == 0 && $target - [mean_clock_arrival $clock $corner] >= $step / 2)} {
       set removed 0
       set net [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]
+      # The pad stands beside the root's loads, so that the root keeps
+      # driving the long wire from the gate.
       set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
           lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          lassign [$iterm getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
         }
       }
-      lassign [[[[ord::get_db_block] findInst $root] findITerm Y] getAvgXY] found x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set count [llength $loads]
       insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $::cts_balance_cell \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_pad
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+        -buffer_name clock_pad
       [[[[ord::get_db_block] findInst [top_first_pad $root]] findITerm Y] getNet] setSigType CLOCK
       {*}$estimate
       incr change
