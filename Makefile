@@ -221,17 +221,21 @@ clean-beam:
 # ----------------------------------------------------------------------------
 
 # make signoff rebuilds the partition to its hand-off views and the top to
-# GDS, then runs the sign-off command at both levels and the project's own
-# checks. It takes hours, so it runs outside CI. Every step runs even when
-# one before it fails, and the target fails if any of them did.
+# GDS, then runs the sign-off command at both levels, records its figures in
+# runs/signoff.csv, runs the project's own checks and writes the crossing
+# report of the run named by SIGNOFF_RUN. It takes hours, so it runs outside
+# CI. Every step runs even when one before it fails, and the target fails if
+# any of them did.
+SIGNOFF_RUN ?= local
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory beam-views || status=1; \
 	$(MAKE) --no-print-directory top-gds top-views || status=1; \
-	signoff run signoff/ulbf_beam.toml || status=1; \
-	signoff run signoff/ulbf_top.toml || status=1; \
+	signoff run signoff/ulbf_beam.toml --record || status=1; \
+	signoff run signoff/ulbf_top.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory crossing-report REPORT_RUN=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
