@@ -56,7 +56,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 global_route -start_incremental
 if {$pass eq "hold"} {
-  flow_repair_hold \
+  repair_timing -hold \
     -hold_margin $eco_hold_margin \
     -max_buffer_percent 10 \
     -max_utilization $repair_max_utilization

@@ -16,11 +16,15 @@ top_open $build/global_route.odb $hold_corners
 # source latency at FF too (119.6 ps, against 67.7 ps at FF alone). The
 # repair found 1,867 endpoints, down to -54 ps, which took more than the
 # default 20% of the instances in buffers (RSZ-0060 after 2,619), so the
-# limit is raised. The added cells are routed incrementally.
+# limit is raised. The added cells are routed incrementally. The top
+# repairs with buffers alone: with the kit's delay cells as well, the
+# repair put 1,636 cells beside the SRAM inputs and detailed routing of run
+# top-r5 still had 9,857 violations after two rounds (3,646 after six in
+# run top-r4), where run top-r3 with 425 buffers ended at 7.
 estimate_parasitics -global_routing
 top_flow_clock_latency $hold_corners
 global_route -start_incremental
-flow_repair_hold \
+repair_timing -hold \
   -hold_margin $repair_hold_margin \
   -max_buffer_percent 40 \
   -max_utilization $repair_max_utilization

@@ -21,7 +21,7 @@ flow_set_rc
 # their limit (RSZ-0060).
 estimate_parasitics -global_routing
 global_route -start_incremental
-flow_repair_hold \
+repair_timing -hold \
   -hold_margin $repair_shift_hold_margin \
   -max_utilization $repair_max_utilization
 detailed_placement
