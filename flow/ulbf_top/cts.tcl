@@ -296,11 +296,14 @@ proc root_loads {name} {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM joins the register tree one level above its leaves, at the
-# nearest buffer, through a buffer of its own beside its clock pin. It is
-# then clocked about with the registers around it, without loading the
-# branch that they hang on. The SRAMs join before the trees are balanced,
-# since their load makes the clk_half tree later.
+# Each SRAM joins the register tree some levels above its leaves, at the
+# nearest buffer, through a buffer of its own beside its clock pin, so that
+# it does not load the branch that it hangs on. One level up, the SRAMs of
+# run top-r6 were clocked 55 to 100 ps after the registers at SS, and their
+# inputs' hold took 2,683 repair buffers (worst -77 ps at FF), which then
+# crowded detailed routing. Two levels up they are clocked about with the
+# registers. The SRAMs join before the trees are balanced, since their load
+# makes the clk_half tree later.
 proc tree_leaves {net skip} {
   set leaves {}
   set queue [list $net]
@@ -337,7 +340,14 @@ foreach entry $sram_pins {
   set best {}
   set parents {}
   foreach leaf [tree_leaves [$block findNet $gate_net] $skip] {
-    set parent [[[[net_driver $leaf] getInst] findITerm A] getNet]
+    set parent $leaf
+    for {set level 0} {$level < $cts_sram_levels} {incr level} {
+      set driver [[net_driver $parent] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+    }
     if {$parent ni $parents} {
       lappend parents $parent
     }

@@ -153,6 +153,9 @@ set cts_root_buffer        BUFx12_ASAP7_75t_L
 set cts_buffers            {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_held_cells         {u_clock_gen.*}
 
+# SRAM clock pins join the register tree this many levels above its leaves
+set cts_sram_levels        2
+
 # Partition pins: a trunk buffer beside each gate and one in each side
 # channel, this far in from the partition edge
 set cts_trunk_buffer       BUFx12_ASAP7_75t_L
