@@ -196,12 +196,21 @@ fence check on cells that it has placed inside a fence.
 ==================  ====================================  ==========================================
 Fence               Cells                                 Outline
 ==================  ====================================  ==========================================
-west_inputs         input registers and markers           6.48 um strip along the west partitions
-east_collector      output collector                      6.48 um strip along the east partitions
+west_inputs         input registers and markers, drive    6.48 um strip along the west partitions
+                    registers of u_beam0 and u_beam2
+east_collector      output collector, drive registers     6.48 um strip along the east partitions
+                    of u_beam1 and u_beam3
 south_clocks        test clock mux, clock gates, phase    free slot, lowest 8.1 um
-                    counter, sysref aligner, reset
-                    synchronizers and sequence
+                    counter, sysref aligner, the four
+                    reset synchronizers of the top level
+                    and the release sequence
 ==================  ====================================  ==========================================
+
+Each partition's run and reset pins are driven by four registers of its
+own (``u_beam<b>_drive``), which stand in the strip along its pin edge,
+because its clock gates take them at the pins. The AXI4-Lite port's own
+two synchronizers (``u_axil_port.u_sync_*``) are left out of the south
+fence, so that they are placed with the port near the north pins.
 
 Placed as such, the input registers average x = 66.4 um (the west
 partitions end at 65.718 um), the collector x = 116.5 um (the east
@@ -229,28 +238,44 @@ beside the test clock mux, since at the root's early arrival each of their
 paths into a gated domain would need some 300 ps of hold delay.
 
 The three partition trunks are built alike, from the same cells at the
-same places, and get no balance buffers, so that the three clocks reach
-each partition's pins together at every corner. A buffer that evens out
-one pin on placement estimates at SS leaves it apart once routed, and more
-so at FF, where wire and cell delays scale differently (run top-r3, whose
-two padded east clk_half pins came about 35 ps late at SS; see the record
-of run top-d1). The specification promises the partition that its three
-clocks arrive within 15 ps of one another, and the partition carries that
-and the on-chip variation of the trunks as inter-clock uncertainty.
+same places, and no pin gets a balance buffer of its own, so that the
+three clocks reach each partition's pins together at every corner. A
+buffer that evens out one pin on placement estimates at SS leaves it apart
+once routed, and more so at FF, where wire and cell delays scale
+differently (run top-r3, whose two padded east clk_half pins came about
+35 ps late at SS; see the record of run top-d1). The specification
+promises the partition that its three clocks arrive within 15 ps of one
+another, and the partition carries that and the on-chip variation of the
+trunks as inter-clock uncertainty.
 
-Balance buffers (BUFx4, about 20 ps each at SS) are added behind the
-register roots only. Each register tree is brought to the latest
-partition pin plus the partition's own insertion behind its clock pin, the
-mean of the shortest and longest tree in the partition's Liberty view,
-less a lead of 30 ps. The top's registers then sit just ahead of the
-partition's registers, which helps both the setup paths from the top into
-the partitions and the hold paths from the partitions into the top, the
-two kinds that run top-s1 missed. The partitions' run and reset pins are
-driven by a copy of those registers for each partition, placed beside its
-pins, because the partition's clock gates take them at the pins, about
-240 ps before the registers behind the gates.
-Each SRAM clock pin hangs on the register tree one level above its leaves,
-through a buffer of its own beside the pin.
+Each SRAM clock pin hangs on the register tree two levels above its
+leaves, at the nearest buffer, through a buffer of its own beside the pin.
+One level up, the SRAMs of run top-r6 were clocked 55 to 100 ps after the
+registers at SS, and the hold of their inputs took 2,683 repair buffers
+(worst -77 ps at FF), which crowded detailed routing. The SRAMs join
+before the trees are balanced, because their load makes the clk_half tree
+later.
+
+Each register tree is then brought to the latest partition pin plus the
+partition's own insertion behind its clock pin, the mean of the shortest
+and longest tree in the partition's Liberty view, less a lead of 30 ps.
+The top's registers then sit just ahead of the partition's registers,
+which helps both the setup paths from the top into the partitions and the
+hold paths from the partitions into the top, the two kinds that run top-s1
+missed. Balance buffers (BUFx4, about 20 ps each at SS) go between a
+register root and its tree, beside the tree's first buffer, so that the
+root keeps driving the long wire from the gate. In run top-r4 a BUFx4
+beside the gate drove that wire and added 49 ps to the clk_half tree
+instead of 20. When a register tree cannot come down to its target, all
+three trunks get the same number of BUFx12 buffers behind their roots
+(about 15 ps each at SS), which makes the target later by the same
+amount. Without them, the clk_half tree of run top-r4 stood 25 ps past its
+target, and hold repair took 1,643 buffers instead of 425.
+
+The partitions' run and reset pins are driven by four registers for each
+partition, placed in the strip along its pin edge (section 5), because the
+partition's clock gates take them at the pins, about 240 ps before the
+registers behind the gates.
 
 The placement estimate read the register trees of run top-r1 40 to 60 ps
 earlier than extraction did, while the global routes came within 15 ps of
@@ -259,15 +284,16 @@ the global routes, taking balance buffers out behind a root or adding
 them, before its setup repair. With two corners loaded the timer mixes
 their latencies on the generated clocks (clk_smp read 22 ps early at SS),
 so the clock tree and global-route stages run with the SS corner alone.
-Functional hold is repaired at FF alone on the global routes, then shift
-hold with the shift constraints at both corners (shift has one clock and no
-generated ones), and the electrical repair runs once more at SS before
-detailed routing. Two ECO passes on the routed database repair what is
-left, hold at FF and then slew, capacitance and setup at SS.
+Hold repair, shift hold repair, the last electrical repair and the two
+ECO passes on the routed database follow, as the implementation flow
+document gives in section 1.3. The top's hold repair inserts buffers
+alone, while the partition's also takes the kit's delay cells.
 
 The arrivals at SS after the clock tree stage of run top-r3 are given in
 the following table, in ps from the clk_fast pin. The targets are 30 ps
-under the latest pin plus the view's insertion.
+under the latest pin plus the view's insertion. That run still padded
+single partition pins, and hung the SRAMs one level above the leaves after
+the balance.
 
 ==============  ================  =================  =================
 Clock           Partition pins    Partition (view)   Top registers
@@ -277,11 +303,11 @@ clk_half        255 to 281        152                406
 clk_smp         256 to 258        177                416
 ==============  ================  =================  =================
 
-The SRAM clock pins arrive at 440 to 483 ps, later than the registers
-around them. The flow times the registers behind the always-open clk_fast
-gate with a clock of its own that starts at the gate's output. It gives
-that clock the way from the clk_fast pin to the gate as source latency
-(120 ps), measured on the built tree.
+In run top-r3 the SRAM clock pins arrived at 440 to 483 ps, later than the
+registers around them. The flow times the registers behind the always-open
+clk_fast gate with a clock of its own that starts at the gate's output. It
+gives that clock the way from the clk_fast pin to the gate as source
+latency (120 ps), measured on the built tree.
 
 7 Power grid
 ============
@@ -364,9 +390,9 @@ analysed yet.
 
 The flow has been run from the floorplan to GDS and hand-off views with
 the partition's views of run beam-r3 (run top-r3). The results of the
-stages are given in the following table. Timing up to global routing is on
-estimated parasitics, and the final figures are sign-off's on the
-extracted ones (run top-s2).
+stages of run top-r3 are given in the following table. Timing up to global
+routing is on estimated parasitics, and the final figures are sign-off's
+on the extracted ones (run top-s2).
 
 =============  ===================================================================
 Stage          Result
@@ -387,7 +413,20 @@ Sign-off       functional setup met into the partitions, -43.5 ps on a scan hop
 =============  ===================================================================
 
 The router's last violations are M2 wires of signal nets within 15 nm of
-the east edge of the east SRAM column, whose LEF blocks M2 there. The
-kit ships no layout for fakeram_256x64, so the SRAMs are empty cells in
+the east edge of the east SRAM column, whose LEF blocks M2 there. The M2
+strips along the SRAM pin edges (section 3.4) were added for them.
+
+Run top-r3 predates the changes made since to the RTL and the flow, and no
+later run of the whole top is recorded in this document. The top now has
+the partitions' drive registers and the AXI4-Lite port's own two
+synchronizers (12 synchronizer flops in all, against 10 in the table).
+The flow orders the chains from the fastest clock, builds the trunks
+without pads of single pins, hangs the SRAMs two levels above the register
+tree's leaves, and runs the hold, hold_shift, detail_route, routed,
+eco_hold and eco stages of the implementation flow document, section 1.3.
+Run top-r3 had a single hold repair at FF before detailed routing, which
+the table gives, and its final stage read the detailed-routing database.
+
+The kit ships no layout for fakeram_256x64, so the SRAMs are empty cells in
 the GDS and the drop analysis counts them by their Liberty and an assumed
 3 mW each.

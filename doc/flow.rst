@@ -123,6 +123,75 @@ chains are stitched, SI takes the flop's own QN, which is the load that the
 stitched chain will place there. The stage fails if any register is left
 without a scan twin.
 
+1.3 Top
+-------
+
+The top has stages of its own in ``flow/ulbf_top``, driven by
+``flow/ulbf_top/top.mk`` and ``views.mk``, with its checkpoints in
+``build/ulbf_top``. It is synthesized with the partitions and the SRAMs as
+black boxes and placed with the partition's abstract and Liberty views.
+Its floorplan, power grid and placement are described in the top floorplan
+document. The stages are listed in the following table, with the corners
+that each one loads.
+
+=============  ==========================  ==========  ==================================================
+Stage          Script                      Corners     Work
+=============  ==========================  ==========  ==================================================
+synth          synth.tcl                   SS          Yosys, the partitions' drive registers kept apart
+floorplan      floorplan.tcl               SS          die, SRAM columns, M2 blockage along the SRAM pin
+                                                       edges
+pdn            pdn.tcl                     none        rails and straps to M7 in the spine, M8 and M9
+                                                       mesh, via stacks onto the partitions
+pins           pins.tcl                    none        ports by side
+taps           taps.tcl                    none        well taps and row end caps
+scan           scan.tcl                    none        SDFH swap, synchronizers left plain
+global_place   global_place.tcl            SS          placement with three fences
+resized        resize.tcl                  SS          port buffers, one buffer for each crossing of the
+                                                       SRAM columns, electrical and setup repair
+placed         detail_place.tcl            SS          legalization
+stitched       scan_chains.tcl             SS, FF      chains by location, fastest clock first
+cts            cts.tcl                     SS          register trees, partition trunks, SRAM clock
+                                                       pins, balance, electrical and setup repair
+global_route   global_route.tcl            SS          global routing, register trees balanced again,
+                                                       electrical repair and setup repair (15 ps margin)
+hold           hold.tcl                    FF          functional hold repair with buffers alone
+                                                       (25 ps margin)
+hold_shift     hold_shift.tcl              SS, FF      shift-mode hold repair with the shift
+                                                       constraints (15 ps margin)
+detail_route   detail_route.tcl            SS          electrical repair after hold, then detailed
+                                                       routing (40 rounds); violations left go on
+routed         extract.tcl                 SS, FF      extraction of the routed database into
+                                                       ``routed.spef``
+eco_hold       eco.tcl                     FF          hold repair (8 ps margin), then incremental
+                                                       detailed routing
+eco            eco.tcl                     SS          slew, capacitance and setup repair (5 ps
+                                                       margin), then incremental detailed routing
+final          final.tcl                   SS, FF      fill, final database, DEF and netlist, then
+                                                       extraction into ``final.spef``
+gds            stream_gds.py               none        KLayout stream with the partition's GDS, the
+                                                       SRAMs as empty cells
+views          views.mk                    SS, TT, FF  hand-off views, one Liberty view a corner
+=============  ==========================  ==========  ==================================================
+
+Balance and setup repair see SS alone and hold repair FF alone, because
+with both corners loaded the timer mixes their latencies on the generated
+clocks. Shift mode has one clock and no generated ones, so its hold is
+repaired at both corners. The two ECO passes run on the routed database,
+each in a session of its own, and read ``routed.spef`` in place of the
+global-route estimate wherever a net kept its route. A net that a pass
+changes loses its wires, and detailed routing then runs incrementally for
+at most 15 rounds. The passes also take up the violations that the first
+detailed routing left.
+
+The top repairs hold with buffers alone, while the partition's repair also
+takes the kit's delay cells (section 3.3). At the top the repair with
+delay cells put 1,636 cells beside the SRAM inputs, and detailed routing
+then converged slowly (9,857 violations after two rounds in run top-r5),
+where run top-r3 repaired with 425 buffers and ended at 7.
+
+``make top-<stage>`` runs a stage and those before it that are out of
+date, and ``make top-gds top-views`` runs the whole flow.
+
 2 Partition floorplan
 =====================
 
@@ -272,8 +341,10 @@ writes ``stitched.odb``, which the clock tree stage reads, and
 chain k on bit 4b+k, and the stage fails unless each of these bits reaches
 exactly one partition scan input through buffers.
 
-The ten flops of the five reset synchronizers (``u_sync_*.u_stage1`` and
-``u_sync_*.u_stage2``, DFFASRHQNx1) stay plain and outside every chain.
+The 12 flops of the six reset synchronizers (``u_stage1`` and
+``u_stage2`` of the four ``u_sync_*`` of the top level and of
+``u_axil_port.u_sync_design_rst`` and ``u_axil_port.u_sync_port_rst``,
+DFFASRHQNx1) stay plain and outside every chain.
 They have an asynchronous set and reset, and ASAP7 has no scan flop with
 either. A scan multiplexer in front of them would also put logic between
 the two stages of a synchronizer. Any other register without a scan twin
@@ -281,27 +352,28 @@ stops the swap.
 
 The chains are stitched as in the partition, with the differences listed
 here. A domain is named by the cell at the root of its clock: the test
-clock mux (clk_root, which clocks the phase counter and the sysref
-aligner) or one of the three clock gates. A flop whose clock comes from
-anything else stops the stage. The top's flops stand in tall strips along
-the partitions' pin edges and in the spine's logic channels, so each domain
-is walked in columns 6.48 um wide, south to north in one and back in the
-next. The domains follow one another from the fastest clock to the
-slowest (clk_root, clk_fast, clk_half, clk_smp), so that every lockup latch
-launches on the faster clock's falling edge. Functional mode times the hop
-from the latch into the next flop's SI pin as well, and in run top-r3,
-whose domains followed one another from the west, a clk_smp latch ahead of
-a root-clock flop missed setup there by 43.5 ps. The sysref sample
-register and the synchronizers' first stages may not end a chain. A hop of
-more than 20 um between two flops gets a BUFx2 beside the launching flop,
-because the hop shares that flop's QN net with its functional loads.
+clock mux (clk_root, which clocks the phase counter and the sysref aligner)
+or one of the three clock gates. A flop whose clock comes from anything
+else stops the stage. The top's flops stand in tall strips along the
+partitions' pin edges and in the spine's logic channels, so each domain is
+walked in columns 6.48 um wide, south to north in one and back in the next.
+The domains follow one another from the fastest clock to the slowest
+(clk_root, clk_fast, clk_half, clk_smp), and every second domain is walked
+from the east, so that every lockup latch launches on the faster clock's
+falling edge. Functional mode times the hop from the latch into the next
+flop's SI pin as well, and in run top-r3, whose domains followed one
+another from the west, a clk_smp latch ahead of a root-clock flop missed
+setup there by 43.5 ps. The sysref sample register and the synchronizers'
+first stages may not end a chain. A hop of more than 20 um between two
+flops gets a BUFx2 beside the launching flop, because the hop shares that
+flop's QN net with its functional loads.
 
 The stage then releases ``scan_en`` and ``scan_in`` from their case
 analysis for one round of ``repair_design``. Held at 0 they are constants,
-whose nets repair leaves unbuffered. ``scan_en`` reaches the 1,175 scan
-enables and the four partitions, and a chain can start 200 um from its
-``scan_in`` buffer, because the walk is cut into chains wherever the
-lengths fall.
+whose nets repair leaves unbuffered. ``scan_en`` reaches every scan enable
+of the top (1,175 in run top-r3) and the four partitions, and a chain can
+start 200 um from its ``scan_in`` buffer, because the walk is cut into
+chains wherever the lengths fall.
 
 Every line of ``scan_chains.txt`` holds a chain, an index, a kind, a cell,
 a clock and an instance. The chain is the scan port bit. The kinds are
@@ -318,7 +390,8 @@ excluded    none                      a register outside every chain (no chain)
 
 The top's chains of a test run are given in the following table. The run
 took a copy of the flow in ``build/top_scan`` through the clock tree, with
-the partition's views of its first routed run.
+the partition's views of its first routed run, and still ordered the
+domains by location.
 
 =====  ======  ===============================  ==============
 Chain  Flops   Clocks in shift order            Lockup latches
@@ -332,9 +405,10 @@ Chain  Flops   Clocks in shift order            Lockup latches
 The worst setup slack at SS with ideal clocks and estimated parasitics is
 given in the following table. The first stitch of that run had no hop
 buffers and walked its columns from the north. Its hop of 85 um from
-``rst_fast_n_reg`` loaded that flop's paths to the partitions'
-``rst_fast_n`` pins, the worst paths of clk_half and clk_smp. The final
-stitch placed 22 hop buffers.
+``rst_fast_n_reg``, then the one register that drove the ``rst_fast_n``
+pins of all four partitions, loaded that flop's paths to those pins, the
+worst paths of clk_half and clk_smp. The final stitch placed 22 hop
+buffers.
 
 ==================  =========  =========  =========
 Database            clk_fast   clk_half   clk_smp
@@ -354,7 +428,10 @@ clk_fast at the mean register arrival, the budget that the partition gives
 its own scan ports. clk_fast has an edge wherever a divided clock has one,
 so a chain that ends on any domain is timed at its tightest edge pair. The
 shift mode's constraints time every port against scan_clk and needed no
-change.
+change. The functional repairs hold ``scan_en`` at 0 and so never see
+shift hold, which the hold_shift stage repairs with the shift constraints
+(section 1.3). Releasing ``scan_en`` in the functional hold repair instead
+took the buffers past their limit (RSZ-0060).
 
 3.3 Clock tree
 --------------
@@ -365,31 +442,34 @@ BUFx12 buffers in LVT. The trees are built without non-default rules,
 because the rules of the root nets stop ``repair_timing`` afterwards
 (ODB-0445), and without the builder's dummy loads, which are RVT inverters.
 
-The top brings the three clocks to the partition pins with one arrival, so
-the three trees must reach their registers together. The tree builder
-balances each clock on its own. The stage therefore measures the mean
-arrival of each clock at its registers at SS, and puts BUFx4 buffers
-between the gate and the root of every tree that arrives early by more
-than 25 ps (or by more than half the delay of one buffer). The tolerance
-is that wide because the placement estimate misjudges the trees against
-extraction. The tree builder places each clock gate at the centre of its
-registers, so each clock pin reaches its gate over a long wire (50 to
-90 um) that the estimate does not predict well. In two routed runs a
-clk_smp tree estimated 23 ps early, and padded by one buffer, came out 15
-and 28 ps late after extraction. Unpadded, it came out 1 to 5 ps late.
+The top brings the three clocks to the partition pins within 15 ps of one
+another (specification, section 5.5), so the three trees must reach their
+registers together. The tree builder balances each clock on its own. The
+stage therefore measures the mean arrival of each clock at its registers at
+SS, and puts BUFx4 buffers between the gate and the root of every tree that
+arrives early by more than 25 ps (or by more than half the delay of one
+buffer). The tolerance is that wide because the placement estimate
+misjudges the trees against extraction. The tree builder places each clock
+gate at the centre of its registers, so each clock pin reaches its gate
+over a long wire (50 to 90 um) that the estimate does not predict well. In
+two routed runs a clk_smp tree estimated 23 ps early, and padded by one
+buffer, came out 15 and 28 ps late after extraction. Unpadded, it came out
+1 to 5 ps late.
 
-The functional SDC is then read again with ``clock_tree_built`` set, so
-the port budgets count from the mean arrival of the built trees. Slew,
+The functional SDC is then read again with ``clock_tree_built`` set, so the
+port budgets count from the mean arrival of the built trees. Slew,
 capacitance and fanout are repaired, then setup at no margin and hold with
-a margin of 12 ps, with the SS and FF corners both loaded. The hold margin
-covers the loss from estimated to extracted parasitics and the 4 to 6 ps
-by which hold inside a partition reads worse in flat timing. The crossings
-between the partition's clocks also carry the 35 ps of inter-clock
-uncertainty that the specification gives the top's clock arrival (section
-5.5). Hold repair takes the kit's delay cells (HB1xp67 to HB4xp67), which
-the flow otherwise leaves out with the other xp cells. With BUFx2 alone,
-the repair of 1,004 endpoints took 2,252 buffers and global routing then
-overflowed (190 edges, M4 and M2), while the delay cells needed 16.
+a margin of 18 ps, with the SS and FF corners both loaded. The hold margin
+covers the loss from estimated to extracted parasitics and the 4 to 6 ps by
+which hold inside a partition reads worse in flat timing. A margin of 12 ps
+left one crossing into clk_fast at -0.4 ps at FF in run beam-r4. The
+crossings between the partition's clocks also carry the 35 ps of
+inter-clock uncertainty that the specification gives the top's clock
+arrival (section 5.5). Hold repair takes the kit's delay cells (HB1xp67 to
+HB4xp67), which the flow otherwise leaves out with the other xp cells,
+through ``flow_repair_hold`` in ``flow/common/openroad.tcl``. With BUFx2
+alone, the repair of 1,004 endpoints took 2,252 buffers and global routing
+then overflowed (190 edges, M4 and M2), while the delay cells needed 16.
 
 The repairs run with ``scan_en`` released from its case analysis, for two
 reasons. Held at 0, its net to the 4,380 scan flops and lockup latches is a

@@ -18,7 +18,9 @@ The design is not signed off: the open items are listed in section 11.
 
 The figures in these notes name the run that gave them. Run beam-r3 is the
 partition that the top was built on, run top-r3 the routed top, and run
-top-s2 the sign-off run on top-r3. The run records hold the details.
+top-s2 the sign-off run on top-r3. Record top-d1 reads the flat timing and
+the clocks of top-r3 again, one corner a session. The run records hold the
+details.
 
 2 Clocks
 ========
@@ -63,20 +65,23 @@ both held low, and the design must be reset afterwards.
 2.3 Arrival at the partition clock pins
 ---------------------------------------
 
-The top brings each of the three clocks to the clock pins of all four
-partitions at one common arrival of 330 ps from the clk_fast pin at SS.
-This is the current budget, as the project checks document gives it in
-section 4. The partition has 250 ps of insertion behind its pins and 50 ps
-of the 100 ps skew within a clock. The partition's functional constraints
-add 35 ps of uncertainty to every crossing between its clocks, for a
-spread of up to 15 ps between the three arrivals at its pins and 20 ps of
-variation on the top's branches past their common point.
+The top brings clk_fast, clk_half and clk_smp to the clock pins of each
+partition within 15 ps of one another at SS and at FF (specification,
+section 5.5). The three branches from the gates to the pins are built
+alike and carry no balance buffers, so that this holds at every corner.
+Past their common point each branch also varies by the 5% on-chip derate,
+which adds up to 20 ps between two branches. The partition is closed with
+that 35 ps as inter-clock uncertainty on every crossing between its three
+clocks, in addition to the capture clock's own setup uncertainty and the
+10 ps of hold uncertainty.
 
 The arrivals are given in the following table, in ps at SS. The pin
 arrivals were measured after the clock tree stage of run top-r3, on
 estimated parasitics, and have not been measured again on the extracted
-layout. The partition insertion is the latest register arrival behind the
-pin, from ``check-clock-beam`` on run beam-r3.
+layout. In that run each east clk_half pin still had a balance buffer of
+its own, which the clock stage no longer adds. The partition insertion is
+the latest register arrival behind the pin, from ``check-clock-beam`` on
+run beam-r3.
 
 ==========  ======================  ======================
 Clock       Partition pins (top)    Partition insertion
@@ -103,7 +108,12 @@ SS      454.2, 495.9, 497.0       85.4 (clk_half)      49.4, 58.5
 FF      293.3, 360.7, 368.0       60.2 (clk_half)      109.5, 112.0
 ======  ========================  ===================  ==================
 
-The skew at crossings misses its limit at FF and stands open.
+The FF row was read with both corners loaded in one session, in which the
+timer gave the divided clocks the slow corner's latency up to their gates.
+The check now runs one corner a session. Read so on the same layout, the
+skew at crossings is 60.4 ps (clk_half) and 61.6 ps (clk_smp) at FF, and
+the skew within a clock at most 60.2 ps. The check then passes at both
+corners (record top-d1).
 
 3 Sysref
 ========
@@ -124,9 +134,10 @@ rst_n is released
 Later rising edges         compared with the counter; a mismatch sets STATUS.SYSREF_ERR
 =========================  ============================================================
 
-The mean clk_fast arrival at the top's clk_fast port registers was
-407.2 ps at SS, 298.6 ps at TT and 235.1 ps at FF in run top-s2. The
-counter is aligned by holding its count, so a divided cycle is only ever
+The mean clk_fast arrival was 407.2 ps at SS, 298.6 ps at TT and
+235.1 ps at FF in run top-s2. The sampling register's own clock arrived
+earlier (378 ps at SS, early arrival, run top-s2), and sign-off times the
+path at that register with its own arrival. The counter is aligned by holding its count, so a divided cycle is only ever
 lengthened. The design stays in reset until the first sysref edge after
 rst_n is released (section 5), so sysref must run whenever rst_n is
 released.
@@ -138,10 +149,12 @@ released.
 -------
 
 Every input is captured by a register at the pin, and every output leaves
-from a register, through one AND gate with its domain's reset level for
-the valid, ready and beam stream outputs. A port on a divided clock is
-timed against that clock. The budgets of ``constraints/ulbf_top.func.sdc``
-are given in the following table, in ps. Every minimum delay is 0.
+from a register. The beam stream outputs then pass one AND gate with the
+clk_smp domain's reset level, and the AXI4-Lite valid and ready outputs one
+AND gate with the levels of the port's own reset synchronizers (section 5).
+A port on a divided clock is timed against that clock. The budgets of
+``constraints/ulbf_top.func.sdc`` are given in the following table, in ps.
+Every minimum delay is 0.
 
 ================  ==============================================  ======  ========  =====  ======
 Interface         Ports                                           Side    Clock     Input  Output
@@ -169,9 +182,11 @@ clk_smp     437.2  332.1  272.6
 ==========  =====  =====  =====
 
 Every input is driven by a BUFx4_ASAP7_75t_L in LVT. Every output is
-loaded with 5 fF, and the beam stream with 10 fF. The host outputs miss
-their budget by up to 47.4 ps at SS (s_axil_wready and one other output,
-run top-s2).
+loaded with 5 fF, and the beam stream with 10 fF. In run top-s2 the host
+outputs missed their budget by up to 47.4 ps at SS (s_axil_wready and one
+other output), on paths from the clk_half reset register at the south end.
+The port's own synchronizers at the north end have replaced that register
+at these outputs since.
 
 In functional mode test_mode, scan_en and scan_in[19:0] must be held at 0,
 as the constraints assume. scan_out carries the state of the last flop of
@@ -206,9 +221,26 @@ one clk_fast period whatever the port's own clock.
 ========
 
 rst_n resets the design and s_axil_aresetn the AXI4-Lite port alone. Both
-are asynchronous and active low, and reach only two-stage reset
-synchronizers, which the crossing report lists. The minimum lengths are those of the
-specification, section 6, given in the following table.
+are asynchronous and active low, and reach only the six two-stage reset
+synchronizers of the top, which the crossing report lists. Their 12 flops
+(DFFASRHQNx1) are the only asynchronous flops of the design. The
+synchronizers are given in the following table.
+
+=============================  ==============  ==============  =========  ========================================
+Instance                       Reset           Clock           Place      Drives
+=============================  ==============  ==============  =========  ========================================
+u_sync_root_rst                rst_n           clk_fast, root  south end  sysref aligner, release sequence,
+                                                                          divider clear
+u_sync_root_port_rst           s_axil_aresetn  clk_fast, root  south end  divider clear
+u_sync_half_rst                rst_n           clk_half        south end  clk_half running level (host accepts,
+                                                                          register file)
+u_sync_smp_rst                 rst_n           clk_smp         south end  beam stream gating level
+u_axil_port.u_sync_design_rst  rst_n           clk_half        north end  AXI4-Lite readies
+u_axil_port.u_sync_port_rst    s_axil_aresetn  clk_half        north end  AXI4-Lite port state and outputs
+=============================  ==============  ==============  =========  ========================================
+
+The minimum lengths are those of the specification, section 6, given in
+the following table.
 
 ===============  ===================  ===========================================
 Reset            Minimum length       Clears
@@ -227,15 +259,24 @@ partitions at the 8th clk_smp edge after the alignment. The release
 therefore moves with rst_n by whole sysref periods, while the divider
 phase and the latency do not move.
 
-While either reset is asserted, no port accepts or offers a transfer:
-beam_tvalid is low from the first cycle, and so are s_axil_awready,
-s_axil_wready and s_axil_arready. An AXI4-Lite access that was accepted
-before rst_n is still answered (interface specification, section 3).
+Each partition's run and reset pins are driven by four registers of its
+own (``u_beam<b>_drive``), placed in the strip along its pin edge, because
+the partition's clock gates take them at the pins. They take the same next
+state as the top's own rst_half_n, rst_smp_n and run registers, so every
+copy holds the same value in every cycle. The top has no rst_fast_n
+register of its own.
+
+No port accepts or offers a transfer while the logic behind it is in
+reset. While rst_n is asserted beam_tvalid is low from the first cycle,
+and while either reset is asserted so are s_axil_awready, s_axil_wready
+and s_axil_arready. An AXI4-Lite access that was accepted before rst_n is
+still answered (interface specification, section 3).
 
 The constraints bound the way from rst_n and s_axil_aresetn to their
 synchronizers to 813.802 ps, so that every synchronizer sees a release
 within one clk_fast cycle of the others. Sign-off reported at least
-581.1 ps of recovery slack at the synchronizers at SS (run top-s2).
+581.1 ps of recovery slack at the five synchronizers of that time at SS
+(run top-s2).
 
 6 Strobes and sample timeline
 =============================
@@ -256,8 +297,10 @@ ctl_uplink  level        high with the uplink slots
 ==========  ===========  ===================================================================
 
 The events that follow a ctl_guard captured at clk_smp edge 0 (slot a)
-are given in the following table. Edges h count clk_half edges from the
-same edge.
+are given in the following table (specification, sections 5.4 and 7.1).
+Edges h count clk_half edges from the same edge, and u is the clk_smp edge
+that captures the last uplink slot. For the time-out, edge 0 is that of
+the last ctl_guard captured.
 
 ============================================  ===========================================
 Event                                         Time
@@ -269,17 +312,27 @@ First guard-window slot, ramp starts          slot a+8
 Ramp of 2^GUARD_LOG2 slots ends               slot a+8+2^GUARD_LOG2-1, GUARD_LOG2 clamped
                                               to 4 to 8
 First uplink slot                             slot a+8+W for a guard window of W slots
-run falls                                     9th clk_smp edge after the last uplink slot
-                                              was captured
+Last interpolator and AGC step                7th slot after the last uplink slot
+run falls                                     clk_smp edge u+9
+run falls without an uplink (time-out)        clk_smp edge 512, when no uplink slot is
+                                              captured at edges 9 to 511
+Last step after a time-out                    slot a+510
 ============================================  ===========================================
+
+The interpolator and the AGC step every slot from slot a+1 through their
+last step, and hold their state while run is low. When run rises again
+they take one step on the sample that the partition's sample register
+still holds, before the first new slot reaches them, so a ramp that was
+stopped resumes one step further on.
 
 The following rules bind the strobe source:
 
 - A ctl_guard less than 8 clk_smp cycles after the previous one loads no
   vector and sets STATUS.GUARD_OVERRUN, although its ramp request still
   counts.
-- A ctl_guard must be followed by an uplink. An uplink that no ctl_guard
-  precedes does not raise run and gives no beam samples.
+- A ctl_guard captured at the edge at which run would fall keeps run high.
+- An uplink that no ctl_guard precedes does not raise run and gives no
+  beam samples.
 - The first uplink slot takes the target weights exactly when the guard
   window is exactly 2^GUARD_LOG2 slots long.
 - CONTROL and AGC_CONFIG take effect in the partitions when run is next
@@ -304,8 +357,12 @@ constrained.
 
 The 20 chains run from scan_in[k] to scan_out[k]. Bits 0 to 15 carry the
 partitions' chains, chain c of u_beamb on bit 4b+c, through buffers only.
-Bits 16 to 19 are the top's own. The chains of run top-r3 are given in the
-following table.
+Bits 16 to 19 are the top's own. The flow orders the top's flops by clock
+domain from the fastest clock to the slowest (clk_fast root, gated
+clk_fast, clk_half, clk_smp), so that every lockup latch launches on the
+faster clock. Run top-r3 still ordered them by location, which put a
+clk_smp latch ahead of a root flop (section 11). The chains of run top-r3
+are given in the following table.
 
 =====  =====================  =======  ===========================================  =============
 Bits   Chain                  Flops    Clock domains in shift order                 Lockup
@@ -324,16 +381,17 @@ Bits   Chain                  Flops    Clock domains in shift order             
 A lockup latch (DLLx1, open while its clock is low) is clocked by the
 launching flop's clock and stands wherever a chain changes clock domain.
 Every SDFH flop inverts, so scan_out of a chain of n flops shows the bit
-applied n-1 shifts earlier, inverted when n is odd. The ten flops of the
-five reset synchronizers (DFFASRHQNx1) have no scan twin and stay outside
+applied n-1 shifts earlier, inverted when n is odd. The 12 flops of the
+six reset synchronizers (DFFASRHQNx1) have no scan twin and stay outside
 every chain. No chain ends on the first stage of a synchronizer or on the
 sysref sample register. The chain order is written to
 ``build/ulbf_top/scan_chains.txt`` and ``build/ulbf_beam/scan_chains.txt``.
 
 ``check-scan-top`` shifted patterns through all 20 chains of the final
 netlists of both levels and compared 490,321 bits with none wrong (run
-top-r3). Shift hold at ``scan_in[16]`` misses by 39.7 ps at SS and 28.9 ps
-at FF (run top-s2).
+top-r3). Shift hold at ``scan_in[16]`` missed by 39.7 ps at SS and 28.9 ps
+at FF (run top-s2), before the flow had a stage of its own for shift-mode
+hold repair.
 
 8 Power
 =======
@@ -411,8 +469,9 @@ NAME.gds                copy of ``final.gds``, streamed from ``final.def`` by KL
                         GDS, and the SRAMs as empty cells
 NAME.v                  copy of the final netlist, without fill and taps
 NAME_SS.lib, _TT, _FF   ``write_timing_model`` in one OpenROAD session a corner, on the
-                        extracted parasitics and the functional constraints, without
-                        the port drivers
+                        extracted parasitics; the partition's with its functional
+                        constraints without the port drivers, the top's with the model
+                        constraints of section 10.1
 NAME_SS.spef, _TT, _FF  copies of one ``final.spef``, since ASAP7 has one set of
                         extraction rules
 NAME.func.sdc,          copies of the level's constraints
@@ -423,6 +482,60 @@ Note that the constraints source the sign-off command's ``sdc.tcl`` for
 ``at_mean_arrival``, which sets each port budget against the mean clock
 arrival of the loaded layout. A tool that reads the SDC needs that file
 or an equivalent procedure.
+
+10.1 Top timing model
+---------------------
+
+The top's Liberty views are written with constraints that
+``flow/ulbf_top/model_sdc.tcl`` derives from the functional SDC. The model
+writer (OpenROAD 26Q2, OpenSTA 3.1.0) gives arcs only against clocks whose
+source is a port. The model constraints therefore drop clk_half and
+clk_smp, and clk_fast reaches their registers through the same gates. They
+also drop the port budgets, the port drivers and the derates, so the model
+is nominal. Every functional port (every output, and every input with a
+load that the mode does not hold) then carries an arc against clk_fast,
+which the view stage checks after writing: 652 of 652 ports at SS, TT and
+FF on the routed top of run top-r3.
+
+The model of run top-r3 was compared with the full netlist and its SPEF.
+The results are given in the following table.
+
+=========================  ====================================================================
+Arcs                       Against the netlist with SPEF
+=========================  ====================================================================
+Input setup and hold       equal at SS and FF, without on-chip variation
+Output maximum delay       within 1.4 ps, except the beam stream, 8 to 15 ps early
+Input setup and hold with  15 to 46 ps optimistic, because the writer never applies the 5%
+on-chip variation          derate to these arcs
+Output minimum delay       optimistic by up to about 650 ps (s_axil_awready at SS), because
+                           each output carries one delay, that of its latest path, which is
+                           used for hold too
+=========================  ====================================================================
+
+Every arc counts from clk_fast. At chip level each port is constrained
+against clk_fast as given in the following table, with propagated clocks
+and 10 ps of hold uncertainty. clk_smp captures on every fourth clk_fast
+edge, aligned to sysref (section 2.2), and clk_half on every second.
+
+=======================================  ===============  ============================  ===========
+Ports                                    Clock            Against clk_fast              Setup
+                                                                                        uncertainty
+=======================================  ===============  ============================  ===========
+ant_*, ctl_*                             captured on      multicycle setup 4, hold 3    98 ps
+                                         clk_smp
+beam_*                                   launched on      multicycle setup 4, hold 3    98 ps
+                                         clk_smp
+s_axil_* but s_axil_aresetn              clk_half         multicycle setup 2, hold 1    49 ps
+sysref, scan_out (functional mode)       clk_fast         single cycle                  24 ps
+rst_n, s_axil_aresetn                    asynchronous     setup arc only
+scan_clk, test_mode, scan_en, scan_in,   none             no arc
+s_axil_awprot, s_axil_arprot,
+s_axil_wstrb
+=======================================  ===============  ============================  ===========
+
+The clk_fast clock tree values of the model cover the top's registers and
+the partition clock pins only. Hold at every output, and on-chip variation
+at every port, must be signed off with the SDC, the netlist and the SPEF.
 
 11 Estimates and open items
 ===========================
@@ -441,16 +554,14 @@ The following figures and views are estimates:
   into these cells before the GDS is complete.
 - The IR drop and the power count every SRAM as active at 3 mW, and the
   IR drop assumes the bump array of section 8.
-- The top's Liberty views, as written for run top-r3, carry arcs against
-  clk_fast only: setup and hold of sysref, setup of rst_n and
-  s_axil_aresetn, and the clock tree of clk_fast. The ports timed against
-  clk_half and clk_smp (antenna, strobes, beam stream and host) have no
-  arcs, because the timing model follows no generated clock. Those
-  budgets hold only through the SDC of section 4.
+- The top's Liberty views are nominal models with the limits given in
+  section 10.1.
 - The partition's Liberty views are timing models of its extracted
   layout. The flat timing check of the hierarchy reads its netlist
-  instead, and the two disagreed by up to about 100 ps on paths across the
-  partition boundary in run top-r3, for a cause that has not been found.
+  instead. In run top-r3 the two disagreed by up to about 100 ps on the
+  paths from the top's run and reset registers into the partition clock
+  gates, which the views time at the partition pins and the flat check at
+  the gates themselves (record top-d1).
 
 The design is not signed off. The open items at the time of run top-s2
 are listed in the following table, and each one stands in the project's
@@ -464,11 +575,18 @@ Top functional setup               -43.5 ps at a scan hop into the sysref aligne
 Top shift hold                     -39.7 ps at SS, -28.9 ps at FF from scan_in[16] (top-s2)
 Slew at SS                         81 pins over 0.32 ns, worst 0.533 ns (top-s2)
 Routing                            7 M2 spacing violations at the east SRAM column (top-s2)
-Crossing skew                      109.5 and 112.0 ps at FF against 100 ps (``check-clock-top``,
-                                   top-r3)
+Crossing skew                      109.5 and 112.0 ps at FF against 100 ps with both corners in
+                                   one session (``check-clock-top``, top-r3); 60.4 and 61.6 ps
+                                   one corner a session (top-d1)
 Flat timing across the hierarchy   failing clock pairs at SS and FF (``check-flat`` on top-r3, see
-                                   the crossing report)
+                                   the crossing report); one corner a session, 11 of the 18
+                                   pair and corner results fail, worst -102.3 ps setup and
+                                   -17.9 ps hold (top-d1)
 =================================  ==============================================================
+
+Since run top-r3 the checks run one corner a session, and the RTL and the
+flow have been changed for each of the other items (top floorplan
+document, section 9).
 
 The crossing report gives every clock-domain crossing of both levels with
 its scheme, what times it, its worst slack in the flat timing check and

@@ -258,10 +258,11 @@ the hardware sets that flag
 ===============
 
 ``sysref`` is sampled by a register on the root clk_fast, after the test
-clock mux and ahead of the clock gates. Unlike the other inputs, whose
-budgets count from the mean clock arrival at the top's registers, its budget
-counts from the clock arrival at that sampling register: ``sysref`` may
-change from 0 ps to 350 ps after the clk_fast edge reaches it, and it must
-be high for at least one clk_fast cycle. Its period must be a multiple of 4
+clock mux and ahead of the clock gates. Like the other inputs, its budget
+counts from the mean clock arrival at the top's clk_fast registers:
+``sysref`` may change from 0 ps to 350 ps after that arrival, and it must be
+high for at least one clk_fast cycle. The sampling register's own clock
+arrives about 55 ps before the mean at SS, and sign-off times the path at
+that register with its own arrival. Its period must be a multiple of 4
 clk_fast cycles. The first rising edge after ``rst_n`` is released sets the
 divider phase (specification, section 5.3).
