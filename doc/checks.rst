@@ -10,11 +10,11 @@ Harmotome-ULBF project checks
 ========
 
 The sign-off command judges function, timing by level, layout and power.
-Five checks of the project's own cover what it does not measure: the
-reset behaviour of the RTL in four-state simulation, the scan chains of
-the final netlists, the clock tree across the hierarchy, the figures of
-the layout that the specification sets, and timing of the flattened
-hierarchy. Each check is a script in ``scripts/checks`` with make targets
+Six checks of the project's own cover what it does not measure: the
+reset behaviour of the RTL in four-state simulation, the gated clocks of
+the RTL through downlink and uplink, the scan chains of the final
+netlists, the clock tree across the hierarchy, the figures of the layout
+that the specification sets, and timing of the flattened hierarchy. Each check is a script in ``scripts/checks`` with make targets
 in ``flow/checks.mk``, and writes into ``build/checks``.
 
 The checks are listed in the following table.
@@ -23,6 +23,7 @@ The checks are listed in the following table.
 Targets                                      Script                         Reads
 ===========================================  =============================  =======================================
 ``check-reset-x``                            reset_xcheck.sh (Icarus)       RTL of the top, kit cell models
+``check-gating``                             clock_gating.sh (Icarus)       RTL of the top, kit cell models
 ``check-scan-beam``, ``check-scan-top``      scan_shift.py (Icarus)         final.v, scan_chains.txt, kit Liberty
 ``check-clock-beam``, ``check-clock-top``    clock_tree.tcl (sta)           final.v, final.spef, SDC of the level
 ``check-layout-beam``, ``check-layout-top``  layout_figures.tcl (OpenROAD)  scan.odb, final.odb, the top's database
@@ -198,10 +199,11 @@ skew at crossings is taken over all of them, not only over the pairs that
 a path joins, so it is an upper bound.
 
 The specification's limits hold from the top's pins. The partition alone
-is held to its share of them. The top brings each clock to the partition
-pins at one arrival of 330 ps, which leaves 265 ps of the 595 ps of
-clk_fast. The partition is given 250 ps of it, and each level half of the
-100 ps skew within a clock. The limits are given in the following table.
+is held to its share of them: 250 ps of insertion from its pins, and half
+of the 100 ps skew within a clock. The top brings the three clocks to the
+partition pins within 15 ps of one another (specification, section 5.5),
+which the partition's constraints carry as inter-clock uncertainty. The
+limits are given in the following table.
 
 ==================  ===========  ===========  ==========  =========
 Level               clk_fast     clk_half,    Skew        Skew at
@@ -310,63 +312,57 @@ which takes under a minute against about three for the whole hierarchy.
 8 Results
 =========
 
-The checks were run on the routed partition of run beam-r3 and on the
-routed top of run top-r3, each with the final database, netlist and
-parasitics that its flow wrote.
+The partition's checks were run on the routed partition of run whole-1,
+the top's on the routed top of run top-r3, each with the final database,
+netlist and parasitics that its flow wrote. check-clock-top and check-flat
+were run again on top-r3 once they read one corner a session (record
+top-d1). No routed top of the present flow exists yet, since run whole-1
+stopped in the top's detailed routing.
 
 The results by check are given in the following table.
 
 =====================  ======================================================  ==========
 Check                  Result                                                  Verdict
 =====================  ======================================================  ==========
-check-reset-x          no unknown output, nine reads known, beam_tvalid high   PASS
-                       at 192 samples
-check-scan-beam        4 chains (1,095, 1,095, 1,095, 1,094 flops, 2 lockup    PASS
-                       latches), 14,235 cycles, 105,113 bits compared
+check-reset-x          no unknown output after reset (whole-1's RTL)           PASS
+check-gating           no gated edge in downlink, every gated edge on a        PASS
+                       clk_fast edge, host port running at power-on
+check-scan-beam        4 chains (1,095 flops each, 2 lockup latches),          PASS
+                       14,235 cycles, 105,124 bits compared
 check-clock-beam       see the next table                                      PASS
-check-layout-beam      starting utilization 61.92%, final 66.72%, SLVT 0.43%   PASS
-                       (163 of 38,166 cells)
-check-flat-beam        partition alone, every pair timed, worst setup 15.9 ps  PASS
-                       and hold 11.4 ps
-check-scan-top         20 chains through both levels' final netlists (16 of    PASS
-                       the partitions, the top's 294, 294, 294 and 293 flops,
-                       11 lockup latches in all), 14,235 cycles, 490,321 bits
-                       compared, none wrong
-check-clock-top        insertion and skew within each clock pass, crossing     FAIL
-                       skew 109.5 and 112.0 ps at FF (see the tables below)
-check-layout-top       plain channels 0.384 um at most, SLVT 0.40% of all      PASS
-                       cells (665 of 164,950, four partitions counted)
-check-flat             every pair timed, 13 of 18 pairs fail on slack (see     FAIL
-                       the tables below)
+check-layout-beam      starting utilization 61.94%, final 69.44%, SLVT 0.23%   PASS
+                       (93 of 39,984 cells)
+check-flat-beam        partition alone, every pair timed and met, worst setup  PASS
+                       14.8 ps and hold 12.5 ps, crossings with 35 ps of
+                       inter-clock uncertainty
+check-scan-top         top-r3: 20 chains through both levels' final netlists,  PASS
+                       490,321 bits compared, none wrong
+check-clock-top        top-r3: insertion and skew within each clock and at     PASS
+                       the crossings pass at SS and FF
+check-layout-top       top-r3: plain channels 0.384 um at most, SLVT 0.40% of  PASS
+                       all cells (665 of 164,950, four partitions counted)
+check-flat             top-r3: every pair timed, 7 of 18 pairs fail on slack   FAIL
 =====================  ======================================================  ==========
 
-The clock figures of the partition, from its clock pins, are given in the
-following table.
+The clock figures of the partition of run whole-1, from its clock pins,
+are given in the following table.
 
 ======  ========  ==============  ==============  ==========
 Corner  Clock     Insertion (ps)  Earliest (ps)   Skew (ps)
 ======  ========  ==============  ==============  ==========
-SS      clk_fast  192.9           182.0           10.9
-SS      clk_half  188.2           176.4           11.8
-SS      clk_smp   215.4           198.4           17.0
-FF      clk_fast  117.6           109.0           8.6
-FF      clk_half  110.6           102.8           7.8
-FF      clk_smp   128.2           116.3           11.9
+SS      clk_fast  190.3           175.6           14.7
+SS      clk_half  185.8           174.0           11.7
+SS      clk_smp   188.0           170.3           17.7
+FF      clk_fast  115.7           104.5           11.2
+FF      clk_half  109.2           100.9           8.3
+FF      clk_smp   111.0           100.1           10.9
 ======  ========  ==============  ==============  ==========
 
-The skew at the partition's crossings is given in the following table.
+The skew at the partition's crossings is 15.9 ps (clk_fast and clk_half)
+and 18.6 ps (clk_fast and clk_smp) at SS, and 12.6 ps and 14.1 ps at FF.
 
-======  ===================  ==============  ================  ==========
-Corner  Clocks               clk_fast regs   divided regs      Skew (ps)
-======  ===================  ==============  ================  ==========
-SS      clk_fast, clk_half   134             378               14.6
-FF      clk_fast, clk_half   134             378               13.9
-SS      clk_fast, clk_smp    97              386               31.7
-FF      clk_fast, clk_smp    97              386               18.5
-======  ===================  ==============  ================  ==========
-
-The clock figures of the routed top, from its clk_fast pin, are given in
-the following table.
+The clock figures of the routed top of run top-r3, from its clk_fast pin,
+are given in the following table, one corner a session.
 
 ======  ========  ==============  ==============  ==========  =======
 Corner  Clock     Insertion (ps)  Earliest (ps)   Skew (ps)   Verdict
@@ -375,46 +371,33 @@ SS      clk_fast  454.2           430.8           23.4        PASS
 SS      clk_half  495.9           410.5           85.4        PASS
 SS      clk_smp   497.0           442.5           54.5        PASS
 FF      clk_fast  293.3           250.3           43.0        PASS
-FF      clk_half  360.7           300.5           60.2        PASS
-FF      clk_smp   368.0           316.8           51.3        PASS
+FF      clk_half  311.7           251.4           60.2        PASS
+FF      clk_smp   317.7           266.4           51.3        PASS
 ======  ========  ==============  ==============  ==========  =======
 
-The skew at the crossings of the routed top is given in the following
-table.
+The skew at the crossings of top-r3 is 49.4 ps (clk_fast and clk_half)
+and 58.5 ps (clk_fast and clk_smp) at SS, and 60.4 ps and 61.6 ps at FF,
+against 100 ps. With both corners in one session the FF figures had read
+109.5 and 112.0 ps.
 
-======  ===================  ==============  ================  ==========  =======
-Corner  Clocks               clk_fast regs   divided regs      Skew (ps)   Verdict
-======  ===================  ==============  ================  ==========  =======
-SS      clk_fast, clk_half   538             1,510             49.4        PASS
-FF      clk_fast, clk_half   538             1,510             109.5       FAIL
-SS      clk_fast, clk_smp    390             1,547             58.5        PASS
-FF      clk_fast, clk_smp    390             1,547             112.0       FAIL
-======  ===================  ==============  ================  ==========  =======
-
-The flat timing of the routed top is given in the following table, as the
-worst slack in ps of each ordered pair. Every pair is timed, and only the
-held clk_fast gate enable is unconstrained.
+The flat timing of top-r3, one corner a session, is given in the
+following table as the worst slack in ps of each ordered pair. Every pair
+is timed, and only the held clk_fast gate enable is unconstrained. Record
+top-d1 classes the failing paths and gives their causes.
 
 ==========  ==========  ==========  =========  ==========  =========
 From        To          SS setup    SS hold    FF setup    FF hold
 ==========  ==========  ==========  =========  ==========  =========
 clk_fast    clk_fast    9.3         34.9       139.6       11.4
-clk_fast    clk_half    -15.2       -14.4      217.1       -57.9
-clk_fast    clk_smp     -60.5       99.0       189.9       -42.3
-clk_half    clk_fast    -113.7      -42.8      133.1       -22.5
-clk_half    clk_half    -1.7        34.0       297.5       9.7
-clk_half    clk_smp     586.8       -54.3      919.9       -74.1
-clk_smp     clk_fast    -49.3       -14.6      13.5        -4.7
-clk_smp     clk_half    709.9       -58.4      931.6       -66.5
-clk_smp     clk_smp     217.7       20.3       270.4       3.8
+clk_fast    clk_half    36.6        -3.0       220.4       -2.9
+clk_fast    clk_smp     -4.3        114.0      197.7       15.9
+clk_half    clk_fast    -102.3      9.0        182.2       -16.7
+clk_half    clk_half    -21.7       34.0       284.1       9.7
+clk_half    clk_smp     639.5       -2.5       974.8       -17.9
+clk_smp     clk_fast    -43.5       41.6       76.9        3.1
+clk_smp     clk_half    761.7       -5.8       997.5       -11.5
+clk_smp     clk_smp     224.5       20.3       270.4       3.8
 ==========  ==========  ==========  =========  ==========  =========
-
-Sign-off, which times the top on the partition's Liberty views (run
-top-s2), meets the functional crossings apart from one scan hop and two
-output ports, so the flat netlist and the timing views disagree by up to
-about 100 ps on paths that cross the partition boundary. The cause has not
-been found yet. With the partition alone, flat timing and the partition's
-own sign-off agree within 1 ps.
 
 9 Clock gating simulation
 =========================
