@@ -17,6 +17,13 @@ top_open $build/hold_shift.odb $setup_corners
 # every buffer is in.
 estimate_parasitics -global_routing
 top_flow_clock_latency $setup_corners
+# The changes are routed with the capacity that global routing held back.
+# The repair sessions of run whole-1 set none and left guides from which
+# detailed routing started at 16,523 violations, against 5,973 from the
+# global-route database itself.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design -max_utilization $repair_max_utilization \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
