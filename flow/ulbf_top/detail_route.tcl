@@ -18,9 +18,6 @@ top_open $build/hold_shift.odb $setup_corners
 estimate_parasitics -global_routing
 top_flow_clock_latency $setup_corners
 # The changes are routed with the capacity that global routing held back.
-# The repair sessions of run whole-1 set none and left guides from which
-# detailed routing started at 16,523 violations, against 5,973 from the
-# global-route database itself.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -35,6 +32,20 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 top_flow_clock_latency $setup_corners
 flow_report_timing $build/reports/detail_route_repair_timing.txt $setup_corners
+
+# ----------------------------------------------------------------------------
+# Global routes again
+# ----------------------------------------------------------------------------
+
+# Detailed routing from the global-route database started at 5,973
+# violations, but from the database after the hold, shift-hold and
+# electrical repairs, each routed incrementally, at 16,523, which then fell
+# by about 3% a round (run whole-1). Every net is routed globally again once
+# all repairs are in.
+global_route \
+  -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $build/reports/detail_route_global_congestion.rpt \
+  -verbose
 
 # ----------------------------------------------------------------------------
 # Routing

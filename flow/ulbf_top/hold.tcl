@@ -24,9 +24,6 @@ top_open $build/global_route.odb $hold_corners
 estimate_parasitics -global_routing
 top_flow_clock_latency $hold_corners
 # The changes are routed with the capacity that global routing held back.
-# The repair sessions of run whole-1 set none and left guides from which
-# detailed routing started at 16,523 violations, against 5,973 from the
-# global-route database itself.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
