@@ -31,9 +31,13 @@ top_open $input $corners
 # ----------------------------------------------------------------------------
 
 # The routed database is extracted once ahead of the passes (routed.spef).
-# Nets that a pass adds or reroutes keep the global-route estimate, which
-# the extraction then overrides everywhere else.
-estimate_parasitics -global_routing
+# Nets that a pass adds or reroutes keep an estimate, which the extraction
+# then overrides everywhere else. After the hold pass the nets that it
+# rerouted no longer match their global routes, and the estimate from them
+# stopped the electrical repair (RSZ-0074 in run whole-1), so the second
+# pass estimates from placement.
+set estimate [expr {$pass eq "hold" ? "-global_routing" : "-placement"}]
+estimate_parasitics $estimate
 foreach corner $corners {
   read_spef -corner $corner $build/routed.spef
 }
@@ -105,7 +109,7 @@ detailed_route \
   -output_drc $build/reports/${output}_drc.rpt \
   -verbose 1
 
-estimate_parasitics -global_routing
+estimate_parasitics $estimate
 top_flow_clock_latency $corners
 flow_report_timing $build/reports/${output}_after.txt $corners
 
