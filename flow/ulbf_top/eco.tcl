@@ -49,13 +49,10 @@ flow_report_timing $build/reports/${output}_before.txt $corners
 # ----------------------------------------------------------------------------
 
 # Nets whose pins change lose their routes, and the router takes them up
-# again incrementally. Unchanged cells stay where they are.
+# again incrementally.
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
 }
 
 # The changes are routed with the capacity that global routing held back.
@@ -75,15 +72,27 @@ if {$pass eq "hold"} {
     -setup_margin $eco_setup_margin \
     -max_utilization $repair_max_utilization
 }
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that only those move. Locked before the repair,
+# resized cells could not move off their neighbours (DPL-0033, run whole-1).
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set changed 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
