@@ -239,7 +239,7 @@ Bank swap request against a guard strobe              The swap takes effect at t
                                                       edge that captures the strobe counts as before it.
 Host access to the schedule SRAM while the            The sequencer has priority. The host access waits until the SRAM is free, so
 sequencer reads it                                    a host write to the entry being fetched lands after the fetch.
-AXI write and read to one address, accepted at one   The write is performed first and the read starts one edge later, so it returns
+AXI write and read to one address, accepted at one    The write is performed first and the read starts one edge later, so it returns
 edge                                                  the written data.
 Load into a full stage buffer                         Dropped; the partition's sticky overflow flag is set (STATUS.OVERFLOW).
 Back-to-back guard strobes                            Each strobe 8 or more clk_smp cycles after the previous one loads a vector;
@@ -250,7 +250,7 @@ Strobes in one cycle                                  ctl_symbol (with ctl_frame
                                                       cycle fetches entry (new index + 1). ctl_uplink and the markers act alone.
 Host write of CONTROL or AGC_CONFIG while a           The register is written; the partitions see the new value when run is next
 partition runs                                        low.
-W1C write to STATUS whose P is the edge at which     The hardware set wins and the flag stays set.
+W1C write to STATUS whose P is the edge at which      The hardware set wins and the flag stays set.
 the hardware sets that flag
 ====================================================  ==================================================================================
 

@@ -13,21 +13,35 @@ standard-cell area without taps.
 
 The runs are listed in the following table.
 
-=======  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ========  ============
-Run      Commit    Stage         WNS fast     WNS half     WNS smp     TNS fast  Hold     Overflow    DRC       Area (um2)
-=======  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ========  ============
-beam-p1  849ac2e   placed        -1.8         +317.2       +268.2      -3.2      not run  not run     n/a       4,933 (syn.)
-top-p1   365c0bd   placed        +83.5        +174.3       +139.2      0.0       not run  630 (p)     n/a       1,189 (top)
-beam-r1  see note  final         +11.7        +93.2        +43.4       0.0       +9.6     0           0         5,323
-beam-r2  b2d951c   global route  -0.4 (cts)   +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    0 (a)       GRT-0232  n/a
-beam-r3  5b98fd4   final         +15.9        +95.5        +44.4       0.0       +4.2     0           0         5,347
-top-r1   see note  final         -50.2        +48.6        +2.8        -150.7    -12.0    0           1         see record
-top-s1   see note  sign-off      -54.7 (all)  see record   see record  n/a       -12.0    n/a         1 + 203   1,340
-top-r2   3f0b6c3   detail route  see record   see record   see record  n/a       n/a      0           15        n/a
-top-r3   ffcde93   final         -49.3        -75.5        -19.5       -128.4    -27.2    0           7         1,586
-top-s2   see note  sign-off      -43.5 (all)  see record   see record  n/a       +4.5     n/a         7 + 0     1,586
-=======  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ========  ============
+========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
+Run       Commit    Stage         WNS fast     WNS half     WNS smp     TNS fast  Hold     Overflow    DRC           Area (um2)
+========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
+beam-p1   849ac2e   placed        -1.8         +317.2       +268.2      -3.2      not run  not run     n/a           4,933 (syn.)
+top-p1    365c0bd   placed        +83.5        +174.3       +139.2      0.0       not run  630 (p)     n/a           1,189 (top)
+beam-r1   see note  final         +11.7        +93.2        +43.4       0.0       +9.6     0           0             5,323
+beam-r2   b2d951c   global route  -0.4 (cts)   +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    0 (a)       GRT-0232      n/a
+beam-r3   5b98fd4   final         +15.9        +95.5        +44.4       0.0       +4.2     0           0             5,347
+top-r1    see note  final         -50.2        +48.6        +2.8        -150.7    -12.0    0           1             see record
+top-s1    see note  sign-off      -54.7 (all)  see record   see record  n/a       -12.0    n/a         1 + 203       1,340
+top-r2    3f0b6c3   detail route  see record   see record   see record  n/a       n/a      0           15            n/a
+top-r3    ffcde93   final         -49.3        -75.5        -19.5       -128.4    -27.2    0           7             1,586
+top-s2    see note  sign-off      -43.5 (all)  see record   see record  n/a       +4.5     n/a         7 + 0         1,586
+beam-r4a  see note  global route  n/a          n/a          n/a         n/a       n/a      190         not run       n/a
+beam-r4   see note  final         +13.5        +56.1        +30.9       0.0       -0.4     0           0             see record
+beam-r5   ee8966c   final         +14.8        +55.9        +39.3       0.0       +12.5    0           0             5,565
+top-r4    see note  detail route  see record   see record   see record  n/a       n/a      0           3,646 (6)     n/a
+top-r5    see note  detail route  see record   see record   see record  n/a       n/a      0           9,857 (2)     n/a
+top-r6    see note  detail route  see record   see record   see record  n/a       n/a      0           20,186 (1)    n/a
+whole-1   2b7fcf4   sign-off      +116.4       see record   see record  0.0       -6.9     0           6 + 0         1,636
+========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
 
+Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
+before they were committed, and runs top-r4 to top-r6 on those of commits
+ebbf8f8 to 6a73604 as they were made. The DRC column of a run stopped in
+detailed routing gives the router's violations after the round in
+parentheses. Run whole-1 is the clean-checkout run of record whole-1, whose
+partition is run beam-r5 rebuilt from commit bf81286 (same figures), and
+its WNS is sign-off's worst setup of all paths and its hold sign-off's functional hold at FF.
 Overflow is the global router's total at the end of global routing, (p)
 after placement with the router stopped early (top-p1) and (a) for the
 first global route of beam-r2, whose incremental route after repair then

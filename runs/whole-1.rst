@@ -111,3 +111,77 @@ and its second in legalization, since the resized cells were locked
 inserted 205 buffers and resized 60 cells, and its routing went::
 
     9073 339 166 22 20 20 ...
+
+and stopped after 15 rounds with 6 violations (869 s). Final, GDS and the
+hand-off views followed (the top's Liberty views with arcs at every
+functional port).
+
+4 Top sign-off
+==============
+
+The first top sign-off gave::
+
+    SIGNOFF FAIL ulbf_top (not signed off): 24 passed; failed: clocks, levels, record; open: routing, slack, electrical
+
+``levels`` failed because the partition's sign-off folder of this run had
+been emptied when the third rebuild was stopped during it, and ``record``
+because the figures had not been recorded. The partition's sign-off was run
+again (SIGNOFF PASS, 27 checks), the pending rows were set from the
+results, and the top's sign-off was run again with ``--record``. The main
+figures are given in the following table.
+
+==============================  ==================================================
+Figure                          Value
+==============================  ==================================================
+Setup, both modes, SS           +116.4 ps
+Hold, functional                +1.2 ps (SS), -0.7 ps (TT), -6.9 ps (FF), on 7
+                                antenna inputs at FF
+Hold, shift                     -60.6 ps (SS) from scan_in[17] to its first flop
+Slew, capacitance (SS)          127 and 14 pins over, worst 0.714 ns and 117.4 fF
+Clock slew (TT)                 127.3 ps at 9 drive-register clock pins (60 ps)
+Routing                         6 M4 violations at the east SRAM column's edge
+IR drop                         1.17%
+Cell area, die                  1,636 um2 of cells, 47,508 um2 die
+Synthesized cells               7,372
+==============================  ==================================================
+
+5 Top checks
+============
+
+The top's own checks were run on the final netlists and parasitics of
+this run. The results are given in the following table.
+
+==================  =======================================================  =======
+Check               Figure                                                   Result
+==================  =======================================================  =======
+check-clock-top     insertion 468.4 ps (clk_fast) and 524.3 ps (divided)     FAIL
+                    at SS; skew within clk_smp 102.2 ps at SS (100 ps);
+                    crossing skew 86.8 ps (SS) and 78.0 ps (FF)
+check-flat          every crossing between the clocks met at SS and FF;      FAIL
+                    clk_smp to itself misses hold by 44.3 ps (SS) and
+                    37.9 ps (FF) on the antenna inputs
+check-layout-top    plain channels 0.384 um at most, SLVT 0.22% of all       PASS
+                    cells (380 of 172,369, four partitions counted)
+==================  =======================================================  =======
+
+The flat timing of the top, as the worst slack in ps of each ordered pair,
+is given in the following table.
+
+==========  ==========  ==========  =========  ==========  =========
+From        To          SS setup    SS hold    FF setup    FF hold
+==========  ==========  ==========  =========  ==========  =========
+clk_fast    clk_fast    14.8        43.4       169.1       9.2
+clk_fast    clk_half    205.3       88.8       307.8       10.0
+clk_fast    clk_smp     78.3        134.3      169.8       31.4
+clk_half    clk_fast    56.1        87.8       178.7       35.2
+clk_half    clk_half    173.4       41.8       321.4       1.8
+clk_half    clk_smp     781.7       106.5      1021.8      34.8
+clk_smp     clk_fast    142.8       104.9      268.1       24.3
+clk_smp     clk_half    794.7       75.6       988.3       16.0
+clk_smp     clk_smp     138.1       -44.3      222.3       -37.9
+==========  ==========  ==========  =========  ==========  =========
+
+Against run top-r3 (worst -102.3 ps setup and -17.9 ps hold across the
+crossings), every crossing now meets: the per-partition run and reset
+registers, the partition's 35 ps crossing budget and the unpadded trunks
+did what record top-d1 expected of them.

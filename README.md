@@ -10,21 +10,24 @@ clk_fast (1,228.8 MHz) and the weight interpolator and AGC on clk_half
 the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 (307.2 MHz).
 
-![Routed top of run top-r3: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
+![Routed top of run whole-1: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-whole `make signoff` of commit 6a73604 from a clean checkout (run whole-1)
-built the partition to its hand-off views, and the partition's sign-off
-gives **SIGNOFF PASS** (27 checks) with all its own checks passing. The
-top's detailed routing of that run did not converge in the session
-(16,523 violations after the first round, 2,992 after the tenth), so the
-run has no routed top, no top sign-off and none of the top's own checks.
-The last routed top is run top-r3 (commit ffcde93), whose sign-off (top-s2)
-gives SIGNOFF OPEN. The RTL has changed since the freeze at commit e889cd3
-for the review findings and for the timing of the AXI4-Lite outputs and
-the partition resets, each change naming its reason. Partition figures
-below come from run whole-1 (commit 6a73604), top figures from top-r3 and
-top-s2 unless a row says otherwise; runs/ holds the records.
+whole flow was run from a clean checkout (run whole-1): both levels to GDS
+and hand-off views, sign-off at both levels and the project's own checks.
+The top was rebuilt five times in that folder as the run called for fixes,
+the last time from commit 2b7fcf4, and the steps after the views were run
+by hand with the commands that `make signoff` gives (record whole-1). The
+partition gives **SIGNOFF PASS** (27 checks) and passes all its own checks.
+The top gives **SIGNOFF OPEN**: 25 checks pass, among them setup in both
+modes at every corner (+116.4 ps), crossings, equivalence, LVS, DRC, IR
+drop and the benches on the netlists, and clocks, electrical, routing and
+slack stand open in `signoff/pending`. Flat timing across the hierarchy
+now meets every crossing between the clocks. The RTL has changed since the
+freeze at commit e889cd3 for the review findings and for the timing of the
+AXI4-Lite outputs and the partition resets, each change naming its
+reason. The figures below are those of run whole-1 unless a row names
+another run; runs/ holds the records.
 
 ## Targets and results
 
@@ -38,29 +41,29 @@ The targets are the specification's.
 | Setup at SS, partition, both modes | no violation | +14.8 ps, extracted | whole-1 partition sign-off |
 | Hold at SS and FF, partition, both modes | no violation | +9.3 ps, extracted | whole-1 partition sign-off |
 | Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst hold +12.7 ps | `check-flat-beam`, whole-1 |
-| Setup at SS, top, func | no violation | -43.5 ps (a scan hop into an SI pin), -47.4 ps at two AXI outputs | top-s2 |
-| Hold at SS and FF, top, func | no violation | +4.5 ps (FF) | top-s2 |
-| Hold, top, shift | no violation | -39.7 ps (scan_in[16] to the first flop) | top-s2 |
-| Flat timing across the hierarchy | every crossing timed and met | every pair timed; 7 of 18 pairs miss (worst -102.3 ps setup into a partition clock gate, -17.9 ps hold inside a partition) | `check-flat` on top-r3, one corner a session |
-| Routing, top | no violation | 7 M2 spacing violations (top-r3); not finished (whole-1) | top-s2, whole-1 |
-| DRC, top | no class beyond a stock block's | none | top-s2 |
-| Static IR drop | 2.5% top, 0.5% partition | 1.86% (VDD), 1.38% (VSS) top; 0.30% partition | top-s2, whole-1 |
-| Slew at SS, top | 0.32 ns | 81 pins over, worst 0.533 ns | top-s2 |
+| Setup at SS, top, both modes | no violation | +116.4 ps | whole-1 |
+| Hold at SS and FF, top, func | no violation | -6.9 ps at FF on 7 antenna inputs | whole-1 |
+| Hold, top, shift | no violation | -60.6 ps (scan_in[17] to the first flop) | whole-1 |
+| Flat timing across the hierarchy | every crossing timed and met | every pair timed; every crossing met at SS and FF; clk_smp to itself misses hold by 44.3 ps on the antenna inputs | `check-flat`, whole-1 |
+| Routing, top | no violation | 6 M4 spacing violations at the east SRAM column edge | whole-1 |
+| DRC, top | no class beyond a stock block's | none | whole-1 |
+| Static IR drop | 2.5% top, 0.5% partition | 1.17% top, 0.30% partition | whole-1 |
+| Slew at SS, top | 0.32 ns | 127 pins over, worst 0.714 ns; clock slew 127 ps at 9 drive registers (TT, 60 ps) | whole-1 |
 | Partition insertion (its share of 595 / 714 ps) | 250 ps | 185.8 to 190.3 ps at SS | `check-clock-beam`, whole-1 |
 | Skew within a clock and at crossings, partition | 50 ps share, 100 ps | 17.7 ps and 18.6 ps | `check-clock-beam`, whole-1 |
-| Insertion across the hierarchy | 595 / 714 ps | 454 ps (clk_fast), 497 ps (divided) at SS | `check-clock-top` on top-r3 |
-| Skew within a clock, across the hierarchy | 100 ps | 85.4 ps at most | `check-clock-top` on top-r3 |
-| Skew at crossings, across the hierarchy | 100 ps | 58.5 ps at SS, 61.6 ps at FF | `check-clock-top` on top-r3, one corner a session |
+| Insertion across the hierarchy | 595 / 714 ps | 468 ps (clk_fast), 524 ps (divided) at SS | `check-clock-top`, whole-1 |
+| Skew within a clock, across the hierarchy | 100 ps | 99.7 ps (clk_half), 102.2 ps (clk_smp) at SS | `check-clock-top`, whole-1 |
+| Skew at crossings, across the hierarchy | 100 ps | 86.8 ps at SS, 78.0 ps at FF | `check-clock-top`, whole-1 |
 | Scan shift through every chain | no wrong bit | partition 105,124 bits (whole-1); whole top 490,321 bits (top-r3), none wrong | `check-scan-beam`, `check-scan-top` |
 | Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, commit 6a73604 |
 | Gated partition clocks | none in downlink, each on a clk_fast edge | as required | `check-gating`, commit 6a73604 |
 | Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-1 |
-| Top size, own cells | about 14,000 cells | 7,252 synthesized | top-s2 |
+| Top size, own cells | about 14,000 cells | 7,372 synthesized | whole-1 |
 | Partition starting utilization | 62% | 61.94% | `check-layout-beam`, whole-1 |
-| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top` on top-r3 |
-| SLVT share | at most 32% | 0.23% (partition), 0.40% of all cells (top-r3) | `check-layout-*` |
-| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-1, top-r3 |
-| Power, workload run | | 19.84 mW a partition, 135.1 mW the top | whole-1, top-s2 |
+| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, whole-1 |
+| SLVT share | at most 32% | 0.23% (partition), 0.22% of all cells (whole-1) | `check-layout-*`, whole-1 |
+| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-1 |
+| Power, workload run | | 19.84 mW a partition, 56.5 mW the top with its macros counted | whole-1 |
 | Coverage, lines and branches | 90% | passed at both levels | CI on commit 6a73604 |
 | Mutants | every survivor tested or argued | passed at both levels; survivors in doc/verification.rst, section 5 | CI on commit 6a73604 |
 
@@ -75,29 +78,29 @@ Closed:
   `ramp_stop`, `run_timeout`, `axil_pipeline` and `beam_single_reset`, and
   lock, design, bench, coverage and mutants at both levels in CI;
 - the partition with the top's clock arrival budget (specification,
-  section 5.5): SIGNOFF PASS from the clean checkout of run whole-1, and
-  every own check of the partition passing;
-- the diagnosis of the flat timing (record top-d1): the flat and clock
-  checks had read both corners in one session, which put the divided
-  clocks 50 ps late at FF; read one corner a session, the clock check
-  passes on top-r3 and the remaining flat misses fall into four classes,
-  each with a fix now in the RTL or the flow;
-- the top's timing views with an arc against clk_fast at every functional
-  port; the crossing report (doc/crossings.rst, generated).
+  section 5.5): SIGNOFF PASS in run whole-1, and every own check of the
+  partition passing;
+- the top to GDS and hand-off views from a clean checkout, with setup met
+  in both modes at every corner, every crossing met in flat timing across
+  the hierarchy, and equivalence, LVS, DRC, IR drop, crossings and the
+  benches on the netlists passing in sign-off;
+- the diagnosis of the flat timing (record top-d1) and of the slow
+  detailed routing (record whole-1); the top's timing views with an arc
+  against clk_fast at every functional port.
 
 Open, each listed in `signoff/pending` with its figure:
-- flat timing across the hierarchy on a routed top with the fixes (top-r3
-  misses 7 of 18 pairs);
-- the top's slack, slew and routing items of sign-off top-s2, whose fixes
-  (per-partition run and reset registers, AXI4-Lite outputs from the
-  port's own synchronizers, chains from the fastest clock, shift hold
-  repair, slew repair after hold, M2 blockage along the SRAM pin edges,
-  ECO passes) are in the flow but have no routed top yet;
-- the top's detailed routing of the present flow converges slowly (runs
-  top-r4 to top-r6 and whole-1, records top-r4 and whole-1); the cause is
-  not found, and neither the hold cells nor the M2 strips explain it;
-- a whole `make signoff` that reaches the top's sign-off and own checks,
-  and release 1.0 with it.
+- top hold: -6.9 ps at FF on seven antenna inputs, and -60.6 ps in shift
+  mode from `scan_in[17]` to the first flop of its chain;
+- top electrical: 127 slew and 14 capacitance misses at SS, left after the
+  ECO pass;
+- top clocks: 127 ps of clock slew at TT at the per-partition `rst_fast_n`
+  copies, which stand far from the rest of the clk_fast register tree, and
+  102.2 ps of skew within clk_smp at SS (`check-clock-top`);
+- top routing: six M4 spacing violations at the east edge of the east SRAM
+  column;
+- flat timing: clk_smp to itself misses hold by 44.3 ps on the antenna
+  inputs (`check-flat`);
+- a single uninterrupted `make signoff` of one commit, and release 1.0.
 
 Known weaknesses: the top's timing views are nominal (the model writer
 drops the on-chip derate from setup and hold arcs) and give each output
@@ -106,10 +109,9 @@ on-chip variation must be timed with the SDC, netlist and SPEF
 (doc/integration.rst, section 10). The kit ships no layout for
 fakeram_256x64, so the SRAMs are empty cells in the top's GDS, and its one
 Liberty serves every corner. Three surviving mutants are argued equivalent
-at the level where they survived, without a proof. Top hold repair in run
-whole-1 left -29.4 ps at `run_reg/SI` on global routes (RSZ-0064). The
-crossing report in doc/crossings.rst still carries the figures of run
-top-r3.
+at the level where they survived, without a proof. The top's hold repair
+on global routes stops short (RSZ-0064, -29.4 ps left at `run_reg/SI` in
+run whole-1), and the ECO hold pass takes up the rest.
 
 ## Use
 
