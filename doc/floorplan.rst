@@ -416,16 +416,29 @@ The router's last violations are M2 wires of signal nets within 15 nm of
 the east edge of the east SRAM column, whose LEF blocks M2 there. The M2
 strips along the SRAM pin edges (section 3.4) were added for them.
 
-Run top-r3 predates the changes made since to the RTL and the flow, and no
-later run of the whole top is recorded in this document. The top now has
-the partitions' drive registers and the AXI4-Lite port's own two
-synchronizers (12 synchronizer flops in all, against 10 in the table).
-The flow orders the chains from the fastest clock, builds the trunks
-without pads of single pins, hangs the SRAMs two levels above the register
-tree's leaves, and runs the hold, hold_shift, detail_route, routed,
-eco_hold and eco stages of the implementation flow document, section 1.3.
-Run top-r3 had a single hold repair at FF before detailed routing, which
-the table gives, and its final stage read the detailed-routing database.
+Run whole-1 took the present flow from a clean checkout to GDS and views.
+Its stages are given in the following table, and record whole-1 gives the
+details.
+
+=============  ===================================================================
+Stage          Result
+=============  ===================================================================
+Clock tree     partition pins within 9 ps (276 to 285 ps at SS), one BUFx12 on
+               each trunk, register trees at 409 to 418 ps against 405 ps,
+               SRAM clock pins at 408 to 452 ps
+Global route   no overflow (938 s)
+Hold repair    1,674 endpoints at FF, 383 buffers, -29.4 ps left (RSZ-0064)
+Detail route   every net routed globally again after the repairs, then 2
+               violations after 40 rounds (35 minutes)
+ECO passes     hold at FF: 227 buffers; slew and setup at SS: 205 buffers,
+               60 cells resized; 6 violations left
+Sign-off       setup +116.4 ps; functional hold -6.9 ps at FF on antenna
+               inputs; shift hold -60.6 ps at scan_in[17]; IR drop 1.17%;
+               no DRC marker; 6 M4 violations at the east SRAM column's edge
+=============  ===================================================================
+
+The M2 strips moved the last routing conflict at the east SRAM column's
+pin edge from M2 to M4, where the pins themselves lie.
 
 The kit ships no layout for fakeram_256x64, so the SRAMs are empty cells in
 the GDS and the drop analysis counts them by their Liberty and an assumed

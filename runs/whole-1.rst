@@ -127,8 +127,11 @@ The first top sign-off gave::
 been emptied when the third rebuild was stopped during it, and ``record``
 because the figures had not been recorded. The partition's sign-off was run
 again (SIGNOFF PASS, 27 checks), the pending rows were set from the
-results, and the top's sign-off was run again with ``--record``. The main
-figures are given in the following table.
+results, and the top's sign-off was run again with ``--record``, which gave::
+
+    SIGNOFF OPEN ulbf_top (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures are given in the following table.
 
 ==============================  ==================================================
 Figure                          Value
@@ -162,6 +165,8 @@ check-flat          every crossing between the clocks met at SS and FF;      FAI
                     37.9 ps (FF) on the antenna inputs
 check-layout-top    plain channels 0.384 um at most, SLVT 0.22% of all       PASS
                     cells (380 of 172,369, four partitions counted)
+check-scan-top      20 chains through both levels' final netlists,           PASS
+                    14,235 shift cycles, 490,629 bits compared, none wrong
 ==================  =======================================================  =======
 
 The flat timing of the top, as the worst slack in ps of each ordered pair,
@@ -185,3 +190,19 @@ Against run top-r3 (worst -102.3 ps setup and -17.9 ps hold across the
 crossings), every crossing now meets: the per-partition run and reset
 registers, the partition's 35 ps crossing budget and the unpadded trunks
 did what record top-d1 expected of them.
+
+The crossing report (doc/crossings.rst) was written from this run with
+``make crossing-report REPORT_RUN=whole-1``, after its generator was
+changed to the combined model-case bench run.
+
+6 Wall time
+===========
+
+The partition took 24 minutes from an empty folder to its views, and the
+last rebuild of the top 23 minutes from its ECO hold pass to its views. The
+whole top from an empty folder ran in pieces, floorplan to global route
+29 minutes, hold to detailed routing 40 minutes, the ECO passes 21 minutes
+and final to views 1 minute. Sign-off took 8 minutes for the partition and
+9 minutes for the top, and the top's own checks ran side by side in
+23 minutes (the scan shift simulation). One uninterrupted run of the same
+commit would take about 2.5 hours on 8 threads; it has not been made.

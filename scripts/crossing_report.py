@@ -212,7 +212,7 @@ TOP_CROSSINGS = [
               r"|u_sequencer\.(gap_ok|slot_toggle|guard_gap\[\d+\])_reg)/QN",
         end=r"((schedule_read|schedule_address\[\d+\]|active_bank)_reg"
             r"|u_sequencer\.slot_toggle_seen_reg|u_regfile\.(overrun_flag|swap_pending)_reg)/D",
-        covers=[TIMING, top_bench("test=conflict"), top_bench("case=backtoback")],
+        covers=[TIMING, top_bench("test=conflict"), top_bench("case=ramp16+ramp256_agc+backtoback+schedule+agc_hold+downlink_valid+guard_noise")],
         anchors=[("top/ulbf_sequencer.sv", r"assign guard_start\s+= mid_slot & guard_strobe & gap_ok")]),
     Crossing(
         "T4", "ulbf_top", "Symbol index read",

@@ -54,7 +54,7 @@ The targets are the specification's.
 | Insertion across the hierarchy | 595 / 714 ps | 468 ps (clk_fast), 524 ps (divided) at SS | `check-clock-top`, whole-1 |
 | Skew within a clock, across the hierarchy | 100 ps | 99.7 ps (clk_half), 102.2 ps (clk_smp) at SS | `check-clock-top`, whole-1 |
 | Skew at crossings, across the hierarchy | 100 ps | 86.8 ps at SS, 78.0 ps at FF | `check-clock-top`, whole-1 |
-| Scan shift through every chain | no wrong bit | partition 105,124 bits (whole-1); whole top 490,321 bits (top-r3), none wrong | `check-scan-beam`, `check-scan-top` |
+| Scan shift through every chain | no wrong bit | partition 105,124 bits, whole top with its 20 chains 490,629 bits, none wrong | `check-scan-beam`, `check-scan-top`, whole-1 |
 | Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, commit 6a73604 |
 | Gated partition clocks | none in downlink, each on a clk_fast edge | as required | `check-gating`, commit 6a73604 |
 | Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-1 |
