@@ -199,10 +199,12 @@ changed to the combined model-case bench run.
 ===========
 
 The partition took 24 minutes from an empty folder to its views, and the
-last rebuild of the top 23 minutes from its ECO hold pass to its views. The
-whole top from an empty folder ran in pieces, floorplan to global route
-29 minutes, hold to detailed routing 40 minutes, the ECO passes 21 minutes
-and final to views 1 minute. Sign-off took 8 minutes for the partition and
-9 minutes for the top, and the top's own checks ran side by side in
-23 minutes (the scan shift simulation). One uninterrupted run of the same
-commit would take about 2.5 hours on 8 threads; it has not been made.
+last rebuild of the top 23 minutes from its ECO hold pass to its views.
+The top's stages of the final state took 19 minutes from synthesis to
+global routing, 37 minutes from hold repair through detailed routing,
+22 minutes for extraction and the ECO passes and 1.5 minutes from final to
+views, 79 minutes in all, but they ran in pieces across the rebuilds.
+Sign-off took 8 minutes for the partition and 9 minutes for the top, and
+the top's own checks ran side by side in 23 minutes (the scan shift
+simulation). One uninterrupted run of the same commit would take about
+2.5 hours on 8 threads by these stage times; it has not been made.
