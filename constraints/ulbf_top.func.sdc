@@ -75,8 +75,16 @@ source /opt/signoff/sdc.tcl
 
 set smp_reference [at_mean_arrival clk_smp]
 
+# The flow's hold repairs set ::flow_port_hold_margin (ps) and repair the
+# inputs timed from a mean clock arrival with that much more hold, since
+# the reference register moves between the flow's estimate, sign-off and
+# flat timing (flow/ulbf_top/settings.tcl). Sign-off and the views read
+# this file without it, at 0.
+set port_hold_margin [expr {[info exists ::flow_port_hold_margin] ? $::flow_port_hold_margin : 0}]
+
+
 set_input_delay {*}$smp_reference -max 1300 [get_ports ant_*]
-set_input_delay {*}$smp_reference -min 0    [get_ports ant_*]
+set_input_delay {*}$smp_reference -min [expr {0 - $port_hold_margin}] [get_ports ant_*]
 
 set_input_delay {*}$smp_reference -max 1140 [get_ports ctl_*]
 set_input_delay {*}$smp_reference -min 0    [get_ports ctl_*]

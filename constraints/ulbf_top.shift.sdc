@@ -56,6 +56,14 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 
 set scan_reference [at_mean_arrival scan_clk]
+
+# The flow's hold repairs set ::flow_port_hold_margin (ps) and repair the
+# inputs timed from a mean clock arrival with that much more hold, since
+# the reference register moves between the flow's estimate, sign-off and
+# flat timing (flow/ulbf_top/settings.tcl). Sign-off and the views read
+# this file without it, at 0.
+set port_hold_margin [expr {[info exists ::flow_port_hold_margin] ? $::flow_port_hold_margin : 0}]
+
 set held_inputs {clk_fast scan_clk test_mode scan_en rst_n s_axil_aresetn}
 set timed_inputs {}
 foreach port [all_inputs] {
@@ -65,7 +73,7 @@ foreach port [all_inputs] {
 }
 
 set_input_delay  {*}$scan_reference -max 2000 $timed_inputs
-set_input_delay  {*}$scan_reference -min 0    $timed_inputs
+set_input_delay  {*}$scan_reference -min [expr {0 - $port_hold_margin}] $timed_inputs
 set_output_delay {*}$scan_reference -max 2000 [all_outputs]
 set_output_delay {*}$scan_reference -min 0    [all_outputs]
 

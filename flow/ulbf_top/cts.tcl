@@ -105,6 +105,52 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Remote clock sinks
+# ----------------------------------------------------------------------------
+
+# A register clock pin far from the tree buffer that drives it gets a
+# buffer of its own halfway along the wire, so that neither half of the
+# wire slows the edge past the clock slew limit (cts_leaf_reach).
+set leaf_buffers 0
+set remote {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [iterm_xy $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $cts_leaf_reach} {
+      lappend remote [list [$net getName] $iterm $driver_x $driver_y $x $y]
+    }
+  }
+}
+foreach entry $remote {
+  lassign $entry net_name iterm driver_x driver_y x y
+  insert_buffer -net $net_name -load_pins [list [sta_pin $iterm]] -buffer_cell $cts_leaf_buffer \
+    -location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]] \
+    -buffer_name clock_leaf
+  [[[buffer_before [sta_pin $iterm]] findITerm Y] getNet] setSigType CLOCK
+  puts [format "remote clock sink %s/CLK: %.1f um from its tree buffer" \
+    [[$iterm getInst] getName] [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  incr leaf_buffers
+}
+puts "remote clock sinks buffered: $leaf_buffers"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Partition clock trunks
 # ----------------------------------------------------------------------------
 
@@ -383,7 +429,7 @@ set trunk_step $cts_trunk_pad_step
 set need 0.0
 dict for {gate_net branch} $branches {
   set registers [register_latency [dict get $branch clock] $balance_corner]
-  set late [expr {$registers + $cts_register_lead - [dict get $branch insertion] - $common}]
+  set late [expr {$registers + [top_register_lead [dict get $branch clock]] - [dict get $branch insertion] - $common}]
   puts [format "register tree %s: %.1f ps, %.1f ps past the partition registers less the lead" \
     [dict get $branch clock] $registers $late]
   set need [expr {max($need, $late)}]
@@ -424,7 +470,7 @@ proc load_location {name} {
 
 dict for {gate_net branch} $branches {
   set clock  [dict get $branch clock]
-  set target [expr {$common + [dict get $branch insertion] - $cts_register_lead}]
+  set target [expr {$common + [dict get $branch insertion] - [top_register_lead $clock]}]
   set root [dict get $register_roots $gate_net]
   while {$target - [register_latency $clock $balance_corner] >= $step / 2} {
     set net [[[$block findInst $root] findITerm Y] getNet]
@@ -434,7 +480,7 @@ dict for {gate_net branch} $branches {
 
 dict for {gate_net pins} $partition_pins {
   if {[[[lindex $pins 0] getMTerm] getName] eq $root_clock} {
-    set target [expr {$common + [dict get $branches $gate_net insertion] - $cts_register_lead}]
+    set target [expr {$common + [dict get $branches $gate_net insertion] - [top_register_lead $root_clock]}]
   }
 }
 while {$target - [register_latency $root_clock $balance_corner] >= $step / 2} {
@@ -475,6 +521,7 @@ puts $channel ""
 puts $channel [format "%-32s %10d" "common pin arrival target" [expr {round($common)}]]
 puts $channel [format "%-32s %10d" "trunk buffers on each trunk" $trunk_pads]
 puts $channel [format "%-32s %10d" "balance buffers" $pads]
+puts $channel [format "%-32s %10d" "remote sink buffers" $leaf_buffers]
 close $channel
 
 # ----------------------------------------------------------------------------

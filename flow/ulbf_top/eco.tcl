@@ -4,19 +4,40 @@
 
 source flow/ulbf_top/setup.tcl
 
-# One pass a session: hold at FF, then slew, capacitance and setup at SS,
-# since the timer mixes the generated clocks' latencies with both loaded.
+# One pass a session: functional hold at FF, shift hold at SS and FF, then
+# slew, capacitance and setup at SS, since the timer mixes the generated
+# clocks' latencies with both loaded. Shift mode has no generated clock.
+# The last pass repeats the electrical and setup repair on an extraction of
+# the database that the third pass routed: the third pass estimates the nets
+# that it changes, and in run whole-1 the estimate left 127 slew and 14
+# capacitance misses behind it, each on a net that it had buffered (a weak
+# driver of the sample bus beside its new buffer, whose routed wire to the
+# partition pins carried 117 fF).
 set pass $::env(ECO_PASS)
+set spef $build/routed.spef
+set mode func
 switch $pass {
   hold {
     set input  $build/detail_route.odb
     set output eco_hold
     set corners $hold_corners
   }
-  setup {
+  shift {
     set input  $build/eco_hold.odb
+    set output eco_shift
+    set corners $shift_hold_corners
+    set mode shift
+  }
+  setup {
+    set input  $build/eco_shift.odb
     set output eco
     set corners $setup_corners
+  }
+  electrical {
+    set input  $build/eco.odb
+    set output eco_electrical
+    set corners $setup_corners
+    set spef   $build/eco.spef
   }
   default {
     error "unknown ECO pass $pass"
@@ -24,7 +45,20 @@ switch $pass {
 }
 
 set ::clock_tree_built 1
-top_open $input $corners
+# Inputs timed from a mean clock arrival are repaired with a margin in the
+# hold passes (settings.tcl).
+if {$pass in {hold shift}} {
+  set ::flow_port_hold_margin $flow_port_hold_margin
+}
+if {$mode eq "func"} {
+  top_open $input $corners
+} else {
+  read_db $input
+  top_read_liberty $corners
+  set_dont_use [join $kit_dont_use]
+  flow_read_sdc $sdc_shift
+  flow_set_rc
+}
 
 # ----------------------------------------------------------------------------
 # Timing on the routes
@@ -36,12 +70,14 @@ top_open $input $corners
 # rerouted no longer match their global routes, and the estimate from them
 # stopped the electrical repair (RSZ-0074 in run whole-1), so the second
 # pass estimates from placement.
-set estimate [expr {$pass eq "hold" ? "-global_routing" : "-placement"}]
+set estimate [expr {$pass in {hold shift} ? "-global_routing" : "-placement"}]
 estimate_parasitics $estimate
 foreach corner $corners {
-  read_spef -corner $corner $build/routed.spef
+  read_spef -corner $corner $spef
 }
-top_flow_clock_latency $corners
+if {$mode eq "func"} {
+  top_flow_clock_latency $corners
+}
 flow_report_timing $build/reports/${output}_before.txt $corners
 
 # ----------------------------------------------------------------------------
@@ -60,7 +96,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-if {$pass eq "hold"} {
+if {$pass in {hold shift}} {
   repair_timing -hold \
     -hold_margin $eco_hold_margin \
     -max_buffer_percent 10 \
@@ -119,7 +155,9 @@ detailed_route \
   -verbose 1
 
 estimate_parasitics $estimate
-top_flow_clock_latency $corners
+if {$mode eq "func"} {
+  top_flow_clock_latency $corners
+}
 flow_report_timing $build/reports/${output}_after.txt $corners
 
 set violations 0

@@ -5,7 +5,7 @@
 source flow/ulbf_top/setup.tcl
 
 set ::clock_tree_built 1
-top_open $build/eco.odb $timing_corners
+top_open $build/eco_electrical.odb $timing_corners
 
 # Rising arrival at every clock pin of the top's own registers and at the
 # partition and SRAM clock pins, by clock and corner, with the spread of

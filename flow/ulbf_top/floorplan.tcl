@@ -255,6 +255,61 @@ foreach inst $srams {
   }
 }
 
+# The obstruction covers M4 up to the pin edge as well, and in run whole-1
+# the router ended M4 wires of nets passing along the east column (sample
+# bus branches to the partitions) against that edge, one track beside an
+# SRAM pin: six spacing and end-of-line violations at x = 108.849 um that
+# 15 rounds did not move. A strip of M4 blockage along each pin edge keeps
+# the wires of other nets off the edge, with a gap at each connected pin,
+# as wide as the pin and one M4 spacing either side, through which the
+# pin's own wire comes in on its track.
+set gap [expr {round($floorplan_pin_edge_gap * $dbu)}]
+set strip [expr {round($floorplan_pin_edge_strip * $dbu)}]
+set layer [$tech findLayer $floorplan_pin_access_layer]
+set strips 0
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {[$box xMin] - $strip}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $strip}]
+  }
+  set openings {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne $floorplan_pin_access_layer} {
+          continue
+        }
+        # The pin's box in the die's coordinates
+        set shape [odb::Rect]
+        $shape init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        [$inst getTransform] apply $shape
+        lappend openings [list [expr {[$shape yMin] - $gap}] [expr {[$shape yMax] + $gap}]]
+      }
+    }
+  }
+  set y [$box yMin]
+  foreach opening [lsort -integer -index 0 $openings] {
+    lassign $opening low high
+    if {$low > $y} {
+      odb::dbObstruction_create $block $layer $x0 $y $x1 $low
+      incr strips
+    }
+    set y [expr {max($y, $high)}]
+  }
+  if {$y < [$box yMax]} {
+    odb::dbObstruction_create $block $layer $x0 $y $x1 [$box yMax]
+    incr strips
+  }
+}
+puts "pin edge blockages on $floorplan_pin_access_layer: $strips"
+
 # ----------------------------------------------------------------------------
 # Rows around the macros
 # ----------------------------------------------------------------------------

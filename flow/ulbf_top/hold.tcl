@@ -5,6 +5,8 @@
 source flow/ulbf_top/setup.tcl
 
 set ::clock_tree_built 1
+# Inputs timed from a mean clock arrival are repaired with a margin (settings.tcl).
+set ::flow_port_hold_margin $flow_port_hold_margin
 top_open $build/global_route.odb $hold_corners
 
 # ----------------------------------------------------------------------------

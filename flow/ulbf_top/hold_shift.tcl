@@ -8,6 +8,8 @@ read_db $build/hold.odb
 top_read_liberty $shift_hold_corners
 set_dont_use [join $kit_dont_use]
 set ::clock_tree_built 1
+# Inputs timed from a mean clock arrival are repaired with a margin (settings.tcl).
+set ::flow_port_hold_margin $flow_port_hold_margin
 flow_read_sdc $sdc_shift
 flow_set_rc
 

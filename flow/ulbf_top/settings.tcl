@@ -33,6 +33,10 @@ set floorplan_macro_grid_y    0.192
 set floorplan_halo_x          0.540
 set floorplan_halo_y          0.540
 set floorplan_pin_edge_strip  0.216
+# M4 blockage along the pin edges, open at each connected pin by the
+# pin's height and one M4 spacing either side (um)
+set floorplan_pin_access_layer M4
+set floorplan_pin_edge_gap   0.024
 set floorplan_pin_edge_layers {M2}
 
 # ----------------------------------------------------------------------------
@@ -171,13 +175,43 @@ set cts_balance_step       20
 set cts_balance_limit      200
 
 # The top's registers are clocked this far ahead of the partition registers
-# (ps). Run top-s1 missed setup from the top into the partitions and hold
-# from the partitions into the top, and an earlier top clock helps both.
-set cts_register_lead      30
+# (ps), by clock. Run top-s1 missed setup from the top into the partitions
+# and hold from the partitions into the top, and an earlier top clock helps
+# both. The trees are balanced on estimates: in run whole-1 the routed
+# clk_smp register tree came out 52 ps later than the global-route balance
+# had it, while the partition clk_smp pins came out 32 ps earlier, so the
+# top's clk_smp registers were the latest of that clock (519 ps at SS
+# against the partitions' earliest at 417 ps, 102.2 ps of skew), and the
+# antenna input registers stood some 95 ps after the clock's mean arrival
+# in flat timing. clk_smp is led by 40 ps more. clk_half is not: its
+# earliest and latest sinks are both the top's (an SRAM and a register),
+# so moving its tree changes none of its skew; and clk_fast's earliest
+# sinks are the top's, so leading them would widen its skew.
+set cts_register_lead      {clk_smp 70 default 30}
+
+# Clock sinks farther than this (um, Manhattan) from the tree buffer that
+# drives them get a buffer of their own halfway along the wire. The four
+# rst_fast_n copies of run whole-1 stand beside the partition pins, 45 to
+# 90 um from the two buffers of the clk_fast_gated tree, and their clock
+# slew was 127 ps at TT against 60 ps.
+set cts_leaf_reach         30.0
+set cts_leaf_buffer        BUFx4_ASAP7_75t_L
 
 # Hold margin at FF before detailed routing: routing and extraction took
 # 20 to 25 ps of hold from the partition outputs in run top-r1.
 set repair_hold_margin     25
+
+# Hold margin (ps) that the flow's hold repairs add at the inputs timed
+# from a mean clock arrival (the antenna stream in functional mode, every
+# timed input in shift mode). The reference register that the SDC takes
+# is not the same in the flow's estimate, at sign-off and in flat timing,
+# and the capture registers stand up to the tree's spread from it: in run
+# whole-1 the antenna inputs missed hold by 6.9 ps at FF at sign-off and
+# by 44.3 ps at SS in flat timing, and scan_in[17] missed shift hold by
+# 60.6 ps at SS, after repairs without this margin. The SDC reads the
+# value from ::flow_port_hold_margin, which only the hold repairs set;
+# sign-off and the views read the SDC with none.
+set flow_port_hold_margin  40
 
 # Shift mode has one clock and no generated ones, so its hold is repaired
 # with both corners loaded. Run top-s2 missed shift hold at the scan inputs

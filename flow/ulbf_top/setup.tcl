@@ -164,6 +164,14 @@ proc top_view_insertion {pin_name} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
+# The lead of a clock's register tree ahead of the partition registers
+proc top_register_lead {clock} {
+  if {[dict exists $::cts_register_lead $clock]} {
+    return [dict get $::cts_register_lead $clock]
+  }
+  return [dict get $::cts_register_lead default]
+}
+
 # Latest arrival over every partition clock pin at one corner
 proc top_partition_pin_arrival {corner} {
   set latest {}
@@ -224,7 +232,7 @@ proc top_rebalance_registers {corner step estimate report} {
   puts $channel [format "%-28s %-16s %10s %10s %10s %8s" root clock "target" "before" "after" "pads"]
   foreach entry [top_register_roots] {
     lassign $entry root clock pin_name
-    set target [expr {$common + [top_view_insertion $pin_name] - $::cts_register_lead}]
+    set target [expr {$common + [top_view_insertion $pin_name] - [top_register_lead $clock]}]
     set before [mean_clock_arrival $clock $corner]
     set change 0
     set removed 0

@@ -13,7 +13,7 @@
 #   make top-hold           functional hold repair at FF
 #   make top-hold-shift     scan shift hold repair
 #   make top-detail-route   electrical repair and detailed routing
-#   make top-eco            hold, then slew and setup, repaired on the routes
+#   make top-eco            hold, shift hold, then slew and setup twice, repaired on the routes
 #   make top-final          fill, final database, DEF, netlist and SPEF
 #   make top-gds            GDS with the partition's layout merged
 #   make top-report         setup per clock at the slow corner
@@ -155,14 +155,37 @@ $(TOP_BUILD)/stamps/eco_hold.sha: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/rou
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/stamps/eco_hold.sha
 	@$(TOP_RUN) eco_hold env $(TOP_ENV) ECO_PASS=hold $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
-$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/eco_hold.odb FORCE
+$(TOP_BUILD)/stamps/eco_shift.sha: $(TOP_BUILD)/eco_hold.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/eco_hold.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=shift" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_shift.odb: $(TOP_BUILD)/stamps/eco_shift.sha
+	@$(TOP_RUN) eco_shift env $(TOP_ENV) ECO_PASS=shift $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/eco_shift.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_shift.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
 	  $(TOP_COMMON) -- "pass=setup" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sha
 	@$(TOP_RUN) eco env $(TOP_ENV) ECO_PASS=setup $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
-$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco.odb))
+# The electrical pass repairs on an extraction of the setup pass's routes.
+$(TOP_BUILD)/stamps/eco_routed.sha: $(TOP_BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco.odb flow/ulbf_top/extract.tcl $(TOP_COMMON) \
+	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco.spef: $(TOP_BUILD)/stamps/eco_routed.sha
+	@$(TOP_RUN) eco_routed env $(TOP_ENV) EXTRACT_STAGE=eco EXTRACT_SPEF=eco \
+	  $(TOP_OPENROAD) flow/ulbf_top/extract.tcl
+
+$(TOP_BUILD)/stamps/eco_electrical.sha: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=electrical" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_electrical.odb: $(TOP_BUILD)/stamps/eco_electrical.sha
+	@$(TOP_RUN) eco_electrical env $(TOP_ENV) ECO_PASS=electrical $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_electrical.odb))
 
 # Files that a stage writes beside its checkpoint
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/stitched.odb ;
@@ -209,7 +232,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-hold:         $(TOP_BUILD)/hold.odb
 top-hold-shift:   $(TOP_BUILD)/hold_shift.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
-top-eco:          $(TOP_BUILD)/eco.odb
+top-eco:          $(TOP_BUILD)/eco_electrical.odb
 top-final:        $(TOP_BUILD)/final.odb
 top-gds:          $(TOP_BUILD)/final.gds
 
