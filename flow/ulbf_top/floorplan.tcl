@@ -281,18 +281,10 @@ foreach inst $srams {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
       continue
     }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        if {[[$geometry getTechLayer] getName] ne $floorplan_pin_access_layer} {
-          continue
-        }
-        # The pin's box in the die's coordinates
-        set shape [odb::Rect]
-        $shape init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
-        [$inst getTransform] apply $shape
-        lappend openings [list [expr {[$shape yMin] - $gap}] [expr {[$shape yMax] + $gap}]]
-      }
-    }
+    # The SRAM's pins are single slivers on M4, so the pin's box in the
+    # die's coordinates is the instance terminal's box.
+    set shape [$iterm getBBox]
+    lappend openings [list [expr {[$shape yMin] - $gap}] [expr {[$shape yMax] + $gap}]]
   }
   set y [$box yMin]
   foreach opening [lsort -integer -index 0 $openings] {
