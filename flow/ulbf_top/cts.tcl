@@ -109,8 +109,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # A register clock pin far from the tree buffer that drives it gets a
-# buffer of its own halfway along the wire, so that neither half of the
-# wire slows the edge past the clock slew limit (cts_leaf_reach).
+# chain of buffers of its own, evenly along the wire, so that no piece of
+# the wire is longer than cts_leaf_reach and slows the edge past the clock
+# slew limit.
 set leaf_buffers 0
 set remote {}
 foreach net [$block getNets] {
@@ -139,13 +140,24 @@ foreach net [$block getNets] {
 }
 foreach entry $remote {
   lassign $entry net_name iterm driver_x driver_y x y
-  insert_buffer -net $net_name -load_pins [list [sta_pin $iterm]] -buffer_cell $cts_leaf_buffer \
-    -location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]] \
-    -buffer_name clock_leaf
-  [[[buffer_before [sta_pin $iterm]] findITerm Y] getNet] setSigType CLOCK
-  puts [format "remote clock sink %s/CLK: %.1f um from its tree buffer" \
-    [[$iterm getInst] getName] [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-  incr leaf_buffers
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set pieces [expr {int(ceil($distance / $cts_leaf_reach))}]
+  # Each buffer goes in beside the sink, behind the one before it, from
+  # the driver's end of the wire to the sink's.
+  set net $net_name
+  for {set k 1} {$k < $pieces} {incr k} {
+    set fraction [expr {double($k) / $pieces}]
+    insert_buffer -net $net -load_pins [list [sta_pin $iterm]] -buffer_cell $cts_leaf_buffer \
+      -location [list [expr {$driver_x + ($x - $driver_x) * $fraction}] \
+                      [expr {$driver_y + ($y - $driver_y) * $fraction}]] \
+      -buffer_name clock_leaf
+    set net [[[buffer_before [sta_pin $iterm]] findITerm Y] getNet]
+    $net setSigType CLOCK
+    set net [$net getName]
+    incr leaf_buffers
+  }
+  puts [format "remote clock sink %s/CLK: %.1f um from its tree buffer, %d buffers" \
+    [[$iterm getInst] getName] $distance [expr {$pieces - 1}]]
 }
 puts "remote clock sinks buffered: $leaf_buffers"
 estimate_parasitics -placement

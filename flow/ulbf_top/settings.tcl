@@ -190,7 +190,8 @@ set cts_balance_limit      200
 set cts_register_lead      {clk_smp 70 default 30}
 
 # Clock sinks farther than this (um, Manhattan) from the tree buffer that
-# drives them get a buffer of their own halfway along the wire. The four
+# drives them get a chain of buffers of their own, one for each such length
+# of wire beyond the first. The four
 # rst_fast_n copies of run whole-1 stand beside the partition pins, 45 to
 # 90 um from the two buffers of the clk_fast_gated tree, and their clock
 # slew was 127 ps at TT against 60 ps.
