@@ -163,6 +163,16 @@ floorplan therefore puts a strip of M2 blockage 0.216 um wide along the
 pin edge of every SRAM, inside the 0.54 um halo, so that a pin is left on
 M4 or M3 and reaches M2 only clear of the macro.
 
+The obstruction covers M4 up to the pin edge as well. In run whole-1 the
+router ended M4 wires of nets that pass along the east column (branches of
+the sample bus to the partitions, wire buffers) against that edge, one
+track beside an SRAM pin: six spacing and end-of-line violations at
+x = 108.849 um that 15 more rounds did not move. The floorplan therefore
+also puts a strip of M4 blockage 0.216 um wide along each pin edge, open
+at each connected pin by the pin's height and one M4 spacing (0.024 um)
+either side, so that a pin's own wire comes in on its track and other
+nets' wires stay off the edge.
+
 4 Pins
 ======
 
@@ -258,8 +268,9 @@ later.
 
 Each register tree is then brought to the latest partition pin plus the
 partition's own insertion behind its clock pin, the mean of the shortest
-and longest tree in the partition's Liberty view, less a lead of 30 ps.
-The top's registers then sit just ahead of the partition's registers,
+and longest tree in the partition's Liberty view, less a lead: 30 ps, and
+70 ps for clk_smp. The top's registers then sit just ahead of the
+partition's registers,
 which helps both the setup paths from the top into the partitions and the
 hold paths from the partitions into the top, the two kinds that run top-s1
 missed. Balance buffers (BUFx4, about 20 ps each at SS) go between a
@@ -276,6 +287,25 @@ The partitions' run and reset pins are driven by four registers for each
 partition, placed in the strip along its pin edge (section 5), because the
 partition's clock gates take them at the pins, about 240 ps before the
 registers behind the gates.
+
+The trees are balanced on estimates, and in run whole-1 the routed clk_smp
+register tree came out 52 ps later than the global-route balance had it,
+while the partitions' clk_smp pins came out 32 ps earlier. The top's
+clk_smp registers were then the latest of that clock, 519 ps at SS against
+the partitions' earliest at 417 ps (102.2 ps of skew across the
+hierarchy), and the antenna input registers stood some 95 ps after the
+clock's mean arrival in flat timing. The clk_smp tree is therefore led by
+40 ps more. clk_half keeps its lead: its earliest and latest sinks were
+both the top's (an SRAM clock pin and a register), so moving its tree
+changes none of its skew. clk_fast keeps it too, since its earliest sinks
+were the top's.
+
+A register far from the tree buffer that drives it gets a chain of BUFx4
+buffers of its own along the wire, one for each 30 um of wire beyond the
+first (``cts_leaf_reach``). The builder drives the nine sinks of the
+clk_fast_gated tree from two buffers on the spine, and in run whole-1 the
+four ``rst_fast_n`` copies beside the partition pins, 45 to 90 um away,
+had 127 ps of clock slew at TT against 60 ps.
 
 The placement estimate read the register trees of run top-r1 40 to 60 ps
 earlier than extraction did, while the global routes came within 15 ps of

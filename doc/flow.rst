@@ -164,8 +164,14 @@ routed         extract.tcl                 SS, FF      extraction of the routed 
                                                        ``routed.spef``
 eco_hold       eco.tcl                     FF          hold repair (8 ps margin), then incremental
                                                        detailed routing
+eco_shift      eco.tcl                     SS, FF      shift-mode hold repair (8 ps margin), then
+                                                       incremental detailed routing
 eco            eco.tcl                     SS          slew, capacitance and setup repair (5 ps
                                                        margin), then incremental detailed routing
+eco_routed     extract.tcl                 SS, FF      extraction of the ``eco`` database into
+                                                       ``eco.spef``
+eco_electrical eco.tcl                     SS          slew, capacitance and setup repair again, on
+                                                       ``eco.spef``, then incremental detailed routing
 final          final.tcl                   SS, FF      fill, final database, DEF and netlist, then
                                                        extraction into ``final.spef``
 gds            stream_gds.py               none        KLayout stream with the partition's GDS, the
@@ -176,12 +182,31 @@ views          views.mk                    SS, TT, FF  hand-off views, one Liber
 Balance and setup repair see SS alone and hold repair FF alone, because
 with both corners loaded the timer mixes their latencies on the generated
 clocks. Shift mode has one clock and no generated ones, so its hold is
-repaired at both corners. The two ECO passes run on the routed database,
+repaired at both corners. The four ECO passes run on the routed database,
 each in a session of its own, and read ``routed.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for
 at most 15 rounds. The passes also take up the violations that the first
-detailed routing left.
+detailed routing left. The last pass repeats the electrical and setup
+repair on an extraction of the third pass's routes: the third pass
+estimates the nets that it changes, and in run whole-1, which had no
+fourth pass, it left 127 slew and 14 capacitance misses, each on a net
+that it had buffered beside a weak driver whose routed wire to the
+partition pins carried up to 117 fF.
+
+The hold passes (``hold``, ``hold_shift``, ``eco_hold``, ``eco_shift``)
+repair the inputs that are timed from a mean clock arrival, the antenna
+stream in functional mode and every timed input in shift mode, with 40 ps
+more hold than the SDC asks (``flow_port_hold_margin``). The SDC takes the
+register nearest the mean arrival as its reference, and that register and
+its arrival differ between the flow's estimate, sign-off's extraction and
+flat timing across the hierarchy, while the capture registers stand up to
+the tree's spread away from it. In run whole-1, repaired without that
+margin, the antenna inputs missed hold by 6.9 ps at FF at sign-off and by
+44.3 ps at SS in flat timing, and ``scan_in[17]`` missed shift hold by
+60.6 ps at SS. The SDC reads the margin from ``::flow_port_hold_margin``,
+which only these stages set, so sign-off, the flat check and the views
+read it as 0.
 
 The top repairs hold with buffers alone, while the partition's repair also
 takes the kit's delay cells (section 3.3). At the top the repair with
