@@ -169,9 +169,12 @@ the sample bus to the partitions, wire buffers) against that edge, one
 track beside an SRAM pin: six spacing and end-of-line violations at
 x = 108.849 um that 15 more rounds did not move. The floorplan therefore
 also puts a strip of M4 blockage 0.216 um wide along each pin edge, open
-at each connected pin by the pin's height and one M4 spacing (0.024 um)
-either side, so that a pin's own wire comes in on its track and other
-nets' wires stay off the edge.
+at each connected pin by the pin's height and 0.072 um either side, so
+that a pin's own wire comes in on its track and other nets' wires stay off
+the edge. The blockage counts as wide metal, which the kit spaces 0.072 um
+from any wire: with gaps of one minimum spacing (0.024 um) a test route of
+the top stood at 3,277 M4 spacing violations after six rounds, and with
+0.072 um at 24 after eight, against 172 after eight in run whole-1.
 
 4 Pins
 ======

@@ -261,8 +261,8 @@ foreach inst $srams {
 # SRAM pin: six spacing and end-of-line violations at x = 108.849 um that
 # 15 rounds did not move. A strip of M4 blockage along each pin edge keeps
 # the wires of other nets off the edge, with a gap at each connected pin,
-# as wide as the pin and one M4 spacing either side, through which the
-# pin's own wire comes in on its track.
+# as wide as the pin and the wide-metal spacing either side, through which
+# the pin's own wire comes in on its track.
 set gap [expr {round($floorplan_pin_edge_gap * $dbu)}]
 set strip [expr {round($floorplan_pin_edge_strip * $dbu)}]
 set layer [$tech findLayer $floorplan_pin_access_layer]

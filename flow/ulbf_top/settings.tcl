@@ -34,9 +34,12 @@ set floorplan_halo_x          0.540
 set floorplan_halo_y          0.540
 set floorplan_pin_edge_strip  0.216
 # M4 blockage along the pin edges, open at each connected pin by the
-# pin's height and one M4 spacing either side (um)
+# pin's height and this much either side (um). The blockage counts as wide
+# metal, which the kit spaces 0.072 um from any wire: with 0.024 um (one
+# minimum spacing) a test route of the top stood at 3,277 M4 spacing
+# violations after six rounds, and with 0.072 um at 24 after eight.
 set floorplan_pin_access_layer M4
-set floorplan_pin_edge_gap   0.024
+set floorplan_pin_edge_gap   0.072
 set floorplan_pin_edge_layers {M2}
 
 # ----------------------------------------------------------------------------
