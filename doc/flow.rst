@@ -156,7 +156,7 @@ global_route   global_route.tcl            SS          global routing, register 
                                                        electrical repair and setup repair (15 ps margin)
 hold           hold.tcl                    FF          functional hold repair with buffers alone
                                                        (25 ps margin)
-hold_shift     hold_shift.tcl              SS, FF      shift-mode hold repair with the shift
+hold_shift     hold_shift.tcl              SS          shift-mode hold repair with the shift
                                                        constraints (15 ps margin)
 detail_route   detail_route.tcl            SS          electrical repair after hold, then detailed
                                                        routing (40 rounds); violations left go on
@@ -164,8 +164,9 @@ routed         extract.tcl                 SS, FF      extraction of the routed 
                                                        ``routed.spef``
 eco_hold       eco.tcl                     FF          hold repair (8 ps margin), then incremental
                                                        detailed routing
-eco_shift      eco.tcl                     SS, FF      shift-mode hold repair (8 ps margin), then
+eco_shift_ss   eco.tcl                     SS          shift-mode hold repair (8 ps margin), then
                                                        incremental detailed routing
+eco_shift      eco.tcl                     FF          the same at FF
 eco            eco.tcl                     SS          slew, capacitance and setup repair (5 ps
                                                        margin), then incremental detailed routing
 eco_routed     extract.tcl                 SS, FF      extraction of the ``eco`` database into
@@ -181,8 +182,20 @@ views          views.mk                    SS, TT, FF  hand-off views, one Liber
 
 Balance and setup repair see SS alone and hold repair FF alone, because
 with both corners loaded the timer mixes their latencies on the generated
-clocks. Shift mode has one clock and no generated ones, so its hold is
-repaired at both corners. The four ECO passes run on the routed database,
+clocks. In shift mode every clock gate is held open, and OpenSTA passes no
+edge through an ICG whose enable is held at 1, so the flow gives each gate
+a clock of its own at its output, with the way from the pin to the gate as
+source latency (``top_clock_open_gates``, ``top_flow_clock_latency``), as
+it does for the always-open clk_fast gate in functional mode. The timer
+mixes those latencies between corners too, so shift hold is repaired one
+corner a session as well. Up to run whole-1 the shift repairs had no such
+clocks: every register behind a gate was unclocked in them, the repair
+before routing found one endpoint, and sign-off read shift hold at
+-60.6 ps at SS from ``scan_in[17]``. On the routed database of that run
+the shift pass at SS now reads that path at -95.8 ps (its reference
+register, the mean over the registers that scan_clk reaches in the flow,
+is the mean over the ungated ones, some 35 ps earlier than sign-off's),
+and 28 buffers repair it. The five ECO passes run on the routed database,
 each in a session of its own, and read ``routed.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for

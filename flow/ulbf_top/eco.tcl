@@ -4,9 +4,10 @@
 
 source flow/ulbf_top/setup.tcl
 
-# One pass a session: functional hold at FF, shift hold at SS and FF, then
-# slew, capacitance and setup at SS, since the timer mixes the generated
-# clocks' latencies with both loaded. Shift mode has no generated clock.
+# One pass a session and one corner a pass: functional hold at FF, shift
+# hold at SS and then at FF, then slew, capacitance and setup at SS, since
+# the timer mixes the generated clocks' latencies with two corners loaded,
+# and in shift mode the flow's clocks at the gates held open.
 # The last pass repeats the electrical and setup repair on an extraction of
 # the database that the third pass routed: the third pass estimates the nets
 # that it changes, and in run whole-1 the estimate left 127 slew and 14
@@ -22,10 +23,16 @@ switch $pass {
     set output eco_hold
     set corners $hold_corners
   }
-  shift {
+  shift_ss {
     set input  $build/eco_hold.odb
+    set output eco_shift_ss
+    set corners [lindex $eco_shift_corners 0]
+    set mode shift
+  }
+  shift_ff {
+    set input  $build/eco_shift_ss.odb
     set output eco_shift
-    set corners $shift_hold_corners
+    set corners [lindex $eco_shift_corners 1]
     set mode shift
   }
   setup {
@@ -47,7 +54,7 @@ switch $pass {
 set ::clock_tree_built 1
 # Inputs timed from a mean clock arrival are repaired with a margin in the
 # hold passes (settings.tcl).
-if {$pass in {hold shift}} {
+if {$pass in {hold shift_ss shift_ff}} {
   set ::flow_port_hold_margin $flow_port_hold_margin
 }
 if {$mode eq "func"} {
@@ -57,6 +64,7 @@ if {$mode eq "func"} {
   top_read_liberty $corners
   set_dont_use [join $kit_dont_use]
   flow_read_sdc $sdc_shift
+  top_clock_open_gates
   flow_set_rc
 }
 
@@ -70,14 +78,12 @@ if {$mode eq "func"} {
 # rerouted no longer match their global routes, and the estimate from them
 # stopped the electrical repair (RSZ-0074 in run whole-1), so the second
 # pass estimates from placement.
-set estimate [expr {$pass in {hold shift} ? "-global_routing" : "-placement"}]
+set estimate [expr {$pass in {hold shift_ss shift_ff} ? "-global_routing" : "-placement"}]
 estimate_parasitics $estimate
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
-if {$mode eq "func"} {
-  top_flow_clock_latency $corners
-}
+top_flow_clock_latency $corners
 flow_report_timing $build/reports/${output}_before.txt $corners
 
 # ----------------------------------------------------------------------------
@@ -96,7 +102,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-if {$pass in {hold shift}} {
+if {$pass in {hold shift_ss shift_ff}} {
   repair_timing -hold \
     -hold_margin $eco_hold_margin \
     -max_buffer_percent 10 \
@@ -155,9 +161,7 @@ detailed_route \
   -verbose 1
 
 estimate_parasitics $estimate
-if {$mode eq "func"} {
-  top_flow_clock_latency $corners
-}
+top_flow_clock_latency $corners
 flow_report_timing $build/reports/${output}_after.txt $corners
 
 set violations 0

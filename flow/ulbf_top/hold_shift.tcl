@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 # Inputs timed from a mean clock arrival are repaired with a margin (settings.tcl).
 set ::flow_port_hold_margin $flow_port_hold_margin
 flow_read_sdc $sdc_shift
+top_clock_open_gates
 flow_set_rc
 
 # ----------------------------------------------------------------------------
@@ -22,6 +23,7 @@ flow_set_rc
 # Releasing scan_en in the functional repair instead took the buffers past
 # their limit (RSZ-0060).
 estimate_parasitics -global_routing
+top_flow_clock_latency $shift_hold_corners
 # The changes are routed with the capacity that global routing held back.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -40,6 +42,7 @@ global_route -end_incremental \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+top_flow_clock_latency $shift_hold_corners
 flow_report_timing $build/reports/hold_shift_timing.txt $shift_hold_corners
 flow_report_cells $build/reports/hold_shift_cells.txt
 

@@ -12,6 +12,13 @@ set sdc_shift              constraints/ulbf_top.shift.sdc
 
 # Setup and hold uncertainty of the flow's own clocks behind open gates, by
 # the clock at the pins
+# Delay of a clock gate from CLK to GCLK (ps) by corner, for the flow's
+# clocks at gates held open where no gate has an SDC clock to measure it
+# from (shift mode): an ICGx2 driving its two root buffers, as sign-off
+# read it in run whole-1 (18.1 ps at SS in shift mode, 10.3 ps at FF in
+# functional mode)
+set flow_open_gate_delay {SS 18.1 TT 13.0 FF 10.3}
+
 set flow_clock_uncertainty {
   clk_fast  {24 10}
   scan_clk  {100 10}
@@ -217,10 +224,17 @@ set repair_hold_margin     25
 # sign-off and the views read the SDC with none.
 set flow_port_hold_margin  40
 
-# Shift mode has one clock and no generated ones, so its hold is repaired
-# with both corners loaded. Run top-s2 missed shift hold at the scan inputs
-# by 39.7 ps at SS and 28.9 ps at FF.
-set shift_hold_corners     {SS FF}
+# Shift hold is repaired one corner a session, like functional hold. In
+# shift mode every clock gate is held open, so the flow gives each gate a
+# clock of its own (top_clock_open_gates), whose latency the timer mixes
+# between corners as it does for the SDC's generated clocks. Runs up to
+# whole-1 repaired shift mode without those clocks, so every register
+# behind a gate was unclocked in the repair and only sign-off saw its
+# hold: run whole-1 missed shift hold by 60.6 ps at SS at scan_in[17].
+# The stage before detailed routing repairs at SS, where that miss was;
+# the ECO passes repair at SS and then at FF.
+set shift_hold_corners     {SS}
+set eco_shift_corners      {SS FF}
 set repair_shift_hold_margin 15
 
 # Repair on global routes: setup margin for the rest of the way to

@@ -119,7 +119,9 @@ proc top_flow_clock_latency {corners} {
       set reference [string range $source 0 end-5]
     }
   }
-  if {$reference eq ""} {
+  # In shift mode every gate is held open and none has an SDC clock; the
+  # gate delay is then the kit's, as settings.tcl gives it by corner.
+  if {$reference eq "" && [llength $::top_flow_clocks] == 0} {
     error "no clock gate with an SDC clock to take the gate delay from"
   }
   foreach name $::top_flow_clocks {
@@ -128,8 +130,12 @@ proc top_flow_clock_latency {corners} {
     set_clock_latency -source 0 $clock
     set latency {}
     foreach corner [list [lindex $corners 0] [lindex $corners end]] {
-      set delay [expr {[top_rise_arrival [sta::find_pin $reference/GCLK] $corner]
-                       - [top_rise_arrival [sta::find_pin $reference/CLK] $corner]}]
+      if {$reference ne ""} {
+        set delay [expr {[top_rise_arrival [sta::find_pin $reference/GCLK] $corner]
+                         - [top_rise_arrival [sta::find_pin $reference/CLK] $corner]}]
+      } else {
+        set delay [dict get $::flow_open_gate_delay $corner]
+      }
       lappend latency [expr {[top_rise_arrival [sta::find_pin $gate/CLK] $corner] + $delay}]
     }
     set_clock_latency -source -late  [lindex $latency 0] $clock

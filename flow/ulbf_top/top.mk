@@ -155,12 +155,19 @@ $(TOP_BUILD)/stamps/eco_hold.sha: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/rou
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/stamps/eco_hold.sha
 	@$(TOP_RUN) eco_hold env $(TOP_ENV) ECO_PASS=hold $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
-$(TOP_BUILD)/stamps/eco_shift.sha: $(TOP_BUILD)/eco_hold.odb FORCE
+$(TOP_BUILD)/stamps/eco_shift_ss.sha: $(TOP_BUILD)/eco_hold.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/eco_hold.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=shift" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	  $(TOP_COMMON) -- "pass=shift_ss" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_shift_ss.odb: $(TOP_BUILD)/stamps/eco_shift_ss.sha
+	@$(TOP_RUN) eco_shift_ss env $(TOP_ENV) ECO_PASS=shift_ss $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(TOP_BUILD)/stamps/eco_shift.sha: $(TOP_BUILD)/eco_shift_ss.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_shift_ss.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=shift_ff" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_shift.odb: $(TOP_BUILD)/stamps/eco_shift.sha
-	@$(TOP_RUN) eco_shift env $(TOP_ENV) ECO_PASS=shift $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+	@$(TOP_RUN) eco_shift env $(TOP_ENV) ECO_PASS=shift_ff $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
 $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/eco_shift.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/eco_shift.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
