@@ -155,10 +155,65 @@ puts "ECO pass $pass: $changed cells added or changed"
 # Routing
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -droute_end_iter $eco_route_end_iteration \
-  -output_drc $build/reports/${output}_drc.rpt \
-  -verbose 1
+# The incremental router can stop with DRT-1231, a pin without an access
+# point, on an instance that the pass left alone (u_collector.tdata_reg[26]
+# at SI in the hold pass of run whole-2, in its third round). The wires of
+# every net on that instance are then taken out too and the router runs
+# again, at most eco_route_retries times. The pin is read from the stage's
+# own log, since the error itself carries only its number, and each error
+# line so recovered is repeated after "RECOVERED:" once the router has
+# finished, so that the stage runner does not count it as a failure.
+proc eco_failed_pin {log_file} {
+  set channel [open $log_file]
+  set pin ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
+      set pin [list $found $line]
+    }
+  }
+  close $channel
+  return $pin
+}
+
+# Router runs after such a stop (kept here rather than in settings.tcl,
+# which every stage of the top depends on)
+set eco_route_retries 4
+set log_file $build/logs/$output.log
+set recovered {}
+for {set attempt 0} {1} {incr attempt} {
+  set status [catch {
+    detailed_route \
+      -droute_end_iter $eco_route_end_iteration \
+      -output_drc $build/reports/${output}_drc.rpt \
+      -verbose 1
+  } message]
+  if {!$status} {
+    break
+  }
+  set failed [eco_failed_pin $log_file]
+  if {$failed eq "" || $attempt >= $eco_route_retries
+      || [lindex $failed 1] in $recovered} {
+    error $message
+  }
+  lassign $failed pin line
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$message: no instance for $pin"
+  }
+  set nets 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  puts "router stopped at $pin without an access point: wires of $nets nets of [$inst getName] taken out, routing again"
+  lappend recovered $line
+}
+foreach line $recovered {
+  puts "RECOVERED: $line"
+}
 
 estimate_parasitics $estimate
 top_flow_clock_latency $corners
