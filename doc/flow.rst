@@ -200,7 +200,14 @@ each in a session of its own, and read ``routed.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for
 at most 15 rounds. The passes also take up the violations that the first
-detailed routing left. The last pass repeats the electrical and setup
+detailed routing left. The incremental router can stop with DRT-1231, a
+pin without an access point, on an instance that the pass left alone (the
+hold pass of run whole-2, in its third round, at
+``u_collector.tdata_reg[26]_reg/SI``). The pass then takes the wires of
+every net on that instance out too and routes again, at most four times,
+and repeats each error line so recovered after ``RECOVERED:``, which the
+stage runner (``scripts/run_stage``) then does not count; any other error
+line still fails the stage. The last pass repeats the electrical and setup
 repair on an extraction of the third pass's routes: the third pass
 estimates the nets that it changes, and in run whole-1, which had no
 fourth pass, it left 127 slew and 14 capacitance misses, each on a net
