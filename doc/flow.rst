@@ -214,8 +214,7 @@ fourth pass, it left 127 slew and 14 capacitance misses, each on a net
 that it had buffered beside a weak driver whose routed wire to the
 partition pins carried up to 117 fF.
 
-The hold passes (``hold``, ``hold_shift``, ``eco_hold``, ``eco_shift``)
-repair the inputs that are timed from a mean clock arrival, the antenna
+The hold stages ``hold``, ``hold_shift`` and ``eco_hold`` repair the inputs that are timed from a mean clock arrival, the antenna
 stream in functional mode and every timed input in shift mode, with 40 ps
 more hold than the SDC asks (``flow_port_hold_margin``). The SDC takes the
 register nearest the mean arrival as its reference, and that register and
@@ -226,7 +225,13 @@ margin, the antenna inputs missed hold by 6.9 ps at FF at sign-off and by
 44.3 ps at SS in flat timing, and ``scan_in[17]`` missed shift hold by
 60.6 ps at SS. The SDC reads the margin from ``::flow_port_hold_margin``,
 which only these stages set, so sign-off, the flat check and the views
-read it as 0.
+read it as 0. The two shift passes on the routed database take no such
+margin: in shift mode the flow's reference is the mean over the registers
+ahead of the gates (the others are clocked by the flow's own clocks), some
+35 ps (SS) earlier than sign-off's, which is margin enough. With the
+40 ps as well, the FF shift pass of run whole-2 found 391 input endpoints
+and inserted 633 buffers, and its routing stood at 2,357 violations after
+six rounds; that run was stopped there and resumed with this change.
 
 The top repairs hold with buffers alone, while the partition's repair also
 takes the kit's delay cells (section 3.3). At the top the repair with

@@ -53,8 +53,15 @@ switch $pass {
 
 set ::clock_tree_built 1
 # Inputs timed from a mean clock arrival are repaired with a margin in the
-# hold passes (settings.tcl).
-if {$pass in {hold shift_ss shift_ff}} {
+# functional hold pass (settings.tcl). The shift passes take none: in shift
+# mode the registers behind the gates are clocked by the flow's own clocks,
+# so the SDC's mean scan_clk arrival, read in the flow, is the mean over the
+# registers ahead of the gates, which stood 35 ps (SS) earlier than
+# sign-off's reference on the routed top of run whole-1 and is margin
+# enough. With the 40 ps added as well, the FF shift pass of run whole-2
+# found 391 input endpoints and inserted 633 buffers, and its routing stood
+# at 2,357 violations after six rounds.
+if {$pass eq "hold"} {
   set ::flow_port_hold_margin $flow_port_hold_margin
 }
 if {$mode eq "func"} {
