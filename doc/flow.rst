@@ -224,14 +224,18 @@ the tree's spread away from it. In run whole-1, repaired without that
 margin, the antenna inputs missed hold by 6.9 ps at FF at sign-off and by
 44.3 ps at SS in flat timing, and ``scan_in[17]`` missed shift hold by
 60.6 ps at SS. The SDC reads the margin from ``::flow_port_hold_margin``,
-which only these stages set, so sign-off, the flat check and the views
-read it as 0. The two shift passes on the routed database take no such
+which settings.tcl defines for every session of the flow; the stages that
+repair no hold never read the SDC's minimum input delays, and the ECO
+passes other than ``eco_hold``, the final stage and the views take the
+variable out before they read the SDC, so sign-off, the flat check, the
+final reports and the views read it as 0. The two shift passes on the routed database take no such
 margin: in shift mode the flow's reference is the mean over the registers
 ahead of the gates (the others are clocked by the flow's own clocks), some
 35 ps (SS) earlier than sign-off's, which is margin enough. With the
 40 ps as well, the FF shift pass of run whole-2 found 391 input endpoints
 and inserted 633 buffers, and its routing stood at 2,357 violations after
-six rounds; that run was stopped there and resumed with this change.
+six rounds (the variable was still in force in the shift passes); that
+run was stopped there and resumed with this change.
 
 The top repairs hold with buffers alone, while the partition's repair also
 takes the kit's delay cells (section 3.3). At the top the repair with

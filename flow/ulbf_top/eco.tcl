@@ -60,9 +60,12 @@ set ::clock_tree_built 1
 # sign-off's reference on the routed top of run whole-1 and is margin
 # enough. With the 40 ps added as well, the FF shift pass of run whole-2
 # found 391 input endpoints and inserted 633 buffers, and its routing stood
-# at 2,357 violations after six rounds.
-if {$pass eq "hold"} {
-  set ::flow_port_hold_margin $flow_port_hold_margin
+# at 2,357 violations after six rounds. settings.tcl defines the margin
+# at the global level, where the SDC looks for it, so the other passes take
+# it out before they read the SDC (in the run just named it was still in
+# force in the shift passes, which is how they came to take it).
+if {$pass ne "hold"} {
+  unset -nocomplain ::flow_port_hold_margin
 }
 if {$mode eq "func"} {
   top_open $input $corners

@@ -4,6 +4,11 @@
 
 source flow/ulbf_top/setup.tcl
 
+# The hold repairs' margin at the inputs timed from a mean clock arrival is
+# defined globally by settings.tcl, where the SDC looks for it; this stage
+# reads the SDC as sign-off does, without it.
+unset -nocomplain ::flow_port_hold_margin
+
 set ::clock_tree_built 1
 top_open $build/eco_electrical.odb $timing_corners
 
