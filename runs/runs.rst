@@ -33,6 +33,7 @@ top-r4    see note  detail route  see record   see record   see record  n/a     
 top-r5    see note  detail route  see record   see record   see record  n/a       n/a      0           9,857 (2)     n/a
 top-r6    see note  detail route  see record   see record   see record  n/a       n/a      0           20,186 (1)    n/a
 whole-1   2b7fcf4   sign-off      +116.4       see record   see record  0.0       -6.9     0           6 + 0         1,636
+whole-2   fc2130b   sign-off      +36.7        see record   see record  0.0       +3.6     0           3 + 0         1,748
 ========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -42,6 +43,10 @@ detailed routing gives the router's violations after the round in
 parentheses. Run whole-1 is the clean-checkout run of record whole-1, whose
 partition is run beam-r5 rebuilt from commit bf81286 (same figures), and
 its WNS is sign-off's worst setup of all paths and its hold sign-off's functional hold at FF.
+Run whole-2 is the clean-checkout run of record whole-2: its partition and
+its top up to the routed extraction come from commit 9f99ab0, its ECO
+passes and what follows from commit fc2130b; its columns are read as those
+of whole-1.
 Overflow is the global router's total at the end of global routing, (p)
 after placement with the router stopped early (top-p1) and (a) for the
 first global route of beam-r2, whose incremental route after repair then

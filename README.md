@@ -10,97 +10,106 @@ clk_fast (1,228.8 MHz) and the weight interpolator and AGC on clk_half
 the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 (307.2 MHz).
 
-![Routed top of run whole-1: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
+![Routed top of run whole-2: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-whole flow was run from a clean checkout (run whole-1): both levels to GDS
-and hand-off views, sign-off at both levels and the project's own checks.
-The top was rebuilt five times in that folder as the run called for fixes,
-the last time from commit 2b7fcf4, and the steps after the views were run
-by hand with the commands that `make signoff` gives (record whole-1). The
-partition gives **SIGNOFF PASS** (27 checks) and passes all its own checks.
-The top gives **SIGNOFF OPEN**: 25 checks pass, among them setup in both
-modes at every corner (+116.4 ps), crossings, equivalence, LVS, DRC, IR
-drop and the benches on the netlists, and clocks, electrical, routing and
-slack stand open in `signoff/pending`. Flat timing across the hierarchy
-now meets every crossing between the clocks. The RTL has changed since the
-freeze at commit e889cd3 for the review findings and for the timing of the
-AXI4-Lite outputs and the partition resets, each change naming its
-reason. The figures below are those of run whole-1 unless a row names
-another run; runs/ holds the records.
+figures below come from run whole-2 (record runs/whole-2.rst), a
+`make signoff` from a clean checkout with `build/` linked to an empty
+folder. It built the partition and the top up to the extraction of its
+routed database from commit 9f99ab0; it stopped twice in the top's ECO
+passes on the routed database and was resumed in the same folder, so that
+the ECO passes and everything after them come from commit fc2130b
+(the record lists both stops and their fixes). It is therefore not one
+uninterrupted run.
+
+- The partition gives **SIGNOFF PASS** (27 checks) and passes all its own
+  checks.
+- The top gives **SIGNOFF OPEN**: 26 checks pass, among them slack (setup
+  +36.7 ps, hold +3.6 ps, both modes, every corner), clocks, crossings,
+  equivalence, DRC, IR drop and the benches on the final netlists; open
+  are routing (2 M4 shorts and 1 M4 spacing violation at the east SRAM
+  column's pin edge), LVS (the same shorts) and electrical (5 slew pins).
+- The project's own checks: four-state reset, gating, scan shift at the partition and through the whole top (490,629 bits), clock insertion and skew at the partition, layout figures and SLVT share at both levels, and the partition's flat timing pass; `check-clock-top` fails at SS (skew 101.1 ps in clk_fast, 104.6 ps in clk_half, 108.9 ps at clk_fast/clk_half crossing flops, against 100 ps) and `check-flat` fails by 1.3 ps of hold at FF from the partition outputs into the top's output collector.
+
+Run whole-1 (the run before) had 6 items open at the top; whole-2 closes
+its hold misses in both modes, its clock slew and its clk_smp skew, and
+takes its 127 slew and 14 capacitance misses to 5 slew misses. The RTL has changed since the freeze at commit
+e889cd3 only for review findings and the timing of the AXI4-Lite outputs
+and partition resets, each change naming its reason.
 
 ## Targets and results
 
-The targets are the specification's.
+The targets are the specification's. Figures are those of run whole-2
+unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run | top bench, CI on commit 6a73604 |
-| Uplink throughput | 100% | 100% | top bench, `case=workload` |
-| Divider phase and latency over 20 release offsets | one value each | one value each | top bench, `test=divider` |
-| Setup at SS, partition, both modes | no violation | +14.8 ps, extracted | whole-1 partition sign-off |
-| Hold at SS and FF, partition, both modes | no violation | +9.3 ps, extracted | whole-1 partition sign-off |
-| Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst hold +12.7 ps | `check-flat-beam`, whole-1 |
-| Setup at SS, top, both modes | no violation | +116.4 ps | whole-1 |
-| Hold at SS and FF, top, func | no violation | -6.9 ps at FF on 7 antenna inputs | whole-1 |
-| Hold, top, shift | no violation | -60.6 ps (scan_in[17] to the first flop) | whole-1 |
-| Flat timing across the hierarchy | every crossing timed and met | every pair timed; every crossing met at SS and FF; clk_smp to itself misses hold by 44.3 ps on the antenna inputs | `check-flat`, whole-1 |
-| Routing, top | no violation | 6 M4 spacing violations at the east SRAM column edge | whole-1 |
-| DRC, top | no class beyond a stock block's | none | whole-1 |
-| Static IR drop | 2.5% top, 0.5% partition | 1.17% top, 0.30% partition | whole-1 |
-| Slew at SS, top | 0.32 ns | 127 pins over, worst 0.714 ns; clock slew 127 ps at 9 drive registers (TT, 60 ps) | whole-1 |
-| Partition insertion (its share of 595 / 714 ps) | 250 ps | 185.8 to 190.3 ps at SS | `check-clock-beam`, whole-1 |
-| Skew within a clock and at crossings, partition | 50 ps share, 100 ps | 17.7 ps and 18.6 ps | `check-clock-beam`, whole-1 |
-| Insertion across the hierarchy | 595 / 714 ps | 468 ps (clk_fast), 524 ps (divided) at SS | `check-clock-top`, whole-1 |
-| Skew within a clock, across the hierarchy | 100 ps | 99.7 ps (clk_half), 102.2 ps (clk_smp) at SS | `check-clock-top`, whole-1 |
-| Skew at crossings, across the hierarchy | 100 ps | 86.8 ps at SS, 78.0 ps at FF | `check-clock-top`, whole-1 |
-| Scan shift through every chain | no wrong bit | partition 105,124 bits, whole top with its 20 chains 490,629 bits, none wrong | `check-scan-beam`, `check-scan-top`, whole-1 |
-| Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, commit 6a73604 |
-| Gated partition clocks | none in downlink, each on a clk_fast edge | as required | `check-gating`, commit 6a73604 |
-| Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-1 |
-| Top size, own cells | about 14,000 cells | 7,372 synthesized | whole-1 |
-| Partition starting utilization | 62% | 61.94% | `check-layout-beam`, whole-1 |
-| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, whole-1 |
-| SLVT share | at most 32% | 0.23% (partition), 0.22% of all cells (whole-1) | `check-layout-*`, whole-1 |
-| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-1 |
-| Power, workload run | | 19.84 mW a partition, 56.5 mW the top with its macros counted | whole-1 |
-| Coverage, lines and branches | 90% | passed at both levels | CI on commit 6a73604 |
-| Mutants | every survivor tested or argued | passed at both levels; survivors in doc/verification.rst, section 5 | CI on commit 6a73604 |
+| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run, on RTL and on both levels' final netlists | sign-off bench and gatesim, whole-2 |
+| Uplink throughput | 100% | 100% | sign-off bench, `case=workload` |
+| Divider phase and latency over 20 release offsets | one value each | one value each, on RTL and on the final netlists (`test=divider`) | sign-off bench and gatesim, whole-2 |
+| Setup at SS, partition, both modes | no violation | +14.8 ps, extracted | whole-2 |
+| Hold at SS and FF, partition, both modes | no violation | +9.3 ps, extracted | whole-2 |
+| Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst hold +12.5 ps | `check-flat-beam`, whole-2 |
+| Setup at SS, top, both modes | no violation | +36.7 ps | whole-2 |
+| Hold at SS and FF, top, both modes | no violation | +3.6 ps (FF), +33.5 ps (SS) | whole-2 |
+| Flat timing across the hierarchy | every crossing timed and met | every pair timed; every pair met at SS and FF except clk_smp to itself at FF, -1.3 ps of hold from the partition outputs into the output collector | `check-flat`, whole-2 |
+| Routing, top | no violation | 2 M4 shorts and 1 M4 spacing violation at the east SRAM column's pin edge | whole-2 |
+| LVS, top | clean | the same two shorts | whole-2 |
+| DRC, top | no class beyond a stock block's | none | whole-2 |
+| Static IR drop | 2.5% top, 0.5% partition | 1.87% top, 0.30% partition | whole-2 |
+| Slew at SS, top | 0.32 ns | 5 pins over, worst 0.853 ns; clock slew met (28.9 ps) | whole-2 |
+| Capacitance, top | Liberty limits | none over | whole-2 |
+| Partition insertion (its share of 595 / 714 ps) | 250 ps | 175.6 to 190.3 ps at SS | `check-clock-beam`, whole-2 |
+| Skew within a clock and at crossings, partition | 50 ps share, 100 ps | 17.7 ps and 18.6 ps | `check-clock-beam`, whole-2 |
+| Insertion across the hierarchy | 595 / 714 ps | 482.6 ps (clk_fast), 515.0 ps (divided) at SS | `check-clock-top`, whole-2 |
+| Skew within a clock, across the hierarchy | 100 ps | 101.1 ps (clk_fast), 104.6 ps (clk_half), 47.4 ps (clk_smp) at SS; all within 100 ps at FF | `check-clock-top`, whole-2 |
+| Skew at crossings, across the hierarchy | 100 ps | 108.9 ps (clk_fast/clk_half) at SS, 97.6 ps at FF | `check-clock-top`, whole-2 |
+| Scan shift through every chain | no wrong bit | partition 105,124 bits, whole top with its 20 chains 490,629 bits, none wrong | `check-scan-beam`, `check-scan-top`, whole-2 |
+| Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, whole-2 |
+| Gated partition clocks | none in downlink, each on a clk_fast edge | as required (2,701 clk_fast edges, no gated edge in downlink) | `check-gating`, whole-2 |
+| Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-2 |
+| Top size, own cells | about 14,000 cells | 7,372 synthesized, 13,837 placed | whole-2 |
+| Partition starting utilization | 62% | 61.94% | `check-layout-beam`, whole-2 |
+| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, whole-2 |
+| SLVT share | at most 32% | 0.23% (partition), 0.22% of all cells (388 of 173,773) | `check-layout-*`, whole-2 |
+| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-2 |
+| Power, workload run | | 19.84 mW a partition, 136.0 mW the top with its partitions and macros counted | whole-2 |
+| Coverage, lines and branches | 90% | passed at both levels | whole-2 |
+| Mutants | every survivor tested or argued | passed at both levels; survivors in doc/verification.rst, section 5 | whole-2 |
 
 ## Status
 
 Closed:
-- the specification, the interface contract, the integration notes and
-  the review records, with every finding of the specification review
-  fixed or given its reason (finding 19 confirmed by run `ramp_stop`, the
-  specification corrected to the RTL's timing);
-- the reference model and its cases, both testbenches with the new runs
-  `ramp_stop`, `run_timeout`, `axil_pipeline` and `beam_single_reset`, and
-  lock, design, bench, coverage and mutants at both levels in CI;
-- the partition with the top's clock arrival budget (specification,
-  section 5.5): SIGNOFF PASS in run whole-1, and every own check of the
-  partition passing;
-- the top to GDS and hand-off views from a clean checkout, with setup met
-  in both modes at every corner, every crossing met in flat timing across
-  the hierarchy, and equivalence, LVS, DRC, IR drop, crossings and the
-  benches on the netlists passing in sign-off;
-- the diagnosis of the flat timing (record top-d1) and of the slow
-  detailed routing (record whole-1); the top's timing views with an arc
-  against clk_fast at every functional port.
+- the specification, the interface contract, the integration notes, the
+  crossing report and the review records, with every finding of the
+  specification review fixed or given its reason;
+- the reference model and its cases, both testbenches, and lock, design,
+  bench, coverage and mutants at both levels in CI;
+- the partition with the top's clock arrival budget: SIGNOFF PASS and
+  every own check of the partition passing (whole-2);
+- the top to GDS and hand-off views from a clean checkout (whole-2, with
+  the two resumptions named above): slack in both modes at every corner,
+  clocks (clock slew included), crossings, equivalence, DRC, IR drop and
+  the benches on the final netlists pass in sign-off;
+- the divider-reset simulation (20 release offsets, one latency and one
+  divider phase) and the latency bound (8 clk_smp cycles in every run) on
+  RTL and on the final netlists of both levels, in sign-off's bench and
+  gatesim of whole-2.
 
-Open, each listed in `signoff/pending` with its figure:
-- top hold: -6.9 ps at FF on seven antenna inputs, and -60.6 ps in shift
-  mode from `scan_in[17]` to the first flop of its chain;
-- top electrical: 127 slew and 14 capacitance misses at SS, left after the
-  ECO pass;
-- top clocks: 127 ps of clock slew at TT at the per-partition `rst_fast_n`
-  copies, which stand far from the rest of the clk_fast register tree, and
-  102.2 ps of skew within clk_smp at SS (`check-clock-top`);
-- top routing: six M4 spacing violations at the east edge of the east SRAM
-  column;
-- flat timing: clk_smp to itself misses hold by 44.3 ps on the antenna
-  inputs (`check-flat`);
-- a single uninterrupted `make signoff` of one commit, and release 1.0.
+Open, each listed in `signoff/pending` with its figure and its attempts:
+- top routing and LVS: 2 M4 shorts and 1 M4 spacing violation inside the
+  M4 blockage strip along the east SRAM column's pin edge, left by the
+  incremental routing of the ECO passes;
+- top electrical: 5 slew pins at SS (worst 0.853 ns), on a net that a
+  long-wire buffer of the repair drives over 120 um;
+- clock skew across the hierarchy at SS (`check-clock-top`): 101.1 ps
+  within clk_fast, between the `rst_fast_n` copies behind their new
+  remote-sink buffer chains, 104.6 ps within clk_half and 108.9 ps at
+  clk_fast/clk_half crossing flops; clk_smp now meets at 47.4 ps;
+- flat timing (`check-flat`): clk_smp to itself misses hold by 1.3 ps at
+  FF from the partition outputs into the top's output collector; the
+  antenna inputs of whole-1 now meet;
+- one uninterrupted `make signoff` of one commit, and release 1.0.
 
 Known weaknesses: the top's timing views are nominal (the model writer
 drops the on-chip derate from setup and hold arcs) and give each output
@@ -109,9 +118,25 @@ on-chip variation must be timed with the SDC, netlist and SPEF
 (doc/integration.rst, section 10). The kit ships no layout for
 fakeram_256x64, so the SRAMs are empty cells in the top's GDS, and its one
 Liberty serves every corner. Three surviving mutants are argued equivalent
-at the level where they survived, without a proof. The top's hold repair
-on global routes stops short (RSZ-0064, -29.4 ps left at `run_reg/SI` in
-run whole-1), and the ECO hold pass takes up the rest.
+at the level where they survived, without a proof. The incremental router
+of the ECO passes stopped twice on a pin without an access point
+(DRT-1231) on instances that the pass had not touched; the pass recovers
+by routing that instance's nets again, but the routing after such a
+recovery converged to 138 and 393 violations, which the next pass took
+down again. The top's setup margin fell from +116.4 ps (whole-1) to
++36.7 ps with the earlier clk_smp tree; the paths were not read.
+
+## Hand-off views
+
+Release 1.0 is not stated, since the top is not signed off. The views
+that it would hand off are built, for each level from its final database,
+by `make beam-views` (partition, in `build/ulbf_beam/views`) and
+`make top-gds top-views` (top, in `build/ulbf_top/views`): GDS, LEF,
+Liberty at SS, TT and FF (one session a corner), the final netlist, SPEF at
+each corner, and the SDC of the functional and shift modes. The
+partition's LEF and Liberty are the abstract that the top is built on.
+doc/integration.rst says how to use them, and doc/crossings.rst gives
+every clock-domain crossing at both levels.
 
 ## Use
 
