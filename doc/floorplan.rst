@@ -160,7 +160,7 @@ The SRAM's pins are M4 slivers on its pin edge, and its obstruction covers
 M1 to M4 up to that edge. The router of run top-r3 dropped to M2 beside
 seven of these pins and left the wire within 15 nm of the obstruction. The
 floorplan therefore puts a strip of M2 blockage 0.216 um wide along the
-pin edge of every SRAM, inside the 0.54 um halo, so that a pin is left on
+pin edge of every SRAM (and narrower ones of M3 and M5, see below), inside the 0.54 um halo, so that a pin is left on
 M4 or M3 and reaches M2 only clear of the macro.
 
 The obstruction covers M4 up to the pin edge as well. In run whole-1 the
@@ -175,6 +175,17 @@ the edge. The blockage counts as wide metal, which the kit spaces 0.072 um
 from any wire: with gaps of one minimum spacing (0.024 um) a test route of
 the top stood at 3,277 M4 spacing violations after six rounds, and with
 0.072 um at 24 after eight, against 172 after eight in run whole-1.
+
+Run whole-2 left two M4 shorts and one M4 spacing violation at the east
+column's pin edge (x = 108.96 um). Each was a net that ran along the strip
+on M3 or M5 (net6713's vertical trunk at x = 108.945 um) and dropped a via
+onto M4 inside a gap, on the track on which a pin's own wire came in. The
+pin edges therefore carry strips of M3 and M5 blockage as well, 0.144 um
+wide along the whole edge, so that near the edge the gaps carry only M4
+wires. Tests on run whole-2's database before detailed routing: with
+strips of 0.216 um on M3 and M5, global routing kept 5 overflowing edges
+after 30 rounds (over the west partitions' east edge, x = 60.4 um), and
+with 0.144 um it ended without overflow.
 
 4 Pins
 ======
@@ -262,12 +273,17 @@ another, and the partition carries that and the on-chip variation of the
 trunks as inter-clock uncertainty.
 
 Each SRAM clock pin hangs on the register tree two levels above its
-leaves, at the nearest buffer, through a buffer of its own beside the pin.
-One level up, the SRAMs of run top-r6 were clocked 55 to 100 ps after the
-registers at SS, and the hold of their inputs took 2,683 repair buffers
-(worst -77 ps at FF), which crowded detailed routing. The SRAMs join
-before the trees are balanced, because their load makes the clk_half tree
-later.
+leaves, at the nearest buffer. One level up, the SRAMs of run top-r6 were
+clocked 55 to 100 ps after the registers at SS, and the hold of their
+inputs took 2,683 repair buffers (worst -77 ps at FF), which crowded
+detailed routing. The SRAMs join before the trees are balanced, because
+their load makes the clk_half tree later. An SRAM's clock pin loads about
+24 fF, so it is driven by a BUFx12 beside the pin, and where the branch
+buffer stands farther than 30 um away, a second BUFx12 beside that buffer
+drives the wire. In run whole-2 a BUFx4 beside the pin took 119 ps at SS,
+and the wires of up to 120 um from the branch buffer loaded that
+buffer's net (``clkbuf_3_4_0_clk_half``, 12 loads, 49 fF), so that the
+registers below it were late as well.
 
 Each register tree is then brought to the latest partition pin plus the
 partition's own insertion behind its clock pin, the mean of the shortest
@@ -309,6 +325,41 @@ first (``cts_leaf_reach``). The builder drives the nine sinks of the
 clk_fast_gated tree from two buffers on the spine, and in run whole-1 the
 four ``rst_fast_n`` copies beside the partition pins, 45 to 90 um away,
 had 127 ps of clock slew at TT against 60 ps.
+
+The tree builder's own spread, the chains and the SRAM branches left the
+top's sinks of one clock wide apart: in run whole-2, on placement
+estimates at SS, clk_half's top sinks ran from 382 to 470 ps and
+clk_fast_gated's from 363 to 449 ps, which the routes widened to 104.6
+and 101.1 ps of skew across the hierarchy, against 100 ps. The stage
+therefore trims the clk_half and clk_fast_gated trees by measurement,
+after the balance, around the median arrival of each tree's registers
+(``cts_trim_window``, 30 ps either side). A sink later than the window
+moves by its node: the head of the single-load chain that it hangs on (a
+remote-sink chain or an SRAM branch), or else the buffer that drives its
+net. The node is tried on every other net of the tree whose driver stands
+within 40 um of it and outside its own subtree, and stays on the net that
+brings the sink nearest the median. A net whose sinks are all earlier
+than the window gets a BUFx4 ahead of its sinks, up to three times.
+clk_smp is left out, since its lead keeps its top registers early on
+purpose and its skew met.
+
+Each register root stands beside its gate at the south end of the spine
+and drives a wire of 85 to 128 um to the tree's first buffer in the middle
+of the registers. That wire's delay moved with the routes: from
+``registers_clk_smp`` to ``clkbuf_0_clk_smp`` it took 70 ps on the global
+routes of run whole-2 and 100 ps once extracted, and 144 ps on the global
+routes of a test from the same inputs, which is much of the drift between
+the balance on estimates and the routed trees. A BUFx12 repeater now
+splits every such wire longer than 65 um (``cts_root_reach``). Each adds
+about 18 ps, so the trees come later by that much, and the trunks take
+the same number of pads to follow.
+
+On the clock tree database of run whole-2's inputs (tests x0 and x6 of
+this flow from whole-2's stitched database, SS, placement estimates), the
+SRAM branches, the repeaters and the trim took clk_half's top sinks from
+382 to 470 ps to 408 to 467 ps, and clk_fast_gated's from 363 to 449 ps
+to 409 to 466 ps (3 SRAM branches and 2 chains moved, 4 pads, one trunk
+pad on each trunk).
 
 The placement estimate read the register trees of run top-r1 40 to 60 ps
 earlier than extraction did, while the global routes came within 15 ps of

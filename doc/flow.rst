@@ -134,51 +134,54 @@ Its floorplan, power grid and placement are described in the top floorplan
 document. The stages are listed in the following table, with the corners
 that each one loads.
 
-=============  ==========================  ==========  ==================================================
-Stage          Script                      Corners     Work
-=============  ==========================  ==========  ==================================================
-synth          synth.tcl                   SS          Yosys, the partitions' drive registers kept apart
-floorplan      floorplan.tcl               SS          die, SRAM columns, M2 blockage along the SRAM pin
-                                                       edges
-pdn            pdn.tcl                     none        rails and straps to M7 in the spine, M8 and M9
-                                                       mesh, via stacks onto the partitions
-pins           pins.tcl                    none        ports by side
-taps           taps.tcl                    none        well taps and row end caps
-scan           scan.tcl                    none        SDFH swap, synchronizers left plain
-global_place   global_place.tcl            SS          placement with three fences
-resized        resize.tcl                  SS          port buffers, one buffer for each crossing of the
-                                                       SRAM columns, electrical and setup repair
-placed         detail_place.tcl            SS          legalization
-stitched       scan_chains.tcl             SS, FF      chains by location, fastest clock first
-cts            cts.tcl                     SS          register trees, partition trunks, SRAM clock
-                                                       pins, balance, electrical and setup repair
-global_route   global_route.tcl            SS          global routing, register trees balanced again,
-                                                       electrical repair and setup repair (15 ps margin)
-hold           hold.tcl                    FF          functional hold repair with buffers alone
-                                                       (25 ps margin)
-hold_shift     hold_shift.tcl              SS          shift-mode hold repair with the shift
-                                                       constraints (15 ps margin)
-detail_route   detail_route.tcl            SS          electrical repair after hold, then detailed
-                                                       routing (40 rounds); violations left go on
-routed         extract.tcl                 SS, FF      extraction of the routed database into
-                                                       ``routed.spef``
-eco_hold       eco.tcl                     FF          hold repair (8 ps margin), then incremental
-                                                       detailed routing
-eco_shift_ss   eco.tcl                     SS          shift-mode hold repair (8 ps margin), then
-                                                       incremental detailed routing
-eco_shift      eco.tcl                     FF          the same at FF
-eco            eco.tcl                     SS          slew, capacitance and setup repair (5 ps
-                                                       margin), then incremental detailed routing
-eco_routed     extract.tcl                 SS, FF      extraction of the ``eco`` database into
-                                                       ``eco.spef``
-eco_electrical eco.tcl                     SS          slew, capacitance and setup repair again, on
-                                                       ``eco.spef``, then incremental detailed routing
-final          final.tcl                   SS, FF      fill, final database, DEF and netlist, then
-                                                       extraction into ``final.spef``
-gds            stream_gds.py               none        KLayout stream with the partition's GDS, the
-                                                       SRAMs as empty cells
-views          views.mk                    SS, TT, FF  hand-off views, one Liberty view a corner
-=============  ==========================  ==========  ==================================================
+===============  ==========================  ==========  ==================================================
+Stage            Script                      Corners     Work
+===============  ==========================  ==========  ==================================================
+synth            synth.tcl                   SS          Yosys, the partitions' drive registers kept apart
+floorplan        floorplan.tcl               SS          die, SRAM columns, M2, M3 and M5 blockage along
+                                                         the SRAM pin edges, M4 blockage with gaps
+pdn              pdn.tcl                     none        rails and straps to M7 in the spine, M8 and M9
+                                                         mesh, via stacks onto the partitions
+pins             pins.tcl                    none        ports by side
+taps             taps.tcl                    none        well taps and row end caps
+scan             scan.tcl                    none        SDFH swap, synchronizers left plain
+global_place     global_place.tcl            SS          placement with three fences
+resized          resize.tcl                  SS          port buffers, one buffer for each crossing of the
+                                                         SRAM columns, electrical and setup repair
+placed           detail_place.tcl            SS          legalization
+stitched         scan_chains.tcl             SS, FF      chains by location, fastest clock first
+cts              cts.tcl                     SS          register trees, partition trunks, SRAM clock
+                                                         pins, balance, electrical and setup repair
+global_route     global_route.tcl            SS          global routing, register trees balanced again,
+                                                         electrical repair and setup repair (15 ps margin)
+hold             hold.tcl                    FF          functional hold repair with buffers alone
+                                                         (25 ps margin)
+hold_shift       hold_shift.tcl              SS          shift-mode hold repair with the shift
+                                                         constraints (15 ps margin)
+detail_route     detail_route.tcl            SS          electrical repair after hold, then detailed
+                                                         routing (40 rounds); violations left go on
+routed           extract.tcl                 SS, FF      extraction of the routed database into
+                                                         ``routed.spef``
+eco_hold         eco.tcl                     FF          hold repair (12 ps margin), then incremental
+                                                         detailed routing
+eco_shift_ss     eco.tcl                     SS          shift-mode hold repair (8 ps margin), then
+                                                         incremental detailed routing
+eco_shift        eco.tcl                     FF          the same at FF
+eco              eco.tcl                     SS          slew, capacitance and setup repair (5 ps
+                                                         margin), then incremental detailed routing
+eco_routed       extract.tcl                 SS, FF      extraction of the ``eco`` database into
+                                                         ``eco.spef``
+eco_electrical   eco.tcl                     SS          slew, capacitance and setup repair again, on
+                                                         ``eco.spef``, then incremental detailed routing
+eco_routed2      extract.tcl                 SS, FF      extraction of the ``eco_electrical`` database
+                                                         into ``eco2.spef``
+eco_electrical2  eco.tcl                     SS          the electrical pass once more, on ``eco2.spef``
+final            final.tcl                   SS, FF      fill, final database, DEF and netlist, then
+                                                         extraction into ``final.spef``
+gds              stream_gds.py               none        KLayout stream with the partition's GDS, the
+                                                         SRAMs as empty cells
+views            views.mk                    SS, TT, FF  hand-off views, one Liberty view a corner
+===============  ==========================  ==========  ==================================================
 
 Balance and setup repair see SS alone and hold repair FF alone, because
 with both corners loaded the timer mixes their latencies on the generated

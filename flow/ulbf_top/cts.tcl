@@ -95,7 +95,8 @@ clock_tree_synthesis \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -apply_ndr none \
-  -dont_use_dummy_load
+  -dont_use_dummy_load \
+  {*}$cts_tree_options
 
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -162,6 +163,44 @@ foreach entry $remote {
 puts "remote clock sinks buffered: $leaf_buffers"
 estimate_parasitics -placement
 
+# A register root beside its gate drives a long wire to the tree's first
+# buffer at the middle of the registers, and that wire's delay moved with
+# the routes: registers_clk_smp to clkbuf_0_clk_smp took 70 ps on the
+# global routes of run whole-2 and 100 ps once extracted, and 144 ps on the
+# global routes of a test of the same inputs. Repeaters every
+# cts_root_reach of the wire make it shorter pieces, whose delay depends
+# less on the layer and the path that the router takes.
+proc repeat_root {name} {
+  set root [[ord::get_db_block] findInst $name]
+  set net [[$root findITerm Y] getNet]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [sta_pin $iterm]
+      lassign [iterm_xy $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  lassign [iterm_xy [$root findITerm Y]] root_x root_y
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  set pieces [expr {int(ceil($distance / $::cts_root_reach))}]
+  for {set k 1} {$k < $pieces} {incr k} {
+    set fraction [expr {double($k) / $pieces}]
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $::cts_trunk_buffer \
+      -location [list [expr {$root_x + ($x - $root_x) * $fraction}] \
+                      [expr {$root_y + ($y - $root_y) * $fraction}]] \
+      -buffer_name clock_repeater
+    set net [[[buffer_before [lindex $loads 0]] findITerm Y] getNet]
+    $net setSigType CLOCK
+  }
+  puts [format "register root %s: %.1f um to its tree, %d repeaters" $name $distance [expr {$pieces - 1}]]
+}
+
 # ----------------------------------------------------------------------------
 # Partition clock trunks
 # ----------------------------------------------------------------------------
@@ -190,6 +229,7 @@ foreach gate_net [dict keys $partition_pins] {
   set root [buffer_before [lindex $loads 0]]
   dict set register_roots $gate_net [$root getName]
   [[$root findITerm Y] getNet] setSigType CLOCK
+  repeat_root [$root getName]
 
   foreach iterm $pins {
     connect_pin $gate_net [sta_pin $iterm]
@@ -271,6 +311,7 @@ insert_buffer -net [$root_net getName] -load_pins $loads -buffer_cell $cts_trunk
   -location [iterm_xy [net_driver $root_net]] -buffer_name registers_root
 set root_registers [buffer_before [lindex $loads 0]]
 [[$root_registers findITerm Y] getNet] setSigType CLOCK
+repeat_root [$root_registers getName]
 
 estimate_parasitics -placement
 detailed_placement
@@ -423,7 +464,23 @@ foreach entry $sram_pins {
   }
   connect_pin [sta::find_net [$best getName]] [sta_pin $iterm]
   estimate_parasitics -placement
-  pad [$best getName] [list [sta_pin $iterm]] [list $pin_x $pin_y]
+  # The SRAM's clock pin loads about 24 fF: in run whole-2 the BUFx4 beside
+  # it took 119 ps at SS, and the wire of up to 120 um from the branch
+  # buffer to it loaded that buffer's net (clkbuf_3_4_0_clk_half, 49 fF),
+  # which made the branch's registers late too. A strong buffer beside the
+  # pin drives the pin, and another beside the branch buffer drives the
+  # wire, so that the branch sees one input.
+  insert_buffer -net [$best getName] -load_pins [list [sta_pin $iterm]] -buffer_cell $cts_sram_buffer \
+    -location [list $pin_x $pin_y] -buffer_name clock_sram
+  set near [buffer_before [sta_pin $iterm]]
+  [[$near findITerm Y] getNet] setSigType CLOCK
+  lassign [iterm_xy [net_driver $best]] driver_x driver_y
+  if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $cts_leaf_reach} {
+    insert_buffer -net [$best getName] -load_pins [list [sta_pin [$near findITerm A]]] \
+      -buffer_cell $cts_sram_buffer -location [list $driver_x $driver_y] -buffer_name clock_sram
+    [[[buffer_before [sta_pin [$near findITerm A]]] findITerm Y] getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
 }
 estimate_parasitics -placement
 
@@ -503,6 +560,228 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Skew trim
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the top's register trees wide: in run whole-2, at
+# SS on placement estimates, clk_half's top sinks ran from 382 to 470 ps and
+# clk_fast_gated's from 363 to 449 ps, which the routes widened to 104.6 and
+# 101.1 ps of skew against 100 ps. The late ones hung below a branch buffer
+# that drove a long, heavy net (clkbuf_3_4_0_clk_half, 12 loads, 49 fF), or
+# at the end of a remote-sink chain, or below an SRAM's pad. So each tree
+# of a trimmed clock is trimmed by measurement, around the median arrival
+# of its registers:
+# - A late sink's node (the head of the single-load chain that it hangs on,
+#   or else the buffer that drives its net) is tried on every other net of
+#   the tree whose driver stands near it and outside its own subtree, and
+#   stays on the net that brings it nearest the median.
+# - A leaf whose sinks are all early gets a pad ahead of its sinks.
+proc tree_nets {root_name} {
+  set nets {}
+  set queue [list [[[[ord::get_db_block] findInst $root_name] findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match -nocase clk [[$iterm getMTerm] getName]] && ![string match DLL* $master]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc tree_arrivals {root_name} {
+  set arrivals {}
+  foreach net [tree_nets $root_name] {
+    foreach sink [net_sinks $net] {
+      lappend arrivals [list $sink [top_rise_arrival [sta_pin $sink] $::balance_corner]]
+    }
+  }
+  return $arrivals
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The buffer that a late sink is moved by: the head of the single-load
+# chain that ends at it, or the buffer that drives its net
+proc sink_node {sink root_name} {
+  set net [$sink getNet]
+  set node [[net_driver $net] getInst]
+  while {[load_count $net] == 1} {
+    set driver [[net_driver $net] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq $root_name} {
+      break
+    }
+    set node $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $node
+}
+
+proc subtree_insts {inst} {
+  set found [dict create [$inst getName] 1]
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        dict set found [$load getName] 1
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc node_arrival {node} {
+  return [top_rise_arrival [sta_pin [$node findITerm Y]] $::balance_corner]
+}
+
+proc move_input {node net} {
+  set input [$node findITerm A]
+  disconnect_pin [[$input getNet] getName] [sta_pin $input]
+  connect_pin [$net getName] [sta_pin $input]
+  estimate_parasitics -placement
+}
+
+set trim_moves 0
+set trim_pads 0
+set trim_report {}
+dict for {gate_net branch} $branches {
+  set clock [dict get $branch clock]
+  if {$clock ni $cts_trim_clocks} {
+    continue
+  }
+  set root [dict get $register_roots $gate_net]
+  set arrivals [tree_arrivals $root]
+  set times [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set early [expr {$median - $cts_trim_window}]
+  set late  [expr {$median + $cts_trim_window}]
+  set before [list [lindex $times 0] [lindex $times end]]
+
+  # Late sinks: move their nodes, the latest first
+  set tried [dict create]
+  foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+    lassign $entry sink time
+    if {$time <= $late} {
+      break
+    }
+    set node [sink_node $sink $root]
+    if {[dict exists $tried [$node getName]] || [$node getName] eq $root} {
+      continue
+    }
+    dict set tried [$node getName] 1
+    set time [top_rise_arrival [sta_pin $sink] $balance_corner]
+    if {$time <= $late} {
+      continue
+    }
+    set home [[$node findITerm A] getNet]
+    set own [subtree_insts $node]
+    lassign [iterm_xy [$node findITerm A]] node_x node_y
+    # What the node's output must lose for the sink to stand at the median
+    set offset [expr {$time - [node_arrival $node]}]
+    set best $home
+    set best_error [expr {abs($time - $median)}]
+    set candidates 0
+    foreach net [tree_nets $root] {
+      if {$net eq $home} {
+        continue
+      }
+      set driver [[net_driver $net] getInst]
+      if {[dict exists $own [$driver getName]]} {
+        continue
+      }
+      lassign [iterm_xy [net_driver $net]] x y
+      if {abs($x - $node_x) + abs($y - $node_y) > $cts_trim_reach} {
+        continue
+      }
+      incr candidates
+      move_input $node $net
+      set error [expr {abs([node_arrival $node] + $offset - $median)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    move_input $node $best
+    puts [format "trim %s: %s (for %s/%s at %.1f ps) tried %d nets within %.0f um" $clock [$node getName] \
+      [[$sink getInst] getName] [[$sink getMTerm] getName] $time $candidates $cts_trim_reach]
+    if {$best ne $home} {
+      incr trim_moves
+      puts [format "trim %s: %s from %s to %s, %s/%s %.1f -> %.1f ps" $clock [$node getName] \
+        [$home getName] [$best getName] [[$sink getInst] getName] [[$sink getMTerm] getName] $time \
+        [top_rise_arrival [sta_pin $sink] $balance_corner]]
+    }
+  }
+
+  # Early leaves: a pad ahead of the sinks of a net whose sinks are all early
+  for {set round 0} {$round < $cts_trim_rounds} {incr round} {
+    set padded 0
+    foreach net [tree_nets $root] {
+      set sinks [net_sinks $net]
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}[lmap sink $sinks {top_rise_arrival [sta_pin $sink] $balance_corner}]]
+      if {$latest >= $early} {
+        continue
+      }
+      # The pad takes the sinks alone: a chain or a pad that hangs on the
+      # same net keeps its arrival.
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $sinks {
+        lappend loads [sta_pin $iterm]
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      pad [$net getName] $loads [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      incr padded
+      incr trim_pads
+    }
+    if {$padded == 0} {
+      break
+    }
+  }
+
+  set times [lsort -real [lmap entry [tree_arrivals $root] {lindex $entry 1}]]
+  set line [format "trim %-14s median %.1f, window %.1f..%.1f ps: sinks %.1f..%.1f before, %.1f..%.1f after" \
+    $clock $median $early $late {*}$before [lindex $times 0] [lindex $times end]]
+  puts $line
+  lappend trim_report $line
+}
+puts "trim: $trim_moves moves, $trim_pads pads"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 
@@ -534,6 +813,11 @@ puts $channel [format "%-32s %10d" "common pin arrival target" [expr {round($com
 puts $channel [format "%-32s %10d" "trunk buffers on each trunk" $trunk_pads]
 puts $channel [format "%-32s %10d" "balance buffers" $pads]
 puts $channel [format "%-32s %10d" "remote sink buffers" $leaf_buffers]
+puts $channel [format "%-32s %10d" "trim moves" $trim_moves]
+puts $channel [format "%-32s %10d" "trim pads" $trim_pads]
+foreach line $trim_report {
+  puts $channel $line
+}
 close $channel
 
 # ----------------------------------------------------------------------------

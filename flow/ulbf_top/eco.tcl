@@ -13,7 +13,8 @@ source flow/ulbf_top/setup.tcl
 # that it changes, and in run whole-1 the estimate left 127 slew and 14
 # capacitance misses behind it, each on a net that it had buffered (a weak
 # driver of the sample bus beside its new buffer, whose routed wire to the
-# partition pins carried 117 fF).
+# partition pins carried 117 fF). A second electrical pass does the same on
+# an extraction of the first one's routes.
 set pass $::env(ECO_PASS)
 set spef $build/routed.spef
 set mode func
@@ -45,6 +46,12 @@ switch $pass {
     set output eco_electrical
     set corners $setup_corners
     set spef   $build/eco.spef
+  }
+  electrical2 {
+    set input  $build/eco_electrical.odb
+    set output eco_electrical2
+    set corners $setup_corners
+    set spef   $build/eco2.spef
   }
   default {
     error "unknown ECO pass $pass"
@@ -114,7 +121,7 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 if {$pass in {hold shift_ss shift_ff}} {
   repair_timing -hold \
-    -hold_margin $eco_hold_margin \
+    -hold_margin [expr {$pass eq "hold" ? $eco_hold_margin : $eco_shift_hold_margin}] \
     -max_buffer_percent 10 \
     -max_utilization $repair_max_utilization
 } else {

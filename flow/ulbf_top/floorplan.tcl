@@ -239,18 +239,19 @@ foreach inst [concat $partitions $srams] {
 # the wire stood closer than the M2 spacing to the obstruction (run top-r3,
 # seven cases on the east column). A strip of M2 blockage along each pin
 # edge keeps the pin access off M2 until it is clear of the macro.
+# M3 and M5 are blocked too, by a narrower strip (settings.tcl).
 set tech [$db getTech]
 foreach inst $srams {
   set box [$inst getBBox]
-  set strip [expr {round($floorplan_pin_edge_strip * $dbu)}]
-  if {[$inst getOrient] eq "R0"} {
-    set x0 [expr {[$box xMin] - $strip}]
-    set x1 [$box xMin]
-  } else {
-    set x0 [$box xMax]
-    set x1 [expr {[$box xMax] + $strip}]
-  }
-  foreach layer $floorplan_pin_edge_layers {
+  dict for {layer width} $floorplan_pin_edge_layers {
+    set strip [expr {round($width * $dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+      set x0 [expr {[$box xMin] - $strip}]
+      set x1 [$box xMin]
+    } else {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + $strip}]
+    }
     odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
   }
 }

@@ -47,7 +47,16 @@ set floorplan_pin_edge_strip  0.216
 # violations after six rounds, and with 0.072 um at 24 after eight.
 set floorplan_pin_access_layer M4
 set floorplan_pin_edge_gap   0.072
-set floorplan_pin_edge_layers {M2}
+# Layers blocked along the whole pin edge, and the width of each strip (um).
+# M3 and M5 join M2: in run whole-2 every short left at the SRAM edge was a
+# net that ran along the edge on M3 or M5 (net6713, its trunk at
+# x = 108.945 um, 0.105 um from the edge) and dropped a via onto M4 inside
+# a gap, on the track that a pin's own wire took in. With M3 and M5 blocked
+# there, the gaps carry only M4 wires near the edge. At 0.216 um on M3 and
+# M5 as well, the global routing of a test on run whole-2's database kept
+# 5 overflowing edges after 30 rounds (over the west partitions' east
+# edge); at 0.144 um it ended without overflow.
+set floorplan_pin_edge_layers {M2 0.216 M3 0.144 M5 0.144}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -166,13 +175,21 @@ set cts_branch_pins {
 set cts_root_buffer        BUFx12_ASAP7_75t_L
 set cts_buffers            {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_held_cells         {u_clock_gen.*}
+# Further options of the tree builder
+set cts_tree_options       {}
 
 # SRAM clock pins join the register tree this many levels above its leaves
 set cts_sram_levels        2
+# Buffers of an SRAM's clock branch: one beside its pin, and one beside the
+# branch buffer that it joins when that stands farther than cts_leaf_reach
+set cts_sram_buffer        BUFx12_ASAP7_75t_L
 
 # Partition pins: a trunk buffer beside each gate and one in each side
 # channel, this far in from the partition edge
 set cts_trunk_buffer       BUFx12_ASAP7_75t_L
+# Longest piece of wire (um, Manhattan) from a register root beside its
+# gate to the tree's first buffer; longer wires get BUFx12 repeaters
+set cts_root_reach         65.0
 set trunk_inset            3.000
 
 # Delay that one trunk buffer adds at SS (ps), when all three trunks wait
@@ -207,6 +224,16 @@ set cts_register_lead      {clk_smp 70 default 30}
 # slew was 127 ps at TT against 60 ps.
 set cts_leaf_reach         30.0
 set cts_leaf_buffer        BUFx4_ASAP7_75t_L
+
+# Skew trim (cts.tcl): the clocks trimmed, the window around the median
+# arrival of a tree's registers (ps at SS on placement estimates), how far
+# a moved buffer's new driver may stand (um, Manhattan), and the rounds of
+# pads. clk_smp is left out: its skew met in run whole-2, and its lead keeps
+# its top registers early on purpose.
+set cts_trim_clocks        {clk_fast_gated clk_half}
+set cts_trim_window        30
+set cts_trim_reach         40.0
+set cts_trim_rounds        3
 
 # Hold margin at FF before detailed routing: routing and extraction took
 # 20 to 25 ps of hold from the partition outputs in run top-r1.
@@ -270,7 +297,14 @@ set route_end_iteration    40
 
 # Margins for the last repairs on the routed database, which the repair
 # reads on global-route estimates
-set eco_hold_margin        8
+# Hold: in run whole-2 the worst flat hold path (u_beam3 outputs into the
+# output collector at FF) read 4.9 ps worse in flat timing than on the
+# partition's view, and the passes after the hold pass took the view's
+# slack from the 8 ps margin down to 3.6 ps, so flat timing missed by
+# 1.3 ps. 12 ps covers both. The shift passes keep 8 ps, which sign-off's
+# shift hold met in run whole-2.
+set eco_hold_margin        12
+set eco_shift_hold_margin  8
 set eco_setup_margin       5
 set eco_slew_margin        10
 set eco_cap_margin         5

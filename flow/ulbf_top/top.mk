@@ -192,7 +192,26 @@ $(TOP_BUILD)/stamps/eco_electrical.sha: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.sp
 $(TOP_BUILD)/eco_electrical.odb: $(TOP_BUILD)/stamps/eco_electrical.sha
 	@$(TOP_RUN) eco_electrical env $(TOP_ENV) ECO_PASS=electrical $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
-$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_electrical.odb))
+# A second electrical pass repairs on an extraction of the first one's
+# routes: in run whole-2 the first pass mended 95 of 100 slew misses, and
+# the buffer that it put on one long wire (a BUFx16f at y = 163 um, its
+# loads at y = 42 to 52 um) left 5 pins at 0.853 ns once routed.
+$(TOP_BUILD)/stamps/eco_routed2.sha: $(TOP_BUILD)/eco_electrical.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical.odb flow/ulbf_top/extract.tcl $(TOP_COMMON) \
+	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco2.spef: $(TOP_BUILD)/stamps/eco_routed2.sha
+	@$(TOP_RUN) eco_routed2 env $(TOP_ENV) EXTRACT_STAGE=eco_electrical EXTRACT_SPEF=eco2 \
+	  $(TOP_OPENROAD) flow/ulbf_top/extract.tcl
+
+$(TOP_BUILD)/stamps/eco_electrical2.sha: $(TOP_BUILD)/eco_electrical.odb $(TOP_BUILD)/eco2.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical.odb $(TOP_BUILD)/eco2.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=electrical2" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_electrical2.odb: $(TOP_BUILD)/stamps/eco_electrical2.sha
+	@$(TOP_RUN) eco_electrical2 env $(TOP_ENV) ECO_PASS=electrical2 $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_electrical2.odb))
 
 # Files that a stage writes beside its checkpoint
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/stitched.odb ;
@@ -239,7 +258,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-hold:         $(TOP_BUILD)/hold.odb
 top-hold-shift:   $(TOP_BUILD)/hold_shift.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
-top-eco:          $(TOP_BUILD)/eco_electrical.odb
+top-eco:          $(TOP_BUILD)/eco_electrical2.odb
 top-final:        $(TOP_BUILD)/final.odb
 top-gds:          $(TOP_BUILD)/final.gds
 
