@@ -160,7 +160,7 @@ The SRAM's pins are M4 slivers on its pin edge, and its obstruction covers
 M1 to M4 up to that edge. The router of run top-r3 dropped to M2 beside
 seven of these pins and left the wire within 15 nm of the obstruction. The
 floorplan therefore puts a strip of M2 blockage 0.216 um wide along the
-pin edge of every SRAM (and narrower ones of M3 and M5, see below), inside the 0.54 um halo, so that a pin is left on
+pin edge of every SRAM, inside the 0.54 um halo, so that a pin is left on
 M4 or M3 and reaches M2 only clear of the macro.
 
 The obstruction covers M4 up to the pin edge as well. In run whole-1 the
@@ -179,13 +179,16 @@ the top stood at 3,277 M4 spacing violations after six rounds, and with
 Run whole-2 left two M4 shorts and one M4 spacing violation at the east
 column's pin edge (x = 108.96 um). Each was a net that ran along the strip
 on M3 or M5 (net6713's vertical trunk at x = 108.945 um) and dropped a via
-onto M4 inside a gap, on the track on which a pin's own wire came in. The
-pin edges therefore carry strips of M3 and M5 blockage as well, 0.144 um
-wide along the whole edge, so that near the edge the gaps carry only M4
-wires. Tests on run whole-2's database before detailed routing: with
-strips of 0.216 um on M3 and M5, global routing kept 5 overflowing edges
-after 30 rounds (over the west partitions' east edge, x = 60.4 um), and
-with 0.144 um it ended without overflow.
+onto M4 inside a gap, on the track on which a pin's own wire came in.
+Strips of M3 and M5 blockage along the pin edges as well were tested on
+run whole-2's database before detailed routing. With strips of 0.216 um,
+global routing kept 5 overflowing edges after 30 rounds (over the west
+partitions' east edge, x = 60.4 um). With 0.144 um it ended without
+overflow, but detailed routing left 10 violations instead of 2: eight M4
+shorts of the same kind just outside the strips, at both columns
+(x = 75.0 to 75.2 um and 109.0 to 109.2 um), and two M2 spacing
+violations against the M2 strip. The vias moved out with the strips, and
+the conflict on the pin tracks stayed, so the strips were not kept.
 
 4 Pins
 ======

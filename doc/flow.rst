@@ -138,8 +138,8 @@ that each one loads.
 Stage            Script                      Corners     Work
 ===============  ==========================  ==========  ==================================================
 synth            synth.tcl                   SS          Yosys, the partitions' drive registers kept apart
-floorplan        floorplan.tcl               SS          die, SRAM columns, M2, M3 and M5 blockage along
-                                                         the SRAM pin edges, M4 blockage with gaps
+floorplan        floorplan.tcl               SS          die, SRAM columns, M2 blockage along the SRAM
+                                                         pin edges, M4 blockage with gaps
 pdn              pdn.tcl                     none        rails and straps to M7 in the spine, M8 and M9
                                                          mesh, via stacks onto the partitions
 pins             pins.tcl                    none        ports by side

@@ -239,7 +239,7 @@ foreach inst [concat $partitions $srams] {
 # the wire stood closer than the M2 spacing to the obstruction (run top-r3,
 # seven cases on the east column). A strip of M2 blockage along each pin
 # edge keeps the pin access off M2 until it is clear of the macro.
-# M3 and M5 are blocked too, by a narrower strip (settings.tcl).
+# The strips are listed by layer with their widths (settings.tcl).
 set tech [$db getTech]
 foreach inst $srams {
   set box [$inst getBBox]

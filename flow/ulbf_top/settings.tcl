@@ -48,15 +48,17 @@ set floorplan_pin_edge_strip  0.216
 set floorplan_pin_access_layer M4
 set floorplan_pin_edge_gap   0.072
 # Layers blocked along the whole pin edge, and the width of each strip (um).
-# M3 and M5 join M2: in run whole-2 every short left at the SRAM edge was a
-# net that ran along the edge on M3 or M5 (net6713, its trunk at
-# x = 108.945 um, 0.105 um from the edge) and dropped a via onto M4 inside
-# a gap, on the track that a pin's own wire took in. With M3 and M5 blocked
-# there, the gaps carry only M4 wires near the edge. At 0.216 um on M3 and
-# M5 as well, the global routing of a test on run whole-2's database kept
-# 5 overflowing edges after 30 rounds (over the west partitions' east
-# edge); at 0.144 um it ended without overflow.
-set floorplan_pin_edge_layers {M2 0.216 M3 0.144 M5 0.144}
+# In run whole-2 every short left at the SRAM edge was a net that ran along
+# the edge on M3 or M5 (net6713, its trunk at x = 108.945 um, 0.105 um from
+# the edge) and dropped a via onto M4 inside a gap, on the track that a
+# pin's own wire took in. Strips of M3 and M5 as well were tested on run
+# whole-2's database before detailed routing: at 0.216 um, global routing
+# kept 5 overflowing edges after 30 rounds (over the west partitions' east
+# edge); at 0.144 um it routed globally clean, but detailed routing then
+# left 10 violations instead of 2, eight of them M4 shorts of the same kind
+# just outside the strips, at both columns (x = 75.0 to 75.2 um and 109.0
+# to 109.2 um). So M2 alone is blocked.
+set floorplan_pin_edge_layers {M2 0.216}
 
 # ----------------------------------------------------------------------------
 # Pins
