@@ -190,6 +190,26 @@ shorts of the same kind just outside the strips, at both columns
 violations against the M2 strip. The vias moved out with the strips, and
 the conflict on the pin tracks stayed, so the strips were not kept.
 
+Two more tests on the same databases: taking out the wires of the nets of
+the three violations left by run whole-2's last ECO pass and routing them
+again left three violations of the same kind on the same two passing nets
+(15 rounds); and an M4 strip without gaps, which leaves the pins to be
+reached from M5 alone, completed pin access but stood at 2,911
+violations after six rounds (54 in run whole-2), and was stopped.
+
+The nets in those conflicts are not the SRAMs' own at that pin: they are
+write-data nets that two SRAMs of the east column share (``wd_in``, each
+behind a long-wire buffer), or wire nets of the repair, which run
+vertically along the column 0.1 um from its pin edge. So the global router
+now keeps back 80% of M3 and M5 over a strip 1 um wide along every SRAM
+pin edge (``route_pin_edge_*`` in the top's settings, set by
+``top_route_adjustments`` in every stage that routes globally), which
+leads such nets' vertical wires away from the pins while the pins' own
+wires still come in on M4. A test route of run whole-2's database before
+detailed routing, with that adjustment, reached no violation after eight
+rounds, in 12 minutes on 6 threads, against 2 left after 40 rounds and
+33 minutes in run whole-2. Run whole-3 was built before this change.
+
 4 Pins
 ======
 

@@ -18,9 +18,7 @@ top_open $build/hold_shift.odb $setup_corners
 estimate_parasitics -global_routing
 top_flow_clock_latency $setup_corners
 # The changes are routed with the capacity that global routing held back.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+top_route_adjustments
 global_route -start_incremental
 repair_design -max_utilization $repair_max_utilization \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -115,9 +115,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The changes are routed with the capacity that global routing held back.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+top_route_adjustments
 global_route -start_incremental
 if {$pass in {hold shift_ss shift_ff}} {
   repair_timing -hold \

@@ -11,9 +11,7 @@ top_open $build/cts.odb $setup_corners
 # Routing
 # ----------------------------------------------------------------------------
 
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+top_route_adjustments
 global_route \
   -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $build/reports/global_route_congestion.rpt \

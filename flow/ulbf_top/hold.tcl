@@ -26,9 +26,7 @@ top_open $build/global_route.odb $hold_corners
 estimate_parasitics -global_routing
 top_flow_clock_latency $hold_corners
 # The changes are routed with the capacity that global routing held back.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+top_route_adjustments
 global_route -start_incremental
 repair_timing -hold \
   -hold_margin $repair_hold_margin \

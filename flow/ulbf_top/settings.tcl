@@ -288,6 +288,19 @@ set route_adjustments {
   M6  0.05
   M7  0.05
 }
+# Along every SRAM pin edge the global router keeps this share of M3 and M5
+# back over a strip this wide (um), so that nets which pass along the
+# column run their vertical wires clear of the pins. In runs whole-2 and
+# whole-3 every violation that detailed routing left was of one kind: a
+# write-data net shared by two SRAMs of the east column (wd_in, behind a
+# long-wire buffer) or such a wire net ran vertically at x = 108.945 um,
+# 0.1 um from the pin edge, and dropped a via onto M4 on the track on which
+# a neighbouring pin's wire came in (2 and 1 left after 40 rounds). With
+# this adjustment a test route of whole-2's database before detailed
+# routing reached no violation in 8 rounds (12 minutes on 6 threads).
+set route_pin_edge_layers      {M3 M5}
+set route_pin_edge_width       1.0
+set route_pin_edge_adjustment  0.8
 set route_congestion_iterations 30
 # Run top-r2 stood at 15 to 20 router violations from the 12th round to the
 # 49th, at 3 minutes a round, so the router stops after 40.

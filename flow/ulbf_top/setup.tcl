@@ -296,6 +296,45 @@ proc top_rebalance_registers {corner step estimate report} {
 }
 
 # ----------------------------------------------------------------------------
+# Global routing capacity
+# ----------------------------------------------------------------------------
+
+# The layers' adjustments (route_adjustments), and along each SRAM pin edge
+# a strip of route_pin_edge_width in which route_pin_edge_layers keep
+# route_pin_edge_adjustment of their capacity back (settings.tcl)
+proc top_route_adjustments {} {
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "R0"} {
+      set x1 [expr {double([$box xMin]) / $dbu}]
+      set x0 [expr {$x1 - $::route_pin_edge_width}]
+    } else {
+      set x0 [expr {double([$box xMax]) / $dbu}]
+      set x1 [expr {$x0 + $::route_pin_edge_width}]
+    }
+    foreach layer $::route_pin_edge_layers {
+      set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer \
+        -adjustment $::route_pin_edge_adjustment
+    }
+    incr strips
+  }
+  if {$strips == 0} {
+    error "no SRAM found for the pin-edge routing adjustments"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 
