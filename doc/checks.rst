@@ -263,7 +263,9 @@ untimed. Without the rising case value on the held gate, the routed top
 had 9,359 unconstrained endpoints, 9,352 of them data pins of registers
 in the partition copies.
 
-``make check-flat-beam`` runs the same script on the partition alone.
+``make check-flat-beam`` runs the same script on the partition alone; it
+is part of ``make checks`` (``checks-beam``) from the commit after run
+whole-3, in which it was run by hand.
 
 7 Bad inputs
 ============

@@ -384,6 +384,13 @@ SRAM branches, the repeaters and the trim took clk_half's top sinks from
 to 409 to 466 ps (3 SRAM branches and 2 chains moved, 4 pads, one trunk
 pad on each trunk).
 
+Run whole-3 carried these changes. Routed and extracted, ``check-clock-top``
+read a skew of 75.0 ps within clk_fast, 72.6 ps within clk_half and
+54.0 ps within clk_smp at SS, and 66.2 and 92.0 ps at the crossing flops of
+clk_fast with clk_half and clk_smp, against 100 ps (101.1, 104.6, 47.4 and
+108.9 ps in run whole-2); insertion rose to 496.6 ps (clk_fast) and
+502.4 ps (divided), against 595 and 714 ps.
+
 The placement estimate read the register trees of run top-r1 40 to 60 ps
 earlier than extraction did, while the global routes came within 15 ps of
 it. The global-route stage therefore balances the register trees again on

@@ -17,7 +17,7 @@ CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 # make -k checks runs every check even when one before it fails.
 checks: checks-beam checks-top
 
-checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam
+checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam check-flat-beam
 checks-top: check-scan-top check-clock-top check-layout-top check-flat
 
 # ----------------------------------------------------------------------------

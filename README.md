@@ -10,72 +10,79 @@ clk_fast (1,228.8 MHz) and the weight interpolator and AGC on clk_half
 the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 (307.2 MHz).
 
-![Routed top of run whole-2: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
+![Routed top of run whole-3: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark) and the top logic](runs/ulbf_top_final.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-figures below come from run whole-2 (record runs/whole-2.rst), a
-`make signoff` from a clean checkout with `build/` linked to an empty
-folder. It built the partition and the top up to the extraction of its
-routed database from commit 9f99ab0; it stopped twice in the top's ECO
-passes on the routed database and was resumed in the same folder, so that
-the ECO passes and everything after them come from commit fc2130b
-(the record lists both stops and their fixes). It is therefore not one
-uninterrupted run.
+figures below come from run whole-3 (record runs/whole-3.rst): one
+uninterrupted `make signoff` of commit af9bab8 from a clean checkout with
+`build/` linked to an empty folder (2 hours 59 minutes on 8 threads).
 
 - The partition gives **SIGNOFF PASS** (27 checks) and passes all its own
   checks.
 - The top gives **SIGNOFF OPEN**: 26 checks pass, among them slack (setup
-  +36.7 ps, hold +3.6 ps, both modes, every corner), clocks, crossings,
+  +46.9 ps, hold +10.4 ps, both modes, every corner), clocks, crossings,
   equivalence, DRC, IR drop and the benches on the final netlists; open
-  are routing (2 M4 shorts and 1 M4 spacing violation at the east SRAM
-  column's pin edge), LVS (the same shorts) and electrical (5 slew pins).
-- The project's own checks: four-state reset, gating, scan shift at the partition and through the whole top (490,629 bits), clock insertion and skew at the partition, layout figures and SLVT share at both levels, and the partition's flat timing pass; `check-clock-top` fails at SS (skew 101.1 ps in clk_fast, 104.6 ps in clk_half, 108.9 ps at clk_fast/clk_half crossing flops, against 100 ps) and `check-flat` fails by 1.3 ps of hold at FF from the partition outputs into the top's output collector.
+  are routing (2 M4 shorts and 4 M4 spacing and end-of-line entries at the
+  east SRAM column's pin edge), LVS (the same two shorts) and electrical
+  (8 slew pins at SS, worst 0.352 ns against 0.32 ns; 23 at FF).
+- The project's own checks all pass at both levels: four-state reset,
+  gating, scan shift at the partition and through the whole top
+  (490,629 bits), clock insertion and skew (top at SS: 75.0 ps in
+  clk_fast, 72.6 ps in clk_half, 54.0 ps in clk_smp, 92.0 ps at crossing
+  flops, against 100 ps), layout figures and SLVT share, and flat timing
+  across the hierarchy at SS and FF (worst hold +4.9 ps).
 
-Run whole-1 (the run before) had 6 items open at the top; whole-2 closes
-its hold misses in both modes, its clock slew and its clk_smp skew, and
-takes its 127 slew and 14 capacitance misses to 5 slew misses. The RTL has changed since the freeze at commit
-e889cd3 only for review findings and the timing of the AXI4-Lite outputs
-and partition resets, each change naming its reason.
+Run whole-2 (the run before) left, besides the same three open sign-off
+items, two of the top's own checks failing and was resumed three times;
+whole-3 is one uninterrupted run, passes both checks (clock skew across
+the hierarchy, flat hold), and takes the worst slew from 0.853 to
+0.352 ns, while its routing left more entries at the SRAM pin edge (6
+against 3). A global-route
+adjustment along the SRAM pin edges, which routed whole-2's database
+without a violation in a test, is in the flow from commit bbb6280, after
+this run; no whole run has used it yet. The RTL has changed since the
+freeze at commit e889cd3 only for review findings and the timing of the
+AXI4-Lite outputs and partition resets, each change naming its reason.
 
 ## Targets and results
 
-The targets are the specification's. Figures are those of run whole-2
+The targets are the specification's. Figures are those of run whole-3
 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run, on RTL and on both levels' final netlists | sign-off bench and gatesim, whole-2 |
+| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run, on RTL and on both levels' final netlists | sign-off bench and gatesim, whole-3 |
 | Uplink throughput | 100% | 100% | sign-off bench, `case=workload` |
-| Divider phase and latency over 20 release offsets | one value each | one value each, on RTL and on the final netlists (`test=divider`) | sign-off bench and gatesim, whole-2 |
-| Setup at SS, partition, both modes | no violation | +14.8 ps, extracted | whole-2 |
-| Hold at SS and FF, partition, both modes | no violation | +9.3 ps, extracted | whole-2 |
-| Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst hold +12.5 ps | `check-flat-beam`, whole-2 |
-| Setup at SS, top, both modes | no violation | +36.7 ps | whole-2 |
-| Hold at SS and FF, top, both modes | no violation | +3.6 ps (FF), +33.5 ps (SS) | whole-2 |
-| Flat timing across the hierarchy | every crossing timed and met | every pair timed; every pair met at SS and FF except clk_smp to itself at FF, -1.3 ps of hold from the partition outputs into the output collector | `check-flat`, whole-2 |
-| Routing, top | no violation | 2 M4 shorts and 1 M4 spacing violation at the east SRAM column's pin edge | whole-2 |
-| LVS, top | clean | the same two shorts | whole-2 |
-| DRC, top | no class beyond a stock block's | none | whole-2 |
-| Static IR drop | 2.5% top, 0.5% partition | 1.87% top, 0.30% partition | whole-2 |
-| Slew at SS, top | 0.32 ns | 5 pins over, worst 0.853 ns; clock slew met (28.9 ps) | whole-2 |
-| Capacitance, top | Liberty limits | none over | whole-2 |
-| Partition insertion (its share of 595 / 714 ps) | 250 ps | 175.6 to 190.3 ps at SS | `check-clock-beam`, whole-2 |
-| Skew within a clock and at crossings, partition | 50 ps share, 100 ps | 17.7 ps and 18.6 ps | `check-clock-beam`, whole-2 |
-| Insertion across the hierarchy | 595 / 714 ps | 482.6 ps (clk_fast), 515.0 ps (divided) at SS | `check-clock-top`, whole-2 |
-| Skew within a clock, across the hierarchy | 100 ps | 101.1 ps (clk_fast), 104.6 ps (clk_half), 47.4 ps (clk_smp) at SS; all within 100 ps at FF | `check-clock-top`, whole-2 |
-| Skew at crossings, across the hierarchy | 100 ps | 108.9 ps (clk_fast/clk_half) at SS, 97.6 ps at FF | `check-clock-top`, whole-2 |
+| Divider phase and latency over 20 release offsets | one value each | one value each, on RTL and on the final netlists (`test=divider`) | sign-off bench and gatesim, whole-3 |
+| Setup at SS, partition, both modes | no violation | +14.8 ps, extracted | whole-3 |
+| Hold at SS and FF, partition, both modes | no violation | +9.3 ps, extracted | whole-3 |
+| Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst hold +12.5 ps | `check-flat-beam`, whole-3, run by hand in the run's folder |
+| Setup at SS, top, both modes | no violation | +46.9 ps | whole-3 |
+| Hold at SS and FF, top, both modes | no violation | +10.4 ps (FF), +43.2 ps (SS) | whole-3 |
+| Flat timing across the hierarchy | every crossing timed and met | every pair timed and met at SS and FF; worst hold +4.9 ps (clk_smp to itself, FF) | `check-flat`, whole-3 |
+| Routing, top | no violation | 2 M4 shorts and 4 M4 spacing and end-of-line entries at the east SRAM column's pin edge | whole-3 |
+| LVS, top | clean | the same two shorts | whole-3 |
+| DRC, top | no class beyond a stock block's | none | whole-3 |
+| Static IR drop | 2.5% top, 0.5% partition | 1.87% top, 0.30% partition | whole-3 |
+| Slew, top | 0.32 ns | 8 pins over at SS (worst 0.352 ns), 10 at TT, 23 at FF (worst 0.357 ns); clock slew met (28.0 ps) | whole-3 |
+| Capacitance, top | Liberty limits | none over | whole-3 |
+| Partition insertion (its share of 595 / 714 ps) | 250 ps | 175.6 to 190.3 ps at SS | `check-clock-beam`, whole-3 |
+| Skew within a clock and at crossings, partition | 50 ps share, 100 ps | 17.7 ps and 18.6 ps | `check-clock-beam`, whole-3 |
+| Insertion across the hierarchy | 595 / 714 ps | 496.6 ps (clk_fast), 502.4 ps (divided) at SS | `check-clock-top`, whole-3 |
+| Skew within a clock, across the hierarchy | 100 ps | 75.0 ps (clk_fast), 72.6 ps (clk_half), 54.0 ps (clk_smp) at SS; 48.0, 55.6 and 41.8 ps at FF | `check-clock-top`, whole-3 |
+| Skew at crossings, across the hierarchy | 100 ps | 66.2 ps (clk_fast/clk_half) and 92.0 ps (clk_fast/clk_smp) at SS, 65.2 and 45.6 ps at FF | `check-clock-top`, whole-3 |
 | Scan shift through every chain | no wrong bit | partition 105,124 bits, whole top with its 20 chains 490,629 bits, none wrong | `check-scan-beam`, `check-scan-top`, whole-2 |
-| Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, whole-2 |
-| Gated partition clocks | none in downlink, each on a clk_fast edge | as required (2,701 clk_fast edges, no gated edge in downlink) | `check-gating`, whole-2 |
-| Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-2 |
-| Top size, own cells | about 14,000 cells | 7,372 synthesized, 13,837 placed | whole-2 |
-| Partition starting utilization | 62% | 61.94% | `check-layout-beam`, whole-2 |
-| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, whole-2 |
-| SLVT share | at most 32% | 0.23% (partition), 0.22% of all cells (388 of 173,773) | `check-layout-*`, whole-2 |
-| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-2 |
-| Power, workload run | | 19.84 mW a partition, 136.0 mW the top with its partitions and macros counted | whole-2 |
-| Coverage, lines and branches | 90% | passed at both levels | whole-2 |
-| Mutants | every survivor tested or argued | passed at both levels; survivors in doc/verification.rst, section 5 | whole-2 |
+| Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, whole-3 |
+| Gated partition clocks | none in downlink, each on a clk_fast edge | as required (2,701 clk_fast edges, no gated edge in downlink) | `check-gating`, whole-3 |
+| Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-3 |
+| Top size, own cells | about 14,000 cells | 7,372 synthesized, 13,703 placed | whole-3 |
+| Partition starting utilization | 62% | 61.94% | `check-layout-beam`, whole-3 |
+| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, whole-3 |
+| SLVT share | at most 32% | 0.23% (partition, 93 of 39,984), 0.22% of all cells (384 of 173,639) | `check-layout-*`, whole-3 |
+| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-3 |
+| Power, workload run | | 19.84 mW a partition, 136.1 mW the top with its partitions and macros counted | whole-3 |
+| Coverage, lines and branches | 90% | passed at both levels | whole-3 |
+| Mutants | every survivor tested or argued | passed at both levels; survivors in doc/verification.rst, section 5 | whole-3 |
 
 ## Status
 
@@ -86,30 +93,30 @@ Closed:
 - the reference model and its cases, both testbenches, and lock, design,
   bench, coverage and mutants at both levels in CI;
 - the partition with the top's clock arrival budget: SIGNOFF PASS and
-  every own check of the partition passing (whole-2);
-- the top to GDS and hand-off views from a clean checkout (whole-2, with
-  the two resumptions named above): slack in both modes at every corner,
+  every own check of the partition passing (whole-3);
+- the top to GDS and hand-off views in one uninterrupted `make signoff`
+  from a clean checkout (whole-3): slack in both modes at every corner,
   clocks (clock slew included), crossings, equivalence, DRC, IR drop and
-  the benches on the final netlists pass in sign-off;
+  the benches on the final netlists pass in sign-off, and so do the top's
+  own checks: scan shift through both levels, clock insertion and skew
+  across the hierarchy at SS and FF, flat timing at SS and FF, layout
+  figures and SLVT share;
 - the divider-reset simulation (20 release offsets, one latency and one
   divider phase) and the latency bound (8 clk_smp cycles in every run) on
   RTL and on the final netlists of both levels, in sign-off's bench and
-  gatesim of whole-2.
+  gatesim of whole-3.
 
 Open, each listed in `signoff/pending` with its figure and its attempts:
-- top routing and LVS: 2 M4 shorts and 1 M4 spacing violation inside the
-  M4 blockage strip along the east SRAM column's pin edge, left by the
-  incremental routing of the ECO passes;
-- top electrical: 5 slew pins at SS (worst 0.853 ns), on a net that a
-  long-wire buffer of the repair drives over 120 um;
-- clock skew across the hierarchy at SS (`check-clock-top`): 101.1 ps
-  within clk_fast, between the `rst_fast_n` copies behind their new
-  remote-sink buffer chains, 104.6 ps within clk_half and 108.9 ps at
-  clk_fast/clk_half crossing flops; clk_smp now meets at 47.4 ps;
-- flat timing (`check-flat`): clk_smp to itself misses hold by 1.3 ps at
-  FF from the partition outputs into the top's output collector; the
-  antenna inputs of whole-1 now meet;
-- one uninterrupted `make signoff` of one commit, and release 1.0.
+- top routing and LVS: 2 M4 shorts and 4 M4 spacing and end-of-line
+  entries at the east SRAM column's pin edge, each where a passing
+  write-data or wire net runs 0.1 um from the edge and drops a via onto a
+  pin's M4 track; the global-route adjustment of commit bbb6280 removed
+  them in a test route of whole-2's database but has not yet run in a
+  whole run;
+- top electrical: 8 slew pins at SS (worst 0.352 ns), 10 at TT and 23 at
+  FF (worst 0.357 ns), mostly at the inputs of long-wire buffers of the
+  repair, against 0.32 ns;
+- release 1.0, which waits for SIGNOFF PASS at the top.
 
 Known weaknesses: the top's timing views are nominal (the model writer
 drops the on-chip derate from setup and hold arcs) and give each output
@@ -119,12 +126,14 @@ on-chip variation must be timed with the SDC, netlist and SPEF
 fakeram_256x64, so the SRAMs are empty cells in the top's GDS, and its one
 Liberty serves every corner. Three surviving mutants are argued equivalent
 at the level where they survived, without a proof. The incremental router
-of the ECO passes stopped twice on a pin without an access point
-(DRT-1231) on instances that the pass had not touched; the pass recovers
-by routing that instance's nets again, but the routing after such a
-recovery converged to 138 and 393 violations, which the next pass took
-down again. The top's setup margin fell from +116.4 ps (whole-1) to
-+36.7 ps with the earlier clk_smp tree; the paths were not read.
+of the ECO passes stopped on a pin without an access point (DRT-1231) twice
+in whole-2, on instances that the pass had not touched, and converged
+poorly after recovering; it did not stop in whole-3. The top's clock trees
+are trimmed on placement estimates only: a trim on the global routes
+stopped with EST-0104 in a test, and the global routes widened the
+trimmed clk_half tree from 59 to 79 ps. Hold repair before routing
+inserted 1,466 buffers in whole-3 against 874 in whole-2; the cause was
+not read.
 
 ## Hand-off views
 
