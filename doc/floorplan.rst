@@ -209,6 +209,14 @@ wires still come in on M4. A test route of run whole-2's database before
 detailed routing, with that adjustment, reached no violation after eight
 rounds, in 12 minutes on 6 threads, against 2 left after 40 rounds and
 33 minutes in run whole-2. Run whole-3 was built before this change.
+In that test the adjustment applied to the detailed-routing stage's global
+route alone. The flow applies it in every stage that routes globally, and
+a rerun of the top from commit bbb6280 in a copy of run whole-3's folder
+(stopped when detailed routing began) routed globally without overflow in
+1,263 s (773 s in whole-3), but its hold repair before routing then found
+1,704 endpoints and inserted 4,021 buffers, against 1,466 in whole-3. The
+cause was not read; confining the adjustment to the detailed-routing
+stage, as in the test, is the next thing to try.
 
 4 Pins
 ======
