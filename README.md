@@ -114,7 +114,7 @@ Open, each listed in `signoff/pending` with its figure and its attempts:
   them in a test route of whole-2's database but has not yet run in a
   whole run (applied in every global route, a partial rerun of the top
   then took 4,021 hold buffers before routing against 1,466; see
-  doc/floorplan.rst, section 3.4);
+  Harmotome-ULBF top floorplan, section 3.4);
 - top electrical: 8 slew pins at SS (worst 0.352 ns), 10 at TT and 23 at
   FF (worst 0.357 ns), mostly at the inputs of long-wire buffers of the
   repair, against 0.32 ns;
