@@ -203,7 +203,7 @@ behind a long-wire buffer), or wire nets of the repair, which run
 vertically along the column 0.1 um from its pin edge. So the global router
 now keeps back 80% of M3 and M5 over a strip 1 um wide along every SRAM
 pin edge (``route_pin_edge_*`` in the top's settings, set by
-``top_route_adjustments`` in every stage that routes globally), which
+``top_route_adjustments``), which
 leads such nets' vertical wires away from the pins while the pins' own
 wires still come in on M4. A test route of run whole-2's database before
 detailed routing, with that adjustment, reached no violation after eight
@@ -215,8 +215,29 @@ a rerun of the top from commit bbb6280 in a copy of run whole-3's folder
 (stopped when detailed routing began) routed globally without overflow in
 1,263 s (773 s in whole-3), but its hold repair before routing then found
 1,704 endpoints and inserted 4,021 buffers, against 1,466 in whole-3. The
-cause was not read; confining the adjustment to the detailed-routing
-stage, as in the test, is the next thing to try.
+cause was not read. The adjustment is therefore confined to the stages
+that route for the detailed router, ``detail_route`` (its second, full
+global route) and the ECO passes (``top_route_adjustments 1``); the other
+global routes keep the layers' adjustments alone. A test route of run
+whole-3's database before detailed routing (its ``hold_shift.odb``, at
+commit 40c4b2a with this change, 8 threads) routed globally without
+overflow in 22 minutes (10.5 in whole-3) and reached no router violation
+after nine rounds and 10 minutes (whole-3: 6 left after 40 rounds).
+
+In that global route the tool warned six times of an underflow (GRT-0114,
+"reducedCap: 0, 65535"): where the strip meets a global-routing edge
+whose M3 capacity is already 0, the reduction wraps round to 65,535, and
+the layer's derated M3 capacity reads 621,094 against 237,927 without the
+strips. Those six edges then carry M3 without a limit in the global
+route; the detailed router, which checks the real tracks, routed the
+design without a violation all the same. The same test with the
+adjustment on M5 alone, which raised no underflow, routed globally in
+17 minutes and stood at 1 violation from the ninth round to the
+thirteenth (4 threads), when it was stopped; M3 therefore stays in the
+adjustment. The electrical ECO passes, run with it on run whole-3's ECO
+database (routed before this change), left 1 violation of the same class
+at the east column (``sram_wd[23]`` against ``u_bank0_ram4.rd_out[35]``
+on M4 at x = 108.93 um) after 15 rounds.
 
 4 Pins
 ======

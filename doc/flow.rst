@@ -171,11 +171,13 @@ eco              eco.tcl                     SS          slew, capacitance and s
                                                          margin), then incremental detailed routing
 eco_routed       extract.tcl                 SS, FF      extraction of the ``eco`` database into
                                                          ``eco.spef``
-eco_electrical   eco.tcl                     SS          slew, capacitance and setup repair again, on
-                                                         ``eco.spef``, then incremental detailed routing
+eco_electrical   eco.tcl                     FF          slew split and slew and capacitance repair
+                                                         on ``eco.spef``, then incremental detailed
+                                                         routing
 eco_routed2      extract.tcl                 SS, FF      extraction of the ``eco_electrical`` database
                                                          into ``eco2.spef``
-eco_electrical2  eco.tcl                     SS          the electrical pass once more, on ``eco2.spef``
+eco_electrical2  eco.tcl                     SS          slew split, slew, capacitance and setup
+                                                         repair on ``eco2.spef``
 final            final.tcl                   SS, FF      fill, final database, DEF and netlist, then
                                                          extraction into ``final.spef``
 gds              stream_gds.py               none        KLayout stream with the partition's GDS, the
@@ -198,7 +200,7 @@ before routing found one endpoint, and sign-off read shift hold at
 the shift pass at SS now reads that path at -95.8 ps (its reference
 register, the mean over the registers that scan_clk reaches in the flow,
 is the mean over the ungated ones, some 35 ps earlier than sign-off's),
-and 28 buffers repair it. The five ECO passes run on the routed database,
+and 28 buffers repair it. The six ECO passes run on the routed database,
 each in a session of its own, and read ``routed.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for
@@ -216,6 +218,20 @@ estimates the nets that it changes, and in run whole-1, which had no
 fourth pass, it left 127 slew and 14 capacitance misses, each on a net
 that it had buffered beside a weak driver whose routed wire to the
 partition pins carried up to 117 fF.
+
+The two electrical passes run at FF and then at SS. ASAP7's input pin
+capacitances are about 20% higher at FF than at SS (AO21x1 A1: 0.649
+against 0.535 fF), so a net of many loads has its worst slew at FF: run
+whole-3, whose passes both ran at SS, left 23 pins over the limit at FF
+against 8 at SS. Setup is repaired in the SS pass alone. Ahead of the
+repair, each pass buffers every net that has a standard-cell input over
+the limit less the margin on the extraction (``eco_split_slew_nets``): one
+buffer drives all the net's loads, at their centroid, or half way from
+the driver when there is one load. The repair itself finds such misses
+but buffers along its own Steiner estimate of the net, which reads them
+as met: in whole-3 its second pass found 25 and changed 3 cells, and every
+miss that sign-off read was on a net driven by one of the repair's own
+long-wire buffers (BUFx16f or BUFx12f, which cannot be sized up).
 
 The hold stages ``hold``, ``hold_shift`` and ``eco_hold`` repair the inputs that are timed from a mean clock arrival, the antenna
 stream in functional mode and every timed input in shift mode, with 40 ps

@@ -18,7 +18,7 @@ top_open $build/hold_shift.odb $setup_corners
 estimate_parasitics -global_routing
 top_flow_clock_latency $setup_corners
 # The changes are routed with the capacity that global routing held back.
-top_route_adjustments
+top_route_adjustments 1
 global_route -start_incremental
 repair_design -max_utilization $repair_max_utilization \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -44,13 +44,13 @@ switch $pass {
   electrical {
     set input  $build/eco.odb
     set output eco_electrical
-    set corners $setup_corners
+    set corners [lindex $eco_electrical_corners 0]
     set spef   $build/eco.spef
   }
   electrical2 {
     set input  $build/eco_electrical.odb
     set output eco_electrical2
-    set corners $setup_corners
+    set corners [lindex $eco_electrical_corners 1]
     set spef   $build/eco2.spef
   }
   default {
@@ -107,6 +107,92 @@ flow_report_timing $build/reports/${output}_before.txt $corners
 # Repair
 # ----------------------------------------------------------------------------
 
+# Slew misses that the electrical repair leaves on extracted nets. The
+# repair finds them on the extraction but buffers each net along its own
+# Steiner estimate, which reads them as met: in run whole-3 the second
+# electrical pass found 25 slew misses, resized 2 cells and added 1 buffer.
+# The misses that sign-off then read were all on nets driven by the
+# repair's own long-wire buffers, which cannot be sized up: wire11224
+# (BUFx16f at y = 137 um) driving 41 AO21 inputs of the spine, the ones
+# read at y = 45 to 76 um (0.357 ns at wire6561/A at FF), and a two-pin
+# wire of 78 um between two such buffers (wire11367 to wire11366, 0.352 ns
+# at SS). Before the repair, each net with a standard-cell input over the
+# limit less the margin on the extraction gets one buffer that drives all
+# its loads: at the loads' centroid when it has several, half way from the
+# driver when it has one. The driver then sees one input at the end of its
+# wire. Only standard-cell inputs are read: the partition and SRAM views
+# set no slew limit, and sign-off reads none there. Tested on run whole-3's
+# routed database (electrical passes at FF, then SS, each extracted): 1 pin
+# over at SS (0.334 ns), none at TT and FF, against 8, 10 and 23. A form
+# that moved only the slow inputs to the new buffer left the partition
+# pins of the sample bus on their drivers and their wires, and read 58
+# misses at SS and 10 capacitance misses.
+proc eco_split_slew_nets {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [sta::max_slew_check_limit]
+  if {$limit <= 0} {
+    error "no slew limit found for the slew split"
+  }
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set nets [dict create]
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
+      dict set nets [$net getName] $slew
+    }
+  }
+  set split 0
+  dict for {name slew} $nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    # Nets driven from a port, or with a port among their loads, are left
+    # to the repair.
+    if {$driver eq "" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+      puts [format "slew split: %s (%.1f ps) left, driven or loaded by a port" $name $slew]
+      continue
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    if {[llength $loads] == 1} {
+      set x [expr {($x + [lindex $driver 0]) / 2.0}]
+      set y [expr {($y + [lindex $driver 1]) / 2.0}]
+    }
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    insert_buffer -net $name -load_pins $loads -buffer_cell $::eco_split_buffer \
+      -location [list $x $y] -buffer_name slew_split
+    puts [format "slew split: %s (%.1f ps, %d loads) buffered at (%.2f, %.2f)" \
+      $name $slew [llength $loads] $x $y]
+    incr split
+  }
+  puts "slew split: $split of [dict size $nets] nets over [format %.1f $threshold] ps buffered"
+}
+
 # Nets whose pins change lose their routes, and the router takes them up
 # again incrementally.
 set before [dict create]
@@ -115,7 +201,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The changes are routed with the capacity that global routing held back.
-top_route_adjustments
+top_route_adjustments 1
 global_route -start_incremental
 if {$pass in {hold shift_ss shift_ff}} {
   repair_timing -hold \
@@ -123,11 +209,20 @@ if {$pass in {hold shift_ss shift_ff}} {
     -max_buffer_percent 10 \
     -max_utilization $repair_max_utilization
 } else {
+  # The split reads the extraction, which is consistent only before the
+  # repair changes nets.
+  if {$pass in {electrical electrical2}} {
+    eco_split_slew_nets $eco_slew_margin
+  }
   repair_design -max_utilization $repair_max_utilization \
     -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup \
-    -setup_margin $eco_setup_margin \
-    -max_utilization $repair_max_utilization
+  # Setup is repaired at the slow corner alone (the first electrical pass
+  # runs at FF).
+  if {$corners in $setup_corners} {
+    repair_timing -setup \
+      -setup_margin $eco_setup_margin \
+      -max_utilization $repair_max_utilization
+  }
 }
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that only those move. Locked before the repair,

@@ -298,6 +298,10 @@ set route_adjustments {
 # a neighbouring pin's wire came in (2 and 1 left after 40 rounds). With
 # this adjustment a test route of whole-2's database before detailed
 # routing reached no violation in 8 rounds (12 minutes on 6 threads).
+# Only the stages that route for the detailed router (detail_route, eco)
+# apply it: applied in every global route (commit bbb6280), a partial rerun
+# of whole-3's top took 4,021 hold buffers before routing against 1,466
+# (why the estimates moved that far was not traced).
 set route_pin_edge_layers      {M3 M5}
 set route_pin_edge_width       1.0
 set route_pin_edge_adjustment  0.8
@@ -322,6 +326,15 @@ set eco_hold_margin        12
 set eco_shift_hold_margin  8
 set eco_setup_margin       5
 set eco_slew_margin        10
+# The electrical passes run at FF first, then at SS: ASAP7's input pin
+# capacitances are about 20% higher at FF than at SS (AO21x1 A1: 0.649
+# against 0.535 fF), so nets of many loads have their worst slew at FF. In
+# run whole-3, whose electrical passes ran at SS alone, sign-off read 23
+# pins over the limit at FF against 8 at SS.
+set eco_electrical_corners {FF SS}
+# Buffer that eco_split_slew_nets (eco.tcl) inserts in front of the loads
+# of a net whose extracted slew stays over the limit
+set eco_split_buffer       BUFx12f_ASAP7_75t_R
 set eco_cap_margin         5
 
 # The ECO passes reroute only what they touched. A test pass on the routed

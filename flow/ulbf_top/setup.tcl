@@ -302,9 +302,12 @@ proc top_rebalance_registers {corner step estimate report} {
 # The layers' adjustments (route_adjustments), and along each SRAM pin edge
 # a strip of route_pin_edge_width in which route_pin_edge_layers keep
 # route_pin_edge_adjustment of their capacity back (settings.tcl)
-proc top_route_adjustments {} {
+proc top_route_adjustments {{pin_edges 0}} {
   foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {!$pin_edges} {
+    return
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
