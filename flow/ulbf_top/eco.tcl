@@ -200,8 +200,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The changes are routed with the capacity that global routing held back.
-top_route_adjustments 1
+# The changes are routed with the capacity that global routing held back,
+# without the SRAM pin-edge adjustment: with it, the incremental global
+# route of the shift pass at FF in run whole-4 (23 hold buffers) ended with
+# congestion (GRT-0116) and stopped the run, after the functional hold and
+# SS shift passes had routed with it.
+top_route_adjustments
 global_route -start_incremental
 if {$pass in {hold shift_ss shift_ff}} {
   repair_timing -hold \
