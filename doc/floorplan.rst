@@ -215,10 +215,15 @@ a rerun of the top from commit bbb6280 in a copy of run whole-3's folder
 (stopped when detailed routing began) routed globally without overflow in
 1,263 s (773 s in whole-3), but its hold repair before routing then found
 1,704 endpoints and inserted 4,021 buffers, against 1,466 in whole-3. The
-cause was not read. The adjustment is therefore confined to the stages
-that route for the detailed router, ``detail_route`` (its second, full
-global route) and the ECO passes (``top_route_adjustments 1``); the other
-global routes keep the layers' adjustments alone. A test route of run
+cause was not read. The adjustment is therefore confined to the stage
+that routes for the detailed router, ``detail_route`` (its incremental
+route of the repair after hold and its second, full global route;
+``top_route_adjustments 1``); the other global routes keep the layers'
+adjustments alone. The ECO passes used it too at first (commit fae1bbb),
+but in run whole-4 the incremental global route of the FF shift pass (23
+hold buffers) then ended with congestion (GRT-0116) and stopped the run,
+after the functional hold pass and the SS shift pass had routed with it;
+from commit 03f5e89 the ECO passes route without it. A test route of run
 whole-3's database before detailed routing (its ``hold_shift.odb``, at
 commit 40c4b2a with this change, 8 threads) routed globally without
 overflow in 22 minutes (10.5 in whole-3) and reached no router violation

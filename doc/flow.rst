@@ -608,6 +608,26 @@ loaded, every view gets the slow corner's clock-to-output, which hides hold
 misses at the top. The views leave out the driving cell of the SDC, which
 ``write_timing_model`` would otherwise count into every arc.
 
+The model writer gives the view's input pins no slew limit, and OpenSTA
+applies no library default to them, so neither the top's electrical
+repair nor sign-off reads the transition at a partition input. On the
+extraction of run whole-3's routed top, 140 partition inputs read over
+0.32 ns at SS, up to 1.89 ns (``u_beam0/smp_data[287]``, on a sample-bus
+wire that the repair had buffered towards its standard-cell loads alone),
+while sign-off counted 8 slew misses, all at standard-cell pins. A test
+wrote the kit's limit (0.32 ns) into every input pin of run whole-4's
+partition views and ran the top from whole-4's global placement through
+global routing (4 threads; whole-4 ran 8). The resize stage found 357
+slew misses against whole-4's 338 and inserted 1,046 buffers against 988;
+global routing ended without overflow; its repair found 363 slew misses
+against 208 and inserted 680 buffers against 317, and on the global-route
+estimate 86 pins were still over the limit afterwards, 55 of them
+partition inputs (worst 1.06 ns), against 45 partition inputs over it
+(worst 0.50 ns) in whole-4. The repair, which buffers along its own
+estimate of each net, does not take these misses down, so the views were
+left without the limit; the transitions at the partition inputs stay
+open and are listed in the README.
+
 ``make beam-shift-report`` times the final database in the shift mode,
 with the clock gates' test enable released for the reason given in
 section 3.3. Its port paths count from the clock pins, because the port

@@ -563,30 +563,29 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-The design is not signed off. The open items at the time of run top-s2
-are listed in the following table, and each one stands in the project's
-pending list with its figure.
+The design is not signed off. The open items of run whole-4 (runs/,
+record whole-4) are listed in the following table, and each one stands in
+the project's pending list with its figure and its attempts.
 
 =================================  ==============================================================
 Item                               Figure
 =================================  ==============================================================
-Top functional setup               -43.5 ps at a scan hop into the sysref aligner, -47.4 ps at
-                                   two AXI4-Lite outputs (top-s2)
-Top shift hold                     -39.7 ps at SS, -28.9 ps at FF from scan_in[16] (top-s2)
-Slew at SS                         81 pins over 0.32 ns, worst 0.533 ns (top-s2)
-Routing                            7 M2 spacing violations at the east SRAM column (top-s2)
-Crossing skew                      109.5 and 112.0 ps at FF against 100 ps with both corners in
-                                   one session (``check-clock-top``, top-r3); 60.4 and 61.6 ps
-                                   one corner a session (top-d1)
-Flat timing across the hierarchy   failing clock pairs at SS and FF (``check-flat`` on top-r3, see
-                                   the crossing report); one corner a session, 11 of the 18
-                                   pair and corner results fail, worst -102.3 ps setup and
-                                   -17.9 ps hold (top-d1)
+Top routing                        1 M4 short and 2 M4 spacing entries at the east SRAM column's
+                                   pin edge, all made by the ECO passes' incremental routes
+                                   (detailed routing itself ended at 0)
+Top LVS                            the same short
+Top slew at SS                     2 pins over 0.32 ns (worst 0.330 ns), both outputs of
+                                   inverters that drive the weight bus to partition pins alone;
+                                   none at TT and FF
 =================================  ==============================================================
 
-Since run top-r3 the checks run one corner a session, and the RTL and the
-flow have been changed for each of the other items (top floorplan
-document, section 9).
+Not in the pending list, because sign-off reads no slew limit at a
+partition input: the partition's timing views give their input pins no
+``max_transition``, and on the top's extraction many partition inputs on
+the sample bus read transitions far over 0.32 ns (140 at SS in run
+whole-3, up to 1.89 ns; the figures of run whole-4 are in its record).
+The partition's first cells behind those pins see them. The flow notes
+(section 3.5) give a test that wrote the limit into the views.
 
 The crossing report gives every clock-domain crossing of both levels with
 its scheme, what times it, its worst slack in the flat timing check and

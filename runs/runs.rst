@@ -35,6 +35,7 @@ top-r6    see note  detail route  see record   see record   see record  n/a     
 whole-1   2b7fcf4   sign-off      +116.4       see record   see record  0.0       -6.9     0           6 + 0         1,636
 whole-2   fc2130b   sign-off      +36.7        see record   see record  0.0       +3.6     0           3 + 0         1,748
 whole-3   af9bab8   sign-off      +46.9        see record   see record  0.0       +10.4    0           6 + 0         1,745
+whole-4   see note  sign-off      +41.6        see record   see record  0.0       +10.1    0           3 + 0         1,785
 ========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -51,6 +52,10 @@ of whole-1.
 Run whole-3 is the uninterrupted clean-checkout run of record whole-3, of
 commit af9bab8; its columns are read as those of whole-1, and its DRC
 column counts the routing check's entries.
+Run whole-4 is the clean-checkout run of record whole-4, resumed once:
+its partition and its top up to the routed extraction come from commit
+fae1bbb, its ECO passes and what follows from commit 03f5e89; its
+columns are read as those of whole-3.
 Overflow is the global router's total at the end of global routing, (p)
 after placement with the router stopped early (top-p1) and (a) for the
 first global route of beam-r2, whose incremental route after repair then
