@@ -114,7 +114,8 @@ Closed:
   RTL and on the final netlists of both levels, in sign-off's bench and
   gatesim of whole-4.
 
-Open, each listed in `signoff/pending` with its figure and its attempts:
+Open (the first two items stand in `signoff/pending` with their figures
+and attempts; the others are the project's own):
 - top routing and LVS: 1 M4 short and 2 M4 spacing entries at the east
   SRAM column's pin edge, each where a net that an ECO pass rerouted runs
   along the edge and lands on a pin's M4 track. Detailed routing with the
