@@ -17,8 +17,9 @@ top_open $build/hold_shift.odb $setup_corners
 # every buffer is in.
 estimate_parasitics -global_routing
 top_flow_clock_latency $setup_corners
-# The changes are routed with the capacity that global routing held back.
-top_route_adjustments 1
+# The changes are routed with the capacity that global routing held back,
+# without the SRAM pin-edge adjustment (setup.tcl, top_reroute_violations).
+top_route_adjustments
 global_route -start_incremental
 repair_design -max_utilization $repair_max_utilization \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -49,10 +50,14 @@ global_route \
 # Routing
 # ----------------------------------------------------------------------------
 
+# A report left by an earlier run of the stage must not be read as this one's.
+file delete -force $build/reports/detail_route_drc.rpt
 detailed_route \
   -droute_end_iter $route_end_iteration \
   -output_drc $build/reports/detail_route_drc.rpt \
   -verbose 1
+top_reroute_violations $build/reports/detail_route_drc.rpt $route_reroute_rounds \
+  $eco_route_end_iteration
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -120,8 +120,11 @@ flow_report_timing $build/reports/${output}_before.txt $corners
 # limit less the margin on the extraction gets one buffer that drives all
 # its loads: at the loads' centroid when it has several, half way from the
 # driver when it has one. The driver then sees one input at the end of its
-# wire. Only standard-cell inputs are read: the partition and SRAM views
-# set no slew limit, and sign-off reads none there. Tested on run whole-3's
+# wire. Only standard-cell pins are read: the partition and SRAM views set
+# no slew limit, and sign-off reads none there. Standard-cell outputs are
+# read too: in run whole-4, which read inputs alone, the two misses left
+# were the outputs of inverters that drive the weight bus to partition
+# pins only. Tested on run whole-3's
 # routed database (electrical passes at FF, then SS, each extracted): 1 pin
 # over at SS (0.334 ns), none at TT and FF, against 8, 10 and 23. A form
 # that moved only the slow inputs to the new buffer left the partition
@@ -136,7 +139,7 @@ proc eco_split_slew_nets {margin} {
   }
   set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
   set nets [dict create]
-  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input || direction==output"] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $threshold} {
       continue
@@ -294,6 +297,8 @@ proc eco_failed_pin {log_file} {
 set eco_route_retries 4
 set log_file $build/logs/$output.log
 set recovered {}
+# A report left by an earlier run of the stage must not be read as this one's.
+file delete -force $build/reports/${output}_drc.rpt
 for {set attempt 0} {1} {incr attempt} {
   set status [catch {
     detailed_route \
@@ -328,6 +333,11 @@ for {set attempt 0} {1} {incr attempt} {
 foreach line $recovered {
   puts "RECOVERED: $line"
 }
+
+# Nets that the router's report names are routed again with the SRAM
+# pin-edge adjustment (top_reroute_violations, setup.tcl).
+top_reroute_violations $build/reports/${output}_drc.rpt $route_reroute_rounds \
+  $eco_route_end_iteration
 
 estimate_parasitics $estimate
 top_flow_clock_latency $corners

@@ -298,10 +298,12 @@ set route_adjustments {
 # a neighbouring pin's wire came in (2 and 1 left after 40 rounds). With
 # this adjustment a test route of whole-2's database before detailed
 # routing reached no violation in 8 rounds (12 minutes on 6 threads).
-# Only the stages that route for the detailed router (detail_route, eco)
-# apply it: applied in every global route (commit bbb6280), a partial rerun
-# of whole-3's top took 4,021 hold buffers before routing against 1,466
-# (why the estimates moved that far was not traced).
+# Only the rerouting of the nets that the router's report names applies
+# it (top_reroute_violations, setup.tcl): applied in every global route
+# (commit bbb6280), a partial rerun of whole-3's top took 4,021 hold
+# buffers before routing against 1,466 (why the estimates moved that far
+# was not traced); applied to every net for detailed routing (run whole-4),
+# it lengthened a clk_smp branch by 70 ps at SS.
 set route_pin_edge_layers      {M3 M5}
 set route_pin_edge_width       1.0
 set route_pin_edge_adjustment  0.8
@@ -341,6 +343,10 @@ set eco_cap_margin         5
 # top of run top-r3 fixed its new nets in the first rounds and then spent
 # 1.5 minutes a round on the seven violations left by the first routing.
 set eco_route_end_iteration 15
+# Rounds of rerouting, with the SRAM pin-edge adjustment, the nets that
+# the router's report names after detailed routing and after each ECO pass
+# (top_reroute_violations, setup.tcl)
+set route_reroute_rounds   2
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -338,6 +338,93 @@ proc top_route_adjustments {{pin_edges 0}} {
 }
 
 # ----------------------------------------------------------------------------
+# Routes left with violations
+# ----------------------------------------------------------------------------
+
+# Global routes for the detailed router are made without the SRAM pin-edge
+# adjustment. Applied to every net in the detailed-route stage of run
+# whole-4, it ended detailed routing at 0 but moved one clk_smp branch
+# (clknet_2_1_0_clk_smp) onto a longer path, of 3.5 kOhm to its far leaf
+# against 1.2 kOhm in whole-3, and the clk_smp skew came out at 104.6 ps at
+# SS against 54.0 ps; applied in the ECO passes, it stopped the run on
+# congestion (GRT-0116). Without it, detailed routing left one M4 short at
+# the east SRAM column's pin edge in whole-3, and the ECO passes of whole-4
+# left a wire of the setup pass (net11696) shorted to SRAM pin wires and
+# another net too close to an SRAM's obstruction, all on M4 at that edge
+# (x = 108.9 to 109.1 um). So only the nets that the router's report names
+# are taken out and routed again with the adjustment: their disconnection
+# and reconnection mark them for the incremental global route, which then
+# steers them off the strips. Inside the strips the other nets' routes
+# already fill the adjusted capacity, so congestion is allowed there; the
+# detailed router judges the result. Returns the violations left.
+proc top_violation_nets {drc_file} {
+  set nets {}
+  if {![file exists $drc_file]} {
+    return $nets
+  }
+  set channel [open $drc_file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        set name [string range $source 4 end]
+        if {$name ni $nets} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+
+proc top_reroute_violations {drc_file rounds iterations} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set names [top_violation_nets $drc_file]
+    if {![llength $names]} {
+      return 0
+    }
+    top_route_adjustments 1
+    global_route -start_incremental
+    set taken {}
+    foreach name $names {
+      # The report escapes brackets as the database may or may not.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial]} {
+        error "reroute: no signal net $name in the database"
+      }
+      set iterms [$net getITerms]
+      if {![llength $iterms]} {
+        puts "reroute: $name has no instance pin, left"
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+      lappend taken $name
+    }
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file [file rootname $drc_file]_reroute${round}_congestion.rpt
+    puts "reroute round $round: [llength $taken] nets taken out ([join $taken {, }])"
+    file delete -force $drc_file
+    detailed_route \
+      -droute_end_iter $iterations \
+      -output_drc $drc_file \
+      -verbose 1
+  }
+  return [llength [top_violation_nets $drc_file]]
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 
