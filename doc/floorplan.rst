@@ -244,6 +244,34 @@ database (routed before this change), left 1 violation of the same class
 at the east column (``sram_wd[23]`` against ``u_bank0_ram4.rd_out[35]``
 on M4 at x = 108.93 um) after 15 rounds.
 
+Run whole-4 routed with the adjustment in detailed routing and ended that
+stage at 0 violations, but two things came with it. Its full global route
+took one branch of the clk_smp tree round a detour: the net
+``clknet_2_1_0_clk_smp``, which whole-3 routed east on M6 at y = 86.1 um,
+ran down to y = 40 to 47 um on M4 to M6 and back, the extracted resistance
+to ``clkbuf_leaf_41_clk_smp`` rose from 1,154 to 3,550 ohm (an Elmore
+delay of about 38 ps against 8 ps, computed from each run's
+``final.spef``), that leaf's stage took 134.8 ps against 64.2 ps, and
+check-clock-top read clk_smp skew at SS at 104.6 ps against the limit of
+100 ps. Why the global router chose the detour was not read further. And
+the ECO passes, which route without the adjustment, left three violations
+at the east column's pin edge (signoff/pending, run whole-4). From commit
+df88c39 detailed routing and the ECO passes route without the adjustment,
+and each then takes the nets that the router's report names, removes their
+wires, routes them globally again with the adjustment and runs detailed
+routing once more, at most twice (``top_reroute_violations``). Tests on
+run whole-4's databases, at 4 threads: detailed routing without the
+adjustment from its ``hold_shift.odb`` followed whole-3's course (4,940
+violations after the first round, 906 after the second, the same figures
+as whole-3), where the test ended unfinished; a reroute of the three violations of
+its last ECO database went to 1 violation in its first round (about 15
+minutes); its second round, on ``net11696`` and one other net, stood at
+16 after its first iteration, where that test ended unfinished. ``net11696`` is a
+two-pin net whose pins both lie 0.9 um from the east column's pin edge,
+56 um apart, so its route runs along the column whatever the adjustment.
+A wider placement keep-out along the pin edges, which would move such
+pins off the edge, was not tried.
+
 4 Pins
 ======
 

@@ -159,7 +159,8 @@ hold             hold.tcl                    FF          functional hold repair 
 hold_shift       hold_shift.tcl              SS          shift-mode hold repair with the shift
                                                          constraints (15 ps margin)
 detail_route     detail_route.tcl            SS          electrical repair after hold, then detailed
-                                                         routing (40 rounds); violations left go on
+                                                         routing (40 rounds), then at most two
+                                                         reroutes of the nets that violations name
 routed           extract.tcl                 SS, FF      extraction of the routed database into
                                                          ``routed.spef``
 eco_hold         eco.tcl                     FF          hold repair (12 ps margin), then incremental
@@ -205,7 +206,12 @@ each in a session of its own, and read ``routed.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for
 at most 15 rounds. The passes also take up the violations that the first
-detailed routing left. The incremental router can stop with DRT-1231, a
+detailed routing left. Detailed routing and every pass then take the nets
+that the router's report still names, remove their wires, route them
+globally again with the SRAM pin-edge adjustment and run detailed routing
+once more, at most twice (``top_reroute_violations``,
+``route_reroute_rounds``; the floorplan notes, section 3.4, give the
+reason). The incremental router can stop with DRT-1231, a
 pin without an access point, on an instance that the pass left alone (the
 hold pass of run whole-2, in its third round, at
 ``u_collector.tdata_reg[26]_reg/SI``). The pass then takes the wires of
