@@ -272,6 +272,23 @@ two-pin net whose pins both lie 0.9 um from the east column's pin edge,
 A wider placement keep-out along the pin edges, which would move such
 pins off the edge, was not tried.
 
+Run whole-5 (commit df88c39) took the clk_smp branch back to whole-3's
+course (check-clock-top: 53.6 ps within clk_smp at SS), but the reroute
+mended nothing. Detailed routing ended at 1 violation, the short that
+whole-3 left, and the two reroute rounds ended at 1 again; the first ECO
+pass's incremental route then mended it. Each ECO pass's route mended
+what the pass before it had left and made new conflicts at the east
+column's pin edge, and there the reroute rounds went from 3 entries to 3
+and 3 (setup pass), from 3 to 6 and 9 (FF electrical pass) and from 3 to
+6 and 8 (SS electrical pass). Sign-off read 2 M4 shorts in the end, both
+of one net: the output of a buffer that the FF electrical pass put into
+a net of 41 AO21x1 loads placed 0.7 to 3 um east of the column. The
+cells nearest the edge stand 0.67 um from it, beside the halo of
+0.54 um, and nets of such cells run vertically in the halo, which holds
+no cell, through the pins' M4 access band. A placement keep-out of about
+2 um along every SRAM pin edge, which would leave the band to the pins'
+own wires, is the next floorplan change; it has not been run.
+
 4 Pins
 ======
 

@@ -211,7 +211,8 @@ that the router's report still names, remove their wires, route them
 globally again with the SRAM pin-edge adjustment and run detailed routing
 once more, at most twice (``top_reroute_violations``,
 ``route_reroute_rounds``; the floorplan notes, section 3.4, give the
-reason). The incremental router can stop with DRT-1231, a
+reason). In run whole-5 these rounds took about 90 minutes and mended no
+violation; in the two electrical passes they added some. The incremental router can stop with DRT-1231, a
 pin without an access point, on an instance that the pass left alone (the
 hold pass of run whole-2, in its third round, at
 ``u_collector.tdata_reg[26]_reg/SI``). The pass then takes the wires of

@@ -563,27 +563,27 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-The design is not signed off. The open items of run whole-4 (runs/,
-record whole-4) are listed in the following table, and each one stands in
-the project's pending list with its figure and its attempts.
+Release 1.0 (commit df88c39, run whole-5) is signed off at the partition
+and not at the top. The open items of run whole-5 (runs/, record whole-5)
+are listed in the following table, and each one stands in the project's
+pending list with its figure, cause and attempts.
 
 =================================  ==============================================================
 Item                               Figure
 =================================  ==============================================================
-Top routing                        1 M4 short and 2 M4 spacing entries at the east SRAM column's
-                                   pin edge, all made by the ECO passes' incremental routes
-                                   (detailed routing itself ended at 0)
-Top LVS                            the same short
-Top slew at SS                     2 pins over 0.32 ns (worst 0.330 ns), both outputs of
-                                   inverters that drive the weight bus to partition pins alone;
-                                   none at TT and FF
+Top routing                        2 M4 shorts of ``net11569`` (a net of the electrical ECO
+                                   pass's slew split, 41 loads beside the east SRAM column) with
+                                   the write-data nets ``net8458`` and ``net6618`` at
+                                   u_bank1_ram4's pin edge, x = 108.96 um
+Top LVS                            the same shorts, read as one short of three nets
 =================================  ==============================================================
 
 Not in the pending list, because sign-off reads no slew limit at a
 partition input: the partition's timing views give their input pins no
 ``max_transition``, and on the top's extraction many partition inputs on
 the sample bus read transitions far over 0.32 ns (140 at SS in run
-whole-3, up to 1.89 ns; the figures of run whole-4 are in its record).
+whole-3, up to 1.89 ns; 64 in run whole-5, up to 1.65 ns, as its record
+gives).
 The partition's first cells behind those pins see them. The flow notes
 (section 3.5) give a test that wrote the limit into the views.
 

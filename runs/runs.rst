@@ -36,6 +36,7 @@ whole-1   2b7fcf4   sign-off      +116.4       see record   see record  0.0     
 whole-2   fc2130b   sign-off      +36.7        see record   see record  0.0       +3.6     0           3 + 0         1,748
 whole-3   af9bab8   sign-off      +46.9        see record   see record  0.0       +10.4    0           6 + 0         1,745
 whole-4   see note  sign-off      +41.6        see record   see record  0.0       +10.1    0           3 + 0         1,785
+whole-5   df88c39   sign-off      +46.1        see record   see record  0.0       +11.3    0           2 + 0         1,763
 ========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -56,6 +57,8 @@ Run whole-4 is the clean-checkout run of record whole-4, resumed once:
 its partition and its top up to the routed extraction come from commit
 fae1bbb, its ECO passes and what follows from commit 03f5e89; its
 columns are read as those of whole-3.
+Run whole-5 is the uninterrupted clean-checkout run of record whole-5, of
+commit df88c39; its columns are read as those of whole-3.
 Overflow is the global router's total at the end of global routing, (p)
 after placement with the router stopped early (top-p1) and (a) for the
 first global route of beam-r2, whose incremental route after repair then
