@@ -15,8 +15,9 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 Release 1.0 is commit df88c39, and the figures below come from its run
 whole-5 (record runs/whole-5.rst): one uninterrupted `make signoff` from a
 clean checkout of that commit, with `build/` linked to an empty folder,
-in 3 hours 54 minutes of wall time. Later commits change records and documents only
-(README, doc/, runs/, signoff/pending), no input of the build.
+in 3 hours 54 minutes of wall time. Later commits change records and
+documents only (README, doc/, runs/, signoff/pending), no input of the
+build.
 **The partition is signed off; the top is not.**
 
 - The partition gives **SIGNOFF PASS** (27 checks) and passes all its own
@@ -111,6 +112,12 @@ Closed:
   divider phase) and the latency bound (8 clk_smp cycles in every run) on
   RTL and on the final netlists of both levels, in sign-off's bench and
   gatesim of whole-5.
+
+Closure therefore ends with the top not signed off: every own check
+passes, and the two remaining sign-off misses, routing and LVS (one
+cause), stand in `signoff/pending` with their best figure, their cause
+and the attempts made on them, more than three, each recorded in the run
+records and the top floorplan notes, section 3.4.
 
 Open (both stand in `signoff/pending` with their figures, cause and
 attempts):
