@@ -287,7 +287,11 @@ cells nearest the edge stand 0.67 um from it, beside the halo of
 0.54 um, and nets of such cells run vertically in the halo, which holds
 no cell, through the pins' M4 access band. A placement keep-out of about
 2 um along every SRAM pin edge, which would leave the band to the pins'
-own wires, is the next floorplan change; it has not been run.
+own wires, is the next floorplan change; it has not been run. As a test,
+the same keep-out 1.5 um wide, applied by ECO to whole-5's last routed
+database (5,077 cells moved, 6,824 nets rerouted), left 2 M4 spacing
+entries against the obstruction at the pin edge and no short between
+nets (record whole-5, section 9).
 
 4 Pins
 ======

@@ -239,6 +239,35 @@ open on two shorts of one net. What the reports show:
 - Rerouting only the named nets with the pin-edge adjustment does not
   mend them and, in the electrical passes, adds entries; it should come
   out of the ECO passes.
-- Not yet tried: a placement keep-out of about 2 um along every SRAM pin
-  edge (a floorplan change), so that no cell pin and no net of the top's
-  logic lies in the access band.
+- Not yet run in the floorplan: a placement keep-out of about 2 um along
+  every SRAM pin edge, so that no cell pin and no net of the top's logic
+  lies in the access band (tested by ECO after the run, section 9).
+
+
+9 After the run
+===============
+
+One test on this run's last routed database (``eco_electrical2.odb``), with
+the script ``runs/tests/whole-5-keepout.tcl`` (8 threads), which is not
+part of the flow: a placement blockage 1.5 um wide (the halo of 0.54 um
+included) along the pin edge of every SRAM, the standard cells in it (2,289)
+and those that legalization then displaced moved by ``detailed_placement``,
+the wires of every net of a moved cell taken out, and the design routed
+globally and then in detail (15 rounds). Two earlier tries of the same
+ended without a result: with an incremental global route the tool ended
+without a message in that route, and with only the blockage's own cells'
+nets rerouted detailed routing stopped on a connectivity break of a net
+of a displaced cell (exit 139). The third moved 5,077 cells and rerouted
+6,824 nets; global routing ended without overflow, and detailed routing
+went from 19,803 violations after its first round to 2 after its
+fifteenth::
+
+    19803 1051 541 131 88 49 46 46 9 9 9 7 5 5 2 2
+
+Both are M4 spacing entries against the obstruction at the east column's
+pin edge (``u_bank0_ram4.rd_out[24]`` at y = 52.25 um and
+``cfg_agc_target[5]`` at y = 157.80 um, x = 108.93 um); no net touches
+another. Timing, slew and sign-off were not read on that database, and the
+change moves too many cells to stand as an ECO: it is evidence for a
+keep-out along the pin edges in the floorplan, ahead of placement, which
+has not been run.

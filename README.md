@@ -131,8 +131,11 @@ attempts):
   the one before it and makes its own. Rerouting only the nets in
   violation with the pin-edge adjustment of the global route did not
   mend them, and in the electrical passes added entries (record whole-5,
-  section 4). A placement keep-out of about 2 um along every SRAM pin
-  edge has not been tried (Harmotome-ULBF top floorplan, section 3.4);
+  section 4). A placement keep-out along every SRAM pin edge has not
+  been run in the floorplan; applied by ECO to whole-5's last database
+  as a test (1.5 um, 5,077 cells moved), it left 2 M4 spacing entries
+  against the pin-edge obstruction and no short (record whole-5,
+  section 9; Harmotome-ULBF top floorplan, section 3.4);
 - top LVS: the same shorts, read as one short of three nets.
 
 Known weaknesses: the partition's timing views give their input pins no
