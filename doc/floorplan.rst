@@ -136,7 +136,7 @@ its loads into groups that cross the columns once each: the samples
 crossed twice, once for the north and once for the south partitions.
 
 The resize stage therefore gives every net with two or more loads beyond
-the columns one buffer in the far channel, 1.5 um from the column edge,
+the columns one buffer in the far channel, 2.7 um from the column edge,
 which drives all of those loads, so that the net crosses once. The
 buffers that timing-driven placement keeps are removed first, since they
 split the same nets. The nets that reach across the columns after
@@ -286,12 +286,28 @@ a net of 41 AO21x1 loads placed 0.7 to 3 um east of the column. The
 cells nearest the edge stand 0.67 um from it, beside the halo of
 0.54 um, and nets of such cells run vertically in the halo, which holds
 no cell, through the pins' M4 access band. A placement keep-out of about
-2 um along every SRAM pin edge, which would leave the band to the pins'
-own wires, is the next floorplan change; it has not been run. As a test,
-the same keep-out 1.5 um wide, applied by ECO to whole-5's last routed
-database (5,077 cells moved, 6,824 nets rerouted), left 2 M4 spacing
-entries against the obstruction at the pin edge and no short between
-nets (record whole-5, section 9).
+2 um along every SRAM pin edge would leave the band to the pins' own
+wires. As a test, such a keep-out 1.5 um wide, applied by ECO to
+whole-5's last routed database (5,077 cells moved, 6,824 nets rerouted),
+left 2 M4 spacing entries against the obstruction at the pin edge and no
+short between nets (record whole-5, section 9).
+
+After run whole-5 the keep-out moved into the floorplan. The rows beside
+every SRAM pin edge are cut back to 2.16 um (40 sites) from the edge,
+halo included, over the SRAM's height and its halo (``trim_rows`` in the
+top's floorplan script, ``floorplan_pin_edge_keepout``), so that no cell,
+and no buffer that a later stage adds, stands there. The tool's
+``cut_rows`` reads no placement blockage, so the script splits the rows
+itself and keeps each row's whole sites on either side. To leave room for
+the cells that stood there, the fenced strips along the partitions' pin
+edges narrow from 6.48 to 4.32 um: in whole-5's final database the east
+strip held about 170 um2 of cells in 1,670 um2, while the unfenced cells
+between it and the SRAM halo, a strip 2.9 um wide, stood at about 62%.
+With both changes each side of the spine keeps 3.46 um for the unfenced
+cells. The buffers that carry a net across the SRAM columns stand 2.7 um
+(was 1.5 um) into the far channel, clear of the keep-out. The reroute
+rounds are off (``route_reroute_rounds`` 0), since in whole-5 they mended
+nothing and took about 90 minutes.
 
 4 Pins
 ======
@@ -326,9 +342,9 @@ fence check on cells that it has placed inside a fence.
 ==================  ====================================  ==========================================
 Fence               Cells                                 Outline
 ==================  ====================================  ==========================================
-west_inputs         input registers and markers, drive    6.48 um strip along the west partitions
+west_inputs         input registers and markers, drive    4.32 um strip along the west partitions
                     registers of u_beam0 and u_beam2
-east_collector      output collector, drive registers     6.48 um strip along the east partitions
+east_collector      output collector, drive registers     4.32 um strip along the east partitions
                     of u_beam1 and u_beam3
 south_clocks        test clock mux, clock gates, phase    free slot, lowest 8.1 um
                     counter, sysref aligner, the four

@@ -159,8 +159,8 @@ hold             hold.tcl                    FF          functional hold repair 
 hold_shift       hold_shift.tcl              SS          shift-mode hold repair with the shift
                                                          constraints (15 ps margin)
 detail_route     detail_route.tcl            SS          electrical repair after hold, then detailed
-                                                         routing (40 rounds), then at most two
-                                                         reroutes of the nets that violations name
+                                                         routing (40 rounds); reroute rounds of the
+                                                         nets that violations name set to none
 routed           extract.tcl                 SS, FF      extraction of the routed database into
                                                          ``routed.spef``
 eco_hold         eco.tcl                     FF          hold repair (12 ps margin), then incremental
@@ -206,13 +206,14 @@ each in a session of its own, and read ``routed.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for
 at most 15 rounds. The passes also take up the violations that the first
-detailed routing left. Detailed routing and every pass then take the nets
+detailed routing left. Detailed routing and every pass can then take the nets
 that the router's report still names, remove their wires, route them
 globally again with the SRAM pin-edge adjustment and run detailed routing
-once more, at most twice (``top_reroute_violations``,
-``route_reroute_rounds``; the floorplan notes, section 3.4, give the
-reason). In run whole-5 these rounds took about 90 minutes and mended no
-violation; in the two electrical passes they added some. The incremental router can stop with DRT-1231, a
+once more (``top_reroute_violations``, ``route_reroute_rounds``; the
+floorplan notes, section 3.4, give the reason). In run whole-5, at two
+rounds, they took about 90 minutes and mended no violation; in the two
+electrical passes they added some. The rounds are now set to none, and
+the floorplan's keep-out along the SRAM pin edges takes their place. The incremental router can stop with DRT-1231, a
 pin without an access point, on an instance that the pass left alone (the
 hold pass of run whole-2, in its third round, at
 ``u_collector.tdata_reg[26]_reg/SI``). The pass then takes the wires of

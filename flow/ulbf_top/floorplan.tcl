@@ -309,6 +309,58 @@ puts "pin edge blockages on $floorplan_pin_access_layer: $strips"
 
 cut_rows -halo_width_x $floorplan_halo_x -halo_width_y $floorplan_halo_y
 
+# Beside each SRAM pin edge the rows are cut back further, to the keep-out
+# (settings.tcl), over the SRAM's height and its halo. cut_rows reads no
+# placement blockage, so the rows are split here: a row that crosses the
+# keep-out keeps its whole sites on either side of it.
+proc trim_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set pitch  [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set dir    [$row getDirection]
+    set name   [$row getName]
+    set count  [$row getSiteCount]
+    odb::dbRow_destroy $row
+    incr trimmed
+    set west [expr {int(floor(double($x0 - $origin_x - $width) / $pitch)) + 1}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $dir \
+        [expr {min($west, $count)}] $pitch
+    }
+    set first [expr {int(ceil(double($x1 - $origin_x) / $pitch))}]
+    if {$first < $count} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $first * $pitch}] $origin_y \
+        $orient $dir [expr {$count - $first}] $pitch
+    }
+  }
+  return $trimmed
+}
+
+set keepout [expr {round($floorplan_pin_edge_keepout * $dbu)}]
+set halo_y  [expr {round($floorplan_halo_y * $dbu)}]
+set trimmed 0
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {[$box xMin] - $keepout}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $keepout}]
+  }
+  incr trimmed [trim_rows $x0 [expr {[$box yMin] - $halo_y}] $x1 [expr {[$box yMax] + $halo_y}]]
+}
+puts "rows cut back at the SRAM pin edges: $trimmed"
+
 # A row on the north or south die edge would have its rail half outside the
 # die, where the grid cannot drop a via, so those rows are removed.
 set die [$block getDieArea]
@@ -344,6 +396,8 @@ puts $channel_file [format "%-30s %10.3f x %.3f um" die $die_width $die_height]
 puts $channel_file [format "%-30s %10.1f um2" "die area" [expr {$die_width * $die_height}]]
 puts $channel_file [format "%-30s %10d x %d" "SRAM columns x rows" $columns $column_rows]
 puts $channel_file [format "%-30s %10.3f um" "logic channel, planned" $channel]
+puts $channel_file [format "%-30s %10.3f um" "SRAM pin edge keep-out" $floorplan_pin_edge_keepout]
+puts $channel_file [format "%-30s %10d" "rows cut back at pin edges" $trimmed]
 puts $channel_file [format "%-30s %10.3f um" "spine width" [expr {$east_x - $partition_width}]]
 puts $channel_file ""
 puts $channel_file [format "%-24s %10s %10s %10s %10s  %s" macro x0 y0 x1 y1 orientation]

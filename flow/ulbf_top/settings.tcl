@@ -59,6 +59,16 @@ set floorplan_pin_edge_gap   0.072
 # just outside the strips, at both columns (x = 75.0 to 75.2 um and 109.0
 # to 109.2 um). So M2 alone is blocked.
 set floorplan_pin_edge_layers {M2 0.216}
+# Cell keep-out beside every SRAM pin edge (um from the edge, the halo
+# included): the rows there are cut back, so no cell stands in it. In runs
+# whole-2 to whole-5 every violation that routing left at the SRAM columns
+# was a net with loads placed between the halo and the fence, 0.6 to 3 um
+# from the pin edge, whose vertical wire ran in the halo through the pins'
+# M4 access band (whole-5: net11569, 41 AO21x1 loads at x = 109.5 to
+# 112 um, two M4 shorts at x = 108.96 um). A 1.5 um keep-out applied by ECO
+# to whole-5's last database left no short (runs/tests/whole-5-keepout.tcl);
+# 2.16 um (40 sites) keeps the loads' wires a further 0.66 um off the band.
+set floorplan_pin_edge_keepout 2.16
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -136,13 +146,19 @@ set place_fences {
   east_collector  {u_collector.* u_beam1_drive.* u_beam3_drive.*}
   south_clocks    {u_clock_gen.* u_sysref_align.* u_sync_* u_reset_seq.*}
 }
-set place_strip_width      6.480
+# The fenced strips were 6.48 um wide up to run whole-5, where the east
+# strip held about 170 um2 of cells over 1,670 um2 and the unfenced cells
+# between it and the SRAM halo (2.9 um wide) stood at about 62% (whole-5's
+# final database, cell area by 1 um column). With the SRAM keep-out the
+# strips are 4.32 um wide, which leaves 3.46 um for the unfenced cells on
+# each side of the spine.
+set place_strip_width      4.320
 set place_south_height     8.100
 
 # Buffers that carry a net across the SRAM columns stand this far into the
-# far channel.
+# far channel, clear of the SRAM keep-out.
 set sram_master            fakeram_256x64
-set crossing_inset         1.500
+set crossing_inset         2.700
 
 set route_signal_layers    M2-M7
 set route_clock_layers     M4-M7
@@ -345,8 +361,10 @@ set eco_cap_margin         5
 set eco_route_end_iteration 15
 # Rounds of rerouting, with the SRAM pin-edge adjustment, the nets that
 # the router's report names after detailed routing and after each ECO pass
-# (top_reroute_violations, setup.tcl)
-set route_reroute_rounds   2
+# (top_reroute_violations, setup.tcl). None: in run whole-5 the rounds took
+# 1 to 1 violation after detailed routing, 3 to 6 to 9 and 3 to 6 to 8 in
+# the electrical passes, at about 11 minutes a round, and mended nothing.
+set route_reroute_rounds   0
 
 # ----------------------------------------------------------------------------
 # Reports
