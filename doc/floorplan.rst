@@ -309,6 +309,25 @@ cells. The buffers that carry a net across the SRAM columns stand 2.7 um
 rounds are off (``route_reroute_rounds`` 0), since in whole-5 they mended
 nothing and took about 90 minutes.
 
+A rerun of the top with the keep-out, on whole-5's partition (commit
+b4f965d, 8 threads, stopped in the ECO passes), showed the next class:
+detailed routing left 3 violations, all of ``u_bank0_ram3.rd_out[54]``.
+That SRAM output runs 52 um south along the east column to its two loads
+at y = 177 um, took the empty band at x = 108.9 um, and turned east on M4
+on the track of ``u_bank1_ram3.rd_out[38]``'s pin, which it shorted; the
+setup ECO pass left the same net's 2 entries. Two tests on that rerun's
+database before detailed routing, 4 threads each: the global-route
+adjustment of M3 and M5 along the pin edges (``top_route_adjustments 1``)
+in the stage's full global route ended with congestion (GRT-0116, 4
+overflowing M6 edges after 30 rounds) and stopped; obstruction strips of
+M3 and M5 0.3 um wide along every pin edge routed globally without
+overflow and in detail to 0 violations after 9 rounds (5,647 after the
+first). So the floorplan's pin-edge strips are M2 at 0.216 um and M3 and
+M5 at 0.3 um (``floorplan_pin_edge_layers``). The M3 and M5 strips that
+overflowed global routing in the test on whole-2 stood among cells; these
+stand inside the empty keep-out band, which leaves 1.86 um of it to
+vertical wires.
+
 4 Pins
 ======
 

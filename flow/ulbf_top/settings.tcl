@@ -57,8 +57,17 @@ set floorplan_pin_edge_gap   0.072
 # edge); at 0.144 um it routed globally clean, but detailed routing then
 # left 10 violations instead of 2, eight of them M4 shorts of the same kind
 # just outside the strips, at both columns (x = 75.0 to 75.2 um and 109.0
-# to 109.2 um). So M2 alone is blocked.
-set floorplan_pin_edge_layers {M2 0.216}
+# to 109.2 um). So M2 alone was blocked up to run whole-5. With the cell
+# keep-out below, the band beside the pin edge holds no cell, and nets that
+# run along the column took it: in a rerun of the top with the keep-out
+# (whole-5's partition, commit b4f965d) detailed routing left 3 violations,
+# all of u_bank0_ram3.rd_out[54], which ran 52 um south along the column
+# at x = 108.9 um to its loads and turned east on M4 on the track of
+# u_bank1_ram3.rd_out[38]'s pin. M3 and M5 strips 0.3 um wide, added to
+# that rerun's database before detailed routing, routed globally without
+# overflow and in detail to 0 violations after 9 rounds, so the strips are
+# back, inside the empty band.
+set floorplan_pin_edge_layers {M2 0.216 M3 0.300 M5 0.300}
 # Cell keep-out beside every SRAM pin edge (um from the edge, the halo
 # included): the rows there are cut back, so no cell stands in it. In runs
 # whole-2 to whole-5 every violation that routing left at the SRAM columns
