@@ -213,7 +213,15 @@ once more (``top_reroute_violations``, ``route_reroute_rounds``; the
 floorplan notes, section 3.4, give the reason). In run whole-5, at two
 rounds, they took about 90 minutes and mended no violation; in the two
 electrical passes they added some. The rounds are now set to none, and
-the floorplan's keep-out along the SRAM pin edges takes their place. The incremental router can stop with DRT-1231, a
+the floorplan's keep-out along the SRAM pin edges takes their place.
+The full global route of the detailed-routing stage, and the incremental
+route of each ECO pass, may end with at most 10 congestion entries
+(``-allow_congestion``), which detailed routing then takes up; more stop
+the stage. In run whole-6 that full route ended after 30 rounds with 3
+overflowing M6 edges over u_beam0, where antenna inputs and sample nets
+cross the partition (capacity 3, usage 4), and stopped the run; the
+stage's own incremental route and the global-route stage had ended
+without overflow. The incremental router can stop with DRT-1231, a
 pin without an access point, on an instance that the pass left alone (the
 hold pass of run whole-2, in its third round, at
 ``u_collector.tdata_reg[26]_reg/SI``). The pass then takes the wires of

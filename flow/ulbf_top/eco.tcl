@@ -264,8 +264,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-global_route -end_incremental \
-  -congestion_report_file $build/reports/${output}_congestion.rpt
+# The route may end with as many congestion entries as the full global
+# route of the detailed-routing stage may leave (detail_route.tcl, run
+# whole-6), which detailed routing takes up; more stop the pass.
+set top_allowed_overflow 10
+set report $build/reports/${output}_congestion.rpt
+file delete -force $report
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report
+set overflow 0
+if {[file exists $report]} {
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr overflow
+    }
+  }
+  close $channel
+}
+puts "ECO pass $pass: global route congestion entries: $overflow"
+if {$overflow > $top_allowed_overflow} {
+  error "the incremental global route left $overflow congestion entries, more than $top_allowed_overflow"
+}
 puts "ECO pass $pass: $changed cells added or changed"
 
 # ----------------------------------------------------------------------------
