@@ -328,6 +328,12 @@ overflowed global routing in the test on whole-2 stood among cells; these
 stand inside the empty keep-out band, which leaves 1.86 um of it to
 vertical wires.
 
+Run whole-6 (record whole-6), with the keep-out and the strips from the
+floorplan on, ended detailed routing at 0 violations after eight rounds,
+every ECO pass at 0, and sign-off's routing and LVS checks passed. Its
+hold repair before routing inserted 3,687 buffers, against 1,466 in
+whole-5 and 1,443 in top-k1 without the strips; the cause was not read.
+
 4 Pins
 ======
 

@@ -78,3 +78,32 @@ B    obstruction strips of M3 and M5, 0.3 um wide, along      global routing wit
 ===  =======================================================  =============================================
 
 Test B's strips went into the floorplan at commit 9e8bbae.
+
+5 Clock routing layers
+======================
+
+A third test, on this rerun's ``cts.odb`` (4 threads): the top's stages from
+global routing to detailed routing (``global_route.tcl``, ``hold.tcl``,
+``hold_shift.tcl``, then the detailed-routing stage with test B's strips)
+with the clock nets routed on M6 and M7 alone (``route_clock_layers``
+M6-M7 in a copy of the settings) in place of M4 to M7. Global routing
+ended without overflow (1,048 s), and detailed routing with 0 violations
+after seven rounds (5,498, 957, 751, 66, 9, 9, 0). The extraction of the
+routed database, read by the flow's own report with both corners loaded
+(``routed_timing.txt``, which mixes their clock latencies), against this
+rerun with M4 to M7 and run whole-5:
+
+==========================================  ==========  ==========  ==========
+Figure (ps)                                 top-k1      test        whole-5
+==========================================  ==========  ==========  ==========
+latest clk_smp register at SS (global       578.4       517.2       537.9
+route estimate)
+latest clk_smp register at FF (routed)      573.7       457.5       448.3
+worst clk_smp hold at FF (routed)           -99.7       -32.3       -33.6
+worst clk_fast setup at SS (routed)         +91.3       +58.6       +120.3
+==========================================  ==========  ==========  ==========
+
+With the clock nets kept off M4 and M5, which run at about 60% on M3 and
+M5 in the channels, the clk_smp branch no longer detours and the routed
+tree reads like whole-5's. The change has not been put in the flow: it
+moves every clock route, and no whole run with it has been made.
