@@ -163,7 +163,7 @@ detail_route     detail_route.tcl            SS          electrical repair after
                                                          nets that violations name set to none
 routed           extract.tcl                 SS, FF      extraction of the routed database into
                                                          ``routed.spef``
-eco_hold         eco.tcl                     FF          hold repair (12 ps margin), then incremental
+eco_hold         eco.tcl                     FF          hold repair (20 ps margin), then incremental
                                                          detailed routing
 eco_shift_ss     eco.tcl                     SS          shift-mode hold repair (8 ps margin), then
                                                          incremental detailed routing
@@ -221,7 +221,18 @@ the stage. In run whole-6 that full route ended after 30 rounds with 3
 overflowing M6 edges over u_beam0, where antenna inputs and sample nets
 cross the partition (capacity 3, usage 4), and stopped the run; the
 stage's own incremental route and the global-route stage had ended
-without overflow. The incremental router can stop with DRT-1231, a
+without overflow. The functional hold pass repairs with a margin of
+20 ps: in run whole-6, at 12 ps, the passes after it took the worst
+partition-to-top hold path (u_beam1's outputs into
+``u_collector.tdata_reg[59]_reg`` at FF) down to +4.2 ps on the views,
+and flat timing read that path 5.3 ps worse, at -1.1 ps. The top's clock
+nets are routed on M6 and M7 alone (``route_clock_layers``): on M4 to M7
+a clk_smp branch of the rerun top-k1 took the long way round the south
+end of the spine on M4 and M5, which run at about 60% in the channels,
+and run whole-6 had its latest clk_smp registers along u_beam1's pin
+edge (126.1 ps of skew within clk_smp at SS); with M6 and M7 alone the
+same tree routed like whole-5's (record top-k1, section 5). The
+incremental router can stop with DRT-1231, a
 pin without an access point, on an instance that the pass left alone (the
 hold pass of run whole-2, in its third round, at
 ``u_collector.tdata_reg[26]_reg/SI``). The pass then takes the wires of
@@ -243,7 +254,14 @@ against 8 at SS. Setup is repaired in the SS pass alone. Ahead of the
 repair, each pass buffers every net that has a standard-cell input over
 the limit less the margin on the extraction (``eco_split_slew_nets``): one
 buffer drives all the net's loads, at their centroid, or half way from
-the driver when there is one load. The repair itself finds such misses
+the driver when there is one load. Where the driver stands farther than
+``eco_split_reach`` (30 um, Manhattan) from that point, further buffers
+stand evenly on the way, so that no piece of wire is longer: in run
+whole-6 the SS pass split a weight bit half way on its 92 um to u_beam2's
+pin, and its INVx1 driver then drove 44 um at 0.331 ns at SS, which
+sign-off failed. On whole-6's database before that pass, the chained
+split put 2 to 5 buffers on each long weight-bus net (test t24, record
+whole-7). The repair itself finds such misses
 but buffers along its own Steiner estimate of the net, which reads them
 as met: in whole-3 its second pass found 25 and changed 3 cells, and every
 miss that sign-off read was on a net driven by one of the repair's own

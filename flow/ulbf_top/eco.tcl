@@ -175,22 +175,52 @@ proc eco_split_slew_nets {margin} {
     }
     # Nets driven from a port, or with a port among their loads, are left
     # to the repair.
+    set load_count [llength $loads]
     if {$driver eq "" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
       puts [format "slew split: %s (%.1f ps) left, driven or loaded by a port" $name $slew]
       continue
     }
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {$sum_y / [llength $loads]}]
+    # The buffer stands at the loads' centroid, or, for one load, at the
+    # load. Where the driver stands farther than eco_split_reach from that
+    # point, further buffers stand evenly on the way, so that no piece of
+    # wire is longer than the reach. For one load that is at least one
+    # buffer half way. In run whole-6 the SS pass split
+    # u_sequencer.wt_data[179] half way on its 90 um to u_beam2's pin, and
+    # its INVx1 driver then drove 44 um at 0.331 ns.
+    set tx [expr {$sum_x / [llength $loads] / $dbu}]
+    set ty [expr {$sum_y / [llength $loads] / $dbu}]
+    set dx [expr {[lindex $driver 0] / double($dbu)}]
+    set dy [expr {[lindex $driver 1] / double($dbu)}]
+    set distance [expr {abs($tx - $dx) + abs($ty - $dy)}]
+    set pieces [expr {max(1, int(ceil($distance / $::eco_split_reach)))}]
     if {[llength $loads] == 1} {
-      set x [expr {($x + [lindex $driver 0]) / 2.0}]
-      set y [expr {($y + [lindex $driver 1]) / 2.0}]
+      set pieces [expr {max(2, $pieces)}]
+      set first [expr {$pieces - 1}]
+    } else {
+      set first $pieces
     }
-    set x [expr {$x / $dbu}]
-    set y [expr {$y / $dbu}]
-    insert_buffer -net $name -load_pins $loads -buffer_cell $::eco_split_buffer \
-      -location [list $x $y] -buffer_name slew_split
-    puts [format "slew split: %s (%.1f ps, %d loads) buffered at (%.2f, %.2f)" \
-      $name $slew [llength $loads] $x $y]
+    # From the far end back to the driver: each new buffer takes the
+    # previous one's input as its load.
+    set placed {}
+    for {set k $first} {$k >= 1} {incr k -1} {
+      set x [expr {$dx + ($tx - $dx) * $k / double($pieces)}]
+      set y [expr {$dy + ($ty - $dy) * $k / double($pieces)}]
+      insert_buffer -net $name -load_pins $loads -buffer_cell $::eco_split_buffer \
+        -location [list $x $y] -buffer_name slew_split
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      if {[llength $loads] != 1
+          || ![string match slew_split* [get_full_name [get_cells -of_objects [lindex $loads 0]]]]} {
+        error "slew split: $name is not left driving the new buffer alone"
+      }
+      lappend placed [format "(%.2f, %.2f)" $x $y]
+    }
+    puts [format "slew split: %s (%.1f ps, %d loads, %.1f um from the driver) buffered at %s" \
+      $name $slew $load_count $distance [join $placed " "]]
     incr split
   }
   puts "slew split: $split of [dict size $nets] nets over [format %.1f $threshold] ps buffered"

@@ -170,7 +170,17 @@ set sram_master            fakeram_256x64
 set crossing_inset         2.700
 
 set route_signal_layers    M2-M7
-set route_clock_layers     M4-M7
+# Clock nets stay on M6 and M7. On M4 to M7 the global router took a
+# clk_smp branch of the rerun top-k1 round the south end of the spine on
+# M4 and M5, which run at about 60% in the channels (its last stage 145 ps,
+# 473 hold buffers in the ECO pass), and run whole-6 had the latest clk_smp
+# registers along u_beam1's pin edge (skew within clk_smp 126.1 ps at SS,
+# check-clock-top). On top-k1's tree with M6 and M7 alone (record top-k1,
+# section 5) the routed latest clk_smp register at FF came to 457.5 ps
+# against 573.7 ps, the worst routed clk_smp hold at FF to -32.3 ps against
+# -99.7 ps, and the hold repair before routing inserted 1,378 buffers
+# against top-k1's 1,443 and whole-6's 3,687.
+set route_clock_layers     M6-M7
 set place_density          0.60
 set place_padding          1
 set repair_setup_margin    0
@@ -347,9 +357,13 @@ set route_end_iteration    40
 # output collector at FF) read 4.9 ps worse in flat timing than on the
 # partition's view, and the passes after the hold pass took the view's
 # slack from the 8 ps margin down to 3.6 ps, so flat timing missed by
-# 1.3 ps. 12 ps covers both. The shift passes keep 8 ps, which sign-off's
-# shift hold met in run whole-2.
-set eco_hold_margin        12
+# 1.3 ps; 12 ps was set to cover both. The shift passes keep 8 ps, which
+# sign-off's shift hold met in run whole-2.
+# In run whole-6 the passes after the hold pass took that slack from the
+# 12 ps margin down to +4.2 ps on the views (u_beam1's outputs into
+# u_collector.tdata_reg[59]_reg at FF), and flat timing read the path
+# 5.3 ps worse, at -1.1 ps: 20 ps covers the 13.1 ps that were needed.
+set eco_hold_margin        20
 set eco_shift_hold_margin  8
 set eco_setup_margin       5
 set eco_slew_margin        10
@@ -362,6 +376,11 @@ set eco_electrical_corners {FF SS}
 # Buffer that eco_split_slew_nets (eco.tcl) inserts in front of the loads
 # of a net whose extracted slew stays over the limit
 set eco_split_buffer       BUFx12f_ASAP7_75t_R
+# Longest piece of wire (um, Manhattan) that the split leaves between the
+# net's driver and its first buffer, and between buffers (eco.tcl). In run
+# whole-6 the driver of a weight bit, an INVx1, drove 44 um to the split
+# buffer at 0.331 ns at SS.
+set eco_split_reach        30.0
 set eco_cap_margin         5
 
 # The ECO passes reroute only what they touched. A test pass on the routed
