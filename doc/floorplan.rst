@@ -473,6 +473,19 @@ clk_fast_gated tree from two buffers on the spine, and in run whole-1 the
 four ``rst_fast_n`` copies beside the partition pins, 45 to 90 um away,
 had 127 ps of clock slew at TT against 60 ps.
 
+Before those chains, a register-tree net whose loads span more than
+150 um (half perimeter) with at least three of them on the far side of
+the SRAM spine from its driver gets a BUFx12 at the centroid of those
+loads, which then drives them alone (``cts_branch_span``). In run
+whole-7 the builder's ``clknet_2_1_0_clk_smp``, a BUFx12 in the west
+channel driving one leaf buffer beside it, one at the south end of the
+spine and seven along the east channel (169 um), carried 52 fF once
+routed, and sign-off read its northern leaves' inputs at up to 0.415 ns
+at SS; the latest clk_smp register of that run was behind the worst of
+them (check-clock-top, 179.9 ps of skew within clk_smp). The next
+longest such net (145 um) met the limit. No whole run has used this
+buffer yet.
+
 The tree builder's own spread, the chains and the SRAM branches left the
 top's sinks of one clock wide apart: in run whole-2, on placement
 estimates at SS, clk_half's top sinks ran from 382 to 470 ps and

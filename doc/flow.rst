@@ -226,12 +226,13 @@ without overflow. The functional hold pass repairs with a margin of
 partition-to-top hold path (u_beam1's outputs into
 ``u_collector.tdata_reg[59]_reg`` at FF) down to +4.2 ps on the views,
 and flat timing read that path 5.3 ps worse, at -1.1 ps. The top's clock
-nets are routed on M6 and M7 alone (``route_clock_layers``): on M4 to M7
-a clk_smp branch of the rerun top-k1 took the long way round the south
-end of the spine on M4 and M5, which run at about 60% in the channels,
-and run whole-6 had its latest clk_smp registers along u_beam1's pin
-edge (126.1 ps of skew within clk_smp at SS); with M6 and M7 alone the
-same tree routed like whole-5's (record top-k1, section 5). The
+nets are routed on M4 to M7 (``route_clock_layers``). Run whole-7 routed
+them on M6 and M7 alone, since a test on the rerun top-k1 had routed a
+long clk_smp branch better that way (record top-k1, section 5); in
+whole-7 the trunks then brought clk_half to u_beam1's pin about 60 ps
+later than to the other partitions at FF, which failed flat hold inside
+u_beam1, and that clk_smp branch failed the slew limit (record whole-7).
+The branch is now buffered in the clock-tree stage (section 3.3). The
 incremental router can stop with DRT-1231, a
 pin without an access point, on an instance that the pass left alone (the
 hold pass of run whole-2, in its third round, at

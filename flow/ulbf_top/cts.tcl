@@ -106,6 +106,96 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tree nets across the spine
+# ----------------------------------------------------------------------------
+
+# A net of the register trees whose loads span more than cts_branch_span
+# (um, half perimeter) and stand on both sides of the SRAM spine gets one
+# buffer at the centroid of the loads on the far side from its driver,
+# which then drives them alone. In run whole-7 clknet_2_1_0_clk_smp, a
+# BUFx12 in the west channel driving one leaf buffer beside it, one at the
+# south end of the spine and seven along the east channel (169 um), routed
+# round the south end and up the east channel (52 fF, extracted), and
+# sign-off read the slew of its northern leaves at up to 0.415 ns at SS
+# against 0.32 ns. The next longest such net (clknet_2_3_0_clk_smp,
+# 145 um, 38.6 fF) met the limit. A net with fewer than
+# cts_branch_far_loads loads across the spine is left: the builder's
+# clknet_1_1_0_clk_fast_gated (191 um, two loads across) met the limit in
+# whole-7, and a buffer there would add a stage to the fastest clock.
+set spine_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend spine_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+if {[llength $spine_x] == 0} {
+  error "no SRAM found for the spine's centre line"
+}
+set spine_x [expr {([tcl::mathfunc::min {*}$spine_x] + [tcl::mathfunc::max {*}$spine_x]) / 2.0}]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $cts_branch_span} {
+    lappend split_nets [list [$net getName] $span]
+  }
+}
+set branch_buffers 0
+foreach entry $split_nets {
+  lassign $entry name span
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  set side [expr {[lindex [iterm_xy $driver] 0] < $spine_x ? -1 : 1}]
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {($x < $spine_x ? -1 : 1) != $side} {
+      lappend far [sta_pin $iterm]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] < $cts_branch_far_loads} {
+    puts [format "tree net %s: %.1f um, %d loads across the spine, left" $name $span [llength $far]]
+    continue
+  }
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  insert_buffer -net $name -load_pins $far -buffer_cell $cts_branch_buffer \
+    -location [list $x $y] -buffer_name clock_branch
+  set new_net [[[buffer_before [lindex $far 0]] findITerm Y] getNet]
+  $new_net setSigType CLOCK
+  incr branch_buffers
+  puts [format "tree net %s: %.1f um, %d loads across the spine behind a buffer at (%.2f, %.2f)" \
+    $name $span [llength $far] $x $y]
+}
+puts "tree nets across the spine buffered: $branch_buffers"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Remote clock sinks
 # ----------------------------------------------------------------------------
 

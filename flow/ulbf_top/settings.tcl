@@ -170,17 +170,17 @@ set sram_master            fakeram_256x64
 set crossing_inset         2.700
 
 set route_signal_layers    M2-M7
-# Clock nets stay on M6 and M7. On M4 to M7 the global router took a
-# clk_smp branch of the rerun top-k1 round the south end of the spine on
-# M4 and M5, which run at about 60% in the channels (its last stage 145 ps,
-# 473 hold buffers in the ECO pass), and run whole-6 had the latest clk_smp
-# registers along u_beam1's pin edge (skew within clk_smp 126.1 ps at SS,
-# check-clock-top). On top-k1's tree with M6 and M7 alone (record top-k1,
-# section 5) the routed latest clk_smp register at FF came to 457.5 ps
-# against 573.7 ps, the worst routed clk_smp hold at FF to -32.3 ps against
-# -99.7 ps, and the hold repair before routing inserted 1,378 buffers
-# against top-k1's 1,443 and whole-6's 3,687.
-set route_clock_layers     M6-M7
+# Clock nets on M4 to M7. Run whole-7 routed them on M6 and M7 alone, on
+# the evidence of a test on the rerun top-k1 (record top-k1, section 5),
+# and the trunks then delivered clk_half to u_beam1's pin some 60 ps later
+# than to the other partitions at FF (232.2 ps against 167.6 to 191.7 ps;
+# whole-6, on M4 to M7: 178.6 to 187.8 ps), which failed flat hold inside
+# u_beam1 from clk_fast and clk_smp into clk_half (-24.9 ps, check-flat),
+# while the clk_smp branch that the test had mended, clknet_2_1_0_clk_smp
+# (169 um across the spine), failed the slew limit there instead and
+# clocked the latest clk_smp register (run_reg, 570.4 ps at SS). That
+# branch now gets a buffer in the clock-tree stage (cts_branch_span).
+set route_clock_layers     M4-M7
 set place_density          0.60
 set place_padding          1
 set repair_setup_margin    0
@@ -261,6 +261,15 @@ set cts_register_lead      {clk_smp 70 default 30}
 # slew was 127 ps at TT against 60 ps.
 set cts_leaf_reach         30.0
 set cts_leaf_buffer        BUFx4_ASAP7_75t_L
+
+# Register-tree nets whose loads span more than this (um, half perimeter)
+# and stand on both sides of the SRAM spine get a buffer of this kind for
+# the loads on the far side (cts.tcl). In run whole-7 the one such net
+# over 150 um (169 um) failed sign-off's slew limit at SS once routed, and
+# the next, at 145 um, met it.
+set cts_branch_span        150.0
+set cts_branch_buffer      BUFx12_ASAP7_75t_L
+set cts_branch_far_loads   3
 
 # Skew trim (cts.tcl): the clocks trimmed, the window around the median
 # arrival of a tree's registers (ps at SS on placement estimates), how far
