@@ -263,4 +263,5 @@ clk_half at u_beam1 60 ps late; and the clock-tree stage gives each
 register-tree net that spans more than 150 um and has at least three
 loads on the far side of the SRAM spine from its driver a BUFx12 for
 those loads (``cts_branch_span``), for clknet_2_1_0_clk_smp. Neither has
-been through a whole run. TESTS
+been through a whole run; tests of the clock-tree stage on this run's
+placed database ran after it (below).
