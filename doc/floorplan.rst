@@ -483,8 +483,11 @@ spine and seven along the east channel (169 um), carried 52 fF once
 routed, and sign-off read its northern leaves' inputs at up to 0.415 ns
 at SS; the latest clk_smp register of that run was behind the worst of
 them (check-clock-top, 179.9 ps of skew within clk_smp). The next
-longest such net (145 um) met the limit. No whole run has used this
-buffer yet.
+longest such net (145 um) met the limit. In test t25 on whole-7's placed
+database, with this buffer, no clock-buffer input read over the limit
+once routed (142.8 ps at most at SS) and the clk_smp registers of the top
+spread over 84.0 ps at SS (record whole-7, section 8). No whole run has
+used this buffer yet.
 
 The tree builder's own spread, the chains and the SRAM branches left the
 top's sinks of one clock wide apart: in run whole-2, on placement

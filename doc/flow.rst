@@ -226,13 +226,15 @@ without overflow. The functional hold pass repairs with a margin of
 partition-to-top hold path (u_beam1's outputs into
 ``u_collector.tdata_reg[59]_reg`` at FF) down to +4.2 ps on the views,
 and flat timing read that path 5.3 ps worse, at -1.1 ps. The top's clock
-nets are routed on M4 to M7 (``route_clock_layers``). Run whole-7 routed
-them on M6 and M7 alone, since a test on the rerun top-k1 had routed a
-long clk_smp branch better that way (record top-k1, section 5); in
-whole-7 the trunks then brought clk_half to u_beam1's pin about 60 ps
-later than to the other partitions at FF, which failed flat hold inside
-u_beam1, and that clk_smp branch failed the slew limit (record whole-7).
-The branch is now buffered in the clock-tree stage (section 3.3). The
+nets are routed on M6 and M7 alone (``route_clock_layers``): on M4 to M7
+a clk_smp branch of the rerun top-k1 took the long way round the south
+end of the spine (record top-k1, section 5). In run whole-7, on M6 and
+M7, that branch, which spans the spine over 169 um, failed the slew limit
+and clocked the latest clk_smp register, and the east clk_half trunk
+branch took a longer route that brought clk_half to u_beam1 about 60 ps
+late; the branch is now buffered in the clock-tree stage (Harmotome-ULBF
+top floorplan, clock trees), and in test t25 with that buffer the trunk
+routed like the others (record whole-7, section 8). The
 incremental router can stop with DRT-1231, a
 pin without an access point, on an instance that the pass left alone (the
 hold pass of run whole-2, in its third round, at

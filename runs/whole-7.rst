@@ -233,8 +233,13 @@ after the run:
   clk_half reaches u_beam1 some 40 to 65 ps later than the other
   partitions in whole-7, and 132 ps after its clk_fast, against 56 ps in
   whole-6; the failing paths are u_beam1's own crossings into clk_half.
-  The trunks were routed on M6 and M7 alone in this run; which part of
-  u_beam1's clk_half trunk took the extra delay was not read.
+  u_beam1's clk_half comes from the east branch buffer of the clk_half
+  trunk (``trunk_clk_half_east6864``, which also drives u_beam3's pin).
+  Its output net carried 44.0 fF and 3.50 kohm of wire resistance in
+  sign-off's SS extraction, against 31.0 fF and 2.27 kohm in whole-6; the
+  five other trunk branch nets carried 26 to 31 fF in both runs. So the
+  east clk_half branch took a longer route on M6 and M7; where it ran was
+  not read.
 
 7 Wall time
 ===========
@@ -257,11 +262,51 @@ this run's figures. The README's figures, the crossing report
 (``doc/crossings.rst``, written by the run's ``make crossing-report``),
 ``runs/signoff.csv`` and the layout picture come from this run.
 
-The flow after the run (the commit that records it): the top's clock nets
-are routed on M4 to M7 again, since the M6 and M7 routes of this run put
-clk_half at u_beam1 60 ps late; and the clock-tree stage gives each
-register-tree net that spans more than 150 um and has at least three
-loads on the far side of the SRAM spine from its driver a BUFx12 for
-those loads (``cts_branch_span``), for clknet_2_1_0_clk_smp. Neither has
-been through a whole run; tests of the clock-tree stage on this run's
-placed database ran after it (below).
+The flow after the run: the clock-tree stage gives each register-tree net
+that spans more than 150 um and has at least three loads on the far side
+of the SRAM spine from its driver a BUFx12 for those loads
+(``cts_branch_span``), for clknet_2_1_0_clk_smp; the clock nets stay on
+M6 and M7. It has not been through a whole run. Two tests ran the top's
+stages from the clock tree to detailed routing and extraction
+(``cts.tcl``, ``global_route.tcl``, ``hold.tcl``, ``hold_shift.tcl``,
+``detail_route.tcl``, ``extract.tcl``) on a copy of this run's
+``stitched.odb``, with this run's partition views, at 7 threads each:
+
+- t25: the branch buffer, clock nets on M6 and M7. The stage buffered
+  clknet_2_1_0_clk_smp (169.8 um, 8 loads across the spine, buffer at
+  113.81, 52.70 um) and left clknet_1_1_0_clk_fast_gated (191.4 um, 2
+  loads across). Global routing 1,734 s without overflow; hold repair
+  before routing 1,746 endpoints, 355 buffers; detailed routing 0
+  violations after ten rounds (5,864 1,186 1,005 288 169 102 15 4 4 0;
+  2,534 s).
+- t26: the branch buffer, clock nets on M4 to M7. Global routing 1,452 s;
+  hold repair 1,801 endpoints, 837 buffers; stopped in detailed routing
+  at 08:36 to land the session, before its first round ended, so it gives
+  no routed figure.
+
+The routed database and extraction (``routed.spef``) of t25, and those of
+this run before its ECO passes, read by OpenSTA at one corner a session
+(clock-buffer input slew over 0.32 ns, the earliest and latest top
+register of clk_smp, and the partitions' clock-pin arrivals; the script's
+figures for this run's own routed database came within 6 ps of
+sign-off's slew and within 5 ps of check-clock-top):
+
+==========================================  ==================  ==================
+Figure                                      whole-7, routed     t25, routed
+==========================================  ==================  ==================
+clock-buffer inputs over 0.32 ns, SS        6 (409.9 ps)        none (142.8 ps)
+clock-buffer inputs over 0.32 ns, FF        5 (402.7 ps)        none (137.4 ps)
+clk_smp top registers, SS (ps)              388.9 to 566.2      388.3 to 472.3
+clk_smp top registers, FF (ps)              233.2 to 390.6      235.7 to 293.8
+clk_half at the partition pins, FF (ps)     167.8 to 232.1      163.2 to 172.3
+clk_fast at the partition pins, FF (ps)     100.2 to 105.0      99.7 to 109.0
+clk_smp at the partition pins, FF (ps)      165.7 to 172.4      156.4 to 174.4
+==========================================  ==================  ==================
+
+On t25 the clk_smp spread over the top's registers is 84.0 ps at SS and
+58.1 ps at FF (whole-7: 177.3 and 157.4), and clk_half reaches u_beam1's
+pin with the others. The ECO passes, sign-off and the own checks did not
+run on it; check-clock-top's skew also counts the partitions' registers
+and the crossing flops, and check-flat the paths, which the table does not
+give. Why the east clk_half trunk branch took a longer route in whole-7
+and not in t25 was not read.

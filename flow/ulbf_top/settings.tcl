@@ -170,17 +170,21 @@ set sram_master            fakeram_256x64
 set crossing_inset         2.700
 
 set route_signal_layers    M2-M7
-# Clock nets on M4 to M7. Run whole-7 routed them on M6 and M7 alone, on
-# the evidence of a test on the rerun top-k1 (record top-k1, section 5),
-# and the trunks then delivered clk_half to u_beam1's pin some 60 ps later
-# than to the other partitions at FF (232.2 ps against 167.6 to 191.7 ps;
-# whole-6, on M4 to M7: 178.6 to 187.8 ps), which failed flat hold inside
-# u_beam1 from clk_fast and clk_smp into clk_half (-24.9 ps, check-flat),
-# while the clk_smp branch that the test had mended, clknet_2_1_0_clk_smp
-# (169 um across the spine), failed the slew limit there instead and
-# clocked the latest clk_smp register (run_reg, 570.4 ps at SS). That
-# branch now gets a buffer in the clock-tree stage (cts_branch_span).
-set route_clock_layers     M4-M7
+# Clock nets on M6 and M7 alone. On M4 to M7 a clk_smp branch
+# (clknet_2_1_0_clk_smp) took the long way round the south end of the
+# spine on M4 and M5 in the rerun top-k1, and run whole-6 failed
+# check-clock-top on clk_smp skew (126.1 ps at SS). Run whole-7, on M6 and
+# M7, still failed on that branch, which spans the spine (169 um): its
+# leaf-buffer inputs reached 0.415 ns at SS and its latest register
+# 570.4 ps. That branch now gets a buffer in the clock-tree stage
+# (cts_branch_span). In whole-7 the east clk_half trunk branch also took a
+# longer route (44 fF against 31 fF) and brought clk_half to u_beam1 about
+# 60 ps late at FF; in test t25 (whole-7's placed database, this setting
+# and the branch buffer, through detailed routing) it did not (clk_half at
+# the four partition pins 163.2 to 172.3 ps at FF), so that route depends
+# on the rest of the routing; its cause was not read. Test t26, the same
+# on M4 to M7, was stopped in detailed routing (record whole-7, section 8).
+set route_clock_layers     M6-M7
 set place_density          0.60
 set place_padding          1
 set repair_setup_margin    0

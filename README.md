@@ -15,10 +15,9 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 The figures below come from run whole-7 (record runs/whole-7.rst): one
 uninterrupted `make signoff` from a clean checkout of commit 6d2da4a,
 with `build/` linked to an empty folder, in 3 h 49 min on 8 threads. The
-commit after it changes two settings of the top's flow that no whole run
-has used yet (the clock nets back on M4 to M7, and a buffer for a clock
-tree net that spans the SRAM spine; section Status), besides records and
-documents. Release 1.0 stays commit df88c39 with its run whole-5
+commit after it adds to the top's clock-tree stage a buffer for a tree
+net that spans the SRAM spine, which no whole run has used yet (section
+Status), besides records and documents. Release 1.0 stays commit df88c39 with its run whole-5
 (section "Hand-off views and release 1.0").
 **The partition is signed off; the top is not, on one item.**
 
@@ -140,13 +139,14 @@ Open among the project's own checks (whole-7):
   brought clk_half to u_beam1's pin at 232.2 ps at FF, against 167.6 to
   191.7 ps at the other partitions (whole-6: 178.6 to 187.8 ps).
 
-The flow of this checkout, after whole-7, routes the top's clock nets on
-M4 to M7 again, as in whole-6, and gives a register-tree net that spans
-more than 150 um with at least three loads across the SRAM spine a
-buffer for those loads in the clock-tree stage; the chained slew split
-and the 20 ps ECO hold margin of whole-7 stay. No whole run has used the
-two new settings; the tests that ran on whole-7's placed database are in
-its record, section 8.
+The flow of this checkout, after whole-7, gives a register-tree net that
+spans more than 150 um with at least three loads across the SRAM spine a
+buffer for those loads in the clock-tree stage. In test t25 (whole-7's
+placed database through detailed routing and extraction, not through the
+ECO passes or sign-off) no clock-buffer input read over the slew limit,
+the top's clk_smp registers spread over 84.0 ps at SS against 177.3 ps,
+and clk_half reached u_beam1 with the other partitions (record whole-7,
+section 8). No whole run has used it.
 
 Closure therefore ends with the top not signed off on one sign-off item,
 with two own checks failing, all three traced to the top's clock routing.
