@@ -179,6 +179,10 @@ eco_routed2      extract.tcl                 SS, FF      extraction of the ``eco
                                                          into ``eco2.spef``
 eco_electrical2  eco.tcl                     SS          slew split, slew, capacitance and setup
                                                          repair on ``eco2.spef``
+eco_routed3      extract.tcl                 SS, FF      extraction of the ``eco_electrical2``
+                                                         database into ``eco3.spef``
+eco_electrical3  eco.tcl                     SS          the same on ``eco3.spef``: the misses that
+                                                         the second pass's own routes leave
 final            final.tcl                   SS, FF      fill, final database, DEF and netlist, then
                                                          extraction into ``final.spef``
 gds              stream_gds.py               none        KLayout stream with the partition's GDS, the
@@ -264,7 +268,14 @@ whole-6 the SS pass split a weight bit half way on its 92 um to u_beam2's
 pin, and its INVx1 driver then drove 44 um at 0.331 ns at SS, which
 sign-off failed. On whole-6's database before that pass, the chained
 split put 2 to 5 buffers on each long weight-bus net (test t24, record
-whole-7). The repair itself finds such misses
+whole-7). A position that falls inside a macro (an SRAM or a partition)
+moves back along the line to the driver, to ``eco_split_clearance``
+(3 um) outside the macro's side that faces it: in run whole-8 the SS
+pass split a one-load net half way across the SRAM spine, legalization
+put the buffer beside the load, 40 um from its AO221x1 driver, and
+sign-off read 0.357 ns at SS there. A third electrical pass at SS
+(``eco_electrical3``) repairs what the second pass's own routes leave,
+on their extraction. The repair itself finds such misses
 but buffers along its own Steiner estimate of the net, which reads them
 as met: in whole-3 its second pass found 25 and changed 3 cells, and every
 miss that sign-off read was on a net driven by one of the repair's own

@@ -53,6 +53,12 @@ switch $pass {
     set corners [lindex $eco_electrical_corners 1]
     set spef   $build/eco2.spef
   }
+  electrical3 {
+    set input  $build/eco_electrical2.odb
+    set output eco_electrical3
+    set corners [lindex $eco_electrical_corners 1]
+    set spef   $build/eco3.spef
+  }
   default {
     error "unknown ECO pass $pass"
   }
@@ -130,6 +136,57 @@ flow_report_timing $build/reports/${output}_before.txt $corners
 # that moved only the slow inputs to the new buffer left the partition
 # pins of the sample bus on their drivers and their wires, and read 58
 # misses at SS and 10 capacitance misses.
+# A split position inside a macro (an SRAM or a partition) is moved back
+# along the line to the driver, to eco_split_clearance outside the macro's
+# side that faces the driver, or to the driver itself where that stands
+# nearer the macro. Legalization would otherwise
+# put the buffer on whichever side of the macro lies nearest: in run
+# whole-8 the SS pass split _03227_ (an AO221x1 at x = 71.6 um, one load
+# 40.7 um east across the SRAM spine) half way, inside the spine; the
+# buffer was legalized beside the load at x = 112.1 um, and the AO221x1
+# then drove the whole width of the spine, 0.357 ns at SS in sign-off.
+set eco_split_clearance 3.0
+proc eco_split_outside_macros {dx dy x y} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set c $::eco_split_clearance
+  for {set round 0} {$round < 8} {incr round} {
+    set inside ""
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x > [$box xMin] / $dbu && $x < [$box xMax] / $dbu
+          && $y > [$box yMin] / $dbu && $y < [$box yMax] / $dbu} {
+        set inside [list [expr {[$box xMin] / $dbu - $c}] [expr {[$box yMin] / $dbu - $c}] \
+          [expr {[$box xMax] / $dbu + $c}] [expr {[$box yMax] / $dbu + $c}]]
+        break
+      }
+    }
+    if {$inside eq ""} {
+      return [list $x $y]
+    }
+    lassign $inside x0 y0 x1 y1
+    # Where the line from the driver enters the box
+    set t 0.0
+    if {$x > $dx && $dx <= $x0} {
+      set t [expr {max($t, ($x0 - $dx) / ($x - $dx))}]
+    } elseif {$x < $dx && $dx >= $x1} {
+      set t [expr {max($t, ($x1 - $dx) / ($x - $dx))}]
+    }
+    if {$y > $dy && $dy <= $y0} {
+      set t [expr {max($t, ($y0 - $dy) / ($y - $dy))}]
+    } elseif {$y < $dy && $dy >= $y1} {
+      set t [expr {max($t, ($y1 - $dy) / ($y - $dy))}]
+    }
+    set t [expr {max(0.0, $t - 0.01)}]
+    set x [expr {$dx + ($x - $dx) * $t}]
+    set y [expr {$dy + ($y - $dy) * $t}]
+  }
+  return [list $x $y]
+}
+
 proc eco_split_slew_nets {margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -205,6 +262,7 @@ proc eco_split_slew_nets {margin} {
     for {set k $first} {$k >= 1} {incr k -1} {
       set x [expr {$dx + ($tx - $dx) * $k / double($pieces)}]
       set y [expr {$dy + ($ty - $dy) * $k / double($pieces)}]
+      lassign [eco_split_outside_macros $dx $dy $x $y] x y
       insert_buffer -net $name -load_pins $loads -buffer_cell $::eco_split_buffer \
         -location [list $x $y] -buffer_name slew_split
       set loads {}
@@ -248,7 +306,7 @@ if {$pass in {hold shift_ss shift_ff}} {
 } else {
   # The split reads the extraction, which is consistent only before the
   # repair changes nets.
-  if {$pass in {electrical electrical2}} {
+  if {$pass in {electrical electrical2 electrical3}} {
     eco_split_slew_nets $eco_slew_margin
   }
   repair_design -max_utilization $repair_max_utilization \

@@ -211,7 +211,27 @@ $(TOP_BUILD)/stamps/eco_electrical2.sha: $(TOP_BUILD)/eco_electrical.odb $(TOP_B
 $(TOP_BUILD)/eco_electrical2.odb: $(TOP_BUILD)/stamps/eco_electrical2.sha
 	@$(TOP_RUN) eco_electrical2 env $(TOP_ENV) ECO_PASS=electrical2 $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
-$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_electrical2.odb))
+# A third electrical pass at SS repairs on an extraction of the second
+# one's routes: in run whole-8 the second pass left one net over the limit
+# (_03227_, 0.357 ns at SS in sign-off), split by that pass itself with its
+# buffer legalized across the SRAM spine from its driver (eco.tcl,
+# eco_split_outside_macros).
+$(TOP_BUILD)/stamps/eco_routed3.sha: $(TOP_BUILD)/eco_electrical2.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical2.odb flow/ulbf_top/extract.tcl $(TOP_COMMON) \
+	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco3.spef: $(TOP_BUILD)/stamps/eco_routed3.sha
+	@$(TOP_RUN) eco_routed3 env $(TOP_ENV) EXTRACT_STAGE=eco_electrical2 EXTRACT_SPEF=eco3 \
+	  $(TOP_OPENROAD) flow/ulbf_top/extract.tcl
+
+$(TOP_BUILD)/stamps/eco_electrical3.sha: $(TOP_BUILD)/eco_electrical2.odb $(TOP_BUILD)/eco3.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical2.odb $(TOP_BUILD)/eco3.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=electrical3" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_electrical3.odb: $(TOP_BUILD)/stamps/eco_electrical3.sha
+	@$(TOP_RUN) eco_electrical3 env $(TOP_ENV) ECO_PASS=electrical3 $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_electrical3.odb))
 
 # Files that a stage writes beside its checkpoint
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/stitched.odb ;
@@ -258,7 +278,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-hold:         $(TOP_BUILD)/hold.odb
 top-hold-shift:   $(TOP_BUILD)/hold_shift.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
-top-eco:          $(TOP_BUILD)/eco_electrical2.odb
+top-eco:          $(TOP_BUILD)/eco_electrical3.odb
 top-final:        $(TOP_BUILD)/final.odb
 top-gds:          $(TOP_BUILD)/final.gds
 
