@@ -314,14 +314,17 @@ which takes under a minute against about three for the whole hierarchy.
 8 Results
 =========
 
-The partition's checks were run on the routed partition of run whole-1,
-the top's on the routed top of run top-r3, each with the final database,
-netlist and parasitics that its flow wrote. check-clock-top and check-flat
-were run again on top-r3 once they read one corner a session (record
-top-d1). No routed top of the present flow exists yet, since run whole-1
-stopped in the top's detailed routing.
+The table below gives the results of the first runs of the checks: the
+partition's on the routed partition of run whole-1, the top's on the
+routed top of run top-r3, each with the final database, netlist and
+parasitics that its flow wrote (check-clock-top and check-flat were run
+again on top-r3 once they read one corner a session, record top-d1). Every
+whole run since has run every check inside ``make signoff`` and its record
+gives their figures. In the release run, whole-9, every check passes at
+both levels, check-flat and check-clock-top included (record whole-9,
+section 5).
 
-The results by check are given in the following table.
+The first results by check are given in the following table.
 
 =====================  ======================================================  ==========
 Check                  Result                                                  Verdict

@@ -14,13 +14,18 @@ Harmotome-ULBF is handed to chip integration as one hardened block,
 ``ulbf_beam`` and 11 fakeram_256x64 SRAMs. The hand-off holds GDS and
 netlists of both levels, the abstract and timing views of both levels, the
 constraints of the functional and shift modes, and the crossing report.
-The design is not signed off: the open items are listed in section 11.
+Both levels are signed off in release 1.0; the one item open outside
+sign-off is given in section 11.
 
-The figures in these notes name the run that gave them. Run beam-r3 is the
-partition that the top was built on, run top-r3 the routed top, and run
-top-s2 the sign-off run on top-r3. Record top-d1 reads the flat timing and
-the clocks of top-r3 again, one corner a session. The run records hold the
-details.
+The figures in these notes name the run that gave them. Run whole-9 built
+the release (record whole-9): its partition and its top up to detailed
+routing are those of run whole-8, built from a clean checkout. The
+clock-pin arrivals, insertion and skew, IR drop and power below are
+whole-9's. Figures that name earlier runs (beam-r3, the partition that the
+first routed top, top-r3, was built on; top-s2, the sign-off run on
+top-r3; record top-d1, which read top-r3 again) explain a rule or a change
+by what those runs showed, and were not measured again on the release.
+The run records hold the details.
 
 2 Clocks
 ========
@@ -56,7 +61,8 @@ edge is also a clk_half edge. The counter is aligned to sysref (section 3),
 so clk_smp edges fall on clk_fast edges R+8+4i, where R is the clk_fast
 edge that first samples sysref high. The top bench run ``test=divider``
 released rst_n at 20 random offsets and saw one latency and one divider
-phase each time (run top-s2).
+phase each time (run top-s2, and on RTL and both levels' final netlists
+in run whole-9).
 
 The test clock mux is a plain AND-OR cell (AO22x2), not a glitch-free
 mux. test_mode must therefore change only while clk_fast and scan_clk are
@@ -75,21 +81,27 @@ that 35 ps as inter-clock uncertainty on every crossing between its three
 clocks, in addition to the capture clock's own setup uncertainty and the
 10 ps of hold uncertainty.
 
-The arrivals are given in the following table, in ps at SS. The pin
-arrivals were measured after the clock tree stage of run top-r3, on
-estimated parasitics, and have not been measured again on the extracted
-layout. In that run each east clk_half pin still had a balance buffer of
-its own, which the clock stage no longer adds. The partition insertion is
-the latest register arrival behind the pin, from ``check-clock-beam`` on
-run beam-r3.
+The arrivals at the partition clock pins on sign-off's extraction of run
+whole-9's top, read by OpenSTA one corner a session with the flow's clock
+at the always-open clk_fast gate given the gate's delay (as the flow's own
+stages give it), are listed in the following table, in ps. The spread is
+that of the three clocks at one partition's pins. The partition insertion
+is the latest register arrival behind the pin, from ``check-clock-beam``
+on the same run, at SS.
 
-==========  ======================  ======================
-Clock       Partition pins (top)    Partition insertion
-==========  ======================  ======================
-clk_fast    261 to 263              192.9
-clk_half    255 to 281              188.2
-clk_smp     256 to 258              215.4
-==========  ======================  ======================
+========  ===========================  ===========================  ==========
+Pin       SS: clk_fast / half / smp    FF: clk_fast / half / smp    Spread,
+                                                                    SS / FF
+========  ===========================  ===========================  ==========
+u_beam0   270.0 / 272.4 / 269.4        170.3 / 172.1 / 169.7        3.0 / 2.4
+u_beam1   272.9 / 266.2 / 276.4        171.6 / 166.6 / 176.9        10.2 / 10.3
+u_beam2   271.0 / 264.4 / 270.2        171.2 / 164.4 / 170.4        6.6 / 6.8
+u_beam3   264.0 / 261.3 / 257.2        162.9 / 161.8 / 158.3        6.8 / 4.6
+========  ===========================  ===========================  ==========
+
+Every partition receives its three clocks within 10.3 ps of one another,
+inside the 15 ps promised. Partition insertion at SS (whole-9): clk_fast
+190.3, clk_half 185.8, clk_smp 188.0 ps.
 
 2.4 Insertion and skew
 ----------------------
@@ -97,23 +109,21 @@ clk_smp     256 to 258              215.4
 The specification limits insertion from the clk_fast pin to 595 ps for
 clk_fast and 714 ps for the divided clocks, skew within a clock to 100 ps,
 and skew between clk_fast and a divided clock at crossing registers to
-100 ps. The figures of ``check-clock-top`` on run top-r3 are given in the
-following table, in ps.
+100 ps. The figures of ``check-clock-top`` on run whole-9 are given in the
+following table, in ps; every one is within its limit.
 
 ======  ========================  ===================  ==================
 Corner  Insertion (fast, half,    Skew within a clock  Skew at crossings
         smp)                      (worst)              (half, smp)
 ======  ========================  ===================  ==================
-SS      454.2, 495.9, 497.0       85.4 (clk_half)      49.4, 58.5
-FF      293.3, 360.7, 368.0       60.2 (clk_half)      109.5, 112.0
+SS      454.9, 511.0, 473.1       83.7 (clk_smp)       92.8, 70.0
+FF      284.2, 321.3, 294.2       61.3 (clk_half)      83.9, 58.4
 ======  ========================  ===================  ==================
 
-The FF row was read with both corners loaded in one session, in which the
-timer gave the divided clocks the slow corner's latency up to their gates.
-The check now runs one corner a session. Read so on the same layout, the
-skew at crossings is 60.4 ps (clk_half) and 61.6 ps (clk_smp) at FF, and
-the skew within a clock at most 60.2 ps. The check then passes at both
-corners (record top-d1).
+The check runs one corner a session: with both corners loaded the timer
+gave the divided clocks the slow corner's latency up to their gates, which
+read 109.5 and 112.0 ps at the crossings at FF on run top-r3 where one
+corner a session read 60.4 and 61.6 ps (record top-d1).
 
 3 Sysref
 ========
@@ -423,12 +433,12 @@ table.
 =========  =====  ==============  ==============  ==============
 Level      Share  VDD             VSS             Run
 =========  =====  ==============  ==============  ==============
-ulbf_top   2.5%   1.86%           1.38%           top-s2
-ulbf_beam  0.5%   0.216%          0.238%          beam-r3 sign-off
+ulbf_top   2.5%   1.87%           1.39%           whole-9 sign-off
+ulbf_beam  0.5%   0.297%          0.257%          whole-9 sign-off
 =========  =====  ==============  ==============  ==============
 
-The power of the workload bench run at TT was 19.75 mW for one partition
-(beam-r3) and 135.1 mW for the top with its partitions (top-s2), with
+The power of the workload bench run at TT was 19.84 mW for one partition
+and 136.06 mW for the top with its partitions (whole-9 sign-off), with
 every SRAM counted active at 3 mW.
 
 9 Layers
@@ -563,29 +573,26 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-Release 1.0 (commit df88c39, run whole-5) is signed off at the partition
-and not at the top. The open items of run whole-5 (runs/, record whole-5)
-are listed in the following table, and each one stands in the project's
-pending list with its figure, cause and attempts.
+Release 1.0 (tag ``v1.0``; the design and flow files of commit 2b79bed,
+built by run whole-9) is signed off at both levels: SIGNOFF PASS at the
+partition (27 checks) and at the top (29 checks), and every one of the
+project's own checks passes, among them flat timing across the hierarchy
+and the clock insertion and skew at SS and FF. The project's pending list
+is empty.
 
-=================================  ==============================================================
-Item                               Figure
-=================================  ==============================================================
-Top routing                        2 M4 shorts of ``net11569`` (a net of the electrical ECO
-                                   pass's slew split, 41 loads beside the east SRAM column) with
-                                   the write-data nets ``net8458`` and ``net6618`` at
-                                   u_bank1_ram4's pin edge, x = 108.96 um
-Top LVS                            the same shorts, read as one short of three nets
-=================================  ==============================================================
-
-Not in the pending list, because sign-off reads no slew limit at a
-partition input: the partition's timing views give their input pins no
-``max_transition``, and on the top's extraction many partition inputs on
-the sample bus read transitions far over 0.32 ns (140 at SS in run
-whole-3, up to 1.89 ns; 64 in run whole-5, up to 1.65 ns, as its record
-gives).
-The partition's first cells behind those pins see them. The flow notes
-(section 3.5) give a test that wrote the limit into the views.
+One item stays open outside sign-off, because sign-off reads no slew
+limit at a partition input: the partition's timing views give their input
+pins no ``max_transition``. On sign-off's extraction of run whole-9's top,
+74 partition inputs read transitions over 0.32 ns at SS (70 of the sample
+bus, 2 scan inputs, 2 of the weight bus), up to 1.75 ns
+(``u_beam0/smp_data[325]``), and 40 at FF. The partition's first cells
+behind those pins see them; their timing is in the flat timing check,
+which passes, but the transition itself is over the kit's limit. The
+worst of these nets are routed round the SRAM spine (record whole-8,
+section 8). The flow notes (section 3.5) give a test that wrote the limit
+into the views. An integrator who reroutes the top, or builds a chip
+around the partition, should bound these transitions with a slew limit on
+the partition's input pins.
 
 The crossing report gives every clock-domain crossing of both levels with
 its scheme, what times it, its worst slack in the flat timing check and

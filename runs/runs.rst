@@ -41,6 +41,7 @@ whole-6   see note  sign-off      +25.5        see record   see record  0.0     
 top-k1    b4f965d   detail route  +122.4 (gr)  +231.3 (gr)  +250.5 (gr) 0.0       n/a      0           4             n/a
 whole-7   6d2da4a   sign-off      +62.7        see record   see record  0.0       +10.0    0           0 + 0         1,824
 whole-8   d6de32e   sign-off      +69.1        see record   see record  0.0       +18.4    0           0 + 0         1,784
+whole-9   2b79bed   sign-off      +67.7        see record   see record  0.0       +18.3    0           0 + 0         1,788
 ========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -71,6 +72,9 @@ Run whole-7 is the uninterrupted clean-checkout run of record whole-7,
 of commit 6d2da4a; its columns are read as those of whole-3.
 Run whole-8 is the uninterrupted clean-checkout run of record whole-8,
 of commit d6de32e; its columns are read as those of whole-3.
+Run whole-9 is the run of record whole-9, of commit 2b79bed, in a copy
+of whole-8's build folder: its partition and its top up to detailed
+routing are whole-8's; its columns are read as those of whole-3.
 Run top-k1 reran the top from its floorplan at commit b4f965d in a copy
 of whole-5's build folder (whole-5's partition); its WNS columns are the
 global-route stage's at SS, its DRC column the detailed-routing report's

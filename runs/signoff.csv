@@ -16,17 +16,17 @@ ulbf_beam,timed_endpoints,17632
 ulbf_beam,wire_length_um,152789
 ulbf_top,bench_latency_smp_cycles,8
 ulbf_top,bench_uplink_throughput_pct,100
-ulbf_top,cell_area_um2,1823.55
+ulbf_top,cell_area_um2,1787.54
 ulbf_top,core_area_um2,47508.3
 ulbf_top,die_area_um2,47508.3
 ulbf_top,excepted_endpoints,48
 ulbf_top,exceptions,9
-ulbf_top,hold_slack_ns,0.009956
+ulbf_top,hold_slack_ns,0.018313
 ulbf_top,latency_spread_smp_cycles,0
 ulbf_top,max_delays_ns,0.813802
 ulbf_top,period_ns,0.813802
-ulbf_top,power_mw,136.094
-ulbf_top,setup_slack_ns,0.062657
+ulbf_top,power_mw,136.056
+ulbf_top,setup_slack_ns,0.067749
 ulbf_top,synth_cells,7372
 ulbf_top,timed_endpoints,10728
-ulbf_top,wire_length_um,506480
+ulbf_top,wire_length_um,506878

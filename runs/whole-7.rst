@@ -232,7 +232,10 @@ after the run:
 
   clk_half reaches u_beam1 some 40 to 65 ps later than the other
   partitions in whole-7, and 132 ps after its clk_fast, against 56 ps in
-  whole-6; the failing paths are u_beam1's own crossings into clk_half.
+  whole-6 (correction, record whole-8, section 2: the clk_fast column
+  lacks the delay of the always-open clk_fast gate, about 66 ps at FF;
+  with it clk_fast reads 166.3 to 170.8 ps in whole-7 and clk_half
+  reaches u_beam1 66 ps after its clk_fast); the failing paths are u_beam1's own crossings into clk_half.
   u_beam1's clk_half comes from the east branch buffer of the clk_half
   trunk (``trunk_clk_half_east6864``, which also drives u_beam3's pin).
   Its output net carried 44.0 fF and 3.50 kohm of wire resistance in

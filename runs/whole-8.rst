@@ -49,6 +49,17 @@ change (commits 220742b and d6de32e):
   from the driver along x = 120 to 123 um. This run, with the placement
   and clock tree of t25, routed it as t25 did (section 6).
 
+Correction to record whole-7: its table of the arrivals at the
+partitions' clock pins (section 6), and the figures of its section 8
+for clk_fast at those pins, were read in a session that gave the flow's
+clock at the always-open clk_fast gate no latency, so the clk_fast column
+lacks that gate's delay. Read again on whole-7's final database and
+extraction at FF with the gate's delay (``top_flow_clock_latency``, as
+the flow's stages give it), clk_fast reaches the four partitions at
+166.3 to 170.8 ps, and clk_half reaches u_beam1 66 ps after its clk_fast
+(the record says 132 ps). The comparisons between runs in those tables
+are unchanged, since every column of both runs was read the same way.
+
 3 Partition
 ===========
 
