@@ -320,9 +320,10 @@ routed top of run top-r3, each with the final database, netlist and
 parasitics that its flow wrote (check-clock-top and check-flat were run
 again on top-r3 once they read one corner a session, record top-d1). Every
 whole run since has run every check inside ``make signoff`` and its record
-gives their figures. In the release run, whole-9, every check passes at
-both levels, check-flat and check-clock-top included (record whole-9,
-section 5).
+gives their figures. In the release run, whole-10, a clean-checkout run
+of the release commit, every check passes at both levels, check-flat and
+check-clock-top included (record whole-10, section 5), with the figures
+of whole-9.
 
 The first results by check are given in the following table.
 

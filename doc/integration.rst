@@ -14,14 +14,16 @@ Harmotome-ULBF is handed to chip integration as one hardened block,
 ``ulbf_beam`` and 11 fakeram_256x64 SRAMs. The hand-off holds GDS and
 netlists of both levels, the abstract and timing views of both levels, the
 constraints of the functional and shift modes, and the crossing report.
-Both levels are signed off in release 1.0; the one item open outside
-sign-off is given in section 11.
+Both levels are signed off in release 1.0; the items open outside
+sign-off are given in section 11.
 
-The figures in these notes name the run that gave them. Run whole-9 built
-the release (record whole-9): its partition and its top up to detailed
-routing are those of run whole-8, built from a clean checkout. The
-clock-pin arrivals, insertion and skew, IR drop and power below are
-whole-9's. Figures that name earlier runs (beam-r3, the partition that the
+The figures in these notes name the run that gave them. Run whole-10
+built the release commit from a clean checkout (record whole-10); its
+databases equal, byte for byte, those of run whole-9 (record whole-9),
+which built the same design and flow files in a copy of run whole-8's
+folder, and its figures equal whole-9's. The clock-pin arrivals,
+insertion and skew, IR drop and power below were read on whole-9 and
+hold for whole-10. Figures that name earlier runs (beam-r3, the partition that the
 first routed top, top-r3, was built on; top-s2, the sign-off run on
 top-r3; record top-d1, which read top-r3 again) explain a rule or a change
 by what those runs showed, and were not measured again on the release.
@@ -62,7 +64,7 @@ so clk_smp edges fall on clk_fast edges R+8+4i, where R is the clk_fast
 edge that first samples sysref high. The top bench run ``test=divider``
 released rst_n at 20 random offsets and saw one latency and one divider
 phase each time (run top-s2, and on RTL and both levels' final netlists
-in run whole-9).
+in runs whole-9 and whole-10).
 
 The test clock mux is a plain AND-OR cell (AO22x2), not a glitch-free
 mux. test_mode must therefore change only while clk_fast and scan_clk are
@@ -573,26 +575,36 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-Release 1.0 (tag ``v1.0``; the design and flow files of commit 2b79bed,
-built by run whole-9) is signed off at both levels: SIGNOFF PASS at the
-partition (27 checks) and at the top (29 checks), and every one of the
-project's own checks passes, among them flat timing across the hierarchy
-and the clock insertion and skew at SS and FF. The project's pending list
-is empty.
+Release 1.0 (commit d7b4214, tag ``v1.0``; the design and flow files of
+commit 2b79bed) is signed off at both levels in run whole-10, a
+``make signoff`` from a clean checkout: SIGNOFF PASS at the partition (27
+checks) and at the top (29 checks), and every one of the project's own
+checks passes, among them flat timing across the hierarchy and the clock
+insertion and skew at SS and FF. The project's pending list is empty.
 
-One item stays open outside sign-off, because sign-off reads no slew
-limit at a partition input: the partition's timing views give their input
-pins no ``max_transition``. On sign-off's extraction of run whole-9's top,
-74 partition inputs read transitions over 0.32 ns at SS (70 of the sample
-bus, 2 scan inputs, 2 of the weight bus), up to 1.75 ns
-(``u_beam0/smp_data[325]``), and 40 at FF. The partition's first cells
-behind those pins see them; their timing is in the flat timing check,
-which passes, but the transition itself is over the kit's limit. The
-worst of these nets are routed round the SRAM spine (record whole-8,
-section 8). The flow notes (section 3.5) give a test that wrote the limit
-into the views. An integrator who reroutes the top, or builds a chip
-around the partition, should bound these transitions with a slew limit on
-the partition's input pins.
+Two items stay open outside sign-off, both transitions that the views do
+not show and that the hierarchy read flat does:
+
+- Partition inputs. The partition's timing views give their input pins
+  no ``max_transition``, so sign-off reads no slew limit there. On
+  sign-off's extraction of run whole-10's top, 74 partition inputs read
+  transitions over 0.32 ns at SS (70 of the sample bus, 2 scan inputs, 2
+  of the weight bus), up to 1.75 ns (``u_beam0/smp_data[325]``), and 40
+  at FF. Read flat, the partition's first cells behind those pins (hold
+  buffers) are over the kit's limit at 75 pins at SS and 40 at FF; their
+  timing is in the flat timing check, which passes. The worst of these
+  nets were buffered by the ECO passes and then routed round the SRAM
+  spine by the incremental router (record whole-10, section 6). The flow
+  notes (section 3.5) give a test that wrote the limit into the views.
+- Partition scan outputs. Read flat, the inputs of the six BUFx16f
+  buffers that the scan outputs of u_beam0 and u_beam1 drive over about
+  200 um of top wire are over 0.32 ns at SS, up to 0.435 ns, and three
+  at FF; on the views the same pins read 0.236 ns, since the model's
+  output transition does not carry the partition's internal wire.
+
+An integrator who reroutes the top, or builds a chip around the
+partition, should bound these transitions with a slew limit on the
+partition's input pins and read the partition's outputs flat.
 
 The crossing report gives every clock-domain crossing of both levels with
 its scheme, what times it, its worst slack in the flat timing check and

@@ -13,36 +13,37 @@ standard-cell area without taps.
 
 The runs are listed in the following table.
 
-========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
-Run       Commit    Stage         WNS fast     WNS half     WNS smp     TNS fast  Hold     Overflow    DRC           Area (um2)
-========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
-beam-p1   849ac2e   placed        -1.8         +317.2       +268.2      -3.2      not run  not run     n/a           4,933 (syn.)
-top-p1    365c0bd   placed        +83.5        +174.3       +139.2      0.0       not run  630 (p)     n/a           1,189 (top)
-beam-r1   see note  final         +11.7        +93.2        +43.4       0.0       +9.6     0           0             5,323
-beam-r2   b2d951c   global route  -0.4 (cts)   +56.3 (cts)  +1.5 (cts)  -0.4      +33.6    0 (a)       GRT-0232      n/a
-beam-r3   5b98fd4   final         +15.9        +95.5        +44.4       0.0       +4.2     0           0             5,347
-top-r1    see note  final         -50.2        +48.6        +2.8        -150.7    -12.0    0           1             see record
-top-s1    see note  sign-off      -54.7 (all)  see record   see record  n/a       -12.0    n/a         1 + 203       1,340
-top-r2    3f0b6c3   detail route  see record   see record   see record  n/a       n/a      0           15            n/a
-top-r3    ffcde93   final         -49.3        -75.5        -19.5       -128.4    -27.2    0           7             1,586
-top-s2    see note  sign-off      -43.5 (all)  see record   see record  n/a       +4.5     n/a         7 + 0         1,586
-beam-r4a  see note  global route  n/a          n/a          n/a         n/a       n/a      190         not run       n/a
-beam-r4   see note  final         +13.5        +56.1        +30.9       0.0       -0.4     0           0             see record
-beam-r5   ee8966c   final         +14.8        +55.9        +39.3       0.0       +12.5    0           0             5,565
-top-r4    see note  detail route  see record   see record   see record  n/a       n/a      0           3,646 (6)     n/a
-top-r5    see note  detail route  see record   see record   see record  n/a       n/a      0           9,857 (2)     n/a
-top-r6    see note  detail route  see record   see record   see record  n/a       n/a      0           20,186 (1)    n/a
-whole-1   2b7fcf4   sign-off      +116.4       see record   see record  0.0       -6.9     0           6 + 0         1,636
-whole-2   fc2130b   sign-off      +36.7        see record   see record  0.0       +3.6     0           3 + 0         1,748
-whole-3   af9bab8   sign-off      +46.9        see record   see record  0.0       +10.4    0           6 + 0         1,745
-whole-4   see note  sign-off      +41.6        see record   see record  0.0       +10.1    0           3 + 0         1,785
-whole-5   df88c39   sign-off      +46.1        see record   see record  0.0       +11.3    0           2 + 0         1,763
-whole-6   see note  sign-off      +25.5        see record   see record  0.0       +4.2     0           0 + 0         1,779
-top-k1    b4f965d   detail route  +122.4 (gr)  +231.3 (gr)  +250.5 (gr) 0.0       n/a      0           4             n/a
-whole-7   6d2da4a   sign-off      +62.7        see record   see record  0.0       +10.0    0           0 + 0         1,824
-whole-8   d6de32e   sign-off      +69.1        see record   see record  0.0       +18.4    0           0 + 0         1,784
-whole-9   2b79bed   sign-off      +67.7        see record   see record  0.0       +18.3    0           0 + 0         1,788
-========  ========  ============  ===========  ===========  ==========  ========  =======  ==========  ============  ============
+========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
+Run       Commit    Stage         WNS fast     WNS half     WNS smp      TNS fast  Hold     Overflow    DRC           Area (um2)
+========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
+beam-p1   849ac2e   placed        -1.8         +317.2       +268.2       -3.2      not run  not run     n/a           4,933 (syn.)
+top-p1    365c0bd   placed        +83.5        +174.3       +139.2       0.0       not run  630 (p)     n/a           1,189 (top)
+beam-r1   see note  final         +11.7        +93.2        +43.4        0.0       +9.6     0           0             5,323
+beam-r2   b2d951c   global route  -0.4 (cts)   +56.3 (cts)  +1.5 (cts)   -0.4      +33.6    0 (a)       GRT-0232      n/a
+beam-r3   5b98fd4   final         +15.9        +95.5        +44.4        0.0       +4.2     0           0             5,347
+top-r1    see note  final         -50.2        +48.6        +2.8         -150.7    -12.0    0           1             see record
+top-s1    see note  sign-off      -54.7 (all)  see record   see record   n/a       -12.0    n/a         1 + 203       1,340
+top-r2    3f0b6c3   detail route  see record   see record   see record   n/a       n/a      0           15            n/a
+top-r3    ffcde93   final         -49.3        -75.5        -19.5        -128.4    -27.2    0           7             1,586
+top-s2    see note  sign-off      -43.5 (all)  see record   see record   n/a       +4.5     n/a         7 + 0         1,586
+beam-r4a  see note  global route  n/a          n/a          n/a          n/a       n/a      190         not run       n/a
+beam-r4   see note  final         +13.5        +56.1        +30.9        0.0       -0.4     0           0             see record
+beam-r5   ee8966c   final         +14.8        +55.9        +39.3        0.0       +12.5    0           0             5,565
+top-r4    see note  detail route  see record   see record   see record   n/a       n/a      0           3,646 (6)     n/a
+top-r5    see note  detail route  see record   see record   see record   n/a       n/a      0           9,857 (2)     n/a
+top-r6    see note  detail route  see record   see record   see record   n/a       n/a      0           20,186 (1)    n/a
+whole-1   2b7fcf4   sign-off      +116.4       see record   see record   0.0       -6.9     0           6 + 0         1,636
+whole-2   fc2130b   sign-off      +36.7        see record   see record   0.0       +3.6     0           3 + 0         1,748
+whole-3   af9bab8   sign-off      +46.9        see record   see record   0.0       +10.4    0           6 + 0         1,745
+whole-4   see note  sign-off      +41.6        see record   see record   0.0       +10.1    0           3 + 0         1,785
+whole-5   df88c39   sign-off      +46.1        see record   see record   0.0       +11.3    0           2 + 0         1,763
+whole-6   see note  sign-off      +25.5        see record   see record   0.0       +4.2     0           0 + 0         1,779
+top-k1    b4f965d   detail route  +122.4 (gr)  +231.3 (gr)  +250.5 (gr)  0.0       n/a      0           4             n/a
+whole-7   6d2da4a   sign-off      +62.7        see record   see record   0.0       +10.0    0           0 + 0         1,824
+whole-8   d6de32e   sign-off      +69.1        see record   see record   0.0       +18.4    0           0 + 0         1,784
+whole-9   2b79bed   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
+whole-10  d7b4214   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
+========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
 before they were committed, and runs top-r4 to top-r6 on those of commits
@@ -75,6 +76,9 @@ of commit d6de32e; its columns are read as those of whole-3.
 Run whole-9 is the run of record whole-9, of commit 2b79bed, in a copy
 of whole-8's build folder: its partition and its top up to detailed
 routing are whole-8's; its columns are read as those of whole-3.
+Run whole-10 is the uninterrupted clean-checkout run of record whole-10,
+of commit d7b4214 (release 1.0; design and flow files of 2b79bed); its
+databases equal whole-9's and its columns are read as those of whole-3.
 Run top-k1 reran the top from its floorplan at commit b4f965d in a copy
 of whole-5's build folder (whole-5's partition); its WNS columns are the
 global-route stage's at SS, its DRC column the detailed-routing report's

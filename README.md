@@ -10,75 +10,73 @@ clk_fast (1,228.8 MHz) and the weight interpolator and AGC on clk_half
 the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 (307.2 MHz).
 
-![Routed top of run whole-9: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark), the top logic, and the empty keep-out bands along the SRAM pin edges](runs/ulbf_top_final.png)
+![Routed top of run whole-10: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark), the top logic, and the empty keep-out bands along the SRAM pin edges](runs/ulbf_top_final.png)
 
-The figures below come from run whole-9 (record runs/whole-9.rst), a
-`make signoff` of commit 2b79bed on 8 threads, with `build/` linked to a
-copy of the build folder of run whole-8 (record runs/whole-8.rst). Run
-whole-8 was one uninterrupted `make signoff` of commit d6de32e from a
-clean checkout with `build/` linked to an empty folder (3 h 36 min); it
-passed every check but one net of the top's slew (section Status). The
-commit after it changed only the top's ECO passes, so run whole-9's
-content stamps took the partition and the top up to detailed routing
-from whole-8 and reran the ECO passes and what follows. Release 1.0
-is this state (section "Hand-off views and release 1.0").
+The figures below come from run whole-10 (record runs/whole-10.rst):
+one uninterrupted `make signoff` of commit d7b4214, the commit of release
+1.0, from a clean checkout with `build/` linked to an empty folder, on 8
+threads, in 2 h 53 min. Its databases equal, byte for byte, those that
+runs whole-8 and whole-9 built from the same inputs, and its figures
+equal whole-9's. Release 1.0 is this state (section "Hand-off views and
+release 1.0").
 **Both levels are signed off.**
 
-- The partition gives **SIGNOFF PASS** (27 checks), in whole-8 and
-  whole-9.
-- The top gives **SIGNOFF PASS** (29 checks) in whole-9: routing, LVS,
+- The partition gives **SIGNOFF PASS** (27 checks) in whole-10.
+- The top gives **SIGNOFF PASS** (29 checks) in whole-10: routing, LVS,
   DRC, electrical (no slew or capacitance pin over the limit), slack in
   both modes at every corner (setup +67.7 ps, hold +18.3 ps), clocks,
   crossings, equivalence, IR drop and the benches on the final netlists
   among them.
-- Every one of the project's own checks passes at both levels, in
-  whole-8 and in whole-9: four-state reset, gating, scan shift through
+- Every one of the project's own checks passes at both levels in
+  whole-10: four-state reset, gating, scan shift through
   both levels (490,629 bits at the top), clock insertion and skew, flat
   timing across the hierarchy at SS and FF, layout figures and SLVT
   share.
 - Outside sign-off, open and listed under Status: on the top's
   extraction, 74 partition inputs read a transition over 0.32 ns at SS,
-  up to 1.75 ns, where the partition's timing views give no limit.
+  up to 1.75 ns, where the partition's timing views give no limit; read
+  flat, 75 pins inside the partitions and 6 top pins driven by partition
+  scan outputs are over the kit's limit at SS.
 
 ## Targets and results
 
-The targets are the specification's. Figures are those of run whole-9
+The targets are the specification's. Figures are those of run whole-10
 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run, on RTL and on both levels' final netlists | sign-off bench and gatesim, whole-9 |
+| Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every bench run, on RTL and on both levels' final netlists | sign-off bench and gatesim, whole-10 |
 | Uplink throughput | 100% | 100% | sign-off bench, `case=workload` |
-| Divider phase and latency over 20 release offsets | one value each | one value each, on RTL and on the final netlists (`test=divider`) | sign-off bench and gatesim, whole-9 |
-| Setup at SS, partition, both modes | no violation | +14.8 ps, extracted | whole-9 |
-| Hold at SS and FF, partition, both modes | no violation | +9.3 ps, extracted | whole-9 |
-| Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst hold +12.5 ps | `check-flat-beam`, whole-9 |
-| Setup at SS, top, both modes | no violation | +67.7 ps | whole-9 |
-| Hold at SS and FF, top, both modes | no violation | +18.3 ps (FF), +32.9 ps (TT), +52.7 ps (SS) | whole-9 |
-| Flat timing across the hierarchy | every crossing timed and met | every ordered pair of the three clocks met at SS and FF; worst setup +14.8 ps (clk_fast to clk_fast at SS), worst hold +12.5 ps (clk_smp to clk_smp at FF) (whole-7: two pairs at -24.9 and -24.4 ps at FF) | `check-flat`, whole-9 |
-| Routing, top | no violation | none | whole-9 |
-| LVS, top | clean | clean | whole-9 |
-| DRC, top | no class beyond a stock block's | none | whole-9 |
-| Static IR drop | 2.5% top, 0.5% partition | 1.87% top, 0.30% partition | whole-9 |
-| Slew, top | 0.32 ns | none over, worst 0.290 ns at SS and 0.282 ns at FF (whole-8: one net at 0.357 ns; whole-7: six clock-buffer inputs up to 0.415 ns); clock slew at the registers 23.8 ps. Partition inputs carry no limit and are not judged by sign-off: 74 read over 0.32 ns at SS, up to 1.75 ns (see Status) | whole-9 |
-| Capacitance, top | Liberty limits | none over | whole-9 |
-| Partition insertion (its share of 595 / 714 ps) | 250 ps | 170.3 to 190.3 ps at SS | `check-clock-beam`, whole-9 |
-| Skew within a clock and at crossings, partition | 50 ps share, 100 ps | 17.7 ps and 18.6 ps | `check-clock-beam`, whole-9 |
-| Insertion across the hierarchy | 595 / 714 ps | 454.9 ps (clk_fast), 511.0 ps (divided) at SS | `check-clock-top`, whole-9 |
-| Skew within a clock, across the hierarchy | 100 ps | 52.0 ps (clk_fast), 83.2 ps (clk_half), 83.7 ps (clk_smp) at SS; 48.6, 61.3 and 57.5 ps at FF (whole-7: clk_smp 179.9 ps at SS) | `check-clock-top`, whole-9 |
-| Skew at crossings, across the hierarchy | 100 ps | 92.8 ps (clk_fast/clk_half) and 70.0 ps (clk_fast/clk_smp) at SS, 83.9 and 58.4 ps at FF (whole-7: clk_fast/clk_smp 137.4 ps at SS) | `check-clock-top`, whole-9 |
-| Scan shift through every chain | no wrong bit | partition 105,124 bits, whole top with its 20 chains 490,629 bits, none wrong | `check-scan-beam`, `check-scan-top`, whole-9 |
-| Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, whole-9 |
-| Gated partition clocks | none in downlink, each on a clk_fast edge | as required (2,701 clk_fast edges, no gated edge in downlink) | `check-gating`, whole-9 |
-| Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-9 |
-| Top size, own cells | about 14,000 cells | 7,372 synthesized, 13,745 placed | whole-9 |
-| Partition starting utilization | 62% | 61.94% | `check-layout-beam`, whole-9 |
-| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, whole-9 |
-| SLVT share | at most 32% | 0.23% (partition, 93 of 39,984), 0.22% of all cells (378 of 173,681) | `check-layout-*`, whole-9 |
-| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-9 |
-| Power, workload run | | 19.84 mW a partition, 136.1 mW the top with its partitions and macros counted | whole-9 |
-| Coverage, lines and branches | 90% | passed at both levels | whole-9 |
-| Mutants | every survivor tested or argued | passed at both levels; survivors in doc/verification.rst, section 5 | whole-9 |
+| Divider phase and latency over 20 release offsets | one value each | one value each, on RTL and on the final netlists (`test=divider`) | sign-off bench and gatesim, whole-10 |
+| Setup at SS, partition, both modes | no violation | +14.8 ps, extracted | whole-10 |
+| Hold at SS and FF, partition, both modes | no violation | +9.3 ps, extracted | whole-10 |
+| Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst hold +12.5 ps | `check-flat-beam`, whole-10 |
+| Setup at SS, top, both modes | no violation | +67.7 ps | whole-10 |
+| Hold at SS and FF, top, both modes | no violation | +18.3 ps (FF), +32.9 ps (TT), +52.7 ps (SS) | whole-10 |
+| Flat timing across the hierarchy | every crossing timed and met | every ordered pair of the three clocks met at SS and FF; worst setup +14.8 ps (clk_fast to clk_fast at SS), worst hold +12.5 ps (clk_smp to clk_smp at FF) (whole-7: two pairs at -24.9 and -24.4 ps at FF) | `check-flat`, whole-10 |
+| Routing, top | no violation | none | whole-10 |
+| LVS, top | clean | clean | whole-10 |
+| DRC, top | no class beyond a stock block's | none | whole-10 |
+| Static IR drop | 2.5% top, 0.5% partition | 1.87% top, 0.30% partition | whole-10 |
+| Slew, top | 0.32 ns | none over, worst 0.290 ns at SS and 0.282 ns at FF (whole-8: one net at 0.357 ns; whole-7: six clock-buffer inputs up to 0.415 ns); clock slew at the registers 23.8 ps. Partition inputs carry no limit and are not judged by sign-off: 74 read over 0.32 ns at SS, up to 1.75 ns; read flat, 6 top pins driven by partition scan outputs read up to 0.435 ns (see Status) | whole-10 |
+| Capacitance, top | Liberty limits | none over | whole-10 |
+| Partition insertion (its share of 595 / 714 ps) | 250 ps | 170.3 to 190.3 ps at SS | `check-clock-beam`, whole-10 |
+| Skew within a clock and at crossings, partition | 50 ps share, 100 ps | 17.7 ps and 18.6 ps | `check-clock-beam`, whole-10 |
+| Insertion across the hierarchy | 595 / 714 ps | 454.9 ps (clk_fast), 511.0 ps (divided) at SS | `check-clock-top`, whole-10 |
+| Skew within a clock, across the hierarchy | 100 ps | 52.0 ps (clk_fast), 83.2 ps (clk_half), 83.7 ps (clk_smp) at SS; 48.6, 61.3 and 57.5 ps at FF (whole-7: clk_smp 179.9 ps at SS) | `check-clock-top`, whole-10 |
+| Skew at crossings, across the hierarchy | 100 ps | 92.8 ps (clk_fast/clk_half) and 70.0 ps (clk_fast/clk_smp) at SS, 83.9 and 58.4 ps at FF (whole-7: clk_fast/clk_smp 137.4 ps at SS) | `check-clock-top`, whole-10 |
+| Scan shift through every chain | no wrong bit | partition 105,124 bits, whole top with its 20 chains 490,629 bits, none wrong | `check-scan-beam`, `check-scan-top`, whole-10 |
+| Four-state reset simulation | no unknown control output | none unknown | `check-reset-x`, whole-10 |
+| Gated partition clocks | none in downlink, each on a clk_fast edge | as required (2,701 clk_fast edges, no gated edge in downlink) | `check-gating`, whole-10 |
+| Partition size | about 25,000 cells | 34,688 synthesized (WEIGHT_STAGES 1), 39,984 placed | whole-10 |
+| Top size, own cells | about 14,000 cells | 7,372 synthesized, 13,745 placed | whole-10 |
+| Partition starting utilization | 62% | 61.94% | `check-layout-beam`, whole-10 |
+| Top plain channels | at most 10 um | 0.384 um at most | `check-layout-top`, whole-10 |
+| SLVT share | at most 32% | 0.23% (partition, 93 of 39,984), 0.22% of all cells (378 of 173,681) | `check-layout-*`, whole-10 |
+| Die area | 8,430 um2 partition, 47,510 um2 top | 8,429 um2, 47,508 um2 | whole-10 |
+| Power, workload run | | 19.84 mW a partition, 136.1 mW the top with its partitions and macros counted | whole-10 |
+| Coverage, lines and branches | 90% | passed at both levels | whole-10 |
+| Mutants | every survivor tested or argued | passed at both levels; survivors in doc/verification.rst, section 5 | whole-10 |
 
 ## Status
 
@@ -89,9 +87,10 @@ Closed:
 - the reference model and its cases, both testbenches, and lock, design,
   bench, coverage and mutants at both levels in CI;
 - the partition with the top's clock arrival budget: SIGNOFF PASS and
-  every own check of the partition passing (whole-8 and whole-9, as in
-  whole-5 to whole-7);
-- the top to GDS and hand-off views: SIGNOFF PASS in whole-9, with
+  every own check of the partition passing (whole-10, as in whole-5 to
+  whole-9);
+- the top to GDS and hand-off views: SIGNOFF PASS in whole-10 (and
+  whole-9), with
   routing, LVS, DRC, electrical, slack in both modes at every corner,
   clocks, crossings, equivalence, IR drop and the benches on the final
   netlists; every own check of the top passing (scan shift through both
@@ -100,42 +99,42 @@ Closed:
 - the divider-reset simulation (20 release offsets, one latency and one
   divider phase) and the latency bound (8 clk_smp cycles in every run) on
   RTL and on the final netlists of both levels, in sign-off's bench and
-  gatesim of whole-9;
-- one uninterrupted `make signoff` from a clean checkout with `build/`
-  linked to an empty folder (whole-8, commit d6de32e, 3 h 36 min), which
-  passed everything but one net of the top's slew; the fix of that net
-  was then taken through `make signoff` in a copy of whole-8's folder
-  (whole-9, commit 2b79bed). The stages repeated along the way: whole-8's
-  clock tree, hold repair, detailed routing and ECO passes gave the
-  repair counts and router violation sequences of tests t25 and t27, and
-  whole-9's fourth and fifth ECO passes wrote databases of the same
-  content as whole-8's (the content stamps of their extractions did not
-  change).
+  gatesim of whole-10;
+- one uninterrupted `make signoff` of the release commit (d7b4214) from
+  a clean checkout with `build/` linked to an empty folder: whole-10,
+  2 h 53 min on 8 threads, SIGNOFF PASS at both levels and every own
+  check passing. Its databases equal those of whole-8 (a clean run of
+  d6de32e, up to detailed routing) and whole-9 (2b79bed, in a copy of
+  whole-8's folder) byte for byte, so the flow repeats exactly at its
+  pinned thread count.
 
-Nothing stands in `signoff/pending`.
-
-Open:
-- a `make signoff` of the release flow (commit 2b79bed) from an empty
-  folder has not run: the signed-off top of whole-9 took its stages up
-  to detailed routing from whole-8's clean build, and its ECO passes and
-  what follows were built at 2b79bed.
+Nothing stands in `signoff/pending`, and nothing is open within sign-off.
 
 Open outside sign-off:
 - transitions at partition inputs: the partition's timing views give
   their input pins no slew limit, so neither the top's repair nor
-  sign-off reads them. On sign-off's extraction of whole-9's top,
+  sign-off reads them. On sign-off's extraction of whole-10's top,
   OpenSTA read 74 partition inputs over 0.32 ns at SS (70 of the sample
   bus, 2 scan inputs, 2 of the weight bus), up to 1.75 ns at
   `u_beam0/smp_data[325]`, and 40 at FF (script
-  `runs/tests/macro-input-slew.tcl`). The worst are nets that the router
-  took round the SRAM spine: in test t27 (record whole-8, section 8),
-  `smp_data[325]`'s branch to u_beam0 ran about 490 um for a pin 134 um
-  from its driver. Buffering in front of
-  such pins (test t28, record whole-8, section 8) left 54 over and
-  raised the worst to 2.45 ns, and writing the kit's limit into the
-  views (Harmotome-ULBF flow, section 3.5) did not take them down in the
-  top's repair; the cause to work on is the routes' detours round the
-  SRAM spine.
+  `runs/tests/macro-input-slew.tcl`). Read flat, as check-flat reads the
+  hierarchy (`runs/tests/flat-input-slew.tcl`), 75 pins inside the
+  partitions are over the kit's limit at SS (the hold buffers at those
+  inputs, up to 1.75 ns) and 40 at FF. The worst are nets that the
+  ECO passes buffered and the incremental router then took round the
+  SRAM spine: `smp_data[325]`'s branch to u_beam0 had 220 um of wire
+  before the ``eco`` pass and 494 um after it, for a pin 129 um from
+  its driver (record whole-10, section 6). Buffering in front of such
+  pins (test t28, record whole-8, section 8) left 54 over and raised the
+  worst to 2.45 ns, and writing the kit's limit into the views
+  (Harmotome-ULBF flow, section 3.5) did not take them down in the top's
+  repair on global routes.
+- transitions at partition outputs: read flat, 6 top pins are over
+  0.32 ns at SS, up to 0.435 ns (`wire1005/A`), and 3 at FF: the inputs
+  of the BUFx16f buffers that the scan outputs of u_beam0 and u_beam1
+  drive over about 200 um of top wire. On the partition's views the same
+  pins read 0.236 ns, since the model's output transition does not carry
+  the partition's internal wire to the pin, and sign-off reads none over.
 
 Known weaknesses: the top's timing views are nominal
 (the model writer drops the on-chip derate from setup and hold arcs) and
@@ -144,13 +143,17 @@ output hold and on-chip variation must be timed with the SDC, netlist
 and SPEF (doc/integration.rst, section 10). The kit ships no layout for
 fakeram_256x64, so the SRAMs are empty cells in the top's GDS, and its one
 Liberty serves every corner. Three surviving mutants are argued equivalent
-at the level where they survived, without a proof. The incremental router
+at the level where they survived, by hand (doc/verification.rst,
+section 5); of them, sign-off's mutant run marked partition mutant 92
+equivalent in whole-10, where it had survived in whole-9, and its draw
+held one mutant more (caught), so the mutant runs are not repeated
+exactly from run to run. The incremental router
 of the ECO passes stopped on a pin without an access point (DRT-1231) twice
 in whole-2, on instances that the pass had not touched, and converged
 poorly after recovering; in whole-7 it stopped once in the ``eco`` pass
 (at `u_collector.tdata_reg[74]_reg/SI`), ended that pass at 287
-violations, and the next pass's router took them to 0; in whole-8 and
-whole-9 it did not stop.
+violations, and the next pass's router took them to 0; in whole-8 to
+whole-10 it did not stop.
 The top's clock trees are trimmed on placement estimates only: a trim on
 the global routes stopped with EST-0104 in a test, and the global routes
 widened the trimmed clk_half tree from 59 to 79 ps. Hold repair before
@@ -161,21 +164,24 @@ to whole-5; the cause of these differences was not read. The clock
 trunk wires are left to the router, and nothing in the flow bounds
 their length: in whole-7 the east clk_half trunk branch ran 238 um for
 pins 132 um apart, which brought clk_half late to u_beam1 and failed
-check-flat; in whole-9 it runs 145.8 um, as in test t25 (record whole-8,
+check-flat; in whole-9 and whole-10 it runs 145.8 um, as in test t25 (record whole-8,
 section 2).
 The detailed-routing stage's full global route may end with up to 10
 congestion entries, which detailed routing takes up (3 in whole-6, over
-u_beam0 on M6; none in whole-7 to whole-9).
+u_beam0 on M6; none in whole-7 to whole-10).
 
 ## Hand-off views and release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which records run whole-9
-(record runs/whole-9.rst). Its design, constraints and flow files are
-those of commit 2b79bed, which whole-9 built; the commits after 2b79bed
-up to the tag add records, documents, test scripts and the run's
-generated reports. Both levels are signed off in it and every own check
-passes; the one open item outside sign-off, the transitions at partition
-inputs, is listed under Status and in doc/integration.rst, section 11.
+Release 1.0 is commit d7b4214 (tag `v1.0`). Run whole-10 (record
+runs/whole-10.rst) is one uninterrupted `make signoff` of it from a clean
+checkout with `build/` linked to an empty folder: both levels are signed
+off and every own check passes. Its design, constraints and flow files
+are those of commit 2b79bed, which run whole-9 built in a copy of
+whole-8's folder with the same results; the commits after 2b79bed up to
+d7b4214 add records, documents, test scripts and generated reports. The
+open items outside sign-off, the transitions at partition inputs and
+outputs read flat, are listed under Status and in doc/integration.rst,
+section 11.
 An earlier statement of release 1.0 named commit df88c39 (run whole-5),
 whose top was not signed off (2 M4 shorts at the east SRAM column's pin
 edge); it is withdrawn, and that commit keeps the tag `v1.0-whole5`.
@@ -188,7 +194,7 @@ corner), the final netlist, SPEF at each corner, and the SDC of the
 functional and shift modes. The partition's LEF and Liberty are the
 abstract that the top is built on. doc/integration.rst says how to use
 them, and doc/crossings.rst gives every clock-domain crossing at both
-levels, from run whole-9.
+levels, from run whole-10.
 
 ## Use
 
