@@ -28,13 +28,13 @@ fewer than beam-r1, and 4,643 um2.
 with 0 violations). The flow's own figures at SS are given in the
 following table (setup in ps, mean clock insertion from the clock pin).
 
-==============  ===========  ===========  ===========  ==========
-Clock           Placed       Global route Final        Insertion
-==============  ===========  ===========  ===========  ==========
-clk_fast        -1.0         -1.1         +15.9        175
-clk_half        +321.4       +64.9        +95.5        170
-clk_smp         +272.5       +13.8        +44.4        195
-==============  ===========  ===========  ===========  ==========
+==============  ===========  ============  ===========  ==========
+Clock           Placed       Global route  Final        Insertion
+==============  ===========  ============  ===========  ==========
+clk_fast        -1.0         -1.1          +15.9        175
+clk_half        +321.4       +64.9         +95.5        170
+clk_smp         +272.5       +13.8         +44.4        195
+==============  ===========  ============  ===========  ==========
 
 3 Sign-off
 ==========

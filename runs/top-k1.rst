@@ -65,17 +65,17 @@ Two tests of the detailed-routing stage on copies of this rerun's
 ``hold_shift.odb``, 4 threads each, side by side (script and the changes
 in ``runs/tests/top-k1-strips.tcl``):
 
-===  =======================================================  =============================================
-Test Change                                                   Result
-===  =======================================================  =============================================
-A    the SRAM pin-edge adjustment of M3 and M5 (80% over      the full global route ended with congestion
-     1 um) for every net in the full global route             after 30 rounds (4 overflowing M6 edges,
-                                                              GRT-0116) and the stage stopped
-B    obstruction strips of M3 and M5, 0.3 um wide, along      global routing without overflow; detailed
-     every SRAM pin edge                                      routing 5,647, 975, 709, 38, 13, 13, 1, 1, 0
-                                                              violations in its first nine rounds (2,331 s
-                                                              for the stage)
-===  =======================================================  =============================================
+====  =======================================================  =============================================
+Test  Change                                                   Result
+====  =======================================================  =============================================
+A     the SRAM pin-edge adjustment of M3 and M5 (80% over      the full global route ended with congestion
+      1 um) for every net in the full global route             after 30 rounds (4 overflowing M6 edges,
+                                                               GRT-0116) and the stage stopped
+B     obstruction strips of M3 and M5, 0.3 um wide, along      global routing without overflow; detailed
+      every SRAM pin edge                                      routing 5,647, 975, 709, 38, 13, 13, 1, 1, 0
+                                                               violations in its first nine rounds (2,331 s
+                                                               for the stage)
+====  =======================================================  =============================================
 
 Test B's strips went into the floorplan at commit 9e8bbae.
 

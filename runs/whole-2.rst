@@ -206,22 +206,22 @@ clk_smp register tree is the likely cause, but the paths were not read.
 
 The top's own checks ran on the final netlists and parasitics of this run:
 
-==================  =======================================================  =======
-Check               Figure                                                   Result
-==================  =======================================================  =======
-check-clock-top     insertion 482.6 ps (clk_fast) and 515.0 ps (divided)     FAIL
+==================  ========================================================  =======
+Check               Figure                                                    Result
+==================  ========================================================  =======
+check-clock-top     insertion 482.6 ps (clk_fast) and 515.0 ps (divided)      FAIL
                     at SS; skew at SS 101.1 ps within clk_fast, 104.6 ps
                     within clk_half, 47.4 ps within clk_smp, 108.9 ps at
                     clk_fast/clk_half crossing flops (100 ps); every figure
                     within its limit at FF
-check-flat          every pair met at SS and FF but clk_smp to itself at     FAIL
+check-flat          every pair met at SS and FF but clk_smp to itself at      FAIL
                     FF: -1.3 ps of hold from u_beam3's output registers into
                     the output collector
-check-layout-top    plain channels 0.384 um at most, SLVT 0.22% of all       PASS
+check-layout-top    plain channels 0.384 um at most, SLVT 0.22% of all        PASS
                     cells (388 of 173,773, four partitions counted)
-check-scan-top      20 chains through both levels' final netlists,           PASS
+check-scan-top      20 chains through both levels' final netlists,            PASS
                     14,235 shift cycles, 490,629 bits compared, none wrong
-==================  =======================================================  =======
+==================  ========================================================  =======
 
 check-clock-top: the clk_fast extremes are both ``rst_fast_n`` copies, each
 behind its own new chain of remote-sink buffers (u_beam2's at 381.5 ps,

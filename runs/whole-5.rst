@@ -94,24 +94,24 @@ by the first ECO pass's incremental route.
 4.3 ECO passes
 --------------
 
-===============  ====================================================  ==========  ===================
-Pass             Repair                                                Cells       Router violations,
-                                                                       changed     pass / reroute 1 / 2
-===============  ====================================================  ==========  ===================
-eco_hold         57 hold endpoints at FF (12 ps margin), 16 buffers        58       0
-eco_shift_ss     no shift hold violation at SS                               0       0
-eco_shift        36 shift hold endpoints at FF, 47 buffers                  47       0
-eco              209 slew misses, 215 buffers, 40 cells resized; no        255       3 / 3 / 3
+===============  ======================================================  ==========  ===================
+Pass             Repair                                                  Cells       Router violations,
+                                                                         changed     pass / reroute 1 / 2
+===============  ======================================================  ==========  ===================
+eco_hold         57 hold endpoints at FF (12 ps margin), 16 buffers          58       0
+eco_shift_ss     no shift hold violation at SS                                 0       0
+eco_shift        36 shift hold endpoints at FF, 47 buffers                    47       0
+eco              209 slew misses, 215 buffers, 40 cells resized; no          255       3 / 3 / 3
                  setup miss
-eco_electrical   at FF on the extraction of the ``eco`` routes: 5 nets       5       3 / 6 / 9
+eco_electrical   at FF on the extraction of the ``eco`` routes: 5 nets         5       3 / 6 / 9
                  split (two of 41 and 40 loads beside the east column);
                  the repair found 27 capacitance misses and changed
                  nothing more
-eco_electrical2  at SS on the extraction of the ``eco_electrical``         103       3 / 6 / 8
+eco_electrical2  at SS on the extraction of the ``eco_electrical``           103       3 / 6 / 8
                  routes: 103 nets split (the weight bus to partition
                  pins, each with 1 load, and the sample bus, 3 loads,
                  read up to 801 ps); no setup miss
-===============  ====================================================  ==========  ===================
+===============  ======================================================  ==========  ===================
 
 Each pass's incremental route mended what the pass before it had left,
 and made violations of its own at the east column's pin edge. The reroute

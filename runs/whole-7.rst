@@ -184,28 +184,28 @@ check-flat          every pair met at SS; at FF two pairs fail on hold       FAI
 The flat timing of the top, as the worst slack in ps of each ordered pair
 (setup, hold):
 
-=====  ==========  ==========  ========  ========
-Corner Launch      Capture     Setup     Hold
-=====  ==========  ==========  ========  ========
-SS     clk_fast    clk_fast    14.8      43.4
-SS     clk_fast    clk_half    248.1     22.1
-SS     clk_fast    clk_smp     106.3     182.8
-SS     clk_half    clk_fast    12.1      77.8
-SS     clk_half    clk_half    62.7      44.7
-SS     clk_half    clk_smp     773.7     81.0
-SS     clk_smp     clk_fast    125.8     87.0
-SS     clk_smp     clk_half    769.1     31.5
-SS     clk_smp     clk_smp     138.2     48.4
-FF     clk_fast    clk_fast    222.6     16.5
-FF     clk_fast    clk_half    337.8     -24.4
-FF     clk_fast    clk_smp     196.2     23.2
-FF     clk_half    clk_fast    139.4     37.7
-FF     clk_half    clk_half    316.6     9.9
-FF     clk_half    clk_smp     1028.5    28.2
-FF     clk_smp     clk_fast    331.0     47.6
-FF     clk_smp     clk_half    965.3     -24.9
-FF     clk_smp     clk_smp     223.1     4.1
-=====  ==========  ==========  ========  ========
+======  ==========  ==========  ========  ========
+Corner  Launch      Capture     Setup     Hold
+======  ==========  ==========  ========  ========
+SS      clk_fast    clk_fast    14.8      43.4
+SS      clk_fast    clk_half    248.1     22.1
+SS      clk_fast    clk_smp     106.3     182.8
+SS      clk_half    clk_fast    12.1      77.8
+SS      clk_half    clk_half    62.7      44.7
+SS      clk_half    clk_smp     773.7     81.0
+SS      clk_smp     clk_fast    125.8     87.0
+SS      clk_smp     clk_half    769.1     31.5
+SS      clk_smp     clk_smp     138.2     48.4
+FF      clk_fast    clk_fast    222.6     16.5
+FF      clk_fast    clk_half    337.8     -24.4
+FF      clk_fast    clk_smp     196.2     23.2
+FF      clk_half    clk_fast    139.4     37.7
+FF      clk_half    clk_half    316.6     9.9
+FF      clk_half    clk_smp     1028.5    28.2
+FF      clk_smp     clk_fast    331.0     47.6
+FF      clk_smp     clk_half    965.3     -24.9
+FF      clk_smp     clk_smp     223.1     4.1
+======  ==========  ==========  ========  ========
 
 Both failures were traced on the final databases of whole-7 and whole-6
 after the run:

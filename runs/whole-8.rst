@@ -195,28 +195,28 @@ check-flat          every ordered pair met at SS and FF (worst: setup        PAS
 The flat timing of the top, as the worst slack in ps of each ordered pair
 (setup, hold):
 
-=====  ==========  ==========  ========  ========
-Corner Launch      Capture     Setup     Hold
-=====  ==========  ==========  ========  ========
-SS     clk_fast    clk_fast    14.8      43.4
-SS     clk_fast    clk_half    276.6     94.5
-SS     clk_fast    clk_smp     104.8     96.5
-SS     clk_half    clk_fast    53.8      64.6
-SS     clk_half    clk_half    69.1      44.7
-SS     clk_half    clk_smp     935.4     75.6
-SS     clk_smp     clk_fast    124.2     94.0
-SS     clk_smp     clk_half    762.1     67.6
-SS     clk_smp     clk_smp     138.0     48.4
-FF     clk_fast    clk_fast    194.7     16.5
-FF     clk_fast    clk_half    367.4     40.5
-FF     clk_fast    clk_smp     197.4     24.0
-FF     clk_half    clk_fast    178.7     33.7
-FF     clk_half    clk_half    316.3     17.3
-FF     clk_half    clk_smp     1044.4    22.6
-FF     clk_smp     clk_fast    330.7     47.0
-FF     clk_smp     clk_half    958.5     24.2
-FF     clk_smp     clk_smp     222.3     12.6
-=====  ==========  ==========  ========  ========
+======  ==========  ==========  ========  ========
+Corner  Launch      Capture     Setup     Hold
+======  ==========  ==========  ========  ========
+SS      clk_fast    clk_fast    14.8      43.4
+SS      clk_fast    clk_half    276.6     94.5
+SS      clk_fast    clk_smp     104.8     96.5
+SS      clk_half    clk_fast    53.8      64.6
+SS      clk_half    clk_half    69.1      44.7
+SS      clk_half    clk_smp     935.4     75.6
+SS      clk_smp     clk_fast    124.2     94.0
+SS      clk_smp     clk_half    762.1     67.6
+SS      clk_smp     clk_smp     138.0     48.4
+FF      clk_fast    clk_fast    194.7     16.5
+FF      clk_fast    clk_half    367.4     40.5
+FF      clk_fast    clk_smp     197.4     24.0
+FF      clk_half    clk_fast    178.7     33.7
+FF      clk_half    clk_half    316.3     17.3
+FF      clk_half    clk_smp     1044.4    22.6
+FF      clk_smp     clk_fast    330.7     47.0
+FF      clk_smp     clk_half    958.5     24.2
+FF      clk_smp     clk_smp     222.3     12.6
+======  ==========  ==========  ========  ========
 
 The two FF pairs that failed in whole-7 inside u_beam1 (clk_smp and
 clk_fast into clk_half) now hold by 24.2 and 40.5 ps: the east clk_half

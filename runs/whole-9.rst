@@ -136,28 +136,28 @@ check-flat          every ordered pair met at SS and FF (worst: setup        PAS
 The flat timing of the top, as the worst slack in ps of each ordered pair
 (setup, hold):
 
-=====  ==========  ==========  ========  ========
-Corner Launch      Capture     Setup     Hold
-=====  ==========  ==========  ========  ========
-SS     clk_fast    clk_fast    14.8      43.4
-SS     clk_fast    clk_half    278.0     95.2
-SS     clk_fast    clk_smp     105.2     95.8
-SS     clk_half    clk_fast    54.2      66.1
-SS     clk_half    clk_half    67.7      44.7
-SS     clk_half    clk_smp     933.1     75.6
-SS     clk_smp     clk_fast    124.9     94.9
-SS     clk_smp     clk_half    762.2     65.6
-SS     clk_smp     clk_smp     138.0     48.4
-FF     clk_fast    clk_fast    193.1     16.5
-FF     clk_fast    clk_half    368.1     40.2
-FF     clk_fast    clk_smp     197.7     23.3
-FF     clk_half    clk_fast    178.9     33.5
-FF     clk_half    clk_half    316.4     17.3
-FF     clk_half    clk_smp     1042.7    22.7
-FF     clk_smp     clk_fast    331.0     47.4
-FF     clk_smp     clk_half    958.6     22.8
-FF     clk_smp     clk_smp     222.4     12.5
-=====  ==========  ==========  ========  ========
+======  ==========  ==========  ========  ========
+Corner  Launch      Capture     Setup     Hold
+======  ==========  ==========  ========  ========
+SS      clk_fast    clk_fast    14.8      43.4
+SS      clk_fast    clk_half    278.0     95.2
+SS      clk_fast    clk_smp     105.2     95.8
+SS      clk_half    clk_fast    54.2      66.1
+SS      clk_half    clk_half    67.7      44.7
+SS      clk_half    clk_smp     933.1     75.6
+SS      clk_smp     clk_fast    124.9     94.9
+SS      clk_smp     clk_half    762.2     65.6
+SS      clk_smp     clk_smp     138.0     48.4
+FF      clk_fast    clk_fast    193.1     16.5
+FF      clk_fast    clk_half    368.1     40.2
+FF      clk_fast    clk_smp     197.7     23.3
+FF      clk_half    clk_fast    178.9     33.5
+FF      clk_half    clk_half    316.4     17.3
+FF      clk_half    clk_smp     1042.7    22.7
+FF      clk_smp     clk_fast    331.0     47.4
+FF      clk_smp     clk_half    958.6     22.8
+FF      clk_smp     clk_smp     222.4     12.5
+======  ==========  ==========  ========  ========
 
 Read after the run, on its final database and sign-off's extraction, one
 corner a session (not part of the flow or of sign-off):

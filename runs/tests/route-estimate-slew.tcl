@@ -1,4 +1,4 @@
-# Test script of record t29: not part of the flow. Run as 'openroad
+# Test script of record whole-10: not part of the flow. Run as 'openroad
 # -threads 2 -no_init -exit' in a checkout with the top stage's environment
 # (the partition views of the run read), PIS_ODB at a routed top database
 # that keeps its global routes (detail_route.odb), PIS_SPEF at its
