@@ -674,7 +674,12 @@ partition inputs (worst 1.06 ns), against 45 partition inputs over it
 (worst 0.50 ns) in whole-4. The repair, which buffers along its own
 estimate of each net, does not take these misses down, so the views were
 left without the limit; the transitions at the partition inputs stay
-open and are listed in the README.
+open and are listed in the README. Test t29 (record t29) later took the
+limit through the whole top, with a 30% slew margin for the repairs on
+global routes and the ECO passes' slew split at partition inputs: no
+partition input was over in sign-off's reading at SS or FF, but the
+top's west clock trunks were routed longer and sign-off failed one hold
+endpoint by 4.4 ps at FF, so the change was not adopted either.
 
 ``make beam-shift-report`` times the final database in the shift mode,
 with the clock gates' test enable released for the reason given in

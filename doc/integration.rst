@@ -595,7 +595,9 @@ not show and that the hierarchy read flat does:
   timing is in the flat timing check, which passes. The worst of these
   nets were buffered by the ECO passes and then routed round the SRAM
   spine by the incremental router (record whole-10, section 6). The flow
-  notes (section 3.5) give a test that wrote the limit into the views.
+  notes (section 3.5) give two tests that wrote the limit into the
+  views; the second (record t29) took every partition input under it but
+  missed hold at the top through a longer clock trunk.
 - Partition scan outputs. Read flat, the inputs of the six BUFx16f
   buffers that the scan outputs of u_beam0 and u_beam1 drive over about
   200 um of top wire are over 0.32 ns at SS, up to 0.435 ns, and three

@@ -43,6 +43,7 @@ whole-7   6d2da4a   sign-off      +62.7        see record   see record   0.0    
 whole-8   d6de32e   sign-off      +69.1        see record   see record   0.0       +18.4    0           0 + 0         1,784
 whole-9   2b79bed   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
 whole-10  d7b4214   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
+t29       see note  sign-off      +62.2        see record   see record   0.0       -4.4     0           0 + 0         1,990
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -79,6 +80,10 @@ routing are whole-8's; its columns are read as those of whole-3.
 Run whole-10 is the uninterrupted clean-checkout run of record whole-10,
 of commit d7b4214 (release 1.0; design and flow files of 2b79bed); its
 databases equal whole-9's and its columns are read as those of whole-3.
+Run t29 is the test of record t29: commit d7b4214 with the change of
+runs/tests/t29-view-limits.patch, in a copy of whole-9's folders (whole-9's
+partition, the top rebuilt from its floorplan); its columns are read as
+those of whole-3.
 Run top-k1 reran the top from its floorplan at commit b4f965d in a copy
 of whole-5's build folder (whole-5's partition); its WNS columns are the
 global-route stage's at SS, its DRC column the detailed-routing report's

@@ -203,7 +203,7 @@ detailed routing by 15:33 (global routing 1,107 s, detailed routing
 1,799 s); the seven ECO passes with their extractions to 16:23; the final
 stage, GDS and views by 16:25; sign-off of the partition to 16:29 and of
 the top to 16:38; the own checks and the crossing report to 17:07. A test
-of a flow change (t29) ran beside it from 14:33 on 8 threads. Run
+of a flow change (t29, record t29) ran beside it from 14:33 on 8 threads. Run
 whole-8, which built the same databases, took 12,947 s.
 
 8 After the run

@@ -128,7 +128,15 @@ Open outside sign-off:
   pins (test t28, record whole-8, section 8) left 54 over and raised the
   worst to 2.45 ns, and writing the kit's limit into the views
   (Harmotome-ULBF flow, section 3.5) did not take them down in the top's
-  repair on global routes.
+  repair on global routes. Test t29 (record runs/t29.rst) took the limit
+  through the whole top with a 30% slew margin on the global-route
+  repairs and the ECO split at partition inputs: sign-off then judged
+  every partition input and found none over at any corner, but the west
+  clock trunks were routed longer (208 um against 135 um for clk_smp)
+  and the top missed hold by 4.4 ps at FF at a u_beam0 input, with
+  check-clock-top and check-flat failing through the same late clocks,
+  so the change waits for clock trunks whose routes the flow bounds
+  (`runs/tests/t29-view-limits.patch`).
 - transitions at partition outputs: read flat, 6 top pins are over
   0.32 ns at SS, up to 0.435 ns (`wire1005/A`), and 3 at FF: the inputs
   of the BUFx16f buffers that the scan outputs of u_beam0 and u_beam1
