@@ -137,4 +137,8 @@ kit's limit in sign-off's reading and in the flat reading, at the cost of
 11% more top cell area and a global-route stage five times as long. It
 needs clock trunks whose routes the flow bounds (pre-routed trunks, or a
 trunk buffer beside each partition's clock pins) before it can be
-adopted.
+adopted. One lead for that, read on whole-10's final database and not
+traced further: the trunk nets to the partitions' clock pins carry the
+signal type CLOCK, yet u_beam0's clk_smp trunk net runs 128.9 of its
+135.2 um on M5, below the M6 to M7 that the flow gives clock nets
+(``route_clock_layers``).

@@ -173,7 +173,11 @@ trunk wires are left to the router, and nothing in the flow bounds
 their length: in whole-7 the east clk_half trunk branch ran 238 um for
 pins 132 um apart, which brought clk_half late to u_beam1 and failed
 check-flat; in whole-9 and whole-10 it runs 145.8 um, as in test t25 (record whole-8,
-section 2).
+section 2). In test t29 the west clk_smp and clk_half trunk nets ran 208
+and 195 um against 135 and 139 um in whole-10, which made the top miss
+hold (record t29); in whole-10 the west clk_smp trunk net runs 128.9 of
+its 135.2 um on M5, below the clock layers M6 and M7 that the flow sets,
+which was not traced.
 The detailed-routing stage's full global route may end with up to 10
 congestion entries, which detailed routing takes up (3 in whole-6, over
 u_beam0 on M6; none in whole-7 to whole-10).
