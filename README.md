@@ -18,7 +18,8 @@ one uninterrupted `make signoff` of commit d7b4214, the commit of release
 threads, in 2 h 53 min. Its databases equal, byte for byte, those that
 runs whole-8 and whole-9 built from the same inputs, and its figures
 equal whole-9's. Release 1.0 is this state (section "Hand-off views and
-release 1.0").
+release 1.0"). The commits after d7b4214 add run records, documents and
+test scripts only: no RTL, constraint or flow file has changed since.
 **Both levels are signed off.**
 
 - The partition gives **SIGNOFF PASS** (27 checks) in whole-10.
