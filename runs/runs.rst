@@ -44,6 +44,7 @@ whole-8   d6de32e   sign-off      +69.1        see record   see record   0.0    
 whole-9   2b79bed   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
 whole-10  d7b4214   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
 t29       see note  sign-off      +62.2        see record   see record   0.0       -4.4     0           0 + 0         1,990
+t31       see note  sign-off      +62.0        see record   see record   0.0       +13.0    0           0 + 0         1,789
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -84,6 +85,11 @@ Run t29 is the test of record t29: commit d7b4214 with the change of
 runs/tests/t29-view-limits.patch, in a copy of whole-9's folders (whole-9's
 partition, the top rebuilt from its floorplan); its columns are read as
 those of whole-3.
+Run t31 is the test of record t31: commit e3ab937 with the change of
+runs/tests/t31-trunk-pin-buffers.patch, in a copy of whole-10's folders
+(whole-10's partition, the top rebuilt from its floorplan); its columns
+are read as those of whole-3, and it failed sign-off on slew at two
+antenna input nets (record t31, section 4).
 Run top-k1 reran the top from its floorplan at commit b4f965d in a copy
 of whole-5's build folder (whole-5's partition); its WNS columns are the
 global-route stage's at SS, its DRC column the detailed-routing report's

@@ -137,13 +137,23 @@ Open outside sign-off:
   and the top missed hold by 4.4 ps at FF at a u_beam0 input, with
   check-clock-top and check-flat failing through the same late clocks,
   so the change waits for clock trunks whose routes the flow bounds
-  (`runs/tests/t29-view-limits.patch`).
+  (`runs/tests/t29-view-limits.patch`). Test t31 bounds them with a
+  buffer beside each partition clock pin (record t31; not adopted, see
+  Known weaknesses).
 - transitions at partition outputs: read flat, 6 top pins are over
   0.32 ns at SS, up to 0.435 ns (`wire1005/A`), and 3 at FF: the inputs
   of the BUFx16f buffers that the scan outputs of u_beam0 and u_beam1
   drive over about 200 um of top wire. On the partition's views the same
   pins read 0.236 ns, since the model's output transition does not carry
   the partition's internal wire to the pin, and sign-off reads none over.
+  That wire is long on these outputs alone: the scan stitch places each
+  scan_out port buffer (BUFx4) beside its chain's last flop, so that the
+  wire to the pin does not load the flop's functional paths, and on
+  whole-10's partition the four stand 57 to 77 um of routed wire from
+  their pins, where every other output's net has 4.3 um of wire at
+  most (read with `runs/tests/port-drivers.py`). A second buffer
+  beside each scan_out pin would leave the model's output transition
+  without that wire; it changes the partition and was not run.
 
 Known weaknesses: the top's timing views are nominal
 (the model writer drops the on-chip derate from setup and hold arcs) and
@@ -176,9 +186,26 @@ pins 132 um apart, which brought clk_half late to u_beam1 and failed
 check-flat; in whole-9 and whole-10 it runs 145.8 um, as in test t25 (record whole-8,
 section 2). In test t29 the west clk_smp and clk_half trunk nets ran 208
 and 195 um against 135 and 139 um in whole-10, which made the top miss
-hold (record t29); in whole-10 the west clk_smp trunk net runs 128.9 of
-its 135.2 um on M5, below the clock layers M6 and M7 that the flow sets,
-which was not traced.
+hold (record t29). The cause, read in record t31: the global router
+keeps a clock net on the clock layers M6 and M7 only when no register
+clock pin hangs on it, and the partition's clock pin is one, so the side
+branches that drive the partitions' clock pins are routed on the signal
+layers (in whole-10 the west clk_fast and clk_smp branches 129 of their
+134 and 135 um on M5). Test t31 gave each partition clock pin a buffer
+of its own beside the pin (`runs/tests/t31-trunk-pin-buffers.patch`):
+every branch then ran on M6 and M7, the partition pins of a clock came
+within 4.4 to 9.2 ps of one another at SS (8.9 to 19.2 ps in whole-10),
+and the clk_fast / clk_half crossing skew fell from 92.8 to 49.0 ps,
+with every own check passing; but the top failed sign-off on slew at two
+antenna input nets (0.4225 ns at SS), so the change is not taken in.
+Antenna input nets: each crosses a partition from its pin at the die's
+edge to a buffer beside the partition's pin edge, and their routes are
+long, in whole-10 1.56 times the Manhattan distance in the median and up
+to 4.23 times (`ant_tdata[269]`, 282.9 um for 66.9 um;
+`runs/tests/port-net-routes.py`); the ECO passes' slew split leaves
+nets driven from a port to the repair, which does not shorten them. In
+whole-10 sign-off read them under the limit (worst slew 0.290 ns in the
+design); in t31 two were over.
 The detailed-routing stage's full global route may end with up to 10
 congestion entries, which detailed routing takes up (3 in whole-6, over
 u_beam0 on M6; none in whole-7 to whole-10).
