@@ -44,6 +44,7 @@ whole-8   d6de32e   sign-off      +69.1        see record   see record   0.0    
 whole-9   2b79bed   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
 whole-10  d7b4214   sign-off      +67.7        see record   see record   0.0       +18.3    0           0 + 0         1,788
 t29       see note  sign-off      +62.2        see record   see record   0.0       -4.4     0           0 + 0         1,990
+t30       see note  global route  n/a          n/a          n/a          n/a       n/a      0 (first)   not run       n/a
 t31       see note  sign-off      +62.0        see record   see record   0.0       +13.0    0           0 + 0         1,789
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
@@ -85,6 +86,11 @@ Run t29 is the test of record t29: commit d7b4214 with the change of
 runs/tests/t29-view-limits.patch, in a copy of whole-9's folders (whole-9's
 partition, the top rebuilt from its floorplan); its columns are read as
 those of whole-3.
+Run t30 is the test of record t30: commit e3ab937 with the change of
+runs/tests/t30-view-limits-trunk-pins.patch, in a copy of whole-10's
+folders; it was stopped in the global-route stage's incremental route
+after the repair, and its overflow column is that of the first global
+route.
 Run t31 is the test of record t31: commit e3ab937 with the change of
 runs/tests/t31-trunk-pin-buffers.patch, in a copy of whole-10's folders
 (whole-10's partition, the top rebuilt from its floorplan); its columns

@@ -139,7 +139,9 @@ Open outside sign-off:
   so the change waits for clock trunks whose routes the flow bounds
   (`runs/tests/t29-view-limits.patch`). Test t31 bounds them with a
   buffer beside each partition clock pin (record t31; not adopted, see
-  Known weaknesses).
+  Known weaknesses). Test t30, the t29 change with t31's, was stopped
+  after its global-route stage's incremental route had run 2 h 53 min
+  on the 1,129 buffers of the repair without ending (record t30).
 - transitions at partition outputs: read flat, 6 top pins are over
   0.32 ns at SS, up to 0.435 ns (`wire1005/A`), and 3 at FF: the inputs
   of the BUFx16f buffers that the scan outputs of u_beam0 and u_beam1
