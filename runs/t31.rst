@@ -168,7 +168,45 @@ come down from M6 to the buffer beside the partition's pin edge, where
 the partition pins' own wires take the lower layers. That reading is of
 two nets' guides; the congestion along the pin edge was not measured.
 
-5 Outcome
+5 Antenna nets and the partitions' via stacks
+=============================================
+
+The partitions take their supply from the top's M8 straps through via
+stacks from M5 to M8, whose M6 and M7 landings stand over each
+partition (15,264 supply shapes over the four partitions; on u_beam0 the
+M6 landings, 0.054 by 0.6 um, stand in 64 rows 2 um apart, 13 to a row,
+of both supply nets together).
+A global route of whole-10's clock-tree database with the stage's
+adjustments and iterations, once as it is and once with those shapes
+taken out (``runs/tests/gr-partition-stacks.tcl``, 3 threads, guides
+read with ``runs/tests/guide-ratios.py``; a test database only, with no
+supply to the partitions), gave:
+
+===========================================  ================  ================
+Figure                                       With the stacks   Without them
+===========================================  ================  ================
+M6 resource (global router's count)          599,863           617,030
+Extra iterations to remove overflow          27                17
+Global route time                            15 min 26 s       5 min 44 s
+Antenna nets, guides / distance, median      1.90              1.36
+The same, 90th percentile and largest        2.98 and 4.75     2.36 and 3.33
+Antenna nets with guides over 200 um         37                4
+Partition input nets (938), guides / half    1.32 and 1.80     1.31 and 1.70
+perimeter, median and 90th percentile
+===========================================  ================  ================
+
+The stacks take 3% of M6's resource by the global router's count, yet
+without them the antenna nets' guides come near their distance and the
+route takes a third of the time. A reading, not traced further: each
+landing cuts 0.6 um of every 2 um of M6 tracks at its column, across the
+whole partition, which the antenna nets cross. The guides of the nets into the partitions change
+little, so their detours (section 6 of record whole-10) have another
+cause, in the side channels. A grid that feeds the partitions through
+fewer stacks, or keeps their landings out of the antenna nets' rows, is
+the lead for the antenna nets; it changes the partitions' supply and was
+not run.
+
+6 Outcome
 =========
 
 The change is not taken into the flow, since the top fails sign-off.

@@ -207,7 +207,13 @@ to 4.23 times (`ant_tdata[269]`, 282.9 um for 66.9 um;
 `runs/tests/port-net-routes.py`); the ECO passes' slew split leaves
 nets driven from a port to the repair, which does not shorten them. In
 whole-10 sign-off read them under the limit (worst slew 0.290 ns in the
-design); in t31 two were over.
+design); in t31 two were over. A global-route test on whole-10's
+clock-tree database (record t31, section 5) points at the partitions'
+supply via stacks from M5 to M8, whose M6 and M7 landings stand over the
+partitions: with them taken out, the antenna nets' guides fell from 1.90
+to 1.36 times their distance in the median, those over 200 um from 37 to
+4, and the global route from 15 to 6 minutes; a grid with fewer stacks
+changes the partitions' supply and was not run.
 The detailed-routing stage's full global route may end with up to 10
 congestion entries, which detailed routing takes up (3 in whole-6, over
 u_beam0 on M6; none in whole-7 to whole-10).
