@@ -46,6 +46,7 @@ whole-10  d7b4214   sign-off      +67.7        see record   see record   0.0    
 t29       see note  sign-off      +62.2        see record   see record   0.0       -4.4     0           0 + 0         1,990
 t30       see note  global route  n/a          n/a          n/a          n/a       n/a      0 (first)   not run       n/a
 t31       see note  sign-off      +62.0        see record   see record   0.0       +13.0    0           0 + 0         1,789
+t32       see note  sign-off      +64.7        see record   see record   0.0       +11.7    0           0 + 0         1,806
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -91,6 +92,11 @@ runs/tests/t30-view-limits-trunk-pins.patch, in a copy of whole-10's
 folders; it was stopped in the global-route stage's incremental route
 after the repair, and its overflow column is that of the first global
 route.
+Run t32 is the test of record t32: commit e3ab937 with the change of
+runs/tests/t32-scan-out-pin-buffers.patch, in a copy of whole-10's
+folders (the partition rebuilt from its scan stitch, the top from its
+floorplan); its columns are read as those of whole-3, and it failed
+sign-off on slew at one antenna input net (record t32, section 4).
 Run t31 is the test of record t31: commit e3ab937 with the change of
 runs/tests/t31-trunk-pin-buffers.patch, in a copy of whole-10's folders
 (whole-10's partition, the top rebuilt from its floorplan); its columns

@@ -154,8 +154,11 @@ Open outside sign-off:
   whole-10's partition the four stand 57 to 77 um of routed wire from
   their pins, where every other output's net has 4.3 um of wire at
   most (read with `runs/tests/port-drivers.py`). A second buffer
-  beside each scan_out pin would leave the model's output transition
-  without that wire; it changes the partition and was not run.
+  beside each scan_out pin leaves the model's output transition
+  without that wire: in test t32 (record t32), which took it with t31's
+  clock-pin buffers through both levels, no top pin driven by a scan
+  output was over the limit read flat, but the top failed sign-off on
+  slew at one antenna input net (0.325 ns at SS), so it is not adopted.
 
 Known weaknesses: the top's timing views are nominal
 (the model writer drops the on-chip derate from setup and hold arcs) and
@@ -207,7 +210,7 @@ to 4.23 times (`ant_tdata[269]`, 282.9 um for 66.9 um;
 `runs/tests/port-net-routes.py`); the ECO passes' slew split leaves
 nets driven from a port to the repair, which does not shorten them. In
 whole-10 sign-off read them under the limit (worst slew 0.290 ns in the
-design); in t31 two were over. A global-route test on whole-10's
+design); in t31 two were over, and in t32 one (0.325 ns at SS). A global-route test on whole-10's
 clock-tree database (record t31, section 5) points at the partitions'
 supply via stacks from M5 to M8, whose M6 and M7 landings stand over the
 partitions: with them taken out, the antenna nets' guides fell from 1.90
