@@ -602,7 +602,17 @@ not show and that the hierarchy read flat does:
   buffers that the scan outputs of u_beam0 and u_beam1 drive over about
   200 um of top wire are over 0.32 ns at SS, up to 0.435 ns, and three
   at FF; on the views the same pins read 0.236 ns, since the model's
-  output transition does not carry the partition's internal wire.
+  output transition does not carry the partition's internal wire. Each
+  scan_out port buffer stands beside its chain's last flop, 57 to 77 um
+  of wire from its pin (record t32, section 1); test t32 drove each pin
+  from a second buffer beside it and no such pin was then over the limit
+  read flat, but that change is not in release 1.0.
+- Antenna input nets. Each crosses a partition from its pin at the die's
+  edge to a buffer beside the partition's pin edge, routed in whole-10
+  1.56 times its distance in the median and up to 4.23 times; sign-off
+  read them under the limit (0.290 ns at most in the design), but in
+  tests t31 and t32 one or two were over. Nets driven from a port are
+  not repaired by the ECO passes (record t31, sections 4 and 5).
 
 An integrator who reroutes the top, or builds a chip around the
 partition, should bound these transitions with a slew limit on the
