@@ -145,7 +145,8 @@ $(BEAM_BUILD)/model.func.sdc: constraints/ulbf_beam.func.sdc
 $(BEAM_BUILD)/stamps/view_lib_%.sha: $(BEAM_BUILD)/final.odb $(BEAM_BUILD)/final.spef \
                                      $(BEAM_BUILD)/model.func.sdc FORCE
 	@$(STAMP) $@ $(BEAM_BUILD)/final.odb $(BEAM_BUILD)/final.spef $(BEAM_BUILD)/model.func.sdc \
-	  flow/common/timing_view.tcl $(BEAM_COMMON) -- "corner=$*" "tools=$(TOOL_VERSIONS)"
+	  flow/common/timing_view.tcl flow/common/view_limits.tcl $(BEAM_COMMON) \
+	  -- "corner=$*" "tools=$(TOOL_VERSIONS)"
 
 $(BEAM_VIEWS)/ulbf_beam_%.lib: $(BEAM_BUILD)/stamps/view_lib_%.sha
 	@mkdir -p $(@D)
@@ -258,6 +259,7 @@ ci: ci-model
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
+	tclsh tests/view_limits_test.tcl
 
 ci-function-beam:
 	@mkdir -p $(CI_BUILD)

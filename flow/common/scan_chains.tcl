@@ -254,6 +254,22 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   [$driver findITerm A] connect $net
   $driver swapMaster $buffer_master
   place_at $driver {*}[$previous getLocation]
+
+  # A second buffer beside the pin drives the port. With the buffer beside
+  # the last flop alone, that buffer drove 57 to 77 um of wire to the pin
+  # (run whole-10), which the timing model's output transition leaves out:
+  # at the top, sign-off on the views read 0.236 ns at wire1005/A, a
+  # buffer that a partition scan output drives, and flat timing 0.435 ns.
+  # Driven from beside the pin, the port's transition is the model's.
+  set port [$block findBTerm "scan_out\[$k\]"]
+  set pin_buffer [odb::dbInst_create $block $buffer_master output_scan_out_$k]
+  set inner_net [odb::dbNet_create $block scan_out_${k}_inner]
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect $inner_net
+  [$pin_buffer findITerm A] connect $inner_net
+  [$pin_buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  place_at $pin_buffer [expr {[$core xMax] - [$buffer_master getWidth]}] [$pin_box yMin]
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
     set tie [[lindex [$old_net getITerms] 0] getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+source flow/common/view_limits.tcl
 
 set corner $::env(VIEW_CORNER)
 
@@ -18,5 +19,9 @@ set ::clock_tree_built 1
 flow_read_sdc $build/model.func.sdc
 read_spef $build/final.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $build/views/${design}_$corner.lib
+# The model takes its place in the views only with its input limit, so a
+# failed run leaves no file that make would take as up to date.
+set lib_file $build/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file.new
+view_limit_inputs $lib_file.new $view_input_max_transition
+file rename -force $lib_file.new $lib_file

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/platform.tcl
+source flow/common/view_limits.tcl
 
 set corner $::env(TOP_CORNER)
 
@@ -24,5 +25,7 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-write_timing_model -library_name ulbf_beam_$corner -cell_name ulbf_beam \
-  $::env(TOP_BEAM_DIR)/ulbf_beam_$corner.lib
+set lib_file $::env(TOP_BEAM_DIR)/ulbf_beam_$corner.lib
+write_timing_model -library_name ulbf_beam_$corner -cell_name ulbf_beam $lib_file.new
+view_limit_inputs $lib_file.new $view_input_max_transition
+file rename -force $lib_file.new $lib_file

@@ -348,7 +348,28 @@ foreach gate_net [dict keys $partition_pins] {
     insert_buffer -net [$trunk_net getName] -load_pins [lmap iterm $side_pins {sta_pin $iterm}] \
       -buffer_cell $cts_trunk_buffer -location [list $x [expr {$sum_y / [llength $side_pins]}]] \
       -buffer_name trunk_${gate_net}_$side
-    [[lindex $side_pins 0] getNet] setSigType CLOCK
+    set side_net [[lindex $side_pins 0] getNet]
+    $side_net setSigType CLOCK
+
+    # The global router keeps a clock net on the clock layers only when no
+    # register clock pin hangs on it, and a partition clock pin counts as
+    # one. Wired straight to the pins, each side branch (about 135 um) was
+    # routed on the signal layers: in run whole-10 the west clk_fast and
+    # clk_smp branches ran 129 of their 134 and 135 um on M5, the others
+    # on M3 to M7 in varying shares, and in test t29 the west clk_smp and
+    # clk_half branches took 208 and 195 um round the buffers in the
+    # channel. A buffer beside each pin, the same cell at the same offset
+    # for every pin, leaves the branch with buffer inputs only, so that it
+    # stays on M6 and M7 above the channel, and each pin's own wire a few
+    # microns long.
+    foreach iterm $side_pins {
+      lassign [iterm_xy $iterm] pin_x pin_y
+      set x [expr {$side eq "west" ? $pin_x + $trunk_inset : $pin_x - $trunk_inset}]
+      insert_buffer -net [$side_net getName] -load_pins [list [sta_pin $iterm]] \
+        -buffer_cell $cts_trunk_buffer -location [list $x $pin_y] \
+        -buffer_name trunk_${gate_net}_pin
+      [$iterm getNet] setSigType CLOCK
+    }
   }
 }
 

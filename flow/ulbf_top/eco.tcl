@@ -126,9 +126,10 @@ flow_report_timing $build/reports/${output}_before.txt $corners
 # limit less the margin on the extraction gets one buffer that drives all
 # its loads: at the loads' centroid when it has several, half way from the
 # driver when it has one. The driver then sees one input at the end of its
-# wire. Only standard-cell pins are read: the partition and SRAM views set
-# no slew limit, and sign-off reads none there. Standard-cell outputs are
-# read too: in run whole-4, which read inputs alone, the two misses left
+# wire. Standard-cell pins and the partitions' and SRAMs' inputs are read
+# (the partition's views carry the kit's input limit, view_limits.tcl;
+# until run whole-9 they carried none and the split left those inputs
+# out). Standard-cell outputs are read too: in run whole-4, which read inputs alone, the two misses left
 # were the outputs of inverters that drive the weight bus to partition
 # pins only. Tested on run whole-3's
 # routed database (electrical passes at FF, then SS, each extracted): 1 pin
@@ -202,7 +203,7 @@ proc eco_split_slew_nets {margin} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq "NULL" || ([[[$iterm getInst] getMaster] isBlock] && ![$iterm isInputSignal])} {
       continue
     }
     set net [$iterm getNet]

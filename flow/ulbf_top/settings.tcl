@@ -225,8 +225,9 @@ set cts_sram_levels        2
 # branch buffer that it joins when that stands farther than cts_leaf_reach
 set cts_sram_buffer        BUFx12_ASAP7_75t_L
 
-# Partition pins: a trunk buffer beside each gate and one in each side
-# channel, this far in from the partition edge
+# Partition pins: a trunk buffer beside each gate, one in each side
+# channel and one beside each partition clock pin, this far in from the
+# partition edge
 set cts_trunk_buffer       BUFx12_ASAP7_75t_L
 # Longest piece of wire (um, Manhattan) from a register root beside its
 # gate to the tree's first buffer; longer wires get BUFx12 repeaters
@@ -316,9 +317,18 @@ set repair_shift_hold_margin 15
 
 # Repair on global routes: setup margin for the rest of the way to
 # extraction, and slew and capacitance margins (%) for the long spine nets
-# that extraction read over the Liberty limit in run top-s1
+# that extraction read over the Liberty limit in run top-s1. On run
+# whole-9's detail_route.odb, the input slews that its extraction read over
+# the ECO passes' threshold (0.288 ns, 235 standard-cell inputs) stood at
+# 1.24 times their global-route estimate in the median and 1.40 times at
+# the 90th percentile, and 145 of them had been estimated under the repair's
+# target at a 20% margin; the partition inputs, which gain a limit in the
+# views after whole-9, read 438 over that threshold there. At a 30% margin
+# the median input lands at 0.28 ns once extracted, under the threshold,
+# so that the ECO passes, whose incremental routes detoured such nets up to
+# 490 um in whole-9, have fewer nets to take up.
 set repair_route_setup_margin 15
-set repair_slew_margin     20
+set repair_slew_margin     30
 set repair_cap_margin      10
 
 # ----------------------------------------------------------------------------

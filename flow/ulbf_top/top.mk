@@ -97,7 +97,8 @@ $(TOP_OWN_VIEWS)/ulbf_beam_cts.odb: flow/ulbf_top/abstract_cts.tcl $(TOP_OWN_VIE
 	  TOP_BEAM_SDC=$(TOP_OWN_VIEWS)/ulbf_beam.func.sdc TOP_BEAM_CTS_ODB=$@ \
 	  $(TOP_OPENROAD) flow/ulbf_top/abstract_cts.tcl
 
-$(TOP_OWN_VIEWS)/ulbf_beam_%.lib: flow/ulbf_top/abstract_lib.tcl $(TOP_OWN_VIEWS)/ulbf_beam_cts.odb \
+$(TOP_OWN_VIEWS)/ulbf_beam_%.lib: flow/ulbf_top/abstract_lib.tcl flow/common/view_limits.tcl \
+                                 $(TOP_OWN_VIEWS)/ulbf_beam_cts.odb \
                                  $(TOP_OWN_VIEWS)/ulbf_beam.func.sdc
 	@$(TOP_RUN) abstract_$* env TOP_BEAM_ODB=$(TOP_OWN_VIEWS)/ulbf_beam_cts.odb TOP_CORNER=$* \
 	  TOP_BEAM_SDC=$(TOP_OWN_VIEWS)/ulbf_beam.func.sdc TOP_BEAM_DIR=$(TOP_OWN_VIEWS) \

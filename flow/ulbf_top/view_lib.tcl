@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/ulbf_top/setup.tcl
+source flow/common/view_limits.tcl
 
 # The hold repairs' margin at the inputs timed from a mean clock arrival is
 # defined globally by settings.tcl, where the SDC looks for it; this stage
@@ -97,4 +98,5 @@ puts "timing model $corner: $functional functional ports, [expr {$functional - [
 if {[llength $missing] > 0} {
   error "no arc against clk_fast at [llength $missing] ports: [lrange $missing 0 19]"
 }
+view_limit_inputs $lib_file.new $view_input_max_transition
 file rename -force $lib_file.new $lib_file

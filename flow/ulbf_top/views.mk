@@ -32,7 +32,8 @@ $(TOP_BUILD)/model.func.sdc: constraints/ulbf_top.func.sdc flow/ulbf_top/model_s
 $(TOP_BUILD)/stamps/view_lib_%.sha: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
                                     $(TOP_BUILD)/model.func.sdc FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/model.func.sdc \
-	  flow/ulbf_top/view_lib.tcl $(TOP_COMMON) -- "corner=$*" "tools=$(TOOL_VERSIONS)"
+	  flow/ulbf_top/view_lib.tcl flow/common/view_limits.tcl $(TOP_COMMON) \
+	  -- "corner=$*" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_VIEW_DIR)/ulbf_top_%.lib: $(TOP_BUILD)/stamps/view_lib_%.sha
 	@$(TOP_RUN) view_lib_$* env $(TOP_ENV) VIEW_CORNER=$* $(TOP_OPENROAD) flow/ulbf_top/view_lib.tcl
