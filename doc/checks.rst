@@ -254,6 +254,10 @@ network delay at its launch and capture registers, and its class: inside a
 partition, top to partition, partition to top, between partitions or in
 the top alone.
 
+The netlists, constraints and parasitics are read by
+``scripts/checks/flat_design.tcl``, which the check sources, so that other
+checks of the flattened hierarchy read it the same way.
+
 A pair fails on a negative slack, or when paths join registers of the two
 clocks but none of them is timed, as under a false path or clock groups.
 A pair that no path joins is reported as such. The check also fails on an
