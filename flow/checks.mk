@@ -190,6 +190,6 @@ test-check-flat:
 	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SPEF_EDIT=$(CHECK_CASES)/flat_timing_drop_net.sed \
 	  CHECK_OUT=$(CHECK_BUILD)/bad_flat_timing_net $(CHECK_STA) scripts/checks/flat_timing.tcl
 	@$(CHECK_RUN) "flat_timing ulbf_beam" $(CHECK_BUILD)/logs/bad_flat_timing_leaf.log \
-	  --bad '^FAIL flat_timing ulbf_beam: .* [1-9][0-9]* endpoints unconstrained' -- \
+	  --bad '^FAIL flat_timing ulbf_beam at SS: .* [1-9][0-9]* endpoints unconstrained' -- \
 	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SDC_EXTRA=$(CHECK_CASES)/clock_leaf_cut.sdc \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl
