@@ -10,11 +10,12 @@ Harmotome-ULBF project checks
 ========
 
 The sign-off command judges function, timing by level, layout and power.
-Six checks of the project's own cover what it does not measure: the
+Seven checks of the project's own cover what it does not measure: the
 reset behaviour of the RTL in four-state simulation, the gated clocks of
 the RTL through downlink and uplink, the scan chains of the final
 netlists, the clock tree across the hierarchy, the figures of the layout
-that the specification sets, and timing of the flattened hierarchy. Each check is a script in ``scripts/checks`` with make targets
+that the specification sets, and timing and transitions of the flattened
+hierarchy. Each check is a script in ``scripts/checks`` with make targets
 in ``flow/checks.mk``, and writes into ``build/checks``.
 
 The checks are listed in the following table.
@@ -28,6 +29,7 @@ Targets                                      Script                         Read
 ``check-clock-beam``, ``check-clock-top``    clock_tree.tcl (sta)           final.v, final.spef, SDC of the level
 ``check-layout-beam``, ``check-layout-top``  layout_figures.tcl (OpenROAD)  scan.odb, final.odb, the top's database
 ``check-flat``                               flat_timing.tcl (sta)          both levels' final.v and final.spef
+``check-flat-slew``                          flat_slew.tcl (sta)            both levels' final.v and final.spef
 ===========================================  =============================  =======================================
 
 ``make -k checks`` runs all of them, ``make checks-beam`` and
@@ -279,41 +281,50 @@ Every check is shown to fail on a bad input kept in ``tests/cases/checks``.
 with the finding that the input was made for. The inputs are listed in the
 following table.
 
-===================================  ==================  ===========================================
-Input                                Target              Finding
-===================================  ==================  ===========================================
-reset_xcheck_overflow_unreset.patch  test-check-reset-x  STATUS.OVERFLOW reads X: the stage
-                                                         buffer's overflow flag has no reset
-reset_xcheck_rvalid_unreset.patch    test-check-reset-x  s_axil_rvalid is X after reset: the
-                                                         AXI4-Lite port's rvalid register has no
-                                                         reset
-scan_shift_swap.edit                 test-check-scan     flops 100 and 700 of chain 2 exchanged
-                                                         in the netlist: both hold wrong bits
-scan_shift_cut.edit                  test-check-scan     SI of flop 500 of chain 1 cut: scan_out of
-                                                         chain 1 is unknown
-scan_shift_top_swap.edit             test-check-scan     flops 40 and 240 of the top's chain 17
-                                                         exchanged: both hold wrong bits
-clock_tree_slow_fast_tree.sed        test-check-clock    every clk_fast tree buffer made a BUFx2 in
-                                                         RVT: skew at the crossings over 100 ps
-layout_beam_slvt.tcl                 test-check-layout   40% of the partition's cells in SLVT
-layout_beam_core.tcl                 test-check-layout   core 5% shorter: starting utilization
-                                                         over 63%
-layout_top_channel.tcl               test-check-layout   schedule SRAM moved 12 um south: a plain
-                                                         channel of 12.4 um
-flat_timing_false_path.sdc           test-check-flat     false path from clk_smp to clk_fast: the
-                                                         pair is untimed
-flat_timing_drop_net.sed             test-check-flat     one net removed from a copy of the
-                                                         partition's parasitics: its driver has
-                                                         none at either corner
-clock_leaf_cut.sdc                   test-check-clock,   timing through one clk_fast leaf buffer of
-                                     test-check-flat     the partition disabled: 11 registers see
-                                                         no clock edge and 14 endpoints are
-                                                         unconstrained, while every pair passes
-===================================  ==================  ===========================================
+===================================  =======================  ===========================================
+Input                                Target                   Finding
+===================================  =======================  ===========================================
+reset_xcheck_overflow_unreset.patch  test-check-reset-x       STATUS.OVERFLOW reads X: the stage
+                                                              buffer's overflow flag has no reset
+reset_xcheck_rvalid_unreset.patch    test-check-reset-x       s_axil_rvalid is X after reset: the
+                                                              AXI4-Lite port's rvalid register has no
+                                                              reset
+scan_shift_swap.edit                 test-check-scan          flops 100 and 700 of chain 2 exchanged
+                                                              in the netlist: both hold wrong bits
+scan_shift_cut.edit                  test-check-scan          SI of flop 500 of chain 1 cut: scan_out of
+                                                              chain 1 is unknown
+scan_shift_top_swap.edit             test-check-scan          flops 40 and 240 of the top's chain 17
+                                                              exchanged: both hold wrong bits
+clock_tree_slow_fast_tree.sed        test-check-clock         every clk_fast tree buffer made a BUFx2 in
+                                                              RVT: skew at the crossings over 100 ps
+layout_beam_slvt.tcl                 test-check-layout        40% of the partition's cells in SLVT
+layout_beam_core.tcl                 test-check-layout        core 5% shorter: starting utilization
+                                                              over 63%
+layout_top_channel.tcl               test-check-layout        schedule SRAM moved 12 um south: a plain
+                                                              channel of 12.4 um
+flat_timing_false_path.sdc           test-check-flat          false path from clk_smp to clk_fast: the
+                                                              pair is untimed
+flat_timing_drop_net.sed             test-check-flat          one net removed from a copy of the
+                                                              partition's parasitics: its driver has
+                                                              none at either corner
+clock_leaf_cut.sdc                   test-check-clock,        timing through one clk_fast leaf buffer of
+                                     test-check-flat          the partition disabled: 11 registers see
+                                                              no clock edge and 14 endpoints are
+                                                              unconstrained, while every pair passes
+whole-10 final files                 test-check-flat-slew     read flat at SS, 75 pins inside the
+                                                              partitions and 6 at the top over the limit
+===================================  =======================  ===========================================
 
 The bad netlists and databases are edited copies in ``build/checks``. The
 cases of the clock and flat timing checks run on the partition alone,
 which takes under a minute against about three for the whole hierarchy.
+
+The checks added after release 1.0 keep its final files, from run
+whole-10, as their bad input. They are not held in the checkout, and
+``RELEASE_BUILD`` names a copy of that run's ``ulbf_top`` and ``ulbf_beam``
+folders (``build/release-1.0`` by default). Where the copy is missing,
+the checks fail on the missing files and the targets fail for want of
+their findings. These targets need no database of the checkout's own.
 
 8 Results
 =========
@@ -327,7 +338,8 @@ whole run since has run every check inside ``make signoff`` and its record
 gives their figures. In the release run, whole-10, a clean-checkout run
 of the release commit, every check passes at both levels, check-flat and
 check-clock-top included (record whole-10, section 5), with the figures
-of whole-9.
+of whole-9. The checks added after the release fail on its databases
+(sections 10 and after).
 
 The first results by check are given in the following table.
 
@@ -524,3 +536,40 @@ check-gating            32, 16 and 8 edges with rst_n low at the top and in ever
                         beam_tvalid high at 64 and 32 slots.
 test-check-gating       each bad input fails with its finding                         PASS
 ======================  ============================================================  =======
+
+10 Transitions across the hierarchy
+===================================
+
+``scripts/checks/flat_slew.tcl`` reads the whole hierarchy flat, as the
+flat timing check does (section 6), at SS, TT and FF, each corner in a
+session of its own. Every pin of the top's cells and of the cells in each
+partition copy whose Liberty pin carries a transition limit is held to
+it. The kit gives 320 ps on every cell pin and as its library default, and
+the SRAM library a default of 227 ps. The SDCs set no limit of their own.
+The check fails when a pin is over its limit at any corner, and lists the
+ten worst pins inside the partitions and at the top (``CHECK_PINS``). It
+also fails when no pin carries a limit, when a line of the timer's report
+cannot be read, or when the timer's count of pins over their limit
+differs from the lines read.
+
+Sign-off judges each level alone, the top with the partition's timing
+views. Both levels of release 1.0 passed it (record whole-10, section 1),
+and yet read flat their pins are over the limit at every corner. The
+results on the final files of run whole-10 are given in the following
+table, with the time of each corner's session on 3 threads.
+
+======  ========  ===================  =================  ========
+Corner  Pins      Inside the           At the top         Session
+        over      partitions (worst)   (worst)            time
+======  ========  ===================  =================  ========
+SS      81        75 (1,750.5 ps)      6 (434.6 ps)       54 s
+TT      46        41 (1,734.9 ps)      5 (408.5 ps)       58 s
+FF      43        40 (1,728.8 ps)      3 (396.2 ps)       55 s
+======  ========  ===================  =================  ========
+
+The worst pin inside is ``u_beam0/hold4310/A`` at every corner. At SS
+every pin over inside the partitions is the input of a hold or input
+buffer on the net of a partition input port. At the top the worst is ``wire1005/A``, one of the buffers
+that the partitions' scan outputs drive over about 200 um of top wire.
+Record whole-10, section 6, and record t32 give their causes. The whole
+check took 163 s. ``make test-check-flat-slew`` reads SS alone.

@@ -11,14 +11,15 @@ CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 .PHONY: checks checks-beam checks-top test-checks \
         check-reset-x check-scan-beam check-scan-top check-clock-beam check-clock-top \
         check-layout-beam check-layout-top check-flat check-flat-beam check-gating \
+        check-flat-slew \
         test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat \
-        test-check-gating
+        test-check-gating test-check-flat-slew
 
 # make -k checks runs every check even when one before it fails.
 checks: checks-beam checks-top
 
 checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam check-flat-beam
-checks-top: check-scan-top check-clock-top check-layout-top check-flat
+checks-top: check-scan-top check-clock-top check-layout-top check-flat check-flat-slew
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation (RTL)
@@ -104,13 +105,21 @@ check-flat-beam:
 	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
+# Transition limits across the hierarchy
+# ----------------------------------------------------------------------------
+
+check-flat-slew:
+	@$(CHECK_RUN) "flat_slew ulbf_top" $(CHECK_BUILD)/logs/flat_slew_top.log -- \
+	  env CHECK_LEVEL=ulbf_top $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/flat_slew.tcl
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
 # Each target runs a check on its kept bad input, and succeeds only when the
 # check fails with the finding that the input was made for.
 test-checks: test-check-reset-x test-check-gating test-check-scan test-check-clock test-check-layout \
-             test-check-flat
+             test-check-flat test-check-flat-slew
 
 test-check-reset-x:
 	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/bad_reset_xcheck.log \
@@ -193,3 +202,19 @@ test-check-flat:
 	  --bad '^FAIL flat_timing ulbf_beam at SS: .* [1-9][0-9]* endpoints unconstrained' -- \
 	  env CHECK_LEVEL=ulbf_beam $(CHECK_ROUTED) CHECK_SDC_EXTRA=$(CHECK_CASES)/clock_leaf_cut.sdc \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl
+
+# The bad input of the checks below is release 1.0's routed design (run
+# whole-10), which the checkout does not hold. RELEASE_BUILD names a copy of
+# its ulbf_top and ulbf_beam folders. Where there is none, the checks fail
+# on the missing files and the targets fail for want of the finding.
+RELEASE_BUILD  ?= build/release-1.0
+RELEASE_ROUTED := CHECK_TOP_BUILD=$(RELEASE_BUILD)/ulbf_top CHECK_BEAM_BUILD=$(RELEASE_BUILD)/ulbf_beam
+
+# 75 pins inside the partitions and 6 at the top over 320 ps at SS, the
+# corner that the case reads
+test-check-flat-slew:
+	@$(CHECK_RUN) "flat_slew ulbf_top" $(CHECK_BUILD)/logs/bad_flat_slew.log \
+	  --bad '^SS +81 pins over their limit, 75 inside the partitions \(worst 1750\.[0-9] ps\) and 6 at the top \(worst 434\.[0-9] ps\)' -- \
+	  env CHECK_LEVEL=ulbf_top CHECK_CORNERS=SS $(RELEASE_ROUTED) $(CHECK_STA) scripts/checks/flat_slew.tcl
+	@grep -q '^ *434\.[0-9] *320\.0 *wire1005/A$$' $(CHECK_BUILD)/logs/bad_flat_slew.log \
+	  || { echo "flat_slew: wire1005/A was not listed"; exit 1; }
