@@ -10,12 +10,12 @@ Harmotome-ULBF project checks
 ========
 
 The sign-off command judges function, timing by level, layout and power.
-Seven checks of the project's own cover what it does not measure: the
+Eight checks of the project's own cover what it does not measure: the
 reset behaviour of the RTL in four-state simulation, the gated clocks of
 the RTL through downlink and uplink, the scan chains of the final
 netlists, the clock tree across the hierarchy, the figures of the layout
-that the specification sets, and timing and transitions of the flattened
-hierarchy. Each check is a script in ``scripts/checks`` with make targets
+that the specification sets, timing and transitions of the flattened
+hierarchy, and the routes of the top's clock trunks. Each check is a script in ``scripts/checks`` with make targets
 in ``flow/checks.mk``, and writes into ``build/checks``.
 
 The checks are listed in the following table.
@@ -30,6 +30,7 @@ Targets                                      Script                         Read
 ``check-layout-beam``, ``check-layout-top``  layout_figures.tcl (OpenROAD)  scan.odb, final.odb, the top's database
 ``check-flat``                               flat_timing.tcl (sta)          both levels' final.v and final.spef
 ``check-flat-slew``                          flat_slew.tcl (sta)            both levels' final.v and final.spef
+``check-trunk-routes``                       trunk_routes.py (OpenROAD)     the top's final.odb
 ===========================================  =============================  =======================================
 
 ``make -k checks`` runs all of them, ``make checks-beam`` and
@@ -313,10 +314,17 @@ clock_leaf_cut.sdc                   test-check-clock,        timing through one
                                                               unconstrained, while every pair passes
 whole-10 final files                 test-check-flat-slew     read flat at SS, 75 pins inside the
                                                               partitions and 6 at the top over the limit
+whole-10 final files                 test-check-trunk-routes  six trunk side branches off M6 and M7, the
+                                                              west clk_smp one with 128.9 of its 135.2 um
+                                                              on M5
+trunk_routes_unknown_buffer.tcl      test-check-trunk-routes  the west clk_smp side buffer renamed: a
+                                                              trunk sink that the check cannot classify
+trunk_routes_no_wire.tcl             test-check-trunk-routes  the wire of the east clk_half side branch
+                                                              removed: a trunk net without wire
 ===================================  =======================  ===========================================
 
-The bad netlists and databases are edited copies in ``build/checks``. The
-cases of the clock and flat timing checks run on the partition alone,
+The bad netlists and databases are edited copies in ``build/checks``, the
+trunk cases' copies of the top's final database. The cases of the clock and flat timing checks run on the partition alone,
 which takes under a minute against about three for the whole hierarchy.
 
 The checks added after release 1.0 keep its final files, from run
@@ -324,7 +332,8 @@ whole-10, as their bad input. They are not held in the checkout, and
 ``RELEASE_BUILD`` names a copy of that run's ``ulbf_top`` and ``ulbf_beam``
 folders (``build/release-1.0`` by default). Where the copy is missing,
 the checks fail on the missing files and the targets fail for want of
-their findings. These targets need no database of the checkout's own.
+their findings. The two trunk cases in the table above edit the top's
+final database in ``build/ulbf_top`` instead, as the layout cases do.
 
 8 Results
 =========
@@ -573,3 +582,65 @@ buffer on the net of a partition input port. At the top the worst is ``wire1005/
 that the partitions' scan outputs drive over about 200 um of top wire.
 Record whole-10, section 6, and record t32 give their causes. The whole
 check took 163 s. ``make test-check-flat-slew`` reads SS alone.
+
+11 Clock trunk routes
+=====================
+
+``scripts/checks/trunk_routes.py`` reads the top's final database in
+OpenROAD's Python and judges the routes of the trunks that carry each
+gated clock from its gate to the partitions' clock pins (clk_fast,
+clk_half and clk_smp of u_beam0 to u_beam3). The clock tree stage builds
+each trunk from a root buffer beside the gate (``trunk_<gate net>``),
+through any trunk pads (``trunk_pad``), to one buffer in each side channel
+(``trunk_<gate net>_west`` and ``_east``). That buffer drives the two
+partition pins of its side, or a buffer beside each of them
+(``trunk_<gate net>_pin``). The check starts at every root and follows
+the nets down to the pins. It fails on a sink that is neither one of
+these buffers nor a partition pin of the trunk's own clock, on a net
+without wire, and unless each of the 12 partition clock pins is reached
+exactly once.
+
+The figures of each trunk net are defined in the following table.
+
+==============  ===========================================================  ===========
+Figure          Definition                                                   Limit
+==============  ===========================================================  ===========
+Distance        rectilinear minimum spanning tree of the net's pins, the
+                Manhattan distance for two pins
+Ratio           routed length over the distance, or over 10 um where the     at most 1.2
+                distance is shorter
+Off M6/M7       share of the routed length on layers other than M6 and M7    at most 5%
+==============  ===========================================================  ===========
+
+The routed length is the length of the wire segments, vias left out. The
+stub from a buffer beside a partition clock pin to the pin, and any net
+whose pins lie within 10 um of one another, must come down to the pins'
+layers. They are listed with their figures and judged on the ratio alone.
+The check prints every trunk net with its figures and the lengths off
+M6 and M7 by layer.
+
+On the final database of run whole-10 the check fails on the six side
+branches, all on their layers, as given in the following table. The
+three nets from the trunk pads to the side buffers (128.3 to 133.7 um)
+pass with 0.5 to 0.7% off M6 and M7, and the three nets from a root to
+its pad (0.5 to 1.5 um) are local.
+
+==============  =========  ========  =====  =========  ==============================
+Side branch     Distance   Routed    Ratio  Off M6/M7  Longest off M6/M7
+                (um)       (um)
+==============  =========  ========  =====  =========  ==============================
+clk_fast west   136.1      133.6     0.98   100.0%     M5 128.9 um
+clk_fast east   133.5      139.0     1.04   59.4%      M5 70.8 um
+clk_half west   136.0      139.4     1.02   77.2%      M5 77.9 um, M3 22.4 um
+clk_half east   133.5      146.7     1.10   5.8%       M5 5.0 um
+clk_smp west    136.1      135.2     0.99   100.0%     M5 128.9 um
+clk_smp east    133.5      142.3     1.07   52.9%      M5 36.5 um, M3 28.0 um
+==============  =========  ========  =====  =========  ==============================
+
+The check was also run on the final databases of tests t31 and t32, which
+have a buffer beside each partition clock pin (21 and 24 trunk nets).
+Both fail: t31 on the east clk_smp branch (12.5% off M6 and M7, 18.1 um on
+M5), t32 on the west clk_fast and clk_smp branches (43.4% and 49.4% off)
+and on the length of the east clk_smp branch (157.6 um for 130.0 um,
+ratio 1.21). Every pin stub there is 2.0 to 3.4 um long. A run takes about
+2 s.

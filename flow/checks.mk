@@ -11,15 +11,16 @@ CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 .PHONY: checks checks-beam checks-top test-checks \
         check-reset-x check-scan-beam check-scan-top check-clock-beam check-clock-top \
         check-layout-beam check-layout-top check-flat check-flat-beam check-gating \
-        check-flat-slew \
+        check-flat-slew check-trunk-routes \
         test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat \
-        test-check-gating test-check-flat-slew
+        test-check-gating test-check-flat-slew test-check-trunk-routes
 
 # make -k checks runs every check even when one before it fails.
 checks: checks-beam checks-top
 
 checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam check-flat-beam
-checks-top: check-scan-top check-clock-top check-layout-top check-flat check-flat-slew
+checks-top: check-scan-top check-clock-top check-layout-top check-flat check-flat-slew \
+            check-trunk-routes
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation (RTL)
@@ -113,13 +114,23 @@ check-flat-slew:
 	  env CHECK_LEVEL=ulbf_top $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/flat_slew.tcl
 
 # ----------------------------------------------------------------------------
+# Routes of the top's clock trunks (final database)
+# ----------------------------------------------------------------------------
+
+CHECK_PYTHON := $(CHECK_OPENROAD) -python
+
+check-trunk-routes:
+	@$(CHECK_RUN) trunk_routes $(CHECK_BUILD)/logs/trunk_routes_top.log -- \
+	  $(CHECK_PYTHON) scripts/checks/trunk_routes.py $(CHECK_TOP_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
 # Each target runs a check on its kept bad input, and succeeds only when the
 # check fails with the finding that the input was made for.
 test-checks: test-check-reset-x test-check-gating test-check-scan test-check-clock test-check-layout \
-             test-check-flat test-check-flat-slew
+             test-check-flat test-check-flat-slew test-check-trunk-routes
 
 test-check-reset-x:
 	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/bad_reset_xcheck.log \
@@ -218,3 +229,23 @@ test-check-flat-slew:
 	  env CHECK_LEVEL=ulbf_top CHECK_CORNERS=SS $(RELEASE_ROUTED) $(CHECK_STA) scripts/checks/flat_slew.tcl
 	@grep -q '^ *434\.[0-9] *320\.0 *wire1005/A$$' $(CHECK_BUILD)/logs/bad_flat_slew.log \
 	  || { echo "flat_slew: wire1005/A was not listed"; exit 1; }
+
+# The west clk_smp branch runs 128.9 of its 135.2 um on M5. The two cases
+# edit copies of build/ulbf_top/final.odb, whichever run built it.
+test-check-trunk-routes:
+	@$(CHECK_RUN) trunk_routes $(CHECK_BUILD)/logs/bad_trunk_routes.log \
+	  --bad '^net[0-9]+ +trunk_clk_smp_west[0-9]+ +3 +[0-9.]+ +135\.2 +[0-9.]+ +100\.0 +FAIL layers +.*M5 128\.9' -- \
+	  $(CHECK_PYTHON) scripts/checks/trunk_routes.py $(RELEASE_BUILD)/ulbf_top/final.odb
+	@grep -q '^FAIL trunk_routes: 6 of 12 trunk nets miss' $(CHECK_BUILD)/logs/bad_trunk_routes.log \
+	  || { echo "trunk_routes: not the six side branches of release 1.0"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/cases
+	@for case in trunk_routes_unknown_buffer trunk_routes_no_wire; do \
+	  env CASE_ODB=$(CHECK_BUILD)/cases/$$case.odb $(CHECK_OPENROAD) $(CHECK_CASES)/$$case.tcl \
+	    > $(CHECK_BUILD)/cases/$$case.log 2>&1 || { tail $(CHECK_BUILD)/cases/$$case.log; exit 1; }; \
+	done
+	@$(CHECK_RUN) trunk_routes $(CHECK_BUILD)/logs/bad_trunk_routes_buffer.log \
+	  --bad '^FAIL trunk_routes: cannot classify clock_repeater_case/A on trunk net' -- \
+	  $(CHECK_PYTHON) scripts/checks/trunk_routes.py $(CHECK_BUILD)/cases/trunk_routes_unknown_buffer.odb
+	@$(CHECK_RUN) trunk_routes $(CHECK_BUILD)/logs/bad_trunk_routes_wire.log \
+	  --bad '^FAIL trunk_routes: trunk net [^ ]+ \(driven by trunk_clk_half_east[0-9]+\) has no wire' -- \
+	  $(CHECK_PYTHON) scripts/checks/trunk_routes.py $(CHECK_BUILD)/cases/trunk_routes_no_wire.odb
