@@ -10,12 +10,13 @@ Harmotome-ULBF project checks
 ========
 
 The sign-off command judges function, timing by level, layout and power.
-Eight checks of the project's own cover what it does not measure: the
+Nine checks of the project's own cover what it does not measure: the
 reset behaviour of the RTL in four-state simulation, the gated clocks of
 the RTL through downlink and uplink, the scan chains of the final
 netlists, the clock tree across the hierarchy, the figures of the layout
 that the specification sets, timing and transitions of the flattened
-hierarchy, and the routes of the top's clock trunks. Each check is a script in ``scripts/checks`` with make targets
+hierarchy, the routes of the top's clock trunks, and the routes of its
+antenna and beam buses. Each check is a script in ``scripts/checks`` with make targets
 in ``flow/checks.mk``, and writes into ``build/checks``.
 
 The checks are listed in the following table.
@@ -31,6 +32,7 @@ Targets                                      Script                         Read
 ``check-flat``                               flat_timing.tcl (sta)          both levels' final.v and final.spef
 ``check-flat-slew``                          flat_slew.tcl (sta)            both levels' final.v and final.spef
 ``check-trunk-routes``                       trunk_routes.py (OpenROAD)     the top's final.odb
+``check-bus-routes``                         bus_routes.py (OpenROAD)       the top's final.odb
 ===========================================  =============================  =======================================
 
 ``make -k checks`` runs all of them, ``make checks-beam`` and
@@ -321,6 +323,8 @@ trunk_routes_unknown_buffer.tcl      test-check-trunk-routes  the west clk_smp s
                                                               trunk sink that the check cannot classify
 trunk_routes_no_wire.tcl             test-check-trunk-routes  the wire of the east clk_half side branch
                                                               removed: a trunk net without wire
+whole-10 final files                 test-check-bus-routes    antenna nets routed 1.56 times their
+                                                              distance in the median and up to 4.23
 ===================================  =======================  ===========================================
 
 The bad netlists and databases are edited copies in ``build/checks``, the
@@ -644,3 +648,42 @@ M5), t32 on the west clk_fast and clk_smp branches (43.4% and 49.4% off)
 and on the length of the east clk_smp branch (157.6 um for 130.0 um,
 ratio 1.21). Every pin stub there is 2.0 to 3.4 um long. A run takes about
 2 s.
+
+12 Antenna and beam bus routes
+==============================
+
+``scripts/checks/bus_routes.py`` reads the top's final database and
+compares the routed length of every antenna input net (ports ``ant_*``)
+and every beam stream output net (ports ``beam_*``) with the distance that
+it spans. The distance runs from the port pin to the net's cell pins
+along their rectilinear minimum spanning tree. In release 1.0 each
+antenna net has one load and each beam net one driver, so this is the
+Manhattan distance from the pin to its load, or from the driver to the
+pin. The ratio is the routed length over that distance, or over 10 um
+where the distance is shorter, so that a buffer placed at its pin is not
+judged on the few microns of its own wire. A group passes when its median
+ratio is at most 1.2 and no net is over 2.0.
+
+The check prints the median, the 90th percentile (the ratio at rank
+0.9 n) and the largest ratio of each group, the number of nets over 2.0,
+and the five worst nets. It fails on a port of a group that has the
+wrong direction, a net without cell pin or wire, an unplaced pin, and a
+group without ports.
+
+The results on the final database of run whole-10 are given in the
+following table.
+
+=======  ====  ======  ===============  =======  ========  ======
+Group    Nets  Median  90th percentile  Largest  Over 2.0  Result
+=======  ====  ======  ===============  =======  ========  ======
+Antenna  385   1.56    2.31             4.23     74        FAIL
+Beam     130   2.00    2.96             3.74     65        FAIL
+=======  ====  ======  ===============  =======  ========  ======
+
+The worst antenna net is ``ant_tdata[269]``, routed in 282.9 um for
+66.9 um, and the worst beam net ``beam_tdata[85]``, 247.3 um for 66.2 um.
+Every distance lies between 66.1 and 70.5 um, so the 10 um floor does not
+apply there. Record t31, sections 4 and 5, follows the antenna nets'
+detours. On the final database of test t32 the check reads a median of
+1.52 and a largest ratio of 4.10 for the antenna nets, and 2.01 and 4.14
+for the beam nets. A run takes about 1 s.

@@ -11,16 +11,16 @@ CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 .PHONY: checks checks-beam checks-top test-checks \
         check-reset-x check-scan-beam check-scan-top check-clock-beam check-clock-top \
         check-layout-beam check-layout-top check-flat check-flat-beam check-gating \
-        check-flat-slew check-trunk-routes \
+        check-flat-slew check-trunk-routes check-bus-routes \
         test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat \
-        test-check-gating test-check-flat-slew test-check-trunk-routes
+        test-check-gating test-check-flat-slew test-check-trunk-routes test-check-bus-routes
 
 # make -k checks runs every check even when one before it fails.
 checks: checks-beam checks-top
 
 checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam check-flat-beam
 checks-top: check-scan-top check-clock-top check-layout-top check-flat check-flat-slew \
-            check-trunk-routes
+            check-trunk-routes check-bus-routes
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation (RTL)
@@ -114,7 +114,7 @@ check-flat-slew:
 	  env CHECK_LEVEL=ulbf_top $(CHECK_ROUTED) $(CHECK_STA) scripts/checks/flat_slew.tcl
 
 # ----------------------------------------------------------------------------
-# Routes of the top's clock trunks (final database)
+# Routes of the top's clock trunks and port buses (final database)
 # ----------------------------------------------------------------------------
 
 CHECK_PYTHON := $(CHECK_OPENROAD) -python
@@ -123,6 +123,10 @@ check-trunk-routes:
 	@$(CHECK_RUN) trunk_routes $(CHECK_BUILD)/logs/trunk_routes_top.log -- \
 	  $(CHECK_PYTHON) scripts/checks/trunk_routes.py $(CHECK_TOP_BUILD)/final.odb
 
+check-bus-routes:
+	@$(CHECK_RUN) bus_routes $(CHECK_BUILD)/logs/bus_routes_top.log -- \
+	  $(CHECK_PYTHON) scripts/checks/bus_routes.py $(CHECK_TOP_BUILD)/final.odb
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -130,7 +134,7 @@ check-trunk-routes:
 # Each target runs a check on its kept bad input, and succeeds only when the
 # check fails with the finding that the input was made for.
 test-checks: test-check-reset-x test-check-gating test-check-scan test-check-clock test-check-layout \
-             test-check-flat test-check-flat-slew test-check-trunk-routes
+             test-check-flat test-check-flat-slew test-check-trunk-routes test-check-bus-routes
 
 test-check-reset-x:
 	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/bad_reset_xcheck.log \
@@ -249,3 +253,9 @@ test-check-trunk-routes:
 	@$(CHECK_RUN) trunk_routes $(CHECK_BUILD)/logs/bad_trunk_routes_wire.log \
 	  --bad '^FAIL trunk_routes: trunk net [^ ]+ \(driven by trunk_clk_half_east[0-9]+\) has no wire' -- \
 	  $(CHECK_PYTHON) scripts/checks/trunk_routes.py $(CHECK_BUILD)/cases/trunk_routes_no_wire.odb
+
+# The antenna nets run 1.56 times their distance in the median and up to 4.23.
+test-check-bus-routes:
+	@$(CHECK_RUN) bus_routes $(CHECK_BUILD)/logs/bad_bus_routes.log \
+	  --bad '^antenna +385 +1\.56 +[0-9.]+ +4\.23 +[0-9]+ +FAIL' -- \
+	  $(CHECK_PYTHON) scripts/checks/bus_routes.py $(RELEASE_BUILD)/ulbf_top/final.odb
