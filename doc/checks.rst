@@ -16,8 +16,8 @@ the RTL through downlink and uplink, the scan chains of the final
 netlists, the clock tree across the hierarchy, the figures of the layout
 that the specification sets, timing and transitions of the flattened
 hierarchy, the routes of the top's clock trunks, and the routes of its
-antenna and beam buses. Each check is a script in ``scripts/checks`` with make targets
-in ``flow/checks.mk``, and writes into ``build/checks``.
+antenna and beam buses. Each check is a script in ``scripts/checks`` with
+make targets in ``flow/checks.mk``, and writes into ``build/checks``.
 
 The checks are listed in the following table.
 
@@ -327,8 +327,8 @@ whole-10 final files                 test-check-bus-routes    antenna nets route
                                                               distance in the median and up to 4.23
 ===================================  =======================  ===========================================
 
-The bad netlists and databases are edited copies in ``build/checks``, the
-trunk cases' copies of the top's final database. The cases of the clock and flat timing checks run on the partition alone,
+The bad netlists and databases are edited copies in ``build/checks``. The
+cases of the clock and flat timing checks run on the partition alone,
 which takes under a minute against about three for the whole hierarchy.
 
 The checks added after release 1.0 keep its final files, from run
@@ -336,8 +336,9 @@ whole-10, as their bad input. They are not held in the checkout, and
 ``RELEASE_BUILD`` names a copy of that run's ``ulbf_top`` and ``ulbf_beam``
 folders (``build/release-1.0`` by default). Where the copy is missing,
 the checks fail on the missing files and the targets fail for want of
-their findings. The two trunk cases in the table above edit the top's
-final database in ``build/ulbf_top`` instead, as the layout cases do.
+their findings. The two trunk cases in the table above edit a copy of
+the top's final database in ``build/ulbf_top`` instead, as the layout
+cases do.
 
 8 Results
 =========
@@ -567,8 +568,8 @@ differs from the lines read.
 
 Sign-off judges each level alone, the top with the partition's timing
 views. Both levels of release 1.0 passed it (record whole-10, section 1),
-and yet read flat their pins are over the limit at every corner. The
-results on the final files of run whole-10 are given in the following
+and yet, read flat, pins of both levels are over the limit at every
+corner. The results on the final files of run whole-10 are given in the following
 table, with the time of each corner's session on 3 threads.
 
 ======  ========  ===================  =================  ========
@@ -582,10 +583,11 @@ FF      43        40 (1,728.8 ps)      3 (396.2 ps)       55 s
 
 The worst pin inside is ``u_beam0/hold4310/A`` at every corner. At SS
 every pin over inside the partitions is the input of a hold or input
-buffer on the net of a partition input port. At the top the worst is ``wire1005/A``, one of the buffers
-that the partitions' scan outputs drive over about 200 um of top wire.
-Record whole-10, section 6, and record t32 give their causes. The whole
-check took 163 s. ``make test-check-flat-slew`` reads SS alone.
+buffer on the net of a partition input port. At the top the worst is
+``wire1005/A``, one of the buffers that the partitions' scan outputs
+drive over about 200 um of top wire. Record whole-10, section 6, and
+record t32 give their causes. ``make check-flat-slew`` took 163 s for
+the three corners, and ``make test-check-flat-slew`` reads SS alone.
 
 11 Clock trunk routes
 =====================
@@ -664,8 +666,8 @@ where the distance is shorter, so that a buffer placed at its pin is not
 judged on the few microns of its own wire. A group passes when its median
 ratio is at most 1.2 and no net is over 2.0.
 
-The check prints the median, the 90th percentile (the ratio at rank
-0.9 n) and the largest ratio of each group, the number of nets over 2.0,
+The check prints the median, the 90th percentile (the ratio at sorted
+rank 0.9 n, counted from zero) and the largest ratio of each group, the number of nets over 2.0,
 and the five worst nets. It fails on a port of a group that has the
 wrong direction, a net without cell pin or wire, an unplaced pin, and a
 group without ports.
