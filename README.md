@@ -32,7 +32,9 @@ test scripts only: no RTL, constraint or flow file has changed since.
   whole-10: four-state reset, gating, scan shift through
   both levels (490,629 bits at the top), clock insertion and skew, flat
   timing across the hierarchy at SS and FF, layout figures and SLVT
-  share.
+  share. The three checks added since then, of flat transitions, clock
+  trunk routes and antenna and beam bus routes, fail on whole-10's
+  databases (`doc/checks.rst`, sections 10 to 12).
 - Outside sign-off, open and listed under Status: on the top's
   extraction, 74 partition inputs read a transition over 0.32 ns at SS,
   up to 1.75 ns, where the partition's timing views give no limit; read
@@ -109,7 +111,11 @@ Closed:
   whole-8's folder) byte for byte, so the flow repeats exactly at its
   pinned thread count.
 
-Nothing stands in `signoff/pending`, and nothing is open within sign-off.
+`signoff/pending` holds the three own checks added after the release,
+which fail on whole-10's databases: flat transitions (81 pins over the
+limit at SS), clock trunk routes (six side branches off M6 and M7) and
+antenna and beam bus routes (median 1.56 and 2.00 times the distance).
+Nothing is open within sign-off.
 
 Open outside sign-off:
 - transitions at partition inputs: the partition's timing views give
