@@ -8,9 +8,13 @@
 
 # The three clocks reach the partition with aligned rising edges. The
 # partition's own clock gates pass them on unchanged.
-create_clock -name clk_fast -period 813.802  [get_ports clk_fast]
-create_clock -name clk_half -period 1627.604 [get_ports clk_half]
-create_clock -name clk_smp  -period 3255.208 [get_ports clk_smp]
+#
+# The top's gates pass one clk_fast pulse in two or in four, so clk_half
+# and clk_smp are high for half a clk_fast period, as the top's generated
+# clocks give them. The clk_smp lockup latch opens on that falling edge.
+create_clock -name clk_fast -period 813.802  -waveform {0 406.901} [get_ports clk_fast]
+create_clock -name clk_half -period 1627.604 -waveform {0 406.901} [get_ports clk_half]
+create_clock -name clk_smp  -period 3255.208 -waveform {0 406.901} [get_ports clk_smp]
 
 set_clock_uncertainty -setup 24 [get_clocks clk_fast]
 set_clock_uncertainty -setup 49 [get_clocks clk_half]

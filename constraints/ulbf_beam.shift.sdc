@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # In shift the top selects scan_clk ahead of its dividers, whose test enables
-# then pass every edge. All three clock pins carry that one clock, so it is
-# defined once on the three of them.
+# then pass every edge. All three clock pins carry that one clock with the
+# pin's own duty cycle, so it is defined once on the three of them.
 create_clock -name scan_clk -period 10000 [get_ports {clk_fast clk_half clk_smp}]
 
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]

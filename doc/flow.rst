@@ -767,15 +767,15 @@ The constraints are ``constraints/ulbf_beam.func.sdc`` and
 ``constraints/ulbf_beam.shift.sdc``, in ps and fF. The clocks are listed in
 the following table.
 
-=========  ================================  ===========  ==================  ===========
-Mode       Clock                             Period       Setup uncertainty   Hold
-=========  ================================  ===========  ==================  ===========
-func       clk_fast (port clk_fast)          813.802      24                  10
-func       clk_half (port clk_half)          1,627.604    49                  10
-func       clk_smp (port clk_smp)            3,255.208    98                  10
-shift      scan_clk (ports clk_fast,         10,000       100                 10
+=========  ================================  ===========  ===========  ==================  ===========
+Mode       Clock                             Period       High         Setup uncertainty   Hold
+=========  ================================  ===========  ===========  ==================  ===========
+func       clk_fast (port clk_fast)          813.802      406.901      24                  10
+func       clk_half (port clk_half)          1,627.604    406.901      49                  10
+func       clk_smp (port clk_smp)            3,255.208    406.901      98                  10
+shift      scan_clk (ports clk_fast,         10,000       5,000        100                 10
            clk_half and clk_smp)
-=========  ================================  ===========  ==================  ===========
+=========  ================================  ===========  ===========  ==================  ===========
 
 The functional clocks have aligned rising edges and are timed together at
 their tightest edge pair. In shift all three clock pins carry the top's
@@ -783,6 +783,48 @@ scan_clk, so one clock is defined on the three ports. Both modes derate
 cells and nets by 5% early and late, drive every input with
 BUFx4_ASAP7_75t_L and load every output with 5 fF. The functional mode
 holds test_mode and scan_en at 0 and the shift mode at 1.
+
+The divided clocks have the top's waveforms. Each of the top's gates
+passes a single clk_fast pulse, so clk_half and clk_smp are high for half
+a clk_fast period, as the top's generated clocks give them (edges 1, 2
+and 5, and 1, 2 and 9, of clk_fast). In shift the gates pass scan_clk
+whole, and its 50% duty cycle is the top's as well. The only cells of the
+partition that use a falling clock edge are the two lockup latches of
+chain 1, which open while their clock is low. ``scan_lockup_0`` is on
+clk_fast, whose waveform was always the top's. ``scan_lockup_1`` is on
+clk_smp, and functional mode times the latch's input against its opening
+edge and the hop from the latch into the SI pin of
+``u_interp.accumulator[6][2]_reg`` on clk_half. No flop is clocked on a
+falling edge, and the three partition clock gates check their enables
+against the rising edge. The pulse-width checks of every clock pin use
+both edges.
+
+Up to release 1.0 the divided clocks were defined with a 50% duty cycle,
+so these three checks were timed against a clk_smp fall 1,220.7 ps later
+than the top's. Run whole-10's final partition was timed at SS and FF
+with its ``final.spef`` in both modes, with the old and the new
+functional constraints (``runs/tests/beam-clock-waveforms.tcl``, one
+corner a session). Only those three endpoints moved, as given in the
+following table in ps, and every other endpoint of either mode kept its
+slack.
+
+===============================================  =====  ===========  ===========  ===========  ===========
+Check                                            Side   SS, 50%      SS, top's    FF, 50%      FF, top's
+===============================================  =====  ===========  ===========  ===========  ===========
+``scan_lockup_1/D`` from ``slot_data[0]_reg``    setup  1,338.2      117.5        1,435.9      215.2
+``u_interp.accumulator[6][2]_reg/SI``            setup  1,196.3      789.4        1,370.3      963.4
+``u_interp.accumulator[6][2]_reg/SI``            hold   185.8        592.7        63.9         470.8
+===============================================  =====  ===========  ===========  ===========  ===========
+
+The worst figures of the partition did not change: functional setup
++14.8 ps and hold +18.1 ps at SS, setup +176.7 ps and hold +12.5 ps at FF,
+and register to register in shift setup +4,552.7 ps and hold +43.4 ps at
+SS, +4,726.7 ps and +16.5 ps at FF. The worst pulse-width check stayed on
+clk_fast's low phase (353.4 ps of slack at SS, 382.9 ps at FF). The
+partition's timing views, written by ``flow/common/timing_view.tcl`` from
+whole-10's database with either constraint file at SS and FF, differ only
+in the clock-tree fall delays of clk_half and clk_smp, by at most
+0.0002 ps.
 
 4.2 Port budgets
 ----------------

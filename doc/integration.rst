@@ -229,6 +229,13 @@ run and the three resets meet at the enable of the partition's clock
 gates, which every clk_fast edge samples, so their budget is taken from
 one clk_fast period whatever the port's own clock.
 
+The partition's functional constraints give clk_half and clk_smp the
+top's waveforms, high for 406.901 ps. Those of release 1.0 defined them
+with a 50% duty cycle, which timed the three checks of the clk_smp lockup
+latch against a clk_smp fall 1,220.7 ps later than the top's. Besides
+the pulse-width checks of the clock pins, no other check of the partition
+depends on that edge (flow notes, section 4.1).
+
 5 Resets
 ========
 

@@ -19,7 +19,11 @@ threads, in 2 h 53 min. Its databases equal, byte for byte, those that
 runs whole-8 and whole-9 built from the same inputs, and its figures
 equal whole-9's. Release 1.0 is this state (section "Hand-off views and
 release 1.0"). The commits after d7b4214 add run records, documents and
-test scripts only: no RTL, constraint or flow file has changed since.
+test scripts, and one change to the partition's functional constraints:
+clk_half and clk_smp take the top's waveforms, high for half a clk_fast
+period (doc/flow.rst, section 4.1). On whole-10's partition that change
+moves the three checks of one lockup latch and no worst figure. No RTL or
+flow file has changed since.
 **Both levels are signed off.**
 
 - The partition gives **SIGNOFF PASS** (27 checks) in whole-10.
