@@ -36,7 +36,8 @@ partition's final netlist, the top's synthesized netlist, the top's
 (whole-9) and the top's final netlist (whole-9). The repair counts of the
 ECO passes are whole-9's (eco_hold 204 cells added or changed, eco_shift_ss
 0, eco_shift 46, eco 275; every router at 0 violations). The GDS files
-differ from whole-9's in their bytes; their layouts were not compared.
+differ from whole-9's in their bytes; a KLayout XOR after the run found
+their layouts equal at both levels (record gds-xor).
 
 Sign-off's figures equal whole-9's at both levels, with two exceptions in
 the mutant runs: at the partition, mutant 92 (``ulbf_interp.sv`` line 174,
