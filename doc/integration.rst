@@ -582,7 +582,7 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-Release 1.0 (commit d7b4214, tag ``v1.0``; the design and flow files of
+Release 1.0 (commit d7b4214, whose design and flow files are those of
 commit 2b79bed) is signed off at both levels in run whole-10, a
 ``make signoff`` from a clean checkout: SIGNOFF PASS at the partition (27
 checks) and at the top (29 checks), and every one of the project's own

@@ -233,7 +233,7 @@ u_beam0 on M6; none in whole-7 to whole-10).
 
 ## Hand-off views and release 1.0
 
-Release 1.0 is commit d7b4214 (tag `v1.0`). Run whole-10 (record
+Release 1.0 is commit d7b4214. Run whole-10 (record
 runs/whole-10.rst) is one uninterrupted `make signoff` of it from a clean
 checkout with `build/` linked to an empty folder: both levels are signed
 off and every own check passes. Its design, constraints and flow files
@@ -245,7 +245,30 @@ outputs read flat, are listed under Status and in doc/integration.rst,
 section 11.
 An earlier statement of release 1.0 named commit df88c39 (run whole-5),
 whose top was not signed off (2 M4 shorts at the east SRAM column's pin
-edge); it is withdrawn, and that commit keeps the tag `v1.0-whole5`.
+edge); it is withdrawn.
+
+The releases are listed in the following table, with the verdicts that
+their runs' records give.
+
+| Release | Commit | Run | Verdict at ulbf_beam | Verdict at ulbf_top |
+|---|---|---|---|---|
+| 1.0 | d7b4214 | whole-10 (runs/whole-10.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed |
+
+A release is named by its commit, since the repository holds no tags. It
+is rebuilt from that commit in a clean clone with `build/` linked to an
+empty folder, as run whole-10 was:
+
+    git clone REPOSITORY ulbf-1.0
+    cd ulbf-1.0
+    git checkout d7b4214
+    mkdir -p EMPTY_FOLDER
+    ln -s EMPTY_FOLDER build
+    make signoff SIGNOFF_RUN=name
+
+`make signoff` runs OpenROAD on 8 threads (`THREADS`), as in whole-10,
+which took 2 h 53 min. A checkout of a later commit builds that commit's
+state, not the release's: the partition's functional constraints have
+changed since d7b4214 (doc/flow.rst, section 4.1).
 
 The views are built, for each level from its final database, by `make
 beam-views` (partition, in `build/ulbf_beam/views`) and `make top-gds
