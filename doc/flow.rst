@@ -824,7 +824,10 @@ clk_fast's low phase (353.4 ps of slack at SS, 382.9 ps at FF). The
 partition's timing views, written by ``flow/common/timing_view.tcl`` from
 whole-10's database with either constraint file at SS and FF, differ only
 in the clock-tree fall delays of clk_half and clk_smp, by at most
-0.0002 ps.
+0.0002 ps. Sign-off's timing group (``signoff run signoff/ulbf_beam.toml
+--only timing``) on whole-10's partition with the new constraints passed
+all 8 checks with whole-10's figures, setup +14.8 ps and hold +9.3 ps
+over both modes and corners.
 
 4.2 Port budgets
 ----------------
