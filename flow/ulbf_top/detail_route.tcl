@@ -41,36 +41,7 @@ flow_report_timing $build/reports/detail_route_repair_timing.txt $setup_corners
 # electrical repairs, each routed incrementally, at 16,523, which then fell
 # by about 3% a round (run whole-1). Every net is routed globally again once
 # all repairs are in.
-#
-# In run whole-6 this route ended after 30 rounds with 3 overflowing M6
-# edges over u_beam0 (x = 52.4 to 54.2 um, y = 162.5 um; capacity 3, usage
-# 4: the antenna inputs ant_tdata[101] and [141] and the sample nets
-# smp_data[275] and [325], which cross the partition), and GRT-0116 stopped
-# the run, where the stage's incremental route and the global-route stage
-# had ended without overflow. M6 over a partition carries only straight
-# crossings, with no pin to reach, and the detailed router works on the
-# real tracks. So the route may end with at most top_allowed_overflow
-# congestion entries, which detailed routing takes up and sign-off's
-# routing check judges; more stop the stage as before.
-set top_allowed_overflow 10
-# The router writes the report only when it ends with congestion (no file
-# in runs whole-5 and top-k1, which ended without overflow), and a report
-# from an earlier run of the stage is deleted first, so a missing file
-# reads as none.
-proc top_congestion_entries {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set entries 0
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr entries
-    }
-  }
-  close $channel
-  return $entries
-}
+
 set report $build/reports/detail_route_global_congestion.rpt
 file delete -force $report
 global_route \
@@ -80,8 +51,8 @@ global_route \
   -verbose
 set overflow [top_congestion_entries $report]
 puts "global route congestion entries: $overflow"
-if {$overflow > $top_allowed_overflow} {
-  error "the full global route left $overflow congestion entries, more than $top_allowed_overflow"
+if {$overflow > $route_allowed_overflow} {
+  error "the full global route left $overflow congestion entries, more than $route_allowed_overflow"
 }
 
 # ----------------------------------------------------------------------------

@@ -117,26 +117,25 @@ flow_report_timing $build/reports/${output}_before.txt $corners
 # repair finds them on the extraction but buffers each net along its own
 # Steiner estimate, which reads them as met: in run whole-3 the second
 # electrical pass found 25 slew misses, resized 2 cells and added 1 buffer.
-# The misses that sign-off then read were all on nets driven by the
-# repair's own long-wire buffers, which cannot be sized up: wire11224
-# (BUFx16f at y = 137 um) driving 41 AO21 inputs of the spine, the ones
-# read at y = 45 to 76 um (0.357 ns at wire6561/A at FF), and a two-pin
-# wire of 78 um between two such buffers (wire11367 to wire11366, 0.352 ns
-# at SS). Before the repair, each net with a standard-cell input over the
-# limit less the margin on the extraction gets one buffer that drives all
-# its loads: at the loads' centroid when it has several, half way from the
-# driver when it has one. The driver then sees one input at the end of its
-# wire. Standard-cell pins and the partitions' and SRAMs' inputs are read
-# (the partition's views carry the kit's input limit, view_limits.tcl;
-# until run whole-9 they carried none and the split left those inputs
-# out). Standard-cell outputs are read too: in run whole-4, which read inputs alone, the two misses left
-# were the outputs of inverters that drive the weight bus to partition
-# pins only. Tested on run whole-3's
-# routed database (electrical passes at FF, then SS, each extracted): 1 pin
-# over at SS (0.334 ns), none at TT and FF, against 8, 10 and 23. A form
-# that moved only the slow inputs to the new buffer left the partition
-# pins of the sample bus on their drivers and their wires, and read 58
-# misses at SS and 10 capacitance misses.
+# The misses that sign-off then read were all on nets driven by the repair's
+# own long-wire buffers, which cannot be sized up: wire11224 (BUFx16f at y =
+# 137 um) driving 41 AO21 inputs of the spine, the ones read at y = 45 to 76
+# um (0.357 ns at wire6561/A at FF), and a two-pin wire of 78 um between two
+# such buffers (wire11367 to wire11366, 0.352 ns at SS). Before the repair,
+# each net with a standard-cell input over the limit less the margin on the
+# extraction gets one buffer that drives all its loads: at the loads'
+# centroid when it has several, half way from the driver when it has one.
+# The driver then sees one input at the end of its wire. Standard-cell pins
+# and the partitions' and SRAMs' inputs are read (the partition's views
+# carry the kit's input limit, view_limits.tcl; until run whole-9 they
+# carried none and the split left those inputs out). Standard-cell outputs
+# are read too: in run whole-4, which read inputs alone, the two misses left
+# were the outputs of inverters that drive the weight bus to partition pins
+# only. Tested on run whole-3's routed database (electrical passes at FF,
+# then SS, each extracted): 1 pin over at SS (0.334 ns), none at TT and FF,
+# against 8, 10 and 23. A form that moved only the slow inputs to the new
+# buffer left the partition pins of the sample bus on their drivers and
+# their wires, and read 58 misses at SS and 10 capacitance misses.
 # A split position inside a macro (an SRAM or a partition) is moved back
 # along the line to the driver, to eco_split_clearance outside the macro's
 # side that faces the driver, or to the driver itself where that stands

@@ -43,10 +43,26 @@ repair_timing -setup \
   -setup_margin $repair_route_setup_margin \
   -max_utilization $repair_max_utilization
 
+# The repairs' nets are routed incrementally ahead of legalization, and
+# every net again once the cells are legal. In test t30 the incremental
+# route after legalization, which took up the 1,129 buffers that the repair
+# had put in front of partition inputs with the nets of every cell that
+# legalization moved, had not ended after 2 h 53 min.
+global_route -end_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental \
-  -congestion_report_file $build/reports/global_route_congestion_repair.rpt
+set report $build/reports/global_route_congestion_repair.rpt
+file delete -force $report
+global_route \
+  -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $report \
+  -allow_congestion \
+  -verbose
+set overflow [top_congestion_entries $report]
+puts "global route congestion entries: $overflow"
+if {$overflow > $route_allowed_overflow} {
+  error "the global route after repair left $overflow congestion entries, more than $route_allowed_overflow"
+}
 
 # ----------------------------------------------------------------------------
 # Reports

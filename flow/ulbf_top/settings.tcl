@@ -127,7 +127,15 @@ set pdn_mesh_pitch         8.000
 set pdn_mesh_offset        1.000
 set pdn_m6_m7_cut_pitch    0.078
 set pdn_m8_m9_cut_pitch    0.114
-set pdn_partition_via_rows 8
+# Each stack's M6 landing is as tall as its via array, and cuts the M6
+# tracks that the buses over the partitions take. With 8 rows of cuts
+# (0.6 um) 65% of u_beam0's M6 tracks ran unbroken across it and the
+# antenna nets' global routes were 1.90 times their distance in the
+# median; with 4 rows (0.29 um), 81% and 1.72 (whole-10's clock-tree
+# database). Sign-off's drop on whole-10's final database with the
+# partition grid rebuilt: 1.87% with 8 rows, 2.24% with 4 and 2.85% with
+# 2; keeping the stacks of every other M8 strap pair instead gave 2.95%.
+set pdn_partition_via_rows 4
 
 # Assumed bump array: 50 um pitch for each rail, 16 um pads
 set bump_pitch             50.0
@@ -185,6 +193,18 @@ set route_signal_layers    M2-M7
 # on the rest of the routing; its cause was not read. Test t26, the same
 # on M4 to M7, was stopped in detailed routing (record whole-7, section 8).
 set route_clock_layers     M6-M7
+# In run whole-6 the full global route before detailed routing ended after
+# 30 rounds with 3 overflowing M6 edges over u_beam0 (x = 52.4 to 54.2 um, y
+# = 162.5 um; capacity 3, usage 4: the antenna inputs ant_tdata[101] and
+# [141] and the sample nets smp_data[275] and [325], which cross the
+# partition), and GRT-0116 stopped the run, where the stage's incremental
+# route and the global-route stage had ended without overflow. M6 over a
+# partition carries only straight crossings, with no pin to reach, and the
+# detailed router works on the real tracks. So a full global route after
+# repair may end with at most route_allowed_overflow congestion entries,
+# which detailed routing takes up and sign-off's routing check judges; more
+# stop the stage as before.
+set route_allowed_overflow 10
 set place_density          0.60
 set place_padding          1
 set repair_setup_margin    0

@@ -338,6 +338,29 @@ proc top_route_adjustments {{pin_edges 0}} {
 }
 
 # ----------------------------------------------------------------------------
+# Congestion left by a global route
+# ----------------------------------------------------------------------------
+
+# The router writes the report only when it ends with congestion (no file
+# in runs whole-5 and top-k1, which ended without overflow), and a report
+# from an earlier run of the stage is deleted first, so a missing file
+# reads as none.
+proc top_congestion_entries {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set entries 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr entries
+    }
+  }
+  close $channel
+  return $entries
+}
+
+# ----------------------------------------------------------------------------
 # Routes left with violations
 # ----------------------------------------------------------------------------
 
