@@ -64,7 +64,12 @@ Every stack, 2 rows             89%      2.85%  5 min 48 s   15      1.64 / 2.64
 Every stack, 4 rows             81%      2.24%  6 min 16 s   16      1.72 / 2.70 / 4.26  17
 ==============================  =======  =====  ===========  ======  ==================  ======
 
-M7 keeps 971 of its 1,023 tracks over u_beam0 unbroken (95%) in every
+The global router's own report of M6 resources over the whole die reads
+599,863 with whole-10's stacks (record t31), 605,364 with 4 rows,
+609,876 with 2 rows, 608,507 and 612,830 with every other and one in
+four M8 pairs, and 617,030 without stacks. It counts a landing by its
+area, so it shows little of the change in unbroken tracks. M7 keeps 971
+of its 1,023 tracks over u_beam0 unbroken (95%) in every
 variant, since a stack's M7 landing is cut only along its own strap
 column. The partition-input nets' guides stay at 1.30 to 1.32 times
 their half perimeter in the median throughout.
