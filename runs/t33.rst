@@ -102,7 +102,44 @@ routed incrementally before legalization, then a full global route) the
 same stage took 17 min 16 s, the full route 8 min 53 s with no
 congestion left.
 
-4 Outcome
+4 Congestion of the first global route
+======================================
+
+Run rc1 (the flow of section 5, record runs/rc1.rst) routed its
+detailed routes with the antenna nets at 1.39 times their distance in the
+median and up to 4.55 (whole-10: 1.35 and 4.23) and the beam nets at
+1.96 and 4.15 (whole-10: 2.00 and 3.74), read by the new bus-route check
+on each run's ``detail_route.odb``; the stacks of 4 rows did not shorten
+the detailed routes. Their guides already held the detours, so the first
+pass of the global route on rc1's ``hold_shift.odb``, with no congestion
+rounds, was read (``runs/tests/gr-first-pass.tcl``, 3 threads, 2 s of
+routing; ``runs/tests/congestion-regions.py``):
+
+================  ==========  =======  ========
+Region            Direction   Entries  Overflow
+================  ==========  =======  ========
+West partitions   Horizontal  763      938
+West partitions   Vertical    28       39
+West channel      Vertical    236      578
+SRAM columns      Both        496      1,240
+East channel      Vertical    418      7,290
+East partitions   Horizontal  571      733
+East partitions   Vertical    3,819    19,325
+================  ==========  =======  ========
+
+Of the 343 nets named in the vertical entries over the east partitions,
+308 are bits of the sample bus (``smp_data``) that one crossing buffer
+in the east channel carries to both u_beam3 and u_beam1. The two
+partitions take each bit at the same height on their pin edges, 129 um
+apart, so 384 vertical wires of about 130 um run on M7 in the 11 um
+along the east partitions' pin edges, where the beam nets have to cross
+and come down to their buffers. The congestion rounds then send those
+nets round the partitions. The west partitions take the bus from
+registers in the west strip and show a tenth of that overflow. The fix
+is a floorplan matter (a copy of the bus register beside each
+partition's pins, or the pins' order along the edge) and was not made.
+
+5 Outcome
 =========
 
 The flow takes stacks of 4 rows (``pdn_partition_via_rows``, 81% of the
@@ -110,5 +147,5 @@ M6 tracks unbroken, 2.24% of drop on whole-10) and the full global route
 after repair. The antenna nets' guides stay well above the target of
 1.2 times their distance in every variant that meets the drop, and
 moving the port buffers made the route worse. The stacks are one cause;
-the other, the congestion where the side nets come down beside the
-partitions' pin edges, was not removed.
+the main one is the sample bus's vertical wires along the east
+partitions' pin edges (section 4), which was not removed.
