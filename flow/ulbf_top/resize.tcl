@@ -49,9 +49,14 @@ if {[llength $placement_buffers] > 0} {
 }
 
 # M6 is the only horizontal layer over the SRAM columns, so every net should
-# cross them once. A net with two or more loads beyond the columns gets one
-# buffer in the far channel for all of them, ahead of repair, which would
-# otherwise split the loads by distance and cross once for each group.
+# cross them once for each partition that it reaches beyond them, and once
+# for its cells there. A net with two or more loads beyond the columns gets
+# a buffer in the far channel for each such group, ahead of repair, which
+# would otherwise split the loads by distance. One buffer for all of them
+# carried each sample-bus bit to both east partitions, whose pins for a bit
+# stand 129 um apart, so 384 such wires ran along the east partitions' pin
+# edges on M7, and the first global route of run rc1 was over capacity at
+# 3,819 vertical edges there (record t33, section 4).
 set dbu [$block getDbUnitsPerMicron]
 set columns_x0 {}
 set columns_x1 {}
@@ -84,7 +89,9 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver $point
     } else {
-      lappend loads [list "[[$iterm getInst] getName]/[$mterm getName]" {*}$point]
+      set master [[$iterm getInst] getMaster]
+      set group [expr {[$master isBlock] && [$master getName] ne $sram_master ? [[$iterm getInst] getName] : ""}]
+      lappend loads [list "[[$iterm getInst] getName]/[$mterm getName]" {*}$point $group]
     }
   }
   if {$driver eq ""} {
@@ -102,13 +109,19 @@ foreach net [$block getNets] {
     continue
   }
 
-  set far_y [lmap load $far {lindex $load 2}]
-  set y [expr {min(max($driver_y, [tcl::mathfunc::min {*}$far_y]), [tcl::mathfunc::max {*}$far_y])}]
+  set groups [dict create]
+  foreach load $far {
+    dict lappend groups [lindex $load 3] $load
+  }
   set x [expr {$far_west ? $columns_x0 - $crossing_inset : $columns_x1 + $crossing_inset}]
-  set pins [lmap load $far {sta::find_pin [lindex $load 0]}]
-  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $kit_port_buffer \
-    -location [list $x $y] -buffer_name crossing_$crossings
-  incr crossings
+  foreach group [dict values $groups] {
+    set group_y [lmap load $group {lindex $load 2}]
+    set y [expr {min(max($driver_y, [tcl::mathfunc::min {*}$group_y]), [tcl::mathfunc::max {*}$group_y])}]
+    set pins [lmap load $group {sta::find_pin [lindex $load 0]}]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $kit_port_buffer \
+      -location [list $x $y] -buffer_name crossing_$crossings
+    incr crossings
+  }
 }
 puts "crossing buffers: $crossings"
 
