@@ -217,68 +217,82 @@ proc eco_split_slew_nets {margin} {
   dict for {name slew} $nets {
     set net [$block findNet $name]
     set driver ""
-    set loads {}
-    set sum_x 0.0
-    set sum_y 0.0
+    set groups [dict create]
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
       if {[$iterm isOutputSignal]} {
         set driver [list $x $y]
       } elseif {[$iterm isInputSignal]} {
-        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        set master [[$iterm getInst] getMaster]
+        set group [expr {[$master isBlock] && [$master getName] ne $::sram_master ? [[$iterm getInst] getName] : ""}]
+        dict lappend groups $group [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
       }
     }
     # Nets driven from a port, or with a port among their loads, are left
     # to the repair.
-    set load_count [llength $loads]
-    if {$driver eq "" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+    if {$driver eq "" || [llength [$net getBTerms]] > 0 || [dict size $groups] == 0} {
       puts [format "slew split: %s (%.1f ps) left, driven or loaded by a port" $name $slew]
       continue
     }
-    # The buffer stands at the loads' centroid, or, for one load, at the
-    # load. Where the driver stands farther than eco_split_reach from that
-    # point, further buffers stand evenly on the way, so that no piece of
-    # wire is longer than the reach. For one load that is at least one
-    # buffer half way. In run whole-6 the SS pass split
-    # u_sequencer.wt_data[179] half way on its 90 um to u_beam2's pin, and
-    # its INVx1 driver then drove 44 um at 0.331 ns.
-    set tx [expr {$sum_x / [llength $loads] / $dbu}]
-    set ty [expr {$sum_y / [llength $loads] / $dbu}]
-    set dx [expr {[lindex $driver 0] / double($dbu)}]
-    set dy [expr {[lindex $driver 1] / double($dbu)}]
-    set distance [expr {abs($tx - $dx) + abs($ty - $dy)}]
-    set pieces [expr {max(1, int(ceil($distance / $::eco_split_reach)))}]
-    if {[llength $loads] == 1} {
-      set pieces [expr {max(2, $pieces)}]
-      set first [expr {$pieces - 1}]
-    } else {
-      set first $pieces
-    }
-    # From the far end back to the driver: each new buffer takes the
-    # previous one's input as its load.
+    # Each partition among the loads gets a chain of its own, and the cells
+    # one more. With one chain for all loads, the ECO pass of run rc1
+    # buffered the sample-bus bits 113 and 78 at the centroid of their two
+    # east partitions' pins, 129 um apart, and the buffer then drove 339
+    # and 289 um of wire (0.679 ns at u_beam3/smp_data[113], SS).
     set placed {}
-    for {set k $first} {$k >= 1} {incr k -1} {
-      set x [expr {$dx + ($tx - $dx) * $k / double($pieces)}]
-      set y [expr {$dy + ($ty - $dy) * $k / double($pieces)}]
-      lassign [eco_split_outside_macros $dx $dy $x $y] x y
-      insert_buffer -net $name -load_pins $loads -buffer_cell $::eco_split_buffer \
-        -location [list $x $y] -buffer_name slew_split
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set load_count 0
+    dict for {group members} $groups {
+      set loads [lmap member $members {sta::find_pin [lindex $member 0]}]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      incr load_count [llength $members]
+      # The buffer stands at the loads' centroid, or, for one load, at the
+      # load. Where the driver stands farther than eco_split_reach from
+      # that point, further buffers stand evenly on the way, so that no
+      # piece of wire is longer than the reach. For one load that is at
+      # least one buffer half way. In run whole-6 the SS pass split
+      # u_sequencer.wt_data[179] half way on its 90 um to u_beam2's pin,
+      # and its INVx1 driver then drove 44 um at 0.331 ns.
+      set tx [expr {$sum_x / [llength $members] / $dbu}]
+      set ty [expr {$sum_y / [llength $members] / $dbu}]
+      set dx [expr {[lindex $driver 0] / double($dbu)}]
+      set dy [expr {[lindex $driver 1] / double($dbu)}]
+      set distance [expr {abs($tx - $dx) + abs($ty - $dy)}]
+      set pieces [expr {max(1, int(ceil($distance / $::eco_split_reach)))}]
+      if {[llength $members] == 1} {
+        set pieces [expr {max(2, $pieces)}]
+        set first [expr {$pieces - 1}]
+      } else {
+        set first $pieces
+      }
+      # From the far end back to the driver: each new buffer takes the
+      # previous one's input as its load.
+      for {set k $first} {$k >= 1} {incr k -1} {
+        set x [expr {$dx + ($tx - $dx) * $k / double($pieces)}]
+        set y [expr {$dy + ($ty - $dy) * $k / double($pieces)}]
+        lassign [eco_split_outside_macros $dx $dy $x $y] x y
+        set existing [lmap iterm [$net getITerms] {$iterm getId}]
+        insert_buffer -net $name -load_pins $loads -buffer_cell $::eco_split_buffer \
+          -location [list $x $y] -buffer_name slew_split
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getId] ni $existing} {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
         }
+        if {[llength $loads] != 1
+            || ![string match slew_split* [get_full_name [get_cells -of_objects [lindex $loads 0]]]]} {
+          error "slew split: $name did not gain one new buffer"
+        }
+        lappend placed [format "(%.2f, %.2f)" $x $y]
       }
-      if {[llength $loads] != 1
-          || ![string match slew_split* [get_full_name [get_cells -of_objects [lindex $loads 0]]]]} {
-        error "slew split: $name is not left driving the new buffer alone"
-      }
-      lappend placed [format "(%.2f, %.2f)" $x $y]
     }
-    puts [format "slew split: %s (%.1f ps, %d loads, %.1f um from the driver) buffered at %s" \
-      $name $slew $load_count $distance [join $placed " "]]
+    puts [format "slew split: %s (%.1f ps, %d loads in %d groups) buffered at %s" \
+      $name $slew $load_count [dict size $groups] [join $placed " "]]
     incr split
   }
   puts "slew split: $split of [dict size $nets] nets over [format %.1f $threshold] ps buffered"
