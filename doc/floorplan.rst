@@ -136,11 +136,17 @@ its loads into groups that cross the columns once each: the samples
 crossed twice, once for the north and once for the south partitions.
 
 The resize stage therefore gives every net with two or more loads beyond
-the columns one buffer in the far channel, 2.7 um from the column edge,
-which drives all of those loads, so that the net crosses once. The
-buffers that timing-driven placement keeps are removed first, since they
-split the same nets. The nets that reach across the columns after
-placement are counted in the following table.
+the columns a buffer in the far channel, 2.7 um from the column edge, for
+each partition among those loads and one for the cells among them, so
+that the net crosses once for each. The buffers that timing-driven
+placement keeps are removed first, since they split the same nets. Up to
+run rc1 one buffer drove all far loads. It then carried each sample bit to
+both east partitions, whose pins for the bit stand 129 um apart, and the
+384 wires between them ran on M7 along the east partitions' pin edges,
+where the first global route of rc1 was over capacity at 3,819 vertical
+edges (record t33, section 4). With a buffer for each partition the same
+placement read none there. The nets that reach across the columns after
+placement are counted in the following table (runs before rc1).
 
 ===========================================  =================  ==============
 Placement                                    Nets across        Of them, buses
@@ -591,10 +597,14 @@ M9       die           1.600    2.400      8.00       M8; supply pins
 The via arrays between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 a cut pitch of 0.114 um, since the grid generator's
 default arrays are denser than the kit's deck allows. The via stacks onto
-the partitions use the 0.078 um pitch too, with at most 8 rows, because a
-stack's M6 landing takes the height of its array and M6 may be at most
+the partitions use the 0.078 um pitch too, with at most 4 rows. A
+stack's M6 landing takes the height of its array, and M6 may be at most
 0.64 um wide across its direction (M6.W.2, 181 markers in run top-s1 with
-20 rows). The partition current runs along the partition's 0.12 um M5
+20 rows). Each landing cuts the M6 tracks that the buses over the
+partitions take: with 8 rows (0.6 um, up to run whole-10) 65% of a
+partition's M6 tracks ran unbroken across it, with 4 rows (0.29 um) 81%,
+for a top drop of 2.24% against 1.87% on whole-10's final database.
+Fewer stacks, or 2 rows, broke the top's 2.5% (record t33). The partition current runs along the partition's 0.12 um M5
 straps to the nearest stack, so M8 has twice the straps of M9 at half
 their width, which halves the longest such run. With M8 at the M9 pitch,
 run top-s1 read a VDD drop of 2.62% at the partitions, against 0.94% on

@@ -153,7 +153,8 @@ stitched         scan_chains.tcl             SS, FF      chains by location, fas
 cts              cts.tcl                     SS          register trees, partition trunks, SRAM clock
                                                          pins, balance, electrical and setup repair
 global_route     global_route.tcl            SS          global routing, register trees balanced again,
-                                                         electrical repair and setup repair (15 ps margin)
+                                                         electrical repair and setup repair (15 ps margin),
+                                                         a second, full global route
 hold             hold.tcl                    FF          functional hold repair with buffers alone
                                                          (25 ps margin)
 hold_shift       hold_shift.tcl              SS          shift-mode hold repair with the shift
