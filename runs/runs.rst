@@ -47,6 +47,10 @@ t29       see note  sign-off      +62.2        see record   see record   0.0    
 t30       see note  global route  n/a          n/a          n/a          n/a       n/a      0 (first)   not run       n/a
 t31       see note  sign-off      +62.0        see record   see record   0.0       +13.0    0           0 + 0         1,789
 t32       see note  sign-off      +64.7        see record   see record   0.0       +11.7    0           0 + 0         1,806
+t33       see note  global route  n/a          n/a          n/a          n/a       n/a      0           not run       n/a
+rc1       35ddc71   sign-off      +72.2        see record   see record   0.0       +15.3    0           0 + 0         1,974
+rc2       acca0d4   sign-off      +66.2        see record   see record   0.0       -13.4    0           0 + 0         1,968
+rc3       44d6a34   stopped       n/a          n/a          n/a          n/a       n/a      n/a         n/a           n/a
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -102,6 +106,13 @@ runs/tests/t31-trunk-pin-buffers.patch, in a copy of whole-10's folders
 (whole-10's partition, the top rebuilt from its floorplan); its columns
 are read as those of whole-3, and it failed sign-off on slew at two
 antenna input nets (record t31, section 4).
+Run t33 is the set of global-route and drop tests of record t33 on
+whole-10's and rc1's databases; it built no routed database.
+Runs rc1 and rc2 are uninterrupted clean-checkout runs of records rc1 and
+rc2; their columns are read as those of whole-3. Both failed top
+sign-off (rc1 electrical, rc2 hold at FF). Run rc3, a clean-checkout run
+of commit 44d6a34 on 6 threads, was stopped in the partition's detailed
+routing at 07:05, since it could not end before the work had to land.
 Run top-k1 reran the top from its floorplan at commit b4f965d in a copy
 of whole-5's build folder (whole-5's partition); its WNS columns are the
 global-route stage's at SS, its DRC column the detailed-routing report's

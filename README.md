@@ -15,15 +15,26 @@ the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 The figures below come from run whole-10 (record runs/whole-10.rst):
 one uninterrupted `make signoff` of commit d7b4214, the commit of release
 1.0, from a clean checkout with `build/` linked to an empty folder, on 8
-threads, in 2 h 53 min. Its databases equal, byte for byte, those that
-runs whole-8 and whole-9 built from the same inputs, and its figures
-equal whole-9's. Release 1.0 is this state (section "Hand-off views and
-release 1.0"). The commits after d7b4214 add run records, documents and
-test scripts, and one change to the partition's functional constraints:
-clk_half and clk_smp take the top's waveforms, high for half a clk_fast
-period (doc/flow.rst, section 4.1). On whole-10's partition that change
-moves the three checks of one lockup latch and no worst figure. No RTL or
-flow file has changed since.
+threads, in 2 h 53 min. Release 1.0 is this state (section "Hand-off
+views and release 1.0"), and it is the current release.
+
+The flow of the later commits changes the partition and the top, and is
+**not signed off**. It gives the partition's timing views the kit's input
+transition limit, drives each partition scan_out from a buffer beside its
+pin, puts a buffer beside each partition clock pin, gives the partition's
+divided clocks the top's waveforms, uses partition supply stacks of 4 cut
+rows, routes every net again after the repair on global routes, gives
+each partition beyond the SRAM columns its own crossing buffer, and
+splits slew nets once for each partition (records t33, rc1, rc2). Two
+uninterrupted clean-checkout runs of it failed top sign-off: rc1
+(commit 35ddc71) on four partition inputs over the slew limit, rc2
+(commit acca0d4) on one hold endpoint at FF (-13.4 ps). In rc2 the
+partition signs off, every partition input is judged and none is over,
+and read flat no pin of either level is over the kit's limit at any
+corner. The split change after acca0d4 (commit 44d6a34) has not been
+through a whole run. Release 1.1 is not reached.
+
+The rest of this section and the targets table describe release 1.0.
 **Both levels are signed off.**
 
 - The partition gives **SIGNOFF PASS** (27 checks) in whole-10.
@@ -115,60 +126,46 @@ Closed:
   whole-8's folder) byte for byte, so the flow repeats exactly at its
   pinned thread count.
 
-`signoff/pending` holds the three own checks added after the release,
-which fail on whole-10's databases: flat transitions (81 pins over the
-limit at SS), clock trunk routes (six side branches off M6 and M7) and
-antenna and beam bus routes (median 1.56 and 2.00 times the distance).
-Nothing is open within sign-off.
+`signoff/pending` holds the misses of run rc2, the latest whole run of
+the later flow: the top's hold at FF (-13.4 ps, one endpoint), the
+clk_smp skew of check-clock-top (110.4 ps), the same hold path in
+check-flat, the trunk branches off M6 and M7 (check-trunk-routes, 7.3%
+to 12.4%) and the antenna and beam route ratios (check-bus-routes,
+medians 1.49 and 1.06, largest 3.88 and 3.33). Release 1.0 has no miss
+within sign-off; on its databases the three own checks added after it
+fail (flat transitions 81 pins at SS, six trunk branches off M6 and M7,
+bus medians 1.56 and 2.00).
 
-Open outside sign-off:
-- transitions at partition inputs: the partition's timing views give
-  their input pins no slew limit, so neither the top's repair nor
-  sign-off reads them. On sign-off's extraction of whole-10's top,
-  OpenSTA read 74 partition inputs over 0.32 ns at SS (70 of the sample
-  bus, 2 scan inputs, 2 of the weight bus), up to 1.75 ns at
-  `u_beam0/smp_data[325]`, and 40 at FF (script
-  `runs/tests/macro-input-slew.tcl`). Read flat, as check-flat reads the
-  hierarchy (`runs/tests/flat-input-slew.tcl`), 75 pins inside the
-  partitions are over the kit's limit at SS (the hold buffers at those
-  inputs, up to 1.75 ns) and 40 at FF. The worst are nets that the
-  ECO passes buffered and the incremental router then took round the
-  SRAM spine: `smp_data[325]`'s branch to u_beam0 had 220 um of wire
-  before the ``eco`` pass and 494 um after it, for a pin 129 um from
-  its driver (record whole-10, section 6). Buffering in front of such
-  pins (test t28, record whole-8, section 8) left 54 over and raised the
-  worst to 2.45 ns, and writing the kit's limit into the views
-  (Harmotome-ULBF flow, section 3.5) did not take them down in the top's
-  repair on global routes. Test t29 (record runs/t29.rst) took the limit
-  through the whole top with a 30% slew margin on the global-route
-  repairs and the ECO split at partition inputs: sign-off then judged
-  every partition input and found none over at any corner, but the west
-  clock trunks were routed longer (208 um against 135 um for clk_smp)
-  and the top missed hold by 4.4 ps at FF at a u_beam0 input, with
-  check-clock-top and check-flat failing through the same late clocks,
-  so the change waits for clock trunks whose routes the flow bounds
-  (`runs/tests/t29-view-limits.patch`). Test t31 bounds them with a
-  buffer beside each partition clock pin (record t31; not adopted, see
-  Known weaknesses). Test t30, the t29 change with t31's, was stopped
-  after its global-route stage's incremental route had run 2 h 53 min
-  on the 1,129 buffers of the repair without ending (record t30).
-- transitions at partition outputs: read flat, 6 top pins are over
-  0.32 ns at SS, up to 0.435 ns (`wire1005/A`), and 3 at FF: the inputs
-  of the BUFx16f buffers that the scan outputs of u_beam0 and u_beam1
-  drive over about 200 um of top wire. On the partition's views the same
-  pins read 0.236 ns, since the model's output transition does not carry
-  the partition's internal wire to the pin, and sign-off reads none over.
-  That wire is long on these outputs alone: the scan stitch places each
-  scan_out port buffer (BUFx4) beside its chain's last flop, so that the
-  wire to the pin does not load the flop's functional paths, and on
-  whole-10's partition the four stand 57 to 77 um of routed wire from
-  their pins, where every other output's net has 4.3 um of wire at
-  most (read with `runs/tests/port-drivers.py`). A second buffer
-  beside each scan_out pin leaves the model's output transition
-  without that wire: in test t32 (record t32), which took it with t31's
-  clock-pin buffers through both levels, no top pin driven by a scan
-  output was over the limit read flat, but the top failed sign-off on
-  slew at one antenna input net (0.325 ns at SS), so it is not adopted.
+Open outside sign-off in release 1.0, and what the later flow does about
+them:
+- transitions at partition inputs: release 1.0's views give the inputs
+  no limit. On its extraction 74 partition inputs are over 0.32 ns at SS,
+  up to 1.75 ns at `u_beam0/smp_data[325]`, and read flat 75 pins inside
+  the partitions (record whole-10, section 6). The later flow writes the
+  kit's limit into the views; in rc2 sign-off judged every partition
+  input and found none over, and read flat none was over at any corner.
+- transitions at partition outputs: read flat, 6 top pins driven by
+  partition scan outputs are over at SS, up to 0.435 ns, since each
+  scan_out buffer stood 57 to 77 um from its pin (record t32). The later
+  flow adds a buffer beside each scan_out pin; in rc2 none is over.
+- antenna and beam nets: routed up to 4.23 and 3.74 times their
+  distance. In rc2 the beam nets are at 1.06 in the median, the antenna
+  nets at 1.49 and up to 3.88. Three attempts on the antenna nets (fewer
+  partition supply stacks, thinner stacks, moved port buffers) missed the
+  target of 1.2 and 2.0; fewer stacks broke the top's IR share (2.95%
+  and more), and the remaining cause is the sample bus's vertical wires
+  in the west channel, where the antenna nets come down (record t33).
+- clock trunk branches: in release 1.0 they run on M5 (the global router
+  treats a net to a partition clock pin as a leaf net, record t31). With
+  a buffer beside each pin the guides lie on M6 and M7, but in rc2 the
+  detailed router still took 7.3% to 12.4% of four branches onto M5, and
+  the partition pins of clk_fast spread 6.8 ps and of clk_smp 15.6 ps at
+  SS (whole-10: 8.9 and 19.2 ps); the clk_fast / clk_half crossing skew
+  is 61.0 ps (whole-10: 92.8 ps, target 60 ps).
+- estimate before routing: the global-route estimate still uses the
+  kit's layer values, which read slews 1.24 times lower than extraction
+  in the median on whole-10 (record whole-10, section 6); no calibration
+  is in the flow.
 
 Known weaknesses: the top's timing views are nominal
 (the model writer drops the on-chip derate from setup and hold arcs) and
@@ -253,6 +250,7 @@ their runs' records give.
 | Release | Commit | Run | Verdict at ulbf_beam | Verdict at ulbf_top |
 |---|---|---|---|---|
 | 1.0 | d7b4214 | whole-10 (runs/whole-10.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed |
+| not released | acca0d4 | rc2 (runs/rc2.rst) | SIGNOFF PASS, 27 passed | SIGNOFF FAIL, slack (hold -13.4 ps at FF) |
 
 A release is named by its commit, since the repository holds no tags. It
 is rebuilt from that commit in a clean clone with `build/` linked to an
