@@ -209,7 +209,7 @@ every branch then ran on M6 and M7, the partition pins of a clock came
 within 4.4 to 9.2 ps of one another at SS (8.9 to 19.2 ps in whole-10),
 and the clk_fast / clk_half crossing skew fell from 92.8 to 49.0 ps,
 with every own check passing; but the top failed sign-off on slew at two
-antenna input nets (0.4225 ns at SS), so the change is not taken in.
+antenna input nets (0.4225 ns at SS); the later flow takes it in (run rc2).
 Antenna input nets: each crosses a partition from its pin at the die's
 edge to a buffer beside the partition's pin edge, and their routes are
 long, in whole-10 1.56 times the Manhattan distance in the median and up
@@ -222,8 +222,8 @@ clock-tree database (record t31, section 5) points at the partitions'
 supply via stacks from M5 to M8, whose M6 and M7 landings stand over the
 partitions: with them taken out, the antenna nets' guides fell from 1.90
 to 1.36 times their distance in the median, those over 200 um from 37 to
-4, and the global route from 15 to 6 minutes; a grid with fewer stacks
-changes the partitions' supply and was not run.
+4, and the global route from 15 to 6 minutes; the grids tried since
+are in record t33.
 The detailed-routing stage's full global route may end with up to 10
 congestion entries, which detailed routing takes up (3 in whole-6, over
 u_beam0 on M6; none in whole-7 to whole-10).
