@@ -349,7 +349,9 @@ The following rules bind the strobe source:
 - A ctl_guard less than 8 clk_smp cycles after the previous one loads no
   vector and sets STATUS.GUARD_OVERRUN, although its ramp request still
   counts.
-- A ctl_guard captured at the edge at which run would fall keeps run high.
+- A ctl_guard captured at the edge before the one at which run would fall
+  raises run at that edge, so the guard wins over the fall. One captured at
+  that edge raises run again at the next edge, as after any fall.
 - An uplink that no ctl_guard precedes does not raise run and gives no
   beam samples.
 - The first uplink slot takes the target weights exactly when the guard

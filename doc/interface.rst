@@ -89,6 +89,10 @@ scan_in           in      4       scan_clk   chain inputs
 scan_out          out     4       scan_clk   chain outputs
 ================  ======  ======  =========  ================================================================
 
+If ``cfg_agc_target`` or ``cfg_agc_shift`` changes while ``run`` is low with
+an active slot's AGC update in flight, the setting that update uses is
+free.
+
 3 AXI4-Lite port
 ================
 
@@ -109,8 +113,9 @@ SLVERR (2) or DECERR (3), as the register and memory map states.
 2. Accept. The handshake edge A accepts the access and captures its address
    and data. The address and data of a write are accepted at the same edge.
 3. Perform. The access starts at the first edge from A+1 on at which the
-   design is out of reset, the access does not meet the sequencer's read of
-   the schedule SRAM (section 5), and, for a read, no write is pending. A
+   design is out of reset, the access, if its address is a schedule
+   address, does not meet the sequencer's read of the schedule SRAM
+   (section 5), and, for a read, no write is pending. A
    write takes effect at that edge, which is its performing edge P. A read
    of a register, or a read that is answered with an error, takes its data
    at that edge, which is its P. A read of an SRAM word reads the macro at
@@ -151,7 +156,7 @@ stays offered until its handshake, which the host may complete while
 
 The design's clk_half domain reset is the one that the release sequence
 drives (specification, section 6). It is asserted within three clk_fast
-cycles of ``rst_n`` and released at an edge R, the 8th clk_smp edge after
+cycles of ``rst_n`` and released at an edge E, the 8th clk_smp edge after
 alignment, which always comes after the port's own synchronizer of
 ``rst_n`` has released. The outcome of each reset is given in the following
 table.
@@ -160,11 +165,11 @@ table.
 Item                                 ``rst_n`` alone                                  ``s_axil_aresetn`` alone
 ===================================  ===============================================  ===============================================
 Readies                              low at once, high again from the cycle after     low at once, high again from the cycle after
-                                     R+1 at the earliest                              k+2 at the earliest
+                                     E+1 at the earliest                              k+2 at the earliest
 ``bvalid``, ``rvalid``               kept until the response handshake                low at once, cleared at the next edge
 ``bresp``, ``rresp``, ``rdata``      kept                                             cleared to 0 at the next edge
 Accepted access not yet performed    not performed, answered SLVERR (``rdata`` 0)     dropped and never answered, except that a
-                                     from the cycle after R+1                         write whose P is the first edge after the
+                                     from the cycle after E+1                         write whose P is the first edge after the
                                                                                       assertion is still performed there
 CONTROL, AGC_CONFIG, WDATA_LOW       reset values (section 4)                         kept
 STATUS, SYMBOL, AGC_GAIN             0 in every field                                 kept
@@ -175,7 +180,7 @@ Here k is the first edge that sees ``s_axil_aresetn`` high again. A
 synchronizer releases at the second edge at which its reset is seen high
 (k+1), or one edge later when the release falls close to an edge. A first
 access after ``s_axil_aresetn`` alone is therefore accepted at k+3 at the
-earliest, and one after ``rst_n`` at R+2. An aborted access holds the
+earliest, and one after ``rst_n`` at E+2. An aborted access holds the
 readies of its kind low until its response handshake.
 
 With both resets asserted the union of both columns applies, so an accepted
@@ -191,19 +196,19 @@ release, at least two of which pass before the port's synchronizer of
 Addresses are byte addresses. Registers are 32 bits wide at 4-byte aligned
 addresses. The map is given in the following table.
 
-=============================  ===============  =======  =================================================================================================================
-Address                        Name             Type     Content
-=============================  ===============  =======  =================================================================================================================
-0x0000                         ID               RO       0x554C4246
-0x0004                         CONTROL          RW       [0] SWAP request (reads 0), [7:4] GUARD_LOG2
-0x0008                         STATUS           RO, W1C  [0] ACTIVE_BANK, [1] SWAP_PENDING, [2] SYSREF_ERR (W1C), [3] GUARD_OVERRUN (W1C), [11:8] OVERFLOW of beams 3 to 0
-0x000C                         AGC_CONFIG       RW       [7:0] TARGET, [10:8] SHIFT
-0x0010                         SYMBOL           RO       [7:0] symbol index
-0x0020 + 4b                    AGC_GAIN(b)      RO       [15:0] stat_agc_gain of beam b (b = 0 to 3)
-0x0040                         WDATA_LOW        RW       low half of the next 64-bit SRAM write
-0x1000 + 8e                    SCHEDULE(e)      RW       entry e (0 to 255): low half at +0, high half at +4
-0x8000 + 0x4000c + 0x40v + 8w  CODEBOOK(c,v,w)  RW       bank c, vector v, word w (0 to 4): low half at +0, high half at +4
-=============================  ===============  =======  =================================================================================================================
+================================  ===============  =======  =================================================================================================================
+Address                           Name             Type     Content
+================================  ===============  =======  =================================================================================================================
+0x0000                            ID               RO       0x554C4246
+0x0004                            CONTROL          RW       [0] SWAP request (reads 0), [7:4] GUARD_LOG2
+0x0008                            STATUS           RO, W1C  [0] ACTIVE_BANK, [1] SWAP_PENDING, [2] SYSREF_ERR (W1C), [3] GUARD_OVERRUN (W1C), [11:8] OVERFLOW of beams 3 to 0
+0x000C                            AGC_CONFIG       RW       [7:0] TARGET, [10:8] SHIFT
+0x0010                            SYMBOL           RO       [7:0] symbol index
+0x0020 + 4*b                      AGC_GAIN(b)      RO       [15:0] stat_agc_gain of beam b (b = 0 to 3)
+0x0040                            WDATA_LOW        RW       low half of the next 64-bit SRAM write
+0x1000 + 8*e                      SCHEDULE(e)      RW       entry e (0 to 255): low half at +0, high half at +4
+0x8000 + 0x4000*c + 0x40*v + 8*w  CODEBOOK(c,v,w)  RW       bank c, vector v, word w (0 to 4): low half at +0, high half at +4
+================================  ===============  =======  =================================================================================================================
 
 Reset values: CONTROL.GUARD_LOG2 = 4, AGC_CONFIG.TARGET = 192,
 AGC_CONFIG.SHIFT = 4, WDATA_LOW = 0, ACTIVE_BANK = 0, all flags 0. Unlisted register
@@ -219,7 +224,8 @@ An SRAM word is 64 bits and is written as two 32-bit writes. A write to the
 low half (+0) stores the data in WDATA_LOW. A write to the high half (+4)
 writes {data, WDATA_LOW} to the SRAM. A read of either half reads the SRAM
 and returns that half. Codebook word addresses with w from 5 to 7 answer
-DECERR.
+DECERR. Decoding comes first, so these and unaligned addresses answer
+DECERR in either bank.
 
 5 Requests that meet
 ====================
@@ -233,9 +239,13 @@ Case                                                  Outcome
 Host write to the active codebook bank                The high-half write is not performed and is answered SLVERR. A low-half write
                                                       only fills WDATA_LOW and is answered OKAY. The bank that is active in the cycle
                                                       that ends at the write's P decides.
-Host read of the active codebook bank                 Answered SLVERR with data 0.
-Bank swap request against a guard strobe              The swap takes effect at the first ctl_guard captured after the CONTROL write;
-                                                      that strobe's load reads the new active bank. A write whose P is the clk_half
+Host read of the active codebook bank                 Answered SLVERR with data 0. The bank that is active in the cycle that ends at
+                                                      the read's first edge decides.
+Host access to the active codebook bank at an         Answered DECERR, since decoding comes first.
+address that answers DECERR (section 4)
+Bank swap request against a guard strobe              The swap takes effect at the first ctl_guard captured after the CONTROL write,
+                                                      and that strobe's load reads the new active bank. The new bank is active from
+                                                      the clk_half edge after the capture (h = 1, with the capture at h = 0). A write whose P is the clk_half
                                                       edge that captures the strobe counts as before it.
 Host access to the schedule SRAM while the            The sequencer has priority. The host access waits until the SRAM is free, so
 sequencer reads it                                    a host write to the entry being fetched lands after the fetch.

@@ -158,9 +158,13 @@ may complete between two interpolator steps, which the sequencer's
 timeline guarantees.
 
 A completed load enters the stage buffer at the next interpolator step
-(section 3.4). If the buffer then already holds ``WEIGHT_STAGES`` entries
-after that step's pop, the load is dropped and the sticky ``stat_overflow``
-flag is set. It stays set until the partition's clk_half reset.
+(section 3.4). A word 4 captured at a clk_half edge enters at the step of
+the slot that the sample register took at that edge or at the clk_smp edge
+before it, which right after ``run`` rises is the held slot. The bus is
+taken only while ``run`` is high. If the buffer then already holds
+``WEIGHT_STAGES`` entries after that step's pop, the load is dropped and
+the sticky ``stat_overflow`` flag is set. It stays set until the
+partition's clk_half reset.
 
 3.4 Interpolator steps
 ----------------------
@@ -302,8 +306,10 @@ clk_fast. Its rising edge is taken where the first clk_fast edge samples it
 high (edge R). The first sysref after ``rst_n`` is released aligns the
 counter, so that clk_smp edges fall on clk_fast edges R+8+4i. The counter
 is aligned by holding its count for 0 to 3 cycles, with the gate enables
-low while it holds, so a divided cycle is only ever lengthened. The sysref
-period must be a multiple of 4 clk_fast cycles. Each later sysref is
+low while it holds, so a divided cycle is only ever lengthened. A sysref
+edge first sampled within two clk_fast cycles after ``rst_n`` rises may be
+missed, and the next one then aligns the counter with the same phase.
+The sysref period must be a multiple of 4 clk_fast cycles. Each later sysref is
 compared with the counter, and a mismatch sets the sticky
 ``STATUS.SYSREF_ERR`` flag.
 
@@ -316,9 +322,11 @@ test enable is ``test_mode``. ``run`` rises at the clk_smp edge after the
 top captures ``ctl_guard``, stays high through the guard window and the
 uplink slots, and falls at the 9th clk_smp edge after the top captured the
 last uplink slot. The partition has then registered ``out_valid`` low. A
-``ctl_guard`` captured in that edge keeps ``run`` high, so the guard wins
-over the fall. An uplink that no ``ctl_guard`` precedes does not raise
-``run`` and gives no beam samples.
+``ctl_guard`` captured at the edge before that one raises ``run`` at that
+edge, so the guard wins over the fall. One captured at that edge raises
+``run`` again at the next edge, as after any fall. An uplink slot captured
+at that edge does not keep ``run`` high. An uplink that no ``ctl_guard``
+precedes does not raise ``run`` and gives no beam samples.
 
 A time-out stops the trees when no uplink follows a guard. With g the
 clk_smp edge that captures the last ``ctl_guard``, ``run`` falls at edge
@@ -378,9 +386,11 @@ reset, and only the reset synchronizers use asynchronous flops.
 
 After ``rst_n`` rises the top waits for the first sysref, aligns the
 counter, and then releases the reset of every domain, in the top and in
-the partitions, at the 8th clk_smp edge after alignment. The release thus
-moves with ``rst_n`` by whole sysref periods, while the divider phase and
-the latency do not move. A domain's reset is
+the partitions, at the 8th clk_smp edge after alignment, clk_fast edge
+R+36 (section 5.3). The first slot that the antenna stream port takes is
+the one captured at the next clk_smp edge. The release thus moves with
+``rst_n`` by whole sysref periods, while the divider phase and the latency
+do not move. A domain's reset is
 therefore at least 8 clk_smp, 16 clk_half and 32 clk_fast edges long, which
 covers the partition clock gates (2 edges) and the deepest pipeline
 (5 clk_smp cycles). The phase of the release against sysref does not depend on when ``rst_n``
@@ -397,7 +407,9 @@ s_axil_aresetn    4 clk_half cycles                         its synchronizer and
 
 The top drives the partition's three resets together from its release
 sequence. They are asserted within one clk_smp cycle of one another and
-released at the same clk_fast edge.
+released at the same clk_fast edge. Each partition reset, alone or with
+the others, must be held for at least 8 clk_smp, 16 clk_half or 32
+clk_fast cycles of its own clock.
 
 Every valid and ready output of a port is gated with its domain's
 synchronized reset, so no port accepts or offers a transfer while the logic

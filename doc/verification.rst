@@ -354,9 +354,9 @@ The run checks the following.
 - rst_n, s_axil_aresetn and both, each asserted inside every one of 7
   clk_half cycles from the start of an SRAM write, a register read and an
   SRAM read (63 resets), with an access of the other kind offered from the
-  first cycle after the reset ends. That access must be accepted at R+2
+  first cycle after the reset ends. That access must be accepted at E+2
   after rst_n and at k+3 after s_axil_aresetn alone. Each reset is
-  released at least 8 clk_fast edges ahead of a sysref edge, so that R is
+  released at least 8 clk_fast edges ahead of a sysref edge, so that E is
   known. An SRAM word written in the trial is read back.
 
 4.5 Partition cases
