@@ -184,6 +184,10 @@ eco_routed3      extract.tcl                 SS, FF      extraction of the ``eco
                                                          database into ``eco3.spef``
 eco_electrical3  eco.tcl                     SS          the same on ``eco3.spef``: the misses that
                                                          the second pass's own routes leave
+eco_routed4      extract.tcl                 SS, FF      extraction of the ``eco_electrical3``
+                                                         database into ``eco4.spef``
+eco_hold_final   eco.tcl                     FF          hold repair (20 ps margin) on ``eco4.spef``,
+                                                         then incremental detailed routing
 final            final.tcl                   SS, FF      fill, final database, DEF and netlist, then
                                                          extraction into ``final.spef``
 gds              stream_gds.py               none        KLayout stream with the partition's GDS, the
@@ -206,7 +210,7 @@ before routing found one endpoint, and sign-off read shift hold at
 the shift pass at SS now reads that path at -95.8 ps (its reference
 register, the mean over the registers that scan_clk reaches in the flow,
 is the mean over the ungated ones, some 35 ps earlier than sign-off's),
-and 28 buffers repair it. The six ECO passes run on the routed database,
+and 28 buffers repair it. The seven ECO passes run on the routed database,
 each in a session of its own, and read ``routed.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for
@@ -282,7 +286,9 @@ as met: in whole-3 its second pass found 25 and changed 3 cells, and every
 miss that sign-off read was on a net driven by one of the repair's own
 long-wire buffers (BUFx16f or BUFx12f, which cannot be sized up).
 
-The hold stages ``hold``, ``hold_shift`` and ``eco_hold`` repair the inputs that are timed from a mean clock arrival, the antenna
+The hold stages ``hold``, ``hold_shift``, ``eco_hold`` and
+``eco_hold_final`` repair the inputs that are timed from a mean clock
+arrival, the antenna
 stream in functional mode and every timed input in shift mode, with 40 ps
 more hold than the SDC asks (``flow_port_hold_margin``). The SDC takes the
 register nearest the mean arrival as its reference, and that register and
@@ -294,7 +300,7 @@ margin, the antenna inputs missed hold by 6.9 ps at FF at sign-off and by
 60.6 ps at SS. The SDC reads the margin from ``::flow_port_hold_margin``,
 which settings.tcl defines for every session of the flow; the stages that
 repair no hold never read the SDC's minimum input delays, and the ECO
-passes other than ``eco_hold``, the final stage and the views take the
+passes other than the two functional hold passes, the final stage and the views take the
 variable out before they read the SDC, so sign-off, the flat check, the
 final reports and the views read it as 0. The two shift passes on the routed database take no such
 margin: in shift mode the flow's reference is the mean over the registers

@@ -8,9 +8,13 @@ source flow/ulbf_top/setup.tcl
 # hold at SS and then at FF, then slew, capacitance and setup at SS, since
 # the timer mixes the generated clocks' latencies with two corners loaded,
 # and in shift mode the flow's clocks at the gates held open.
-# The last pass repeats the electrical and setup repair on an extraction of
-# the database that the third pass routed: the third pass estimates the nets
-# that it changes, and in run whole-1 the estimate left 127 slew and 14
+# A last functional hold pass at FF reads an extraction of the third
+# electrical pass: in run rc2 one clk_half endpoint in the sequencer that
+# the first pass had left standing missed hold by 13.4 ps at sign-off,
+# after the passes at SS had rerouted nets around it.
+# The last electrical pass repeats the electrical and setup repair on an
+# extraction of the database that the third pass routed: the third pass
+# estimates the nets that it changes, and in run whole-1 the estimate left 127 slew and 14
 # capacitance misses behind it, each on a net that it had buffered (a weak
 # driver of the sample bus beside its new buffer, whose routed wire to the
 # partition pins carried 117 fF). A second electrical pass does the same on
@@ -59,6 +63,12 @@ switch $pass {
     set corners [lindex $eco_electrical_corners 1]
     set spef   $build/eco3.spef
   }
+  hold_final {
+    set input  $build/eco_electrical3.odb
+    set output eco_hold_final
+    set corners $hold_corners
+    set spef   $build/eco4.spef
+  }
   default {
     error "unknown ECO pass $pass"
   }
@@ -77,7 +87,7 @@ set ::clock_tree_built 1
 # at the global level, where the SDC looks for it, so the other passes take
 # it out before they read the SDC (in the run just named it was still in
 # force in the shift passes, which is how they came to take it).
-if {$pass ne "hold"} {
+if {$pass ni {hold hold_final}} {
   unset -nocomplain ::flow_port_hold_margin
 }
 if {$mode eq "func"} {
@@ -312,9 +322,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # SS shift passes had routed with it.
 top_route_adjustments
 global_route -start_incremental
-if {$pass in {hold shift_ss shift_ff}} {
+if {$pass in {hold hold_final shift_ss shift_ff}} {
   repair_timing -hold \
-    -hold_margin [expr {$pass eq "hold" ? $eco_hold_margin : $eco_shift_hold_margin}] \
+    -hold_margin [expr {$pass in {hold hold_final} ? $eco_hold_margin : $eco_shift_hold_margin}] \
     -max_buffer_percent 10 \
     -max_utilization $repair_max_utilization
 } else {

@@ -232,7 +232,25 @@ $(TOP_BUILD)/stamps/eco_electrical3.sha: $(TOP_BUILD)/eco_electrical2.odb $(TOP_
 $(TOP_BUILD)/eco_electrical3.odb: $(TOP_BUILD)/stamps/eco_electrical3.sha
 	@$(TOP_RUN) eco_electrical3 env $(TOP_ENV) ECO_PASS=electrical3 $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
-$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_electrical3.odb))
+# A last functional hold pass at FF repairs on an extraction of the third
+# electrical pass: in run rc2 one sequencer endpoint on clk_half missed hold
+# by 13.4 ps at sign-off after the passes at SS.
+$(TOP_BUILD)/stamps/eco_routed4.sha: $(TOP_BUILD)/eco_electrical3.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical3.odb flow/ulbf_top/extract.tcl $(TOP_COMMON) \
+	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco4.spef: $(TOP_BUILD)/stamps/eco_routed4.sha
+	@$(TOP_RUN) eco_routed4 env $(TOP_ENV) EXTRACT_STAGE=eco_electrical3 EXTRACT_SPEF=eco4 \
+	  $(TOP_OPENROAD) flow/ulbf_top/extract.tcl
+
+$(TOP_BUILD)/stamps/eco_hold_final.sha: $(TOP_BUILD)/eco_electrical3.odb $(TOP_BUILD)/eco4.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical3.odb $(TOP_BUILD)/eco4.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_COMMON) -- "pass=hold_final" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_hold_final.odb: $(TOP_BUILD)/stamps/eco_hold_final.sha
+	@$(TOP_RUN) eco_hold_final env $(TOP_ENV) ECO_PASS=hold_final $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
+
+$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_hold_final.odb))
 
 # Files that a stage writes beside its checkpoint
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/stitched.odb ;
@@ -279,7 +297,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-hold:         $(TOP_BUILD)/hold.odb
 top-hold-shift:   $(TOP_BUILD)/hold_shift.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
-top-eco:          $(TOP_BUILD)/eco_electrical3.odb
+top-eco:          $(TOP_BUILD)/eco_hold_final.odb
 top-final:        $(TOP_BUILD)/final.odb
 top-gds:          $(TOP_BUILD)/final.gds
 
