@@ -15,34 +15,38 @@ module ulbf_weight_bus (
   output logic [7:0]   load_preset
 );
 
-  localparam int WORDS = 5;
+  localparam int HELD_WORDS = 4;
 
-  logic word_last;
+  logic [255:0] held_words;
+  logic         word_last;
 
   assign word_last = wt_valid & (wt_word == 3'd4);
 
   // ---------------------------------------------------------------------------
-  // Words
+  // Words 0 to 3
   // ---------------------------------------------------------------------------
 
   // Words 5 to 7 match no register and are dropped.
   always_ff @(posedge clk_half) begin
-    for (int w = 0; w < WORDS; w++) begin
+    for (int w = 0; w < HELD_WORDS; w++) begin
       if (wt_valid && wt_word == 3'(w)) begin
-        load_vector[64*w +: 64] <= wt_data;
+        held_words[64*w +: 64] <= wt_data;
       end
-    end
-  end
-
-  always_ff @(posedge clk_half) begin
-    if (word_last) begin
-      load_preset <= wt_preset;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Completed load
   // ---------------------------------------------------------------------------
+
+  // Word 4 copies the whole vector out of the word registers, because the
+  // next load may start before this one enters the stage buffer.
+  always_ff @(posedge clk_half) begin
+    if (word_last) begin
+      load_vector <= {wt_data, held_words};
+      load_preset <= wt_preset;
+    end
+  end
 
   // A load completed on a slot edge waits for the next step.
   always_ff @(posedge clk_half) begin
