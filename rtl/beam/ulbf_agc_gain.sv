@@ -6,13 +6,16 @@ module ulbf_agc_gain (
   input  logic               clk_half,
   input  logic signed [26:0] beam_sum_i,
   input  logic signed [26:0] beam_sum_q,
+  input  logic               beam_sum_clean,
   input  logic        [11:0] gain,
   output logic signed [15:0] beam_i,
-  output logic signed [15:0] beam_q
+  output logic signed [15:0] beam_q,
+  output logic               beam_clean
 );
 
   logic signed [26:0] sum_i;
   logic signed [26:0] sum_q;
+  logic               sum_clean;
   logic signed [35:0] sum_i_wide;
   logic signed [35:0] sum_q_wide;
   logic signed [35:0] mantissa;
@@ -20,6 +23,7 @@ module ulbf_agc_gain (
   logic signed [35:0] full_q;
   logic signed [30:0] product_i;
   logic signed [30:0] product_q;
+  logic               product_clean;
   logic        [3:0]  exponent;
   logic        [3:0]  shift;
   logic signed [30:0] half_i;
@@ -32,8 +36,9 @@ module ulbf_agc_gain (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk_half) begin
-    sum_i <= beam_sum_i;
-    sum_q <= beam_sum_q;
+    sum_i     <= beam_sum_i;
+    sum_q     <= beam_sum_q;
+    sum_clean <= beam_sum_clean;
   end
 
   // ---------------------------------------------------------------------------
@@ -50,9 +55,10 @@ module ulbf_agc_gain (
   // The product stays below 2^34 in magnitude, and the shift is at least 4,
   // so bits 35 and 3 to 0 are never used.
   always_ff @(posedge clk_half) begin
-    product_i <= 31'(full_i >>> 4);
-    product_q <= 31'(full_q >>> 4);
-    exponent  <= gain[11:8];
+    product_i     <= 31'(full_i >>> 4);
+    product_q     <= 31'(full_q >>> 4);
+    product_clean <= sum_clean;
+    exponent      <= gain[11:8];
   end
 
   // ---------------------------------------------------------------------------
@@ -68,8 +74,9 @@ module ulbf_agc_gain (
   assign rounded_q = (half_q + 31'sd1) >>> 1;
 
   always_ff @(posedge clk_half) begin
-    beam_i <= saturate(rounded_i);
-    beam_q <= saturate(rounded_q);
+    beam_i     <= saturate(rounded_i);
+    beam_q     <= saturate(rounded_q);
+    beam_clean <= product_clean;
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [30:0] value);

@@ -63,6 +63,7 @@ module ulbf_beam #(
 
   logic signed [26:0] beam_sum_i;
   logic signed [26:0] beam_sum_q;
+  logic               beam_sum_clean;
 
   logic               late_uplink_valid;
   logic               late_uplink_first;
@@ -70,6 +71,7 @@ module ulbf_beam #(
   logic               agc_start;
   logic signed [15:0] beam_i;
   logic signed [15:0] beam_q;
+  logic               beam_clean;
   logic        [11:0] gain;
 
   // ---------------------------------------------------------------------------
@@ -94,7 +96,6 @@ module ulbf_beam #(
     .clk_fast   (gclk_fast),
     .clk_half   (gclk_half),
     .clk_smp    (gclk_smp),
-    .rst_fast_n (rst_fast_n),
     .rst_half_n (rst_half_n),
     .rst_smp_n  (rst_smp_n),
     .fast_phase (fast_phase),
@@ -173,13 +174,14 @@ module ulbf_beam #(
   // ---------------------------------------------------------------------------
 
   ulbf_mac_array u_mac (
-    .clk_fast   (gclk_fast),
-    .rst_fast_n (rst_fast_n),
-    .fast_phase (fast_phase),
-    .slot_data  (slot_data),
-    .weights    (weights),
-    .beam_sum_i (beam_sum_i),
-    .beam_sum_q (beam_sum_q)
+    .clk_fast       (gclk_fast),
+    .rst_fast_n     (rst_fast_n),
+    .fast_phase     (fast_phase),
+    .slot_data      (slot_data),
+    .weights        (weights),
+    .beam_sum_i     (beam_sum_i),
+    .beam_sum_q     (beam_sum_q),
+    .beam_sum_clean (beam_sum_clean)
   );
 
   // ---------------------------------------------------------------------------
@@ -205,6 +207,7 @@ module ulbf_beam #(
     .slot_edge      (slot_edge),
     .beam_sum_i     (beam_sum_i),
     .beam_sum_q     (beam_sum_q),
+    .beam_sum_clean (beam_sum_clean),
     .slot_active    (agc_active),
     .slot_start     (agc_start),
     .ramp_preset    (ramp_preset),
@@ -212,6 +215,7 @@ module ulbf_beam #(
     .cfg_agc_shift  (cfg_agc_shift),
     .beam_i         (beam_i),
     .beam_q         (beam_q),
+    .beam_clean     (beam_clean),
     .gain           (gain)
   );
 
@@ -225,6 +229,7 @@ module ulbf_beam #(
     .late_uplink_first (late_uplink_first),
     .beam_i            (beam_i),
     .beam_q            (beam_q),
+    .beam_clean        (beam_clean),
     .out_valid         (out_valid),
     .out_first         (out_first),
     .out_data          (out_data)

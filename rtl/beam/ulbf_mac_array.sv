@@ -9,7 +9,8 @@ module ulbf_mac_array (
   input  logic        [383:0] slot_data,
   input  logic        [319:0] weights,
   output logic signed [26:0]  beam_sum_i,
-  output logic signed [26:0]  beam_sum_q
+  output logic signed [26:0]  beam_sum_q,
+  output logic                beam_sum_clean
 );
 
   localparam int MULTIPLIERS = 4;
@@ -46,6 +47,8 @@ module ulbf_mac_array (
   logic product_first;
   logic product_last;
   logic accumulator_done;
+
+  logic [2:0] released_edges;
 
   // ---------------------------------------------------------------------------
   // Antenna selection
@@ -196,6 +199,28 @@ module ulbf_mac_array (
     if (accumulator_done) begin
       beam_sum_i <= sum_i + carry_i;
       beam_sum_q <= sum_q + carry_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Clean sum flag
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_fast) begin
+    if (!rst_fast_n) begin
+      released_edges <= 3'd0;
+    end else if (released_edges != 3'd7) begin
+      released_edges <= released_edges + 3'd1;
+    end
+  end
+
+  // A sum is clean when rst_fast_n was high at all eight edges from its first
+  // selection to its capture. The flag follows the phase ring, not the reset
+  // phase tags, and has no reset, so a reset that begins after the capture
+  // leaves a complete sum clean.
+  always_ff @(posedge clk_fast) begin
+    if (fast_phase[3]) begin
+      beam_sum_clean <= rst_fast_n & (released_edges == 3'd7);
     end
   end
 

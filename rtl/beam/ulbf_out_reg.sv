@@ -12,6 +12,7 @@ module ulbf_out_reg (
   input  logic               late_uplink_first,
   input  logic signed [15:0] beam_i,
   input  logic signed [15:0] beam_q,
+  input  logic               beam_clean,
   output logic               out_valid,
   output logic               out_first,
   output logic        [31:0] out_data
@@ -20,29 +21,31 @@ module ulbf_out_reg (
   logic        valid;
   logic        first;
   logic [31:0] data;
+  logic        offered;
   logic        fast_released;
   logic        port_enable;
+
+  // A sum that rst_fast_n met in the array is withheld with its slot.
+  assign offered = late_uplink_valid & beam_clean;
 
   always_ff @(posedge clk_smp) begin
     if (!rst_smp_n) begin
       valid <= 1'b0;
       first <= 1'b0;
     end else begin
-      valid <= late_uplink_valid;
-      first <= late_uplink_first;
+      valid <= offered;
+      first <= late_uplink_first & beam_clean;
     end
   end
 
   always_ff @(posedge clk_smp) begin
-    data <= {beam_q, beam_i} & {32{late_uplink_valid}};
+    data <= {beam_q, beam_i} & {32{offered}};
   end
 
   // Port gating
   // rst_fast_n is taken on clk_half before it gates the port, because its
   // clk_fast input budget and the clk_smp output budget together exceed one
-  // clk_fast cycle. A beam sum taken while the array is in reset passes
-  // three clk_half stages before the output register, so the port is still
-  // closed in time.
+  // clk_fast cycle.
   always_ff @(posedge clk_half) begin
     fast_released <= rst_fast_n;
   end

@@ -6,7 +6,6 @@ module ulbf_phase_track (
   input  logic       clk_fast,
   input  logic       clk_half,
   input  logic       clk_smp,
-  input  logic       rst_fast_n,
   input  logic       rst_half_n,
   input  logic       rst_smp_n,
   output logic [3:0] fast_phase,
@@ -40,19 +39,16 @@ module ulbf_phase_track (
   // edge. The toggle is first seen changed at the second clk_fast edge after a
   // clk_smp edge, which makes the following edge phase 2. Between changes the
   // ring rotates, so it also holds its phase while the toggle is in reset.
+  // These registers take no rst_fast_n, because a ring restarted at an
+  // arbitrary edge would select the wrong antennas for up to five edges after
+  // the release.
   always_ff @(posedge clk_fast) begin
-    if (!rst_fast_n) begin
-      fast_toggle      <= 1'b0;
-      fast_toggle_last <= 1'b0;
-      fast_phase       <= 4'b0001;
+    fast_toggle      <= smp_toggle;
+    fast_toggle_last <= fast_toggle;
+    if (fast_toggle != fast_toggle_last) begin
+      fast_phase <= 4'b0100;
     end else begin
-      fast_toggle      <= smp_toggle;
-      fast_toggle_last <= fast_toggle;
-      if (fast_toggle != fast_toggle_last) begin
-        fast_phase <= 4'b0100;
-      end else begin
-        fast_phase <= {fast_phase[2:0], fast_phase[3]};
-      end
+      fast_phase <= {fast_phase[2:0], fast_phase[3]};
     end
   end
 
