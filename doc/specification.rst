@@ -415,6 +415,8 @@ of the following hold. Otherwise ``out_valid`` and ``out_first`` are low and
 - ``rst_half_n`` is high.
 - ``rst_fast_n`` was high at the last clk_half edge that the partition's
   clock gate passed.
+- ``rst_fast_n`` was high at every clk_fast edge from 4k+5 to 4k+12 of the
+  slot k in the output register (section 2.3).
 
 The first two gate the port level directly, so the port closes in the cycle
 in which either is asserted, before any edge. ``rst_fast_n`` is registered
@@ -423,9 +425,10 @@ output does not fit in one clk_fast cycle within the partition's port
 budgets. A clk_smp edge therefore sees the port closed when ``rst_fast_n``
 was low at the clk_half edge one clk_half cycle before it, and open again
 when ``rst_fast_n`` was high there. A beam sum formed while the array is in
-reset passes three clk_half stages before the output register, so it is
-never offered. Outside the port, a reset of one domain clears that domain
-alone, and the samples after it are computed from the cleared state.
+reset, or across its release, carries a flag through the three clk_half
+stages to the output register, so it is never offered. Outside the port,
+a reset of one domain clears that domain alone, and the samples after it
+are computed from the cleared state.
 
 The partition's clock gates are enabled by ``run`` or by any reset, so the
 clk_half register sees every edge while a reset is asserted. When the
