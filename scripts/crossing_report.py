@@ -201,7 +201,7 @@ TOP_CROSSINGS = [
         pairs={"ulbf_top": [("clk_fast", "clk_half"), ("clk_half", "clk_fast")]}, classes=("top alone",),
         start=r"sysref_error(_clear)?_reg/QN", end=r"(s_axil_rdata\[\d+\]|sysref_error)_reg/D",
         covers=[TIMING, top_bench("test=sysref")],
-        anchors=[("top/ulbf_sysref_align.sv", r"else if \(error_clear\)")]),
+        anchors=[("top/ulbf_sysref_align.sv", r"else if \(error_clear && clear_edge")]),
     Crossing(
         "T3", "ulbf_top", "Guard strobe to the load",
         "u_input_reg strobes and u_sequencer gap_ok, slot_toggle and symbol_index to the schedule "

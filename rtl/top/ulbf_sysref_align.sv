@@ -19,6 +19,9 @@ module ulbf_sysref_align (
   logic       aligning;
   logic [1:0] hold_count;
   logic [1:0] settle_count;
+  logic       error_set;
+  logic       error_set_last;
+  logic       clear_edge;
 
   // --------------------------------------------------------------------------
   // Sysref edge
@@ -70,13 +73,25 @@ module ulbf_sysref_align (
   // --------------------------------------------------------------------------
 
   // Once aligned, every sysref edge R' must see a count of 0 at R'.
+  assign error_set = aligned & rising & (phase != 2'd0);
+
+  // error_clear is high through the clk_half cycle after the clearing
+  // write's edge P. It is taken at the clk_fast edge inside that cycle only,
+  // and not over a flag set at P itself, so that a set at any clk_fast edge
+  // from P on wins over the clear.
+  assign clear_edge = ~phase[0];
+
   always_ff @(posedge clk_root) begin
     if (!rst_n) begin
       error <= 1'b0;
-    end else if (aligned && rising && phase != 2'd0) begin
-      error <= 1'b1;
-    end else if (error_clear) begin
-      error <= 1'b0;
+      error_set_last <= 1'b0;
+    end else begin
+      error_set_last <= error_set;
+      if (error_set) begin
+        error <= 1'b1;
+      end else if (error_clear && clear_edge && !error_set_last) begin
+        error <= 1'b0;
+      end
     end
   end
 
