@@ -44,4 +44,8 @@ set scan_domain_order {clk_root clk_fast clk_half clk_smp}
 set scan_sync_first_stages {
   u_sysref_align.sysref_sample_reg
   u_sync_*.u_stage1
+  u_reset_seq.divider_rst_n_reg
+  u_reset_seq.half_rst_n_sync_reg
+  u_reset_seq.smp_rst_n_sync_reg
+  u_axil_port.design_rst_n_reg
 }

@@ -38,6 +38,7 @@ module ulbf_axil_port (
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic port_rst_n;
+  logic design_rst_n_async;
   logic design_rst_n;
   logic output_enable;
   logic accept_enable;
@@ -70,17 +71,24 @@ module ulbf_axil_port (
   ulbf_reset_sync u_sync_design_rst (
     .clk         (clk_half),
     .async_rst_n (rst_n),
-    .sync_rst_n  (design_rst_n)
+    .sync_rst_n  (design_rst_n_async)
   );
+
+  // The design reset passes one register before it gates the readies, so
+  // that the host and the accept logic see them fall at the same edge. The
+  // register is a first stage for the assertion.
+  always_ff @(posedge clk_half) begin
+    design_rst_n <= design_rst_n_async;
+  end
 
   // --------------------------------------------------------------------------
   // Handshake gating
   // --------------------------------------------------------------------------
 
-  // running also holds the clk_half domain reset of the release sequence.
-  // It enters the readies through their next state only, which is enough
-  // because that reset is asserted only after rst_n has already closed the
-  // port through design_rst_n, and is released only after design_rst_n.
+  // running also holds the clk_half domain reset of the release sequence,
+  // which is released only after design_rst_n. It enters the readies through
+  // their next state only. An access accepted at the edge after running fell
+  // is marked aborted like any other that is not yet performed.
   assign accept_enable = port_rst_n & running;
   assign output_enable = port_rst_n & design_rst_n;
 

@@ -34,8 +34,8 @@ module ulbf_collector (
     tdata_reg <= out_data;
   end
 
-  // The root reset takes the stream idle at once, and the data is zero
-  // whenever valid is low.
+  // The root reset takes the stream idle at the first clk_smp edge after
+  // rst_n falls, and the data is zero whenever valid is low.
   assign beam_tvalid = tvalid_reg & smp_running;
   assign beam_tuser  = tuser_reg & smp_running;
   assign beam_tdata  = tdata_reg & {128{smp_running}};

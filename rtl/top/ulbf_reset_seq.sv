@@ -3,14 +3,17 @@
 // ============================================================================
 
 module ulbf_reset_seq (
+  input  logic       clk_root,
   input  logic       clk_fast,
   input  logic       clk_half,
   input  logic       clk_smp,
   input  logic       root_rst_n,
+  input  logic       root_port_rst_n,
   input  logic       half_rst_n_async,
   input  logic       smp_rst_n_async,
   input  logic       aligned,
   input  logic [1:0] phase,
+  output logic       divider_clear,
   output logic       release_domains,
   output logic       rst_half_n,
   output logic       rst_smp_n,
@@ -18,8 +21,12 @@ module ulbf_reset_seq (
   output logic       smp_running
 );
 
-  logic [2:0] smp_edge_count;
-  logic       smp_edge_next;
+  logic [2:0]  smp_edge_count;
+  logic        smp_edge_next;
+  logic        divider_rst_n;
+  logic        half_rst_n_sync;
+  logic        smp_rst_n_sync;
+  logic [11:0] clear_delay;
 
   // --------------------------------------------------------------------------
   // Release count
@@ -56,12 +63,40 @@ module ulbf_reset_seq (
     rst_smp_n <= release_domains;
   end
 
-  // Port gating levels. The asynchronous halves come from their own
-  // domain's synchronizers of rst_n, so they take the ports low at once
-  // even while the divider is cleared and the divided clocks stand still.
-  // Both halves are registers of the port's own clock, which keeps the
-  // gating off the root clock's timing paths.
-  assign half_running = rst_half_n & half_rst_n_async;
-  assign smp_running  = rst_smp_n & smp_rst_n_async;
+  // --------------------------------------------------------------------------
+  // Port gating levels
+  // --------------------------------------------------------------------------
+
+  // The synchronizers of rst_n assert asynchronously, so their levels pass
+  // one register of the port's own clock before they gate a port or an
+  // SRAM. These are first stages for the assertion.
+  always_ff @(posedge clk_half) begin
+    half_rst_n_sync <= half_rst_n_async;
+  end
+
+  always_ff @(posedge clk_smp) begin
+    smp_rst_n_sync <= smp_rst_n_async;
+  end
+
+  assign half_running = rst_half_n & half_rst_n_sync;
+  assign smp_running  = rst_smp_n & smp_rst_n_sync;
+
+  // --------------------------------------------------------------------------
+  // Divider clear
+  // --------------------------------------------------------------------------
+
+  // The clear stops clk_half and clk_smp, so it waits 12 clk_fast cycles of
+  // both resets, in which every divided register that gates a port or an
+  // SRAM takes the assertion at an edge of its own clock. A shift register
+  // fills from an unknown state at power-on, where a counter would not.
+  always_ff @(posedge clk_root) begin
+    divider_rst_n <= root_rst_n | root_port_rst_n;
+  end
+
+  always_ff @(posedge clk_root) begin
+    clear_delay <= {clear_delay[10:0], 1'b1} & {12{~divider_rst_n}};
+  end
+
+  assign divider_clear = &clear_delay & ~divider_rst_n;
 
 endmodule

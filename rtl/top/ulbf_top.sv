@@ -61,6 +61,7 @@ module ulbf_top (
   logic aligned;
   logic root_rst_n;
   logic root_port_rst_n;
+  logic align_rst_n;
   logic rst_half_n;
   logic rst_smp_n;
   logic release_domains;
@@ -141,10 +142,6 @@ module ulbf_top (
   // Clocks
   // ==========================================================================
 
-  // The divider is cleared only while both resets are low, so clk_half
-  // keeps the host port running through rst_n alone.
-  assign divider_clear = ~root_rst_n & ~root_port_rst_n;
-
   ulbf_clock_gen u_clock_gen (
     .clk_fast       (clk_fast),
     .scan_clk       (scan_clk),
@@ -158,9 +155,13 @@ module ulbf_top (
     .phase          (phase)
   );
 
+  // A sysref at the edge that ends the divider clear is not taken, because
+  // the counter still holds its clear count there.
+  assign align_rst_n = root_rst_n & ~divider_clear;
+
   ulbf_sysref_align u_sysref_align (
     .clk_root    (clk_root),
-    .rst_n       (root_rst_n),
+    .rst_n       (align_rst_n),
     .sysref      (sysref),
     .phase       (phase),
     .error_clear (sysref_error_clear),
@@ -197,15 +198,20 @@ module ulbf_top (
     .sync_rst_n  (smp_rst_n_async)
   );
 
+  // The divider is cleared only while both resets are low, so clk_half
+  // keeps the host port running through rst_n alone.
   ulbf_reset_seq u_reset_seq (
+    .clk_root         (clk_root),
     .clk_fast         (clk_fast_gated),
     .clk_half         (clk_half),
     .clk_smp          (clk_smp),
     .root_rst_n       (root_rst_n),
+    .root_port_rst_n  (root_port_rst_n),
     .half_rst_n_async (half_rst_n_async),
     .smp_rst_n_async  (smp_rst_n_async),
     .aligned          (aligned),
     .phase            (phase),
+    .divider_clear    (divider_clear),
     .release_domains  (release_domains),
     .rst_half_n       (rst_half_n),
     .rst_smp_n        (rst_smp_n),
