@@ -273,6 +273,21 @@ SYNC_BENCH = {
     "s_axil_aresetn": ["test=reset_host", "test=reset_both"],
 }
 
+# Register stage that takes a synchronizer's level for its data uses, as
+# the file and the assignment that the RTL must hold
+SYNC_STAGES = {
+    "u_sync_root_rst": ("top/ulbf_reset_seq.sv", "u_reset_seq divider_rst_n",
+                        r"divider_rst_n <= root_rst_n \| root_port_rst_n"),
+    "u_sync_root_port_rst": ("top/ulbf_reset_seq.sv", "u_reset_seq divider_rst_n",
+                             r"divider_rst_n <= root_rst_n \| root_port_rst_n"),
+    "u_sync_half_rst": ("top/ulbf_reset_seq.sv", "u_reset_seq half_rst_n_sync",
+                        r"half_rst_n_sync <= half_rst_n_async"),
+    "u_sync_smp_rst": ("top/ulbf_reset_seq.sv", "u_reset_seq smp_rst_n_sync",
+                       r"smp_rst_n_sync <= smp_rst_n_async"),
+    "u_axil_port.u_sync_design_rst": ("top/ulbf_axil_port.sv", "u_axil_port design_rst_n",
+                                      r"design_rst_n <= design_rst_n_async"),
+}
+
 
 def strip_partition(name):
     return re.sub(r"^u_beam\d+/", "", name)
@@ -346,11 +361,17 @@ def synchronizer_crossings(rtl_dir):
             raise ReportError(f"{path}: {instance} takes {source}, which is no asynchronous reset port")
         covers = [("entry",), ("recovery",)] + [top_bench(argument) for argument in SYNC_BENCH[source]]
         covers.append(("check", "check-reset-x"))
+        location = f"{instance} (u_stage1, u_stage2), output {output}"
+        anchors = []
+        if instance in SYNC_STAGES:
+            stage_file, stage, pattern = SYNC_STAGES[instance]
+            location += f", register stage {stage} for the data uses"
+            anchors.append((stage_file, pattern))
         crossings.append(Crossing(
             f"S{number}", "ulbf_top", f"Reset synchronizer {instance.split('.')[-1]}",
-            f"{instance} (u_stage1, u_stage2), output {output}",
+            location,
             f"{source} to {clock}", "two-stage synchronizer (reset)", kind="asynchronous",
-            covers=covers,
+            covers=covers, anchors=anchors,
             signoff=[(re.escape(source), re.escape(instance) + r"\.u_stage[12]")]))
     return crossings
 
@@ -947,7 +968,10 @@ def write_document(args, flat, signoff, partition, top, matched):
     parts.append(heading("3 Top crossings", "="))
     parts.append(paragraph(
         "The crossings of the top's own logic are listed in the following table. The reset "
-        "synchronizers are found in the RTL as the instances of the synchronizer wrapper."))
+        "synchronizers are found in the RTL as the instances of the synchronizer wrapper. Their "
+        "levels are asserted asynchronously, so logic that the reset does not clear (SRAM pins, "
+        "the host port's accept and answer logic, the readies, the beam stream and the divider "
+        "clear) takes them through a register stage of the same clock, which the table names."))
     parts.append(crossing_table(top, signoff, matched, args.check_logs))
 
     parts.append(heading("4 Worst slack", "="))
