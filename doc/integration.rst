@@ -162,8 +162,8 @@ released.
 
 Every input is captured by a register at the pin, and every output leaves
 from a register. The beam stream outputs then pass one AND gate with the
-clk_smp domain's reset level, and the AXI4-Lite valid and ready outputs one
-AND gate with the levels of the port's own reset synchronizers (section 5).
+clk_smp domain's registered reset level, and the AXI4-Lite valid and ready
+outputs one AND gate with the levels of the port's own reset synchronizers (section 5).
 A port on a divided clock is timed against that clock. The budgets of
 ``constraints/ulbf_top.func.sdc`` are given in the following table, in ps.
 Every minimum delay is 0.
@@ -242,19 +242,22 @@ depends on that edge (flow notes, section 4.1).
 rst_n resets the design and s_axil_aresetn the AXI4-Lite port alone. Both
 are asynchronous and active low, and reach only the six two-stage reset
 synchronizers of the top, which the crossing report lists. Their 12 flops
-(DFFASRHQNx1) are the only asynchronous flops of the design. The
-synchronizers are given in the following table.
+(DFFASRHQNx1) are the only asynchronous flops of the design. Where a
+synchronizer's level serves logic that the reset does not clear, it passes
+one register of the same clock first, so that this logic sees the assertion
+at a clock edge. The synchronizers are given in the following table.
 
 =============================  ==============  ==============  =========  ========================================
 Instance                       Reset           Clock           Place      Drives
 =============================  ==============  ==============  =========  ========================================
 u_sync_root_rst                rst_n           clk_fast, root  south end  sysref aligner, release sequence,
-                                                                          divider clear
-u_sync_root_port_rst           s_axil_aresetn  clk_fast, root  south end  divider clear
+                                                                          divider clear (through a register)
+u_sync_root_port_rst           s_axil_aresetn  clk_fast, root  south end  divider clear (through a register)
 u_sync_half_rst                rst_n           clk_half        south end  clk_half running level (host accepts,
-                                                                          register file)
-u_sync_smp_rst                 rst_n           clk_smp         south end  beam stream gating level
-u_axil_port.u_sync_design_rst  rst_n           clk_half        north end  AXI4-Lite readies
+                                                                          register file), through a register
+u_sync_smp_rst                 rst_n           clk_smp         south end  beam stream gating level, through a
+                                                                          register
+u_axil_port.u_sync_design_rst  rst_n           clk_half        north end  AXI4-Lite readies, through a register
 u_axil_port.u_sync_port_rst    s_axil_aresetn  clk_half        north end  AXI4-Lite port state and outputs
 =============================  ==============  ==============  =========  ========================================
 
@@ -271,8 +274,8 @@ s_axil_aresetn   4 clk_half cycles    its synchronizers and the port state
 
 clk_fast must run while either reset is asserted, because every register
 but the synchronizers has a synchronous reset. The phase counter runs on
-through rst_n and is cleared only while both resets are low, as at
-power-on. After rst_n is released the top waits for the first sysref edge,
+through rst_n and is cleared only once both resets have been low for 12
+clk_fast cycles, as at power-on. After rst_n is released the top waits for the first sysref edge,
 aligns the counter, and releases every domain of the top and of the
 partitions at the 8th clk_smp edge after the alignment. The release
 therefore moves with rst_n by whole sysref periods, while the divider
@@ -286,10 +289,12 @@ copy holds the same value in every cycle. The top has no rst_fast_n
 register of its own.
 
 No port accepts or offers a transfer while the logic behind it is in
-reset. While rst_n is asserted beam_tvalid is low from the first cycle,
-and while either reset is asserted so are s_axil_awready, s_axil_wready
-and s_axil_arready. An AXI4-Lite access that was accepted before rst_n is
-still answered (interface specification, section 3).
+reset. After rst_n falls, beam_tvalid is low from the first clk_smp edge
+and s_axil_awready, s_axil_wready and s_axil_arready from the first
+clk_half edge, or from the second edge when rst_n falls within the setup
+window of the first. While s_axil_aresetn is asserted the readies are low
+at once. An AXI4-Lite access that was accepted before rst_n is still
+answered (interface specification, section 3).
 
 The constraints bound the way from rst_n and s_axil_aresetn to their
 synchronizers to 813.802 ps, so that every synchronizer sees a release
@@ -402,8 +407,9 @@ launching flop's clock and stands wherever a chain changes clock domain.
 Every SDFH flop inverts, so scan_out of a chain of n flops shows the bit
 applied n-1 shifts earlier, inverted when n is odd. The 12 flops of the
 six reset synchronizers (DFFASRHQNx1) have no scan twin and stay outside
-every chain. No chain ends on the first stage of a synchronizer or on the
-sysref sample register. The chain order is written to
+every chain. No chain ends on the first stage of a synchronizer, on the
+sysref sample register or on a register stage behind a synchronizer of the
+resets. The chain order is written to
 ``build/ulbf_top/scan_chains.txt`` and ``build/ulbf_beam/scan_chains.txt``.
 
 ``check-scan-top`` shifted patterns through all 20 chains of the final

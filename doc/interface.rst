@@ -12,8 +12,8 @@ Harmotome-ULBF interface specification
 The top's ports are listed by interface in the following table. All inputs
 are captured by a register at the port. All outputs leave from a register.
 The beam stream outputs then pass one AND gate with the clk_smp domain's
-reset level, and the AXI4-Lite valid and ready outputs one AND gate with
-the levels of the port's own reset synchronizers (section 3.2).
+registered reset level, and the AXI4-Lite valid and ready outputs one AND
+gate with the levels of the port's own reset synchronizers (section 3.2).
 
 ================  ======  ======  =========  ================================================================
 Port              Dir     Width   Clock      Meaning
@@ -142,12 +142,19 @@ so the read starts at A+2 at the earliest.
 
 ``rst_n`` and ``s_axil_aresetn`` are asserted asynchronously. The port has
 its own two-stage synchronizer of each on clk_half, next to its pins, and
-only these gate its outputs. The readies are high only when both
-synchronized levels are high and the design's clk_half domain was out of
-reset at the previous edge. The valids are high only when the synchronized
-level of ``s_axil_aresetn`` is high. A response offered before ``rst_n``
-stays offered until its handshake, which the host may complete while
-``rst_n`` is low.
+only these gate its outputs. The readies are high only when the synchronized
+level of ``s_axil_aresetn`` is high, and the synchronized level of ``rst_n``
+and the design's clk_half domain were both out of reset at the previous
+edge. The readies therefore fall at once with ``s_axil_aresetn``, and with
+``rst_n`` at edge F, the first clk_half edge after ``rst_n`` falls (or the
+second, when it falls within the setup window of the first). The host and
+the accept logic see the same ready, so a handshake at F is an accepted
+access. The performing logic takes ``rst_n`` at F as well, or one edge apart
+from it when ``rst_n`` falls within a setup window, and every access still
+has one of the outcomes below. The valids are high only when the
+synchronized level of ``s_axil_aresetn`` is high. A response offered before
+``rst_n`` stays offered until its handshake, which the host may complete
+while ``rst_n`` is low.
 
 The design's clk_half domain reset is the one that the release sequence
 drives (specification, section 6). It is asserted within three clk_fast
@@ -159,13 +166,13 @@ table.
 ===================================  ===============================================  ===============================================
 Item                                 ``rst_n`` alone                                  ``s_axil_aresetn`` alone
 ===================================  ===============================================  ===============================================
-Readies                              low at once, high again from the cycle after     low at once, high again from the cycle after
+Readies                              low from F, high again from the cycle after      low at once, high again from the cycle after
                                      R+1 at the earliest                              k+2 at the earliest
 ``bvalid``, ``rvalid``               kept until the response handshake                low at once, cleared at the next edge
 ``bresp``, ``rresp``, ``rdata``      kept                                             cleared to 0 at the next edge
 Accepted access not yet performed    not performed, answered SLVERR (``rdata`` 0)     dropped and never answered, except that a
-                                     from the cycle after R+1                         write whose P is the first edge after the
-                                                                                      assertion is still performed there
+                                     from the cycle after R+1, except that an         write whose P is the first edge after the
+                                     access whose P is F is still performed there     assertion is still performed there
 CONTROL, AGC_CONFIG, WDATA_LOW       reset values (section 4)                         kept
 STATUS, SYMBOL, AGC_GAIN             0 in every field                                 kept
 Schedule and codebook SRAMs          kept                                             kept
@@ -179,11 +186,10 @@ earliest, and one after ``rst_n`` at R+2. An aborted access holds the
 readies of its kind low until its response handshake.
 
 With both resets asserted the union of both columns applies, so an accepted
-access is neither performed nor answered. While both are low the divider is
-cleared and clk_half stops (specification, section 5.2). The port's
-registers are then cleared at the clk_half edges that follow the first
-release, at least two of which pass before the port's synchronizer of
-``s_axil_aresetn`` releases.
+access is neither performed nor answered. Once both have been low for 12
+clk_fast cycles the divider is cleared and clk_half stops (specification,
+section 5.2). The port's registers are cleared at the clk_half edges that
+pass before the divider stops.
 
 4 Register and memory map
 =========================

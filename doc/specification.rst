@@ -291,8 +291,11 @@ A 2-bit phase counter on the root clock (after the test mux, ahead of the
 gates) drives the gate enables. clk_half passes the edges at which the
 count is 1 or 3 and clk_smp those at which it is 3, so every clk_smp edge
 is a clk_half edge. The counter runs freely, also through ``rst_n``. It is
-cleared only while both ``rst_n`` and ``s_axil_aresetn`` are low (power-on),
-when no divided register holds state that must survive.
+cleared only once both ``rst_n`` and ``s_axil_aresetn`` have been low for
+12 clk_fast cycles (power-on), when no divided register holds state that
+must survive. The clear is formed by registers on the root clock, and the
+12 cycles let every divided register that gates a port or an SRAM take the
+reset at an edge of its own clock before the divided clocks stop.
 
 5.3 Sysref alignment
 --------------------
@@ -401,7 +404,11 @@ released at the same clk_fast edge.
 
 Every valid and ready output of a port is gated with its domain's
 synchronized reset, so no port accepts or offers a transfer while the logic
-behind it is in reset. The AXI4-Lite port has its own synchronizers of
+behind it is in reset. A synchronizer asserts its level asynchronously, so
+logic that the reset does not clear (the SRAM pins, the host port's accept,
+perform and answer logic and its readies, the beam stream and the divider
+clear) takes that level through one register of the same clock and sees the
+assertion only at a clock edge. The AXI4-Lite port has its own synchronizers of
 ``rst_n`` and ``s_axil_aresetn`` beside its pins, and only these gate its
 outputs. It is also the exception given in the interface specification: an
 access accepted before ``rst_n`` is still answered.
