@@ -179,7 +179,7 @@ The figures are measured on the late arrival of the rising clock edge at
 every register clock pin, from the clock's pin at the level. SRAM clock
 pins count with the registers. Lockup latches open on the other phase and
 are left out. At the top the flops ahead of the clock gates (phase
-counter, sysref aligner and root reset synchronizers) are left out as
+counter, sysref aligner, root reset synchronizers and divider clear) are left out as
 well. They are found by following the clock from the clk_fast pin through
 every cell up to the clock gates, which gives 15 flops on the routed top.
 Four of them (``phase[0]_reg``, ``phase[1]_reg``, ``aligned_reg`` and

@@ -410,7 +410,7 @@ and one for its register tree, so that every gate carries the same load.
 A partition trunk runs from its root to one buffer in each side channel,
 halfway between the north and south partition pins, and from there to the
 two pins. The registers on the root ahead of the gates (phase counter,
-sysref aligner and root reset synchronizers) get a root of their own
+sysref aligner, root reset synchronizers and divider clear) get a root of their own
 beside the test clock mux, since at the root's early arrival each of their
 paths into a gated domain would need some 300 ps of hold delay.
 

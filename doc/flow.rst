@@ -474,7 +474,8 @@ stops the swap.
 
 The chains are stitched as in the partition, with the differences listed
 here. A domain is named by the cell at the root of its clock: the test
-clock mux (clk_root, which clocks the phase counter and the sysref aligner)
+clock mux (clk_root, which clocks the phase counter, the sysref aligner and
+the divider clear)
 or one of the three clock gates. A flop whose clock comes from anything
 else stops the stage. The top's flops stand in tall strips along the
 partitions' pin edges and in the spine's logic channels, so each domain is
@@ -485,8 +486,9 @@ from the east, so that every lockup latch launches on the faster clock's
 falling edge. Functional mode times the hop from the latch into the next
 flop's SI pin as well, and in run top-r3, whose domains followed one
 another from the west, a clk_smp latch ahead of a root-clock flop missed
-setup there by 43.5 ps. The sysref sample register and the synchronizers'
-first stages may not end a chain. A hop of more than 20 um between two
+setup there by 43.5 ps. The sysref sample register, the synchronizers'
+first stages and the register stages behind the reset synchronizers may not
+end a chain. A hop of more than 20 um between two
 flops gets a BUFx2 beside the launching flop, because the hop shares that
 flop's QN net with its functional loads.
 

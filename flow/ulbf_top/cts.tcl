@@ -373,8 +373,8 @@ foreach gate_net [dict keys $partition_pins] {
   }
 }
 
-# Root registers (phase counter, sysref aligner, root reset synchronizers)
-# feed the gated domains. Left at the root's early arrival, each of their
+# Root registers (phase counter, sysref aligner, root reset synchronizers,
+# divider clear) feed the gated domains. Left at the root's early arrival, each of their
 # paths into a gated register would need some 300 ps of hold delay, so their
 # tree gets a root beside the test clock mux and is later delayed to the
 # gated registers like the others.

@@ -240,10 +240,10 @@ if {[llength $unannotated]} {
 # ----------------------------------------------------------------------------
 
 # At the top the flops ahead of the clock gates (the phase counter, the
-# sysref aligner and the root reset synchronizers) are clocked by the root
-# and left out, so only registers of the three gated branches count. They
-# are found by following the clk_fast pin's net through every cell but a
-# clock gate. Some carry no block name in the netlist (phase[1]_reg,
+# sysref aligner, the root reset synchronizers and the divider clear) are
+# clocked by the root and left out, so only registers of the three gated
+# branches count. They are found by following the clk_fast pin's net
+# through every cell but a clock gate. Some carry no block name in the netlist (phase[1]_reg,
 # sysref_error_reg), so a match on instance names missed them.
 proc root_registers {} {
   set registers [dict create]
