@@ -72,7 +72,8 @@
       "+case=beam_resets",
       "+case=beam_resets +fast_reset_lag=1",
       "+case=beam_resets +fast_reset_lag=3",
-      "+case=beam_single_reset"
+      "+case=beam_single_reset",
+      "+case=beam_load_overlap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -933,8 +933,47 @@ def case_beam_workload(weight_stages):
     return case, check
 
 
+def case_beam_load_overlap(weight_stages):
+    length = 220
+    case = BeamCase("beam_load_overlap", length, seed=27)
+    beam_start(case)
+    case.settings(0, guard_log2=4)
+    case.field.wave(0, length, 20, 250, symbol_length=300)
+    case.field.noise(0, length, 6)
+    case.symbol(12, length - 20)
+
+    case.load(20, weight_vector(20), 46)
+    case.guard[30] = True
+
+    # Words 0 to 3 of the next vector follow word 4 on the next clk_half
+    # edges, before the completed load enters the stage buffer. Word 4 comes
+    # between two clk_smp edges, then on a clk_smp edge.
+    rounds = [(60, 0, -35, 35, 64), (120, 1, 50, -10, 125)]
+    taken = []
+    for line, half, completed_angle, next_angle, guard_line in rounds:
+        completed = m.vector_words(weight_vector(completed_angle))
+        following = m.vector_words(weight_vector(next_angle))
+        taken.append(case.load(line, weight_vector(completed_angle), 50 + half, half=half))
+        for w in range(4):
+            position = 2 * line + half + 5 + w
+            case.bus(position // 2, position % 2, w, following[w])
+        case.bus(line + 12, 1, 4, following[4], 54 + half)
+        case.guard[guard_line] = True
+        case.guard[line + 14] = True
+        require(all(completed[w] != following[w] for w in range(4)),
+                "beam_load_overlap: the vectors share a word")
+
+    def check(results, outputs, states, passed):
+        require(taken == [61, 122], f"beam_load_overlap: loads taken at steps {taken}")
+        started = [passed[p] for p, out in enumerate(outputs) if out.ramp_started]
+        require(started == [30, 64, 80, 125, 141], f"beam_load_overlap: ramps start at {started}")
+        require(all(outputs[passed.index(t)].valid for t in range(64, 160)),
+                "beam_load_overlap: the ramps are not in valid uplink slots")
+    return case, check
+
+
 BEAM_CASES = [case_beam_ramps, case_beam_stages, case_beam_agc, case_beam_resets,
-              case_beam_single_reset, case_beam_workload]
+              case_beam_single_reset, case_beam_workload, case_beam_load_overlap]
 
 
 # ----------------------------------------------------------------------------

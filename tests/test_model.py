@@ -244,6 +244,26 @@ def test_bus_words_5_to_7_are_ignored_and_words_0_to_3_held():
     assert held == ((vector & ((1 << 256) - 1)) | other << 256, 3)
 
 
+@pytest.mark.parametrize("half", [0, 1], ids=["word_4_between_clk_smp_edges", "word_4_on_clk_smp_edge"])
+def test_words_after_word_4_leave_the_completed_load(half):
+    completed = g.weight_vector(-35)
+    following = m.vector_words(g.weight_vector(35))
+    words = list(enumerate(m.vector_words(completed))) + list(enumerate(following[:4]))
+    lines = [m.PartitionLine(slot(uplink=False)) for _ in range(50)]
+    for offset, (word, data) in enumerate(words):
+        position = 8 + half + offset
+        bus = m.BusWord(word, data, 0xC0 if word == 4 else 0)
+        setattr(lines[position // 2], "word_b" if position % 2 else "word_a", bus)
+    lines[8].slot = slot(guard=True, uplink=False)
+
+    # unity gain (G = 0xC00), one antenna at a time after the ramp
+    for n in range(m.ANTENNAS):
+        lines[30 + n].slot = slot(one_antenna(1, 0, n), uplink=False)
+    _, outputs, _, _ = m.run_partition(lines)
+    seen = [(outputs[30 + n].value_i, outputs[30 + n].value_q) for n in range(m.ANTENNAS)]
+    assert seen == m.unpack_vector(completed)
+
+
 # ----------------------------------------------------------------------------
 # AGC arithmetic
 # ----------------------------------------------------------------------------
