@@ -73,7 +73,8 @@
       "+case=beam_resets +fast_reset_lag=1",
       "+case=beam_resets +fast_reset_lag=3",
       "+case=beam_single_reset",
-      "+case=beam_load_overlap"
+      "+case=beam_load_overlap",
+      "+case=beam_fast_release"
     ]
   },
   "spec": "doc/specification.rst",

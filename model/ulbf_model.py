@@ -303,6 +303,7 @@ class PartitionLine:
     word_a: BusWord = None
     word_b: BusWord = None
     settings: Settings = field(default_factory=Settings)
+    fast_delay: int = 0
 
     def clocked(self):
         return self.run or not (self.rst_fast_n and self.rst_half_n and self.rst_smp_n)
@@ -318,10 +319,37 @@ class PartitionResult:
     position: int
 
 
+def fast_reset_edges(lines, passed):
+    """clk_fast edges that see rst_fast_n low, numbered 4p at passing clk_smp edge p."""
+    for i, line in enumerate(lines):
+        if not 0 <= line.fast_delay <= 3:
+            raise ValueError(f"line {i}: fast_delay must be 0 to 3")
+        if line.fast_delay and (i == 0 or not line.clocked() or not lines[i - 1].clocked()):
+            raise ValueError(f"line {i}: a delayed rst_fast_n needs this line and the one before clocked")
+    delays = [lines[i].fast_delay for i in passed]
+
+    # rst_fast_n follows the line's other inputs by fast_delay clk_fast cycles
+    low = set()
+    for position, i in enumerate(passed):
+        if lines[i].rst_fast_n:
+            continue
+        following = delays[position + 1] if position + 1 < len(passed) else 0
+        low.update(range(4 * position - 3 + delays[position], 4 * position + following + 1))
+    return low
+
+
+def unoffered_slots(fast_low):
+    """Slots whose clk_fast stages (edges 4k+5 to 4k+12) see rst_fast_n low."""
+    return {(edge - stage) // 4 for edge in fast_low for stage in range(5, 13)
+            if (edge - stage) % 4 == 0}
+
+
 def run_partition(lines, weight_stages=WEIGHT_STAGES_DEFAULT):
     """Output after each line's clk_smp edge, with gated edges removed."""
     beam = Beam(weight_stages)
     passed = [i for i, line in enumerate(lines) if line.clocked()]
+    fast_low = fast_reset_edges(lines, passed)
+    unoffered = unoffered_slots(fast_low)
 
     # slots that an smp reset clears in the sample or second register
     cleared = set()
@@ -358,14 +386,16 @@ def run_partition(lines, weight_stages=WEIGHT_STAGES_DEFAULT):
         outputs.append(result)
         states.append((beam.gain, beam.overflow))
 
-    # output register, loaded at the fifth passing edge after the slot's own
+    # output register, loaded at the fifth passing edge after the slot's own,
+    # and the port gate with rst_fast_n as seen at that clk_half edge
     results = []
     position = -1
     for i, line in enumerate(lines):
         if line.clocked():
             position += 1
         source = position - PARTITION_LATENCY
-        if position < 0 or source < 0 or not line.rst_smp_n:
+        closed = not line.rst_smp_n or 4 * position in fast_low
+        if position < 0 or source < 0 or closed or source in unoffered:
             valid, first, data = False, False, 0
         else:
             out = outputs[source]

@@ -7,11 +7,11 @@
 module ulbf_beam_tb;
 
   localparam int MAX_LINES    = 4096;
-  localparam int STIM_BITS    = 560;
+  localparam int STIM_BITS    = 564;
   localparam int EXPECT_BITS  = 64;
   localparam int REPORT_LIMIT = 20;
 
-  localparam logic [559:0] STIM_END = 560'd1 << 559;
+  localparam logic [563:0] STIM_END = 564'd1 << 559;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -113,6 +113,7 @@ module ulbf_beam_tb;
   string case_name;
   int    line_count;
   int    fast_reset_lag = 0;
+  int    fast_delay;
   int    errors = 0;
 
   task automatic fail(input string message);
@@ -137,10 +138,10 @@ module ulbf_beam_tb;
     wt_preset = word[75:68];
   endtask
 
-  task automatic drive_fast_reset(input logic level);
+  task automatic drive_fast_reset(input logic level, input int delay);
     fork
       begin
-        #(fast_reset_lag * period_ns);
+        #(delay * period_ns);
         rst_fast_n = level;
       end
     join_none
@@ -153,10 +154,14 @@ module ulbf_beam_tb;
     smp_guard      = line[386];
     smp_uplink     = line[387];
     run            = line[388];
-    if (fast_reset_lag == 0) begin
+    fast_delay     = fast_reset_lag + int'(line[561:560]);
+    if (fast_delay > 3) begin
+      abort("+fast_reset_lag= and the case together delay rst_fast_n by more than 3 clk_fast cycles");
+    end
+    if (fast_delay == 0) begin
       rst_fast_n = line[389];
     end else begin
-      drive_fast_reset(line[389]);
+      drive_fast_reset(line[389], fast_delay);
     end
     rst_half_n     = line[390];
     rst_smp_n      = line[391];
@@ -248,7 +253,8 @@ module ulbf_beam_tb;
     end
 
     // rst_fast_n can lag the lines by 1 to 3 clk_fast periods, so that the
-    // clk_fast domain leaves reset in another phase of the slot.
+    // clk_fast domain leaves reset in another phase of the slot. A case line
+    // can delay it by itself (bits 561:560), and the two delays add.
     void'($value$plusargs("fast_reset_lag=%d", fast_reset_lag));
     if (fast_reset_lag < 0 || fast_reset_lag > 3) begin
       abort("+fast_reset_lag= must be 0 to 3");

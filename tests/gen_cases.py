@@ -515,12 +515,19 @@ class BeamCase:
         self.first = np.zeros(length, bool)
         self.guard = np.zeros(length, bool)
         self.uplink = np.zeros(length, bool)
+        self.mask_fast_reset = True
 
     def reset(self, start, stop, fast=True, half=True, smp=True):
         for line in self.lines[start:stop]:
             line.rst_fast_n = line.rst_fast_n and not fast
             line.rst_half_n = line.rst_half_n and not half
             line.rst_smp_n = line.rst_smp_n and not smp
+
+    def fast_reset(self, start, stop, assert_delay=0, release_delay=0):
+        """rst_fast_n alone, 4 * (stop - start) - assert_delay + release_delay clk_fast cycles long."""
+        self.reset(start, stop, half=False, smp=False)
+        self.lines[start].fast_delay = assert_delay
+        self.lines[stop].fast_delay = release_delay
 
     def gate(self, start, stop):
         for line in self.lines[start:stop]:
@@ -600,7 +607,7 @@ class BeamCase:
             high = position_of[last_line]
             if "half" in domains:
                 out_masked.update(range(low - 1, high + 9))
-            if "fast" in domains:
+            if "fast" in domains and self.mask_fast_reset:
                 out_masked.update(range(low, high + 7))
             if "smp" in domains:
                 out_masked.add(low - 1)
@@ -628,7 +635,8 @@ class BeamCase:
                     | int(slot.valid) << 384 | int(slot.first) << 385
                     | int(slot.guard) << 386 | int(slot.uplink) << 387
                     | int(line.run) << 388 | int(line.rst_fast_n) << 389
-                    | int(line.rst_half_n) << 390 | int(line.rst_smp_n) << 391)
+                    | int(line.rst_half_n) << 390 | int(line.rst_smp_n) << 391
+                    | line.fast_delay << 560)
             # an idle bus word carries random fields with wt_valid low
             for bus, base in ((line.word_a, 392), (line.word_b, 468)):
                 if bus is not None:
@@ -642,7 +650,9 @@ class BeamCase:
         stim.append(1 << 559)
 
         folder.mkdir(parents=True, exist_ok=True)
-        write_hex(folder / "stim.hex", BEAM_STIM_DIGITS, stim, weight_stages, self.name)
+        # the rst_fast_n delay widens the lines by one digit where a case uses it
+        digits = BEAM_STIM_DIGITS + int(any(line.fast_delay for line in self.lines))
+        write_hex(folder / "stim.hex", digits, stim, weight_stages, self.name)
         write_hex(folder / "expect.hex", BEAM_EXPECT_DIGITS, expect, weight_stages, self.name)
         return results, outputs, states, passed
 
@@ -972,8 +982,44 @@ def case_beam_load_overlap(weight_stages):
     return case, check
 
 
+def case_beam_fast_release(weight_stages):
+    length = 440
+    case = BeamCase("beam_fast_release", length, seed=28)
+
+    # every slot around rst_fast_n is compared
+    case.mask_fast_reset = False
+    beam_start(case)
+    case.settings(0, guard_log2=4)
+    case.field.wave(0, length, 20, 250, symbol_length=300)
+    case.field.noise(0, length, 6)
+    case.symbol(12, length - 20)
+
+    case.load(20, weight_vector(20), 46)
+    case.guard[40] = True
+
+    # rst_fast_n alone past the AGC window, released in each clk_fast phase
+    # of a slot, for the minimum of 32 clk_fast cycles and for 40 to 43
+    resets = []
+    for delay in range(4):
+        start = 200 + 48 * delay
+        case.fast_reset(start, start + 8, delay, delay)
+        case.fast_reset(start + 24, start + 34, 0, delay)
+        resets += [(start, start + 8), (start + 24, start + 34)]
+
+    def check(results, outputs, states, passed):
+        withheld = {k for k in m.unoffered_slots(m.fast_reset_edges(case.lines, passed))
+                    if k >= resets[0][0] - 8}
+        for start, stop in resets:
+            near = [k for k in withheld if start - 4 <= k < stop + 4]
+            require(len(near) >= stop - start, f"beam_fast_release: reset at {start} withholds {near}")
+        require(all(outputs[k].valid and not outputs[k].active for k in withheld),
+                "beam_fast_release: a withheld slot is not a valid uplink slot past the AGC window")
+    return case, check
+
+
 BEAM_CASES = [case_beam_ramps, case_beam_stages, case_beam_agc, case_beam_resets,
-              case_beam_single_reset, case_beam_workload, case_beam_load_overlap]
+              case_beam_single_reset, case_beam_workload, case_beam_load_overlap,
+              case_beam_fast_release]
 
 
 # ----------------------------------------------------------------------------

@@ -454,6 +454,36 @@ def test_output_valid_only_for_valid_uplink_slots_and_zero_otherwise():
                     assert out.data != 0
 
 
+def fast_release_run(delay, reset):
+    case = g.BeamCase("fast_release", 260, seed=3)
+    g.beam_start(case)
+    case.field.wave(0, 260, 20, 250, kind="constant")
+    case.symbol(12, 240)
+    case.load(20, g.weight_vector(20), 46)
+    case.guard[30] = True
+    if reset:
+        case.fast_reset(200, 208, delay, delay)
+    return case.simulate(1)[0]
+
+
+@pytest.mark.parametrize("delay", range(4))
+def test_rst_fast_n_alone_withholds_the_slots_whose_stages_see_it(delay):
+    plain = fast_release_run(delay, False)
+    results = fast_release_run(delay, True)
+    low = range(4 * 200 - 3 + delay, 4 * 207 + delay + 1)
+    withheld = {k for k in range(260) if any(4 * k + stage in low for stage in range(5, 13))}
+    closed = {p for p in range(260) if 4 * p in low}
+    assert len(low) == 32
+    assert min(withheld) == 197 and max(withheld) == 205 + (delay > 0)
+    assert all(plain[k + m.PARTITION_LATENCY].valid for k in withheld)
+    for t in range(260):
+        got = (results[t].valid, results[t].first, results[t].data)
+        if t - m.PARTITION_LATENCY in withheld or t in closed:
+            assert got == (False, False, 0)
+        else:
+            assert got == (plain[t].valid, plain[t].first, plain[t].data)
+
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
