@@ -311,7 +311,8 @@ edge first sampled within two clk_fast cycles after ``rst_n`` rises may be
 missed, and the next one then aligns the counter with the same phase.
 The sysref period must be a multiple of 4 clk_fast cycles. Each later sysref is
 compared with the counter, and a mismatch sets the sticky
-``STATUS.SYSREF_ERR`` flag.
+``STATUS.SYSREF_ERR`` flag at the clk_fast edge after the one that first
+samples that sysref high.
 
 5.4 Partition clock gates
 -------------------------
@@ -475,8 +476,8 @@ therefore enters its stage buffer at the interpolator step of slot a+4
 
 A ``ctl_guard`` that comes fewer than 8 clk_smp cycles after the previous
 one, whether that one loaded or not, starts no load and sets the sticky
-``STATUS.GUARD_OVERRUN`` flag. Its marker still travels and requests a
-ramp.
+``STATUS.GUARD_OVERRUN`` flag at h = 1. Its marker still travels and
+requests a ramp.
 
 A bank swap requested by the host takes effect at the next ``ctl_guard``
 that starts a load, and that load already reads the new active bank. An

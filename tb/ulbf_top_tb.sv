@@ -2124,6 +2124,82 @@ module ulbf_top_tb;
   endtask
 
   // ==========================================================================
+  // Tests: W1C of a STATUS flag at the edge that sets it
+  // ==========================================================================
+
+  // STATUS access whose performing edge is perform: its valids are first
+  // seen at the clk_half edge perform-4
+  task automatic status_access(bit write, longint perform, logic [31:0] data, output logic [31:0] read_data);
+    logic [1:0] response;
+    bit         done;
+    longint     accept;
+    if (fast_edge >= perform - 7) begin
+      fail($sformatf("bench: STATUS access for clk_fast edge %0d started at edge %0d", perform, fast_edge));
+      return;
+    end
+    wait_fast_edge(perform - 7);
+    axi_access(write, A_STATUS, data, response, read_data, done);
+    accept = write ? write_accept_edge : read_accept_edge;
+    if (!done || response !== OKAY)
+      fail($sformatf("STATUS %s for clk_fast edge %0d not answered OKAY", write ? "write" : "read", perform));
+    else if (accept != perform - 2)
+      fail($sformatf("bench: STATUS %s accepted at clk_fast edge %0d, not %0d",
+                     write ? "write" : "read", accept, perform - 2));
+  endtask
+
+  // W1C performed at the last clk_half edge at or before the set edge, plus
+  // step clk_half edges, then STATUS read 12 clk_half cycles later
+  task automatic status_clear_trial(string flag, int bit_index, longint set_edge, int step, string cause);
+    logic [31:0] unused;
+    logic [31:0] status;
+    longint      perform;
+    bit          kept;
+    perform = set_edge - set_edge % 2 + 2 * step;
+    kept    = step <= 0;
+    status_access(1, perform, 32'd1 << bit_index, unused);
+    if (bit_index == 2)
+      sh_sysref_err = kept;
+    else
+      sh_overrun = kept;
+
+    status_access(0, perform + 24, '0, status);
+    if (status[bit_index] !== kept)
+      fail($sformatf("%s set at clk_fast edge %0d (%s), W1C performed at edge %0d: STATUS bit %0d reads %0b, expected %0b",
+                     flag, set_edge, cause, perform, bit_index, status[bit_index], kept));
+    else if (status !== register_value(A_STATUS, '0))
+      fail($sformatf("%s trial: STATUS reads %h, expected %h", flag, status, register_value(A_STATUS, '0)));
+    if (kept)
+      write_expect(A_STATUS, 32'd1 << bit_index);
+  endtask
+
+  // A sysref pulse first sampled high 1 to 3 clk_fast cycles off the phase
+  // sets SYSREF_ERR at the next edge. A guard strobe 3 slots after a loading
+  // one sets GUARD_OVERRUN at h = 1. Each W1C is performed one clk_half edge
+  // before, at and one edge after its set.
+  task automatic test_status_clear();
+    longint pulse;
+    longint rise;
+    longint capture;
+    for (int shift = 1; shift <= 3; shift++) begin
+      for (int step = -1; step <= 1; step++) begin
+        pulse              = (fast_edge - SYSREF_BASE) / SYSREF_PERIOD + 2;
+        rise               = SYSREF_BASE + pulse * SYSREF_PERIOD + shift;
+        sysref_shift       = shift;
+        sysref_shift_pulse = pulse;
+        status_clear_trial("SYSREF_ERR", 2, rise + 1, step,
+                           $sformatf("sysref %0d clk_fast cycles off the phase", shift));
+      end
+    end
+    for (int step = -1; step <= 1; step++) begin
+      next_guard_capture(capture);
+      plan_guard(capture + 3);
+      status_clear_trial("GUARD_OVERRUN", 3, 4 * (capture + 3) + 2, step,
+                         "guard strobe 3 slots after a loading one");
+      finish_trial();
+    end
+  endtask
+
+  // ==========================================================================
   // Tests: ramps stopped and resumed by run
   // ==========================================================================
 
@@ -3036,7 +3112,10 @@ module ulbf_top_tb;
         "reset_host":   test_reset(RESET_HOST);
         "reset_both":   test_reset(RESET_BOTH);
         "divider":      test_divider();
-        "sysref":       test_sysref();
+        "sysref": begin
+          test_sysref();
+          test_status_clear();
+        end
         "ramp_stop":    test_ramp_stop();
         "run_timeout":  test_run_timeout();
         "axil_pipeline": test_axil_pipeline();
