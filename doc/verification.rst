@@ -135,7 +135,7 @@ in the following table. tb/ulbf_beam_tb.sv reads them for the run
 ===========  ======  ============================================================
 File         Width   Content of one line
 ===========  ======  ============================================================
-stim.hex     560     the partition's inputs for one clk_smp cycle
+stim.hex     564     the partition's inputs for one clk_smp cycle
 expect.hex   64      the partition's outputs after that cycle's clk_smp edge
 ===========  ======  ============================================================
 
@@ -173,19 +173,24 @@ Bits        Port
 [555:548]   cfg_agc_target
 [558:556]   cfg_agc_shift
 [559]       end marker
+[561:560]   delay of rst_fast_n, in clk_fast periods
 ==========  =============================================
 
 As in the top-level stimulus, a last line with only the end marker set ends
-the case. test_mode and scan_en are held at 0. A bus word whose wt_valid is
-0 carries random wt_word, wt_data and wt_preset values, which the partition
-must ignore.
+the case. Bits [563:560] are written only by cases that delay rst_fast_n,
+so the lines of the other cases have 140 digits. test_mode and scan_en are
+held at 0. A bus word whose wt_valid is 0 carries random wt_word, wt_data
+and wt_preset values, which the partition must ignore.
 
-With ``+fast_reset_lag=N`` (N from 1 to 3) the bench drives rst_fast_n N
-clk_fast periods after the rest of each line. The clk_fast domain then
-leaves reset N edges later in the slot than the other domains, and the
-partition must find its selection phase again from the clk_smp toggle.
-The expected outputs are the same, because the masks around a clk_fast
-reset cover the slots that the later release can disturb.
+A line drives rst_fast_n the number of clk_fast periods given in bits
+[561:560] after the rest of the line, so that its level is seen from
+clk_fast edge 4i-3 plus that delay. With ``+fast_reset_lag=N`` (N from 1 to
+3) the bench adds N periods to every line. The clk_fast domain then leaves
+reset N edges later in the slot than the other domains, and the partition
+must find its selection phase again from the clk_smp toggle. The expected
+outputs are the same, because the masks around a clk_fast reset cover the
+slots that the later release can disturb. A run whose two delays add up
+to more than 3 periods fails.
 
 3.3 Expected outputs
 --------------------
@@ -210,9 +215,12 @@ Bits        Content
 
 Outputs are not compared in the cycles around a reset of one domain, where
 the specification fixes only that out_valid is low while rst_smp_n is
-asserted. The status outputs are compared only where the model holds them
-constant for 8 slots on either side, because the specification does not
-fix the clk_half edge at which they change.
+asserted. beam_fast_release is the exception. Every slot around its
+rst_fast_n resets is compared, and a slot that is not offered
+(specification, section 6) must show out_valid and out_first low and
+out_data zero. The status outputs are compared only where the model holds
+them constant for 8 slots on either side, because the specification does
+not fix the clk_half edge at which they change.
 
 3.4 Model of clock gating
 -------------------------
@@ -288,7 +296,9 @@ reset_design       rst_n at random points, in downlink, in every clk_half cycle 
 reset_host         s_axil_aresetn at the same points, except the offered response
 reset_both         both resets together at the same points, except the offered response
 divider            rst_n released at 20 random offsets against sysref: one latency, one divider phase
-sysref             a sysref pulse moved by 1 to 3 clk_fast cycles sets STATUS.SYSREF_ERR
+sysref             a sysref pulse moved by 1 to 3 clk_fast cycles sets STATUS.SYSREF_ERR, then a W1C
+                   of SYSREF_ERR and of GUARD_OVERRUN performed one clk_half edge before, at and one
+                   edge after the edge of the set, with STATUS read 12 clk_half cycles later
 ramp_stop          a 256-slot ramp stopped by run and resumed by the next guard (section 4.3)
 run_timeout        a queued 256-slot ramp stopped by the time-out of a guard without uplink
                    (section 4.3)
@@ -384,6 +394,10 @@ beam_single_reset  1300   each reset alone for its minimum of 8 slots, twice eac
                           traffic past slot 176 of the symbol, with a load in the first clk_half
                           cycle after each reset
 beam_workload      1500   three uplink symbols of two OFDM-like users, for latency and throughput
+beam_load_overlap  220    words 0 to 3 of the next vector on the clk_half edges that follow word 4
+                          of a load, with word 4 between two clk_smp edges and on a clk_smp edge
+beam_fast_release  440    rst_fast_n alone for 32 and for 40 to 43 clk_fast cycles in valid uplink
+                          traffic past slot 176, released in each clk_fast phase of a slot
 =================  =====  ==========================================================================
 
 beam_resets is run three times: as generated, and with
