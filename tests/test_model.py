@@ -244,6 +244,26 @@ def test_bus_words_5_to_7_are_ignored_and_words_0_to_3_held():
     assert held == ((vector & ((1 << 256) - 1)) | other << 256, 3)
 
 
+@pytest.mark.parametrize("half", [0, 1], ids=["word_4_between_clk_smp_edges", "word_4_on_clk_smp_edge"])
+def test_words_after_word_4_leave_the_completed_load(half):
+    completed = g.weight_vector(-35)
+    following = m.vector_words(g.weight_vector(35))
+    words = list(enumerate(m.vector_words(completed))) + list(enumerate(following[:4]))
+    lines = [m.PartitionLine(slot(uplink=False)) for _ in range(50)]
+    for offset, (word, data) in enumerate(words):
+        position = 8 + half + offset
+        bus = m.BusWord(word, data, 0xC0 if word == 4 else 0)
+        setattr(lines[position // 2], "word_b" if position % 2 else "word_a", bus)
+    lines[8].slot = slot(guard=True, uplink=False)
+
+    # unity gain (G = 0xC00), one antenna at a time after the ramp
+    for n in range(m.ANTENNAS):
+        lines[30 + n].slot = slot(one_antenna(1, 0, n), uplink=False)
+    _, outputs, _, _ = m.run_partition(lines)
+    seen = [(outputs[30 + n].value_i, outputs[30 + n].value_q) for n in range(m.ANTENNAS)]
+    assert seen == m.unpack_vector(completed)
+
+
 # ----------------------------------------------------------------------------
 # AGC arithmetic
 # ----------------------------------------------------------------------------
@@ -432,6 +452,36 @@ def test_output_valid_only_for_valid_uplink_slots_and_zero_otherwise():
                     assert out.data == 0
                 else:
                     assert out.data != 0
+
+
+def fast_release_run(delay, reset):
+    case = g.BeamCase("fast_release", 260, seed=3)
+    g.beam_start(case)
+    case.field.wave(0, 260, 20, 250, kind="constant")
+    case.symbol(12, 240)
+    case.load(20, g.weight_vector(20), 46)
+    case.guard[30] = True
+    if reset:
+        case.fast_reset(200, 208, delay, delay)
+    return case.simulate(1)[0]
+
+
+@pytest.mark.parametrize("delay", range(4))
+def test_rst_fast_n_alone_withholds_the_slots_whose_stages_see_it(delay):
+    plain = fast_release_run(delay, False)
+    results = fast_release_run(delay, True)
+    low = range(4 * 200 - 3 + delay, 4 * 207 + delay + 1)
+    withheld = {k for k in range(260) if any(4 * k + stage in low for stage in range(5, 13))}
+    closed = {p for p in range(260) if 4 * p in low}
+    assert len(low) == 32
+    assert min(withheld) == 197 and max(withheld) == 205 + (delay > 0)
+    assert all(plain[k + m.PARTITION_LATENCY].valid for k in withheld)
+    for t in range(260):
+        got = (results[t].valid, results[t].first, results[t].data)
+        if t - m.PARTITION_LATENCY in withheld or t in closed:
+            assert got == (False, False, 0)
+        else:
+            assert got == (plain[t].valid, plain[t].first, plain[t].data)
 
 
 # ----------------------------------------------------------------------------
