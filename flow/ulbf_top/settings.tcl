@@ -299,9 +299,11 @@ set cts_branch_far_loads   3
 # Skew trim (cts.tcl): the clocks trimmed, the window around the median
 # arrival of a tree's registers (ps at SS on placement estimates), how far
 # a moved buffer's new driver may stand (um, Manhattan), and the rounds of
-# pads. clk_smp is left out: its skew met in run whole-2, and its lead keeps
-# its top registers early on purpose.
-set cts_trim_clocks        {clk_fast_gated clk_half}
+# pads. clk_smp is trimmed too since runs rc1 and rc2, whose clk_smp skew
+# at sign-off was 112.3 and 110.4 ps (rst_smp_n_reg late); on run b0's
+# placement its sinks spread 360.4..465.7 ps untrimmed and 360.4..436.1 ps
+# trimmed. The trim keeps the tree's median, so the clock's lead stands.
+set cts_trim_clocks        {clk_fast_gated clk_half clk_smp}
 set cts_trim_window        30
 set cts_trim_reach         40.0
 set cts_trim_rounds        3
