@@ -25,7 +25,9 @@ BEAM_SETTINGS := flow/ulbf_beam/settings.tcl
 BEAM_SDC      := constraints/ulbf_beam.func.sdc constraints/ulbf_beam.shift.sdc
 BEAM_COMMON   := flow/common/platform.tcl flow/common/openroad.tcl \
                  $(BEAM_SETTINGS) $(BEAM_SDC)
-BEAM_SYNTH    := $(BEAM_DESIGN) $(BEAM_RTL) flow/common/synth.tcl \
+# Synthesis reads only the file list of the design description, which the
+# stamp names, so a change to its bench runs leaves the partition built.
+BEAM_SYNTH    := $(BEAM_RTL) flow/common/synth.tcl \
                  flow/common/platform.tcl $(BEAM_SETTINGS)
 BEAM_ENV      := DESIGN=ulbf_beam BUILD_DIR=$(BEAM_BUILD) \
                  DESIGN_SETTINGS=$(BEAM_SETTINGS)
