@@ -88,11 +88,16 @@ foreach {name patterns} $place_fences {
 # Global placement
 # ----------------------------------------------------------------------------
 
+# A phase coefficient below the default 1.05: with the default the placer
+# stopped with GPL-0307 (divergence) at iteration 1860 in run rc4, on 39
+# cells in the south fence where run b0 had 23; at 1.03 the same database
+# converged on 8 threads (test t35).
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement \
   -timing_driven \
   -routability_driven \
-  -density $place_density
+  -density $place_density \
+  -max_phi_coef 1.03
 
 estimate_parasitics -placement
 flow_report_clocks $build/reports/global_place_timing.txt
