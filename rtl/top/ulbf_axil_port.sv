@@ -100,8 +100,12 @@ module ulbf_axil_port (
   assign s_axil_bvalid  = bvalid_reg & port_rst_n;
   assign s_axil_rvalid  = rvalid_reg & port_rst_n;
 
-  assign write_accept = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
-  assign read_accept  = s_axil_arvalid & s_axil_arready;
+  // The accepts take the readies without the port reset, which reaches the
+  // outputs at once, so that the address and data registers never see its
+  // assertion inside a cycle. The port state that it clears wins at its
+  // first edge.
+  assign write_accept = s_axil_awvalid & s_axil_wvalid & write_ready & design_rst_n;
+  assign read_accept  = s_axil_arvalid & read_ready & design_rst_n;
 
   // --------------------------------------------------------------------------
   // Write channel
