@@ -11,16 +11,17 @@ CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 .PHONY: checks checks-beam checks-top test-checks \
         check-reset-x check-scan-beam check-scan-top check-clock-beam check-clock-top \
         check-layout-beam check-layout-top check-flat check-flat-beam check-gating \
-        check-flat-slew check-trunk-routes check-bus-routes \
+        check-flat-slew check-trunk-routes check-bus-routes check-reset-paths \
         test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat \
-        test-check-gating test-check-flat-slew test-check-trunk-routes test-check-bus-routes
+        test-check-gating test-check-flat-slew test-check-trunk-routes test-check-bus-routes \
+        test-check-reset-paths
 
 # make -k checks runs every check even when one before it fails.
 checks: checks-beam checks-top
 
 checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam check-flat-beam
-checks-top: check-scan-top check-clock-top check-layout-top check-flat check-flat-slew \
-            check-trunk-routes check-bus-routes
+checks-top: check-reset-paths check-scan-top check-clock-top check-layout-top check-flat \
+            check-flat-slew check-trunk-routes check-bus-routes
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation (RTL)
@@ -37,6 +38,14 @@ check-reset-x:
 check-gating:
 	@$(CHECK_RUN) clock_gating $(CHECK_BUILD)/logs/clock_gating.log -- \
 	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating
+
+# ----------------------------------------------------------------------------
+# Reset assertion paths (RTL)
+# ----------------------------------------------------------------------------
+
+check-reset-paths:
+	@$(CHECK_RUN) "reset_paths ulbf_top" $(CHECK_BUILD)/logs/reset_paths.log -- \
+	  python3 scripts/checks/reset_paths.py --out $(CHECK_BUILD)/reset_paths
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation (final netlists)
@@ -133,8 +142,9 @@ check-bus-routes:
 
 # Each target runs a check on its kept bad input, and succeeds only when the
 # check fails with the finding that the input was made for.
-test-checks: test-check-reset-x test-check-gating test-check-scan test-check-clock test-check-layout \
-             test-check-flat test-check-flat-slew test-check-trunk-routes test-check-bus-routes
+test-checks: test-check-reset-x test-check-gating test-check-reset-paths test-check-scan \
+             test-check-clock test-check-layout test-check-flat test-check-flat-slew \
+             test-check-trunk-routes test-check-bus-routes
 
 test-check-reset-x:
 	@$(CHECK_RUN) reset_xcheck $(CHECK_BUILD)/logs/bad_reset_xcheck.log \
@@ -159,6 +169,32 @@ test-check-gating:
 	  --bad '^GATING FAIL power-on: phase counter xx' -- \
 	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating_divider_clear \
 	  $(CHECK_CASES)/divider_clear.patch
+
+# The case wraps the top with one path of each kind that must be listed,
+# and two that must be allowed.
+RESET_PATHS_LISTED := 'top output +case_valid ' 'SRAM pin +u_case_ram\.u_macro\.ce_in ' \
+                      'SRAM pin +u_case_ram\.u_macro\.we_in ' 'clock gate enable +u_case_gate\.u_icg\.ENA ' \
+                      'u_case_sync\.u_stage2 +register +case_hold\[0\] D ' 'port rst_n +register +case_direct D '
+RESET_PATHS_ALLOWED := 'register that the reset clears +case_count\[7:0\] D ' \
+                       'first synchronizer stage +case_stage1 D '
+
+test-check-reset-paths:
+	@$(CHECK_RUN) "reset_paths reset_paths_case" $(CHECK_BUILD)/logs/bad_reset_paths.log \
+	  --bad '^FAIL reset_paths reset_paths_case: [0-9]+ unsynchronized assertion paths' -- \
+	  python3 scripts/checks/reset_paths.py --out $(CHECK_BUILD)/bad_reset_paths \
+	  --top reset_paths_case --extra $(CHECK_CASES)/reset_paths_case.sv
+	@sed -n '/^Unsynchronized assertion paths/,$$p' $(CHECK_BUILD)/logs/bad_reset_paths.log \
+	  > $(CHECK_BUILD)/bad_reset_paths/listed.txt
+	@sed -n '/^Allowed endpoints/,/^Unsynchronized assertion paths/p' $(CHECK_BUILD)/logs/bad_reset_paths.log \
+	  > $(CHECK_BUILD)/bad_reset_paths/allowed.txt
+	@for finding in $(RESET_PATHS_LISTED); do \
+	  grep -q -E "$$finding" $(CHECK_BUILD)/bad_reset_paths/listed.txt \
+	    || { echo "reset_paths: not listed: $$finding"; exit 1; }; \
+	done
+	@for finding in $(RESET_PATHS_ALLOWED); do \
+	  grep -q -E "$$finding" $(CHECK_BUILD)/bad_reset_paths/allowed.txt \
+	    || { echo "reset_paths: not allowed: $$finding"; exit 1; }; \
+	done
 
 test-check-scan:
 	@$(CHECK_RUN) "scan_shift ulbf_beam" $(CHECK_BUILD)/logs/bad_scan_swap.log \
