@@ -10,9 +10,10 @@ Harmotome-ULBF project checks
 ========
 
 The sign-off command judges function, timing by level, layout and power.
-Nine checks of the project's own cover what it does not measure: the
+Ten checks of the project's own cover what it does not measure: the
 reset behaviour of the RTL in four-state simulation, the gated clocks of
-the RTL through downlink and uplink, the scan chains of the final
+the RTL through downlink and uplink, the paths by which a reset assertion
+reaches the top's logic, the scan chains of the final
 netlists, the clock tree across the hierarchy, the figures of the layout
 that the specification sets, timing and transitions of the flattened
 hierarchy, the routes of the top's clock trunks, and the routes of its
@@ -26,6 +27,7 @@ Targets                                      Script                         Read
 ===========================================  =============================  =======================================
 ``check-reset-x``                            reset_xcheck.sh (Icarus)       RTL of the top, kit cell models
 ``check-gating``                             clock_gating.sh (Icarus)       RTL of the top, kit cell models
+``check-reset-paths``                        reset_paths.py (Yosys)         RTL of the top, kit Liberty
 ``check-scan-beam``, ``check-scan-top``      scan_shift.py (Icarus)         final.v, scan_chains.txt, kit Liberty
 ``check-clock-beam``, ``check-clock-top``    clock_tree.tcl (sta)           final.v, final.spef, SDC of the level
 ``check-layout-beam``, ``check-layout-top``  layout_figures.tcl (OpenROAD)  scan.odb, final.odb, the top's database
@@ -325,6 +327,13 @@ trunk_routes_no_wire.tcl             test-check-trunk-routes  the wire of the ea
                                                               removed: a trunk net without wire
 whole-10 final files                 test-check-bus-routes    antenna nets routed 1.56 times their
                                                               distance in the median and up to 4.23
+reset_paths_case.sv                  test-check-reset-paths   the top in a wrapper that adds a
+                                                              synchronizer of rst_n gating a top output,
+                                                              an SRAM's enables, a clock gate enable and
+                                                              a register enable, and rst_n in a
+                                                              register's data: each is listed, while a
+                                                              counter with a folded synchronous reset
+                                                              and a two-register synchronizer are not
 ===================================  =======================  ===========================================
 
 The bad netlists and databases are edited copies in ``build/checks``. The
@@ -689,3 +698,87 @@ apply there. Record t31, sections 4 and 5, follows the antenna nets'
 detours. On the final database of test t32 the check reads a median of
 1.52 and a largest ratio of 4.10 for the antenna nets, and 2.01 and 4.14
 for the beam nets. A run takes about 1 s.
+
+13 Reset assertion paths
+========================
+
+``scripts/checks/reset_paths.py`` reads the top's RTL, as design.json
+lists it, in Yosys (read_slang), with the partition and the SRAM macro as
+black boxes and the kit cells from the LVT Liberty files of the SS corner.
+The design is flattened and mapped to generic gates and flops. No pass
+that merges cells runs, so every register of the RTL stays a cell of its
+own and its synchronous reset stays in its data logic. The check judges
+the assertion of ``rst_n`` and ``s_axil_aresetn``. Their release is judged
+by sign-off's crossing check.
+
+The synchronizers are the registers whose asynchronous set or reset is
+driven from either reset port. From the output of each, and from each
+port, the check follows every path through combinational logic to the
+first register, clock gate, SRAM pin, partition pin or top output. The
+endpoints are judged as given in the following table.
+
+==================================================  ========
+Endpoint                                            Judged
+==================================================  ========
+Asynchronous set or reset pin                       allowed
+Any pin of a register that the reset alone clears   allowed
+Data pin of a register whose output drives only     allowed
+the data pin of a plain register on the same clock
+AXI4-Lite output, from a synchronizer of            allowed
+``s_axil_aresetn``
+Any other register pin, any clock gate, SRAM or     listed
+partition pin, any other top output
+Any endpoint reached from a reset port itself,      listed
+other than an asynchronous set or reset pin
+==================================================  ========
+
+AXI4 lets a slave take its valids low at once when ARESETn is asserted,
+and a host that asserts ``s_axil_aresetn`` takes no handshake until it
+releases it, so the port's outputs may follow that reset at once
+(interface specification, section 3.2). Partition pins are listed because
+the partition's clock gates take run and its resets at the pins
+(specification, section 5.4).
+
+The registers that a reset alone clears are found by a three-valued run
+of the flat netlist. That reset port is held low and the other one high,
+while every other input, every black-box output and every register starts
+unknown. Every register takes a step at a time, with no clock gating
+modelled, until none changes. A register that then holds a known value is
+cleared by that reset. A synchronous reset is thus found whether it is
+written as a reset pin or folded into the data logic. With ``opt_dff`` or
+``opt -full`` added before the mapping, which extract enables and resets
+and merge 23 registers, the check lists the same endpoints, under other
+pin names.
+
+The check prints the synchronizer flops, the number of registers that
+each reset clears, and every allowed endpoint and listed path with its
+source, kind, endpoint and the named nets along the way. The bits of one
+bus share a line. It fails on any listed path. It also fails when Yosys
+is missing or fails, on a cell type that it cannot class (a kit cell that
+is neither combinational nor one of the flops, latches and clock gates
+that it knows), on a combinational loop, when the top has no ``rst_n`` or
+``s_axil_aresetn``, and when no register is reset from either port. A run
+takes about 2 s, and CI runs the check and its bad input.
+
+On the RTL of commit debcef1 the check finds 12 synchronizer flops.
+``rst_n`` alone clears 471 of the 1,223 registers and ``s_axil_aresetn``
+alone 58. The check fails with 56 paths from 6 synchronizer outputs, which
+are summarized in the following table.
+
+============================================  ==================================================
+Synchronizer (net)                            Endpoints
+============================================  ==================================================
+u_sync_half_rst (half_running)                CE and WE of all 11 SRAMs through write_go,
+                                              read_go, sram_write and sram_read. The port's
+                                              pending, aborted, valid and response registers
+                                              through write_finish and read_finish.
+                                              read_from_schedule, read_macro and read_high_half.
+u_axil_port.u_sync_design_rst (design_rst_n)  s_axil_awready, s_axil_wready, s_axil_arready. The
+                                              pending and aborted flags and the address and data
+                                              registers through write_accept and read_accept.
+u_axil_port.u_sync_port_rst (port_rst_n)      write_address, write_data and read_address through
+                                              the gated readies in write_accept and read_accept
+u_sync_smp_rst (smp_running)                  beam_tvalid, beam_tuser, beam_tdata
+u_sync_root_rst, u_sync_root_port_rst         the enables of the clk_half and clk_smp gates and
+(divider_clear)                               the phase counter
+============================================  ==================================================
