@@ -721,15 +721,14 @@ endpoints are judged as given in the following table.
 Endpoint                                            Judged
 ==================================================  ========
 Asynchronous set or reset pin                       allowed
-Any pin of a register that the reset alone clears   allowed
 Data pin of a register whose output drives only     allowed
 the data pin of a plain register on the same clock
+Any pin of a register that the reset alone          allowed
+clears, from a synchronizer
 AXI4-Lite output, from a synchronizer of            allowed
 ``s_axil_aresetn``
 Any other register pin, any clock gate, SRAM or     listed
 partition pin, any other top output
-Any endpoint reached from a reset port itself,      listed
-other than an asynchronous set or reset pin
 ==================================================  ========
 
 AXI4 lets a slave take its valids low at once when ARESETn is asserted,

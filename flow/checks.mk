@@ -174,7 +174,7 @@ test-check-gating:
 # and two that must be allowed.
 RESET_PATHS_LISTED := 'top output +case_valid ' 'SRAM pin +u_case_ram\.u_macro\.ce_in ' \
                       'SRAM pin +u_case_ram\.u_macro\.we_in ' 'clock gate enable +u_case_gate\.u_icg\.ENA ' \
-                      'u_case_sync\.u_stage2 +register +case_hold\[0\] D ' 'port rst_n +register +case_direct D '
+                      'u_case_sync\.u_stage2 +register +case_hold\[7:0\] D ' 'port rst_n +register +case_direct D '
 RESET_PATHS_ALLOWED := 'register that the reset clears +case_count\[7:0\] D ' \
                        'first synchronizer stage +case_stage1 D '
 

@@ -683,12 +683,10 @@ def judge(netlist, cleared, source_resets, is_port, cell, pin):
             return "allowed", "async set or reset"
         if role == "clock":
             return "listed", "register clock"
-        if is_port:
-            return "listed", "register"
-        if all(cell in cleared[reset] for reset in source_resets):
-            return "allowed", "register that the reset clears"
         if pin_name == register.data and plain_first_stage(netlist, cell):
             return "allowed", "first synchronizer stage"
+        if not is_port and all(cell in cleared[reset] for reset in source_resets):
+            return "allowed", "register that the reset clears"
         return "listed", "register"
     if cell in netlist.clock_gates:
         return "listed", "clock gate clock" if pin_name == "CLK" else "clock gate enable"

@@ -118,7 +118,7 @@ module reset_paths_case (
     if (!case_rst_n) begin
       case_count <= 8'd0;
     end else begin
-      case_count <= case_count + {7'd0, case_hold[0]};
+      case_count <= case_count + case_hold;
     end
   end
 
