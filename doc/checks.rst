@@ -749,6 +749,11 @@ written as a reset pin or folded into the data logic. With ``opt_dff`` or
 and merge 23 registers, the check lists the same endpoints, under other
 pin names.
 
+A register that the reset clears can still take an arbitrary value at the
+edge at which the assertion arrives, and drives it for one cycle before
+its reset acts. The check does not judge that cycle, nor the settling
+time that any first stage needs.
+
 The check prints the synchronizer flops, the number of registers that
 each reset clears, and every allowed endpoint and listed path with its
 source, kind, endpoint and the named nets along the way. The bits of one
