@@ -764,25 +764,10 @@ that it knows), on a combinational loop, when the top has no ``rst_n`` or
 ``s_axil_aresetn``, and when no register is reset from either port. A run
 takes about 2 s, and CI runs the check and its bad input.
 
-On the RTL of commit debcef1 the check finds 12 synchronizer flops.
-``rst_n`` alone clears 471 of the 1,223 registers and ``s_axil_aresetn``
-alone 58. The check fails with 56 paths from 6 synchronizer outputs, which
-are summarized in the following table.
-
-============================================  ==================================================
-Synchronizer (net)                            Endpoints
-============================================  ==================================================
-u_sync_half_rst (half_running)                CE and WE of all 11 SRAMs through write_go,
-                                              read_go, sram_write and sram_read. The port's
-                                              pending, aborted, valid and response registers
-                                              through write_finish and read_finish.
-                                              read_from_schedule, read_macro and read_high_half.
-u_axil_port.u_sync_design_rst (design_rst_n)  s_axil_awready, s_axil_wready, s_axil_arready. The
-                                              pending and aborted flags and the address and data
-                                              registers through write_accept and read_accept.
-u_axil_port.u_sync_port_rst (port_rst_n)      write_address, write_data and read_address through
-                                              the gated readies in write_accept and read_accept
-u_sync_smp_rst (smp_running)                  beam_tvalid, beam_tuser, beam_tdata
-u_sync_root_rst, u_sync_root_port_rst         the enables of the clk_half and clk_smp gates and
-(divider_clear)                               the phase counter
-============================================  ==================================================
+On the current RTL the check finds 12 synchronizer flops, ``rst_n`` alone
+clears 488 of the 1,240 registers and ``s_axil_aresetn`` alone 74, and it
+lists no path. On the RTL of commit debcef1, before the register stages
+behind the synchronizers, it listed 56 paths from 6 synchronizer outputs,
+among them ``half_running`` into the SRAM enables, ``design_rst_n`` in the
+readies, ``smp_running`` in the beam stream and ``divider_clear`` in the
+clock gate enables.
