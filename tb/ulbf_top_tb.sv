@@ -912,9 +912,12 @@ module ulbf_top_tb;
       j         = next_edge - LATENCY;
       out_ring[int'(j % LOG)] = {beam_tuser, beam_tvalid, beam_tdata};
       out_skip[int'(j % LOG)] = 0;
+      // The stream keeps its slot up to the first clk_smp edge after rst_n
+      // falls, so only the power-on cycles ahead of the window are skipped.
       if (beam_quiet_on) begin
         if (4 * (next_edge - 1) < beam_quiet_from) begin
-          out_skip[int'(j % LOG)] = 1;
+          if (4 * (next_edge - 1) < monitor_start_edge)
+            out_skip[int'(j % LOG)] = 1;
         end else if (j < quiet_end_slot) begin
           out_skip[int'(j % LOG)] = 1;
           if (beam_tvalid !== 1'b0)
@@ -940,8 +943,10 @@ module ulbf_top_tb;
   int      beam_changes;
   int      beam_phase_errors;
 
+  // Only s_axil_aresetn takes outputs low between edges, and only those of
+  // the host port.
   function automatic void port_change(int divide, string name);
-    if (!phase_check_on || $realtime == async_reset_time)
+    if (!phase_check_on || (divide == 2 && $realtime == async_reset_time))
       return;
     if ($realtime != rise_time)
       fail($sformatf("%s changed between clk_fast edges", name));
@@ -969,8 +974,8 @@ module ulbf_top_tb;
   longint monitor_start_edge = 0;
   bit     axi_quiet_on = 0;
   longint axi_quiet_from;
-  bit     b_hold = 0;
-  bit     r_hold = 0;
+  bit     axi_quiet_port;
+  bit     axi_quiet_design;
   int     w_outstanding = 0;
   int     r_outstanding = 0;
   bit     b_previous_wait = 0;
@@ -981,6 +986,37 @@ module ulbf_top_tb;
   int     host_reset_count = 0;
   int     b_previous_resets;
   int     r_previous_resets;
+
+  // The cycle after E+1, from which an access aborted by rst_n is answered,
+  // counted by its first clk_fast edge. A sysref edge within two clk_fast
+  // cycles of the release may be missed, which moves E by one sysref period.
+  function automatic bit answer_cycle(longint cycle_start);
+    if (rst_n !== 1'b1)
+      return 0;
+    return cycle_start == next_sysref_edge(rst_release_edge) + 38 ||
+           cycle_start == next_sysref_edge(rst_release_edge + 2) + 38;
+  endfunction
+
+  // A response rises in a reset window only after rst_n alone: at F for an
+  // access performed there, or SLVERR with data 0 from the cycle after E+1.
+  function automatic bit quiet_answer(longint cycle_start, logic [1:0] response, logic [31:0] data);
+    if (axi_quiet_port || !axi_quiet_design)
+      return 0;
+    if (cycle_start == axi_quiet_from)
+      return 1;
+    return answer_cycle(cycle_start) && response == SLVERR && data == '0;
+  endfunction
+
+  // readies from the cycle after E+1 and after k+2 at the earliest
+  function automatic bit quiet_ready(longint cycle_start);
+    if (axi_quiet_design &&
+        (rst_n !== 1'b1 || cycle_start < next_sysref_edge(rst_release_edge) + 38))
+      return 0;
+    if (axi_quiet_port &&
+        (s_axil_aresetn !== 1'b1 || cycle_start < (rst_release_edge / 2 + 1) * 2 + 4))
+      return 0;
+    return 1;
+  endfunction
 
   initial begin : axi_monitor
     longint cycle_start;
@@ -995,14 +1031,21 @@ module ulbf_top_tb;
         fail("awready or wready high without both awvalid and wvalid");
       if (s_axil_arready && !s_axil_arvalid)
         fail("arready high without arvalid");
+      // reset window, ended by the first ready
       if (axi_quiet_on && cycle_start >= axi_quiet_from) begin
-        // a ready marks the end of the reset; its timing is checked by the access
-        if (s_axil_awready || s_axil_wready || s_axil_arready)
+        if (s_axil_bvalid && (axi_quiet_port || !b_previous_wait) &&
+            !quiet_answer(cycle_start, s_axil_bresp, '0))
+          fail($sformatf("bvalid high in reset, clk_half cycle after edge %0d, bresp %0d",
+                         cycle_start / 2, s_axil_bresp));
+        if (s_axil_rvalid && (axi_quiet_port || !r_previous_wait) &&
+            !quiet_answer(cycle_start, s_axil_rresp, s_axil_rdata))
+          fail($sformatf("rvalid high in reset, clk_half cycle after edge %0d, rresp %0d rdata %h",
+                         cycle_start / 2, s_axil_rresp, s_axil_rdata));
+        if (s_axil_awready || s_axil_wready || s_axil_arready) begin
+          if (!quiet_ready(cycle_start))
+            fail($sformatf("ready high in reset, clk_half cycle after edge %0d", cycle_start / 2));
           axi_quiet_on = 0;
-        else if (s_axil_bvalid && !b_hold)
-          fail("bvalid high in reset");
-        else if (s_axil_rvalid && !r_hold)
-          fail("rvalid high in reset");
+        end
       end
       if (b_previous_wait && host_reset_count == b_previous_resets &&
           (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_previous_resp))
@@ -1018,14 +1061,10 @@ module ulbf_top_tb;
         fail("bvalid without an accepted write");
       if (s_axil_rvalid && r_outstanding == 0)
         fail("rvalid without an accepted read");
-      if (s_axil_bvalid && s_axil_bready) begin
+      if (s_axil_bvalid && s_axil_bready)
         w_outstanding--;
-        b_hold = 0;
-      end
-      if (s_axil_rvalid && s_axil_rready) begin
+      if (s_axil_rvalid && s_axil_rready)
         r_outstanding--;
-        r_hold = 0;
-      end
       b_previous_wait   = s_axil_bvalid && !s_axil_bready;
       b_previous_resp   = s_axil_bresp;
       b_previous_resets = host_reset_count;
@@ -1258,16 +1297,17 @@ module ulbf_top_tb;
   longint release_offset;
   bit     release_offset_known;
   longint rst_release_edge;
+  longint reset_fall_edge;
   longint trial_accept_edge;
 
-  // assert at the present time, hold for the minimum length, release
+  // Assert at the present time, hold for the minimum length, release. The
+  // pulse is shorter than the 12 clk_fast cycles that clear the divider, so
+  // the divided clocks run on through it.
   task automatic reset_pulse(int kind);
     longint edge_now;
-    edge_now         = fast_edge;
-    async_reset_time = $realtime;
+    edge_now        = fast_edge;
+    reset_fall_edge = (edge_now / 2 + 1) * 2;
     if (kind != RESET_HOST) begin
-      b_hold              = kind == RESET_DESIGN && s_axil_bvalid;
-      r_hold              = kind == RESET_DESIGN && s_axil_rvalid;
       rst_n               = 0;
       design_reset_window = 1;
       compare_hold        = 1;
@@ -1275,22 +1315,24 @@ module ulbf_top_tb;
       beam_quiet_on       = 1;
       beam_quiet_from     = (edge_now / 4 + 1) * 4;
       quiet_end_slot      = 64'h7FFF_FFFF_FFFF_FFFF;
-      shadow_design_reset();
+      if (!pm_on)
+        shadow_design_reset();
     end
     if (kind != RESET_DESIGN) begin
-      s_axil_aresetn = 0;
-      host_abandon   = 1;
+      async_reset_time = $realtime;
+      s_axil_aresetn   = 0;
+      host_abandon     = 1;
       host_reset_count++;
       axi_drive_idle();
-      w_outstanding  = 0;
-      r_outstanding  = 0;
-      b_hold         = 0;
-      r_hold         = 0;
+      w_outstanding    = 0;
+      r_outstanding    = 0;
     end
-    if (kind == RESET_BOTH)
-      phase_check_on = 0;
-    axi_quiet_on   = 1;
-    axi_quiet_from = (edge_now / 2 + 1) * 2;
+
+    // rst_n alone closes the host port at F, s_axil_aresetn at once
+    axi_quiet_on     = 1;
+    axi_quiet_port   = kind != RESET_DESIGN;
+    axi_quiet_design = kind != RESET_HOST;
+    axi_quiet_from   = kind == RESET_DESIGN ? reset_fall_edge : edge_now / 2 * 2;
 
     // at power-on nothing is judged until the divider runs aligned
     if (!monitors_on) begin
@@ -1943,68 +1985,103 @@ module ulbf_top_tb;
       capture++;
   endtask
 
-  // an access in flight when the reset is asserted, k clk_half cycles after it starts
-  task automatic reset_in_access(int kind, int k, bit write, int trial);
+  // An access in flight when the reset is asserted, in the first or the
+  // second clk_fast cycle of the clk_half cycle k after it starts. A write is
+  // performed at A+1 and an SRAM read at A+2, so with F the first clk_half
+  // edge after the assertion, an access accepted at A is performed when that
+  // edge is F or earlier. After rst_n alone every other accepted access is
+  // answered SLVERR, and one not yet accepted waits for the release. A write
+  // is the high half of a word whose low half is written just ahead of it,
+  // and the whole word is read back.
+  task automatic reset_in_access(int kind, int k, bit late, bit write, int trial);
     logic [15:0]  address;
     logic [31:0]  value;
+    logic [31:0]  low;
     logic [31:0]  data;
     logic [31:0]  old_value;
+    logic [63:0]  old_word;
+    logic [63:0]  word;
+    logic [63:0]  expected_word;
     logic [1:0]   response;
-    logic [1:0]   read_response;
+    logic [1:0]   expected;
+    logic [1:0]   low_response;
+    logic [1:0]   high_response;
     bit           done;
+    bit           performed;
     longint       start_edge;
+    longint       accept_edge;
+    longint       perform_edge;
     int           bank;
-    bank = !sh_active_bank;
+    bank     = !sh_active_bank;
     response = 2'b00;
+    low      = $urandom;
+    old_word = '0;
     if (write) begin
-      write_expect(codebook_address(bank, 250, 2, 0), $urandom);
-      address = codebook_address(bank, 250, 2, 1);
+      write_expect(codebook_address(bank, 250, 2, 0), low);
+      address  = codebook_address(bank, 250, 2, 1);
+      old_word = cb_mem[bank][250][2];
     end else begin
       address = schedule_address(2, $urandom_range(0, 1));
     end
-    old_value = register_value(address, '0);
-    value  = $urandom;
+    old_value         = register_value(address, '0);
+    value             = $urandom;
+    write_accept_edge = -1;
+    read_accept_edge  = -1;
     wait (fast_edge % 2 == 1);
     start_edge = fast_edge + 1;
     fork
       axi_access(write, address, value, response, data, done);
       begin
-        wait_inside_cycle(start_edge + 2 * k);
+        wait_inside_cycle(start_edge + 2 * k + late);
         reset_and_access(kind, trial, !write);
       end
     join
+
+    // outcome from the accept edge and F
+    accept_edge  = write ? write_accept_edge : read_accept_edge;
+    perform_edge = accept_edge + (write ? 2 : 4);
+    performed    = accept_edge >= 0 && (perform_edge <= reset_fall_edge || accept_edge > reset_fall_edge);
     if (verbose)
-      $display("%s in flight, reset %0d clk_half cycles after it started: %s",
-               write ? "write" : "read", k, !done ? "abandoned" : (response === OKAY ? "OKAY" : "SLVERR"));
-    if (kind != RESET_DESIGN) begin
-      if (done && response !== OKAY)
-        fail($sformatf("access answered %0d around s_axil_aresetn", response));
-    end else if (!done) begin
-      fail("access in flight at rst_n never answered");
-    end else if (response !== OKAY && response !== SLVERR) begin
-      fail($sformatf("access in flight at rst_n answered %0d", response));
-    end else if (!write && response === SLVERR && data !== 0) begin
-      fail($sformatf("read answered SLVERR with data %h", data));
-    end else if (!write && response === OKAY && data !== old_value) begin
-      fail($sformatf("read in flight at rst_n returned %h, expected %h", data, old_value));
+      $display("%s in flight, reset in clk_fast cycle %0d after it started, %s: %s",
+               write ? "write" : "read", 2 * k + late,
+               accept_edge < 0 ? "not accepted" : $sformatf("accepted at F%0d", (accept_edge - reset_fall_edge) / 2),
+               !done ? "abandoned" : (response === OKAY ? "OKAY" : "SLVERR"));
+    if (kind == RESET_DESIGN) begin
+      expected = performed ? OKAY : SLVERR;
+      if (!done || accept_edge < 0)
+        fail($sformatf("%s in flight at rst_n never answered", write ? "write" : "read"));
+      else if (accept_edge > reset_fall_edge && accept_edge < next_sysref_edge(rst_release_edge) + 40)
+        fail($sformatf("%s accepted %0d clk_fast edges after F, in reset", write ? "write" : "read",
+                       accept_edge - reset_fall_edge));
+      else if (response !== expected)
+        fail($sformatf("%s accepted %0d clk_half edges from F answered %0d, expected %0d", write ? "write" : "read",
+                       (accept_edge - reset_fall_edge) / 2, response, expected));
+      else if (!write && data !== (performed ? old_value : '0))
+        fail($sformatf("read answered %0d with %h, expected %h", response, data, performed ? old_value : '0));
+    end else if (done && (response !== OKAY || (!write && data !== old_value))) begin
+      fail($sformatf("%s completed ahead of the reset answered %0d with %h", write ? "write" : "read",
+                     response, data));
     end
+
+    // The word is whole: the new one where the write was performed, with
+    // the low half cleared by rst_n when it waited for the release.
     if (write) begin
-      bank = address[14];
-      axi_read(address, data, read_response);
+      expected_word = old_word;
+      if (performed)
+        expected_word = {value, (kind == RESET_DESIGN && accept_edge > reset_fall_edge) ? 32'd0 : low};
       if (bank == sh_active_bank) begin
-        // a design reset made the scratch bank active again
-        if (read_response !== SLVERR)
+        axi_read(address, data, high_response);
+        if (high_response !== SLVERR)
           fail("read of the active bank not refused");
-      end else if (kind == RESET_DESIGN && done) begin
-        if (data !== (response == OKAY ? value : old_value))
-          fail($sformatf("write in flight at rst_n answered %0d and left %h (old %h, new %h)",
-                         response, data, old_value, value));
-        cb_mem[bank][250][2][63:32] = data;
       end else begin
-        if (data !== value && data !== old_value)
-          fail($sformatf("write in flight at reset left %h, neither old %h nor new %h", data, old_value, value));
-        cb_mem[bank][250][2][63:32] = data;
+        axi_read(address - 4, word[31:0], low_response);
+        axi_read(address, word[63:32], high_response);
+        if (low_response !== OKAY || high_response !== OKAY || word !== expected_word)
+          fail($sformatf("%s in flight at reset %0d left %h (responses %0d %0d), expected %h (old %h)",
+                         performed ? "performed write" : "write not performed", kind, word,
+                         low_response, high_response, expected_word, old_word));
       end
+      cb_mem[bank][250][2] = expected_word;
     end
   endtask
 
@@ -2042,12 +2119,22 @@ module ulbf_top_tb;
       finish_trial();
     end
 
-    // every clk_half cycle of an AXI4-Lite access
-    for (int k = 0; k <= 5; k++) begin
+    // every clk_fast cycle of a clk_smp cycle with beam samples leaving
+    for (int c = 0; c <= 3; c++) begin
       next_guard_capture(capture);
-      wait_fast_edge(4 * (capture + UPLINK_POS + 4));
-      reset_in_access(kind, k, k % 2 == 0, trial++);
+      wait_inside_cycle(4 * (capture + UPLINK_POS + 12) + c);
+      reset_and_access(kind, trial++);
       finish_trial();
+    end
+
+    // both halves of every clk_half cycle of an AXI4-Lite access
+    for (int k = 0; k <= 5; k++) begin
+      for (int late = 0; late <= 1; late++) begin
+        next_guard_capture(capture);
+        wait_fast_edge(4 * (capture + UPLINK_POS + 4));
+        reset_in_access(kind, k, late, k % 2 == 0, trial++);
+        finish_trial();
+      end
     end
 
     // an offered response held through rst_n
@@ -2284,9 +2371,10 @@ module ulbf_top_tb;
   bit          pm_on = 0;
   int          pm_port_count;
   int          pm_design_count;
+  bit          pm_design_level;
+  bit          pm_design_fall;
   bit          pm_running;
   bit          pm_first_edge;
-  bit          pm_stopped;
   longint      pm_release_edge;
   bit          pm_w_ready;
   bit          pm_w_pend;
@@ -2334,9 +2422,10 @@ module ulbf_top_tb;
     pm_r_data       = s_axil_rdata;
     pm_port_count   = 2;
     pm_design_count = 2;
+    pm_design_level = 1;
+    pm_design_fall  = 0;
     pm_running      = 1;
     pm_first_edge   = 0;
-    pm_stopped      = 0;
     pm_release_edge = -1;
     pm_on           = 1;
   endfunction
@@ -2367,7 +2456,6 @@ module ulbf_top_tb;
 
   function automatic void pm_step(longint h);
     bit          port_level;
-    bit          design_level;
     bit          aw_ready;
     bit          ar_ready;
     bit          w_handshake;
@@ -2382,9 +2470,8 @@ module ulbf_top_tb;
     logic [1:0]  response;
 
     port_level   = pm_port_count >= 2;
-    design_level = pm_design_count >= 2;
-    aw_ready     = pm_w_ready && port_level && design_level;
-    ar_ready     = pm_r_ready && port_level && design_level;
+    aw_ready     = pm_w_ready && port_level && pm_design_level;
+    ar_ready     = pm_r_ready && port_level && pm_design_level;
     w_handshake  = s_axil_awvalid && s_axil_wvalid && aw_ready;
     r_handshake  = s_axil_arvalid && ar_ready;
     b_handshake  = pm_b_valid && port_level && s_axil_bready;
@@ -2461,39 +2548,42 @@ module ulbf_top_tb;
       pm_r_ready = r_ready_next;
     end
 
-    // synchronizers and the clk_half domain reset of the release sequence
-    pm_first_edge = 0;
+    // Synchronizers, the registered level of rst_n and the clk_half domain
+    // reset of the release sequence. rst_n reaches the readies, the
+    // performing logic and the registers at the same edge F.
+    pm_first_edge   = 0;
+    pm_design_level = pm_design_count >= 2;
     if (s_axil_aresetn && pm_port_count < 2)
       pm_port_count++;
-    if (pm_port_count >= 2)
-      pm_stopped = 0;
     if (rst_n && pm_design_count < 2)
       pm_design_count++;
+    if (pm_design_fall) begin
+      pm_design_fall = 0;
+      pm_running     = 0;
+      shadow_design_reset();
+    end
     if (2 * h == pm_release_edge)
       pm_running = 1;
   endfunction
 
-  // While both resets are low, clk_half stops and the port's registers are
-  // cleared only at the edges after the release, before its synchronizer of
-  // s_axil_aresetn releases. Until then the response fields are not judged.
   task automatic pm_compare(string when);
     bit port_level;
-    bit design_level;
-    bit fields;
-    port_level   = pm_port_count >= 2;
-    design_level = pm_design_count >= 2;
-    fields       = !pm_stopped;
-    if (s_axil_awready !== (pm_w_ready && port_level && design_level) ||
-        s_axil_wready  !== (pm_w_ready && port_level && design_level) ||
-        s_axil_arready !== (pm_r_ready && port_level && design_level) ||
+    bit ready_level;
+    port_level  = pm_port_count >= 2;
+    ready_level = port_level && pm_design_level;
+    if (s_axil_awready !== (pm_w_ready && ready_level) ||
+        s_axil_wready  !== (pm_w_ready && ready_level) ||
+        s_axil_arready !== (pm_r_ready && ready_level) ||
         s_axil_bvalid  !== (pm_b_valid && port_level) ||
         s_axil_rvalid  !== (pm_r_valid && port_level) ||
-        (fields && (s_axil_bresp !== pm_b_resp || s_axil_rresp !== pm_r_resp || s_axil_rdata !== pm_r_data)))
+        s_axil_bresp   !== pm_b_resp ||
+        s_axil_rresp   !== pm_r_resp ||
+        s_axil_rdata   !== pm_r_data)
       fail($sformatf("AXI4-Lite outputs %s, clk_half cycle after edge %0d: awready %b wready %b arready %b bvalid %b bresp %0d rvalid %b rresp %0d rdata %h, expected %b %b %b %b %0d %b %0d %h",
                      when, fast_edge / 2, s_axil_awready, s_axil_wready, s_axil_arready,
                      s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, s_axil_rdata,
-                     pm_w_ready && port_level && design_level, pm_w_ready && port_level && design_level,
-                     pm_r_ready && port_level && design_level, pm_b_valid && port_level, pm_b_resp,
+                     pm_w_ready && ready_level, pm_w_ready && ready_level,
+                     pm_r_ready && ready_level, pm_b_valid && port_level, pm_b_resp,
                      pm_r_valid && port_level, pm_r_resp, pm_r_data));
   endtask
 
@@ -2505,14 +2595,13 @@ module ulbf_top_tb;
     if (pm_on)
       pm_compare("");
 
-  // The synchronizers assert at once. rst_n also takes the clk_half domain
-  // into reset, which is released at R, 36 clk_fast edges after the first
-  // sysref edge that follows the release of rst_n.
+  // The synchronizers assert at once. The port's own level of rst_n and
+  // the clk_half domain reset then take it at the next edge (F), and the
+  // domain is released at E, 36 clk_fast edges after the first sysref edge
+  // that follows the release of rst_n. Nothing changes at the fall of rst_n.
   always @(negedge s_axil_aresetn) begin
     pm_port_count = 0;
     pm_first_edge = 1;
-    if (!rst_n)
-      pm_stopped = 1;
     if (pm_on) begin
       #0.001;
       pm_compare("as s_axil_aresetn falls");
@@ -2521,9 +2610,7 @@ module ulbf_top_tb;
 
   always @(negedge rst_n) begin
     pm_design_count = 0;
-    pm_running      = 0;
-    if (!s_axil_aresetn)
-      pm_stopped = 1;
+    pm_design_fall  = 1;
     if (pm_on) begin
       #0.001;
       pm_compare("as rst_n falls");
@@ -2611,9 +2698,11 @@ module ulbf_top_tb;
 
   // An access of the given type (0 SRAM write, 1 register read, 2 SRAM read)
   // whose valids rise in the cycle before edge n, and a reset asserted
-  // inside clk_half cycle n-1+k. An access of the other kind is offered from
-  // the first cycle after the reset ends.
-  task automatic pipe_reset_trial(int kind, int access, int k, int trial);
+  // inside clk_half cycle n-1+k, in its first or second clk_fast cycle. An
+  // access of the other kind is offered from the first cycle after the reset
+  // ends. The SRAM write is the high half of a word whose low half is written
+  // just ahead of it, and the whole word is read back.
+  task automatic pipe_reset_trial(int kind, int access, int k, bit late, int trial);
     logic [15:0] address;
     logic [15:0] after_address;
     logic [31:0] value;
@@ -2628,16 +2717,21 @@ module ulbf_top_tb;
     case (access)
       0:       address = schedule_address(20 + trial % 8, 1);
       1:       address = A_ID;
-      default: address = schedule_address(20 + trial % 8, trial % 2);
+      default: address = schedule_address(20 + trial % 8, (trial / 2) % 2);
     endcase
     after_address = access == 0 ? A_ID : A_AGC_CONFIG;
     value         = $urandom;
+    if (access == 0) begin
+      axi_access(1, address - 4, $urandom, response, data, done);
+      if (!done || response !== OKAY)
+        fail($sformatf("low half write to %h not answered OKAY", address - 4));
+    end
     wait_after_sysref();
     start_edge = fast_edge + 1;
     fork
       axi_access(access == 0, address, value, response, data, done);
       begin
-        wait_inside_cycle(start_edge + 2 * k - 2);
+        wait_inside_cycle(start_edge + 2 * k - 2 + late);
         fork
           reset_pulse(kind);
           begin
@@ -2659,11 +2753,13 @@ module ulbf_top_tb;
       end
     join
     if (verbose)
-      $display("pipeline trial %0d: reset %0d at cycle %0d of access %0d: %s", trial, kind, k, access,
+      $display("pipeline trial %0d: reset %0d in clk_fast cycle %0d of access %0d: %s", trial, kind, 2 * k + late, access,
                done ? (response === OKAY ? "OKAY" : "SLVERR") : "not answered");
     wait_half_cycles(4);
-    if (access == 0)
+    if (access == 0) begin
+      pipe_read_back(address - 4);
       pipe_read_back(address);
+    end
   endtask
 
   task automatic pipe_read_back(logic [15:0] address);
@@ -2765,12 +2861,14 @@ module ulbf_top_tb;
     s_axil_bready = 0;
     pipe_read_back(A_WDATA_LOW);
 
-    // each reset in every cycle of an access, and an access right after it
+    // each reset in both halves of every cycle of an access, and an access
+    // right after it
     trial = 0;
     for (int kind = RESET_DESIGN; kind <= RESET_BOTH; kind++)
       for (int access = 0; access < 3; access++)
         for (int k = 0; k <= 6; k++)
-          pipe_reset_trial(kind, access, k, trial++);
+          for (int late = 0; late <= 1; late++)
+            pipe_reset_trial(kind, access, k, late, trial++);
     pipe_read_back(A_AGC_CONFIG);
     pipe_read_back(A_CONTROL);
     wait_half_cycles(4);
@@ -2981,8 +3079,6 @@ module ulbf_top_tb;
     case_beam_out        = 0;
     w_outstanding        = 0;
     r_outstanding        = 0;
-    b_hold               = 0;
-    r_hold               = 0;
     b_previous_wait      = 0;
     r_previous_wait      = 0;
     host_reset_count     = 0;
