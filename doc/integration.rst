@@ -291,8 +291,8 @@ register of its own.
 No port accepts or offers a transfer while the logic behind it is in
 reset. After rst_n falls, beam_tvalid is low from the first clk_smp edge
 and s_axil_awready, s_axil_wready and s_axil_arready from the first
-clk_half edge, or from the second edge when rst_n falls within the setup
-window of the first. While s_axil_aresetn is asserted the readies are low
+clk_half edge, each from the second edge of its clock when rst_n falls
+within the setup window of the first. While s_axil_aresetn is asserted the readies are low
 at once. An AXI4-Lite access that was accepted before rst_n is still
 answered (interface specification, section 3).
 

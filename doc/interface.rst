@@ -191,7 +191,8 @@ earliest, and one after ``rst_n`` at E+2. An aborted access holds the
 readies of its kind low until its response handshake.
 
 With both resets asserted the union of both columns applies, so an accepted
-access is neither performed nor answered. Once both have been low for 12
+access is not answered, and only a write whose P is the first edge after
+the assertion is still performed. Once both have been low for 12
 clk_fast cycles the divider is cleared and clk_half stops (specification,
 section 5.2). The port's registers are cleared at the clk_half edges that
 pass before the divider stops.
