@@ -74,7 +74,8 @@
       "+case=beam_resets +fast_reset_lag=3",
       "+case=beam_single_reset",
       "+case=beam_load_overlap",
-      "+case=beam_fast_release"
+      "+case=beam_fast_release",
+      "+case=beam_gated_release"
     ]
   },
   "spec": "doc/specification.rst",

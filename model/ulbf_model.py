@@ -320,21 +320,31 @@ class PartitionResult:
 
 
 def fast_reset_edges(lines, passed):
-    """clk_fast edges that see rst_fast_n low, numbered 4p at passing clk_smp edge p."""
+    """clk_fast edges that see rst_fast_n low, numbered 4p at passing clk_smp edge p.
+
+    Next to a gated line a delay of 1 is accepted, which moves clk_fast edges
+    alone. Released into a gated line, rst_fast_n holds the gate open for one
+    clk_fast edge past the last passing clk_smp edge. That edge is off the
+    slot grid and is left out, since the clk_fast domain is in reset there.
+    """
     for i, line in enumerate(lines):
         if not 0 <= line.fast_delay <= 3:
             raise ValueError(f"line {i}: fast_delay must be 0 to 3")
-        if line.fast_delay and (i == 0 or not line.clocked() or not lines[i - 1].clocked()):
-            raise ValueError(f"line {i}: a delayed rst_fast_n needs this line and the one before clocked")
-    delays = [lines[i].fast_delay for i in passed]
+        if not line.fast_delay:
+            continue
+        both = i > 0 and line.clocked() and lines[i - 1].clocked()
+        either = i > 0 and (line.clocked() or lines[i - 1].clocked())
+        if not (both or (either and line.fast_delay == 1)):
+            raise ValueError(f"line {i}: a delayed rst_fast_n needs this line and the one before clocked,"
+                             " or one of them and a delay of 1")
 
     # rst_fast_n follows the line's other inputs by fast_delay clk_fast cycles
     low = set()
     for position, i in enumerate(passed):
         if lines[i].rst_fast_n:
             continue
-        following = delays[position + 1] if position + 1 < len(passed) else 0
-        low.update(range(4 * position - 3 + delays[position], 4 * position + following + 1))
+        following = lines[i + 1].fast_delay if i + 1 < len(lines) and lines[i + 1].clocked() else 0
+        low.update(range(4 * position - 3 + lines[i].fast_delay, 4 * position + following + 1))
     return low
 
 

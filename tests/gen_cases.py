@@ -1017,9 +1017,47 @@ def case_beam_fast_release(weight_stages):
     return case, check
 
 
+def case_beam_gated_release(weight_stages):
+    length = 580
+    case = BeamCase("beam_gated_release", length, seed=29)
+    case.mask_fast_reset = False
+    beam_start(case)
+    case.settings(0, guard_log2=4)
+    case.field.wave(0, length, 20, 250, symbol_length=300)
+    case.field.noise(0, length, 6)
+
+    case.load(20, weight_vector(20), 46)
+    case.guard[40] = True
+    case.symbol(56, 136)
+
+    # rst_fast_n alone while run is low, released one clk_fast cycle after
+    # the slot edge and then asserted one cycle after it, so that the
+    # partition's clk_fast tree passes one edge more, then one edge fewer,
+    # than its clk_smp tree. The uplink after each must find the selection
+    # phase again.
+    gates = [(150, 230, 170, 178, 0, 1), (360, 440, 380, 389, 1, 0)]
+    for gate_start, gate_stop, reset_start, reset_stop, assert_delay, release_delay in gates:
+        case.gate(gate_start, gate_stop)
+        case.fast_reset(reset_start, reset_stop, assert_delay, release_delay)
+        angle, preset = (-35, 50) if assert_delay else (50, 58)
+        case.load(gate_stop + 5, weight_vector(angle), preset)
+        case.guard[gate_stop + 20] = True
+        case.symbol(gate_stop + 36, gate_stop + 116)
+
+    def check(results, outputs, states, passed):
+        for gate_start, gate_stop, reset_start, reset_stop, _, _ in gates:
+            require(all(t not in passed for t in range(gate_start, reset_start))
+                    and all(t not in passed for t in range(reset_stop, gate_stop)),
+                    f"beam_gated_release: the clocks run around the reset at {reset_start}")
+            uplink = [outputs[passed.index(t)] for t in range(gate_stop + 36, gate_stop + 116)]
+            require(all(out.valid for out in uplink),
+                    f"beam_gated_release: the uplink after line {gate_stop} is not valid")
+    return case, check
+
+
 BEAM_CASES = [case_beam_ramps, case_beam_stages, case_beam_agc, case_beam_resets,
               case_beam_single_reset, case_beam_workload, case_beam_load_overlap,
-              case_beam_fast_release]
+              case_beam_fast_release, case_beam_gated_release]
 
 
 # ----------------------------------------------------------------------------
