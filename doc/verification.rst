@@ -192,6 +192,13 @@ outputs are the same, because the masks around a clk_fast reset cover the
 slots that the later release can disturb. A run whose two delays add up
 to more than 3 periods fails.
 
+Next to a gated line (section 3.4) the generator accepts a delay of 1
+only, which moves clk_fast edges alone. A release delayed into a gated
+line holds the clk_fast gate open for one edge that clk_smp does not see,
+and an assertion delayed out of a gated line shuts out the first clk_fast
+edge of its slot. The selection phase is then one edge off until the
+partition takes it again from the clk_smp toggle.
+
 3.3 Expected outputs
 --------------------
 
@@ -215,8 +222,8 @@ Bits        Content
 
 Outputs are not compared in the cycles around a reset of one domain, where
 the specification fixes only that out_valid is low while rst_smp_n is
-asserted. beam_fast_release is the exception. Every slot around its
-rst_fast_n resets is compared, and a slot that is not offered
+asserted. beam_fast_release and beam_gated_release are the exceptions.
+Every slot around their rst_fast_n resets is compared, and a slot that is not offered
 (specification, section 6) must show out_valid and out_first low and
 out_data zero. The status outputs are compared only where the model holds
 them constant for 8 slots on either side, because the specification does
@@ -377,28 +384,31 @@ tb/ulbf_beam_tb.sv, and each starts with all three resets asserted for
 10 slots. The slot counts hold for ``WEIGHT_STAGES`` = 2, and beam_stages
 grows by 40 slots for each further stage.
 
-=================  =====  ==========================================================================
-Case               Slots  Content
-=================  =====  ==========================================================================
-beam_ramps         960    16-slot and 256-slot ramps, run low for 60 slots with random inputs and
-                          a new guard length
-beam_stages        780    buffer fill without requests, overflow, draining in order, bus words 5
-                          to 7, held words 0 to 3, a load taken at the step of a pop, the due count
-                          at 7, overflow cleared by a clk_half reset with run low
-beam_agc           2100   settling after 20 dB steps up and down, the hold after slot 178, quiet
-                          guard noise, the gain clamps at 4095 and 0
-beam_resets        1900   each reset alone in traffic, all three together, a load in the first
-                          clk_half cycle after a reset, a clk_half reset from each word of a load,
-                          run low inside an uplink window
-beam_single_reset  1300   each reset alone for its minimum of 8 slots, twice each, in valid uplink
-                          traffic past slot 176 of the symbol, with a load in the first clk_half
-                          cycle after each reset
-beam_workload      1500   three uplink symbols of two OFDM-like users, for latency and throughput
-beam_load_overlap  220    words 0 to 3 of the next vector on the clk_half edges that follow word 4
-                          of a load, with word 4 between two clk_smp edges and on a clk_smp edge
-beam_fast_release  440    rst_fast_n alone for 32 and for 40 to 43 clk_fast cycles in valid uplink
-                          traffic past slot 176, released in each clk_fast phase of a slot
-=================  =====  ==========================================================================
+==================  =====  ==========================================================================
+Case                Slots  Content
+==================  =====  ==========================================================================
+beam_ramps          960    16-slot and 256-slot ramps, run low for 60 slots with random inputs and
+                           a new guard length
+beam_stages         780    buffer fill without requests, overflow, draining in order, bus words 5
+                           to 7, held words 0 to 3, a load taken at the step of a pop, the due count
+                           at 7, overflow cleared by a clk_half reset with run low
+beam_agc            2100   settling after 20 dB steps up and down, the hold after slot 178, quiet
+                           guard noise, the gain clamps at 4095 and 0
+beam_resets         1900   each reset alone in traffic, all three together, a load in the first
+                           clk_half cycle after a reset, a clk_half reset from each word of a load,
+                           run low inside an uplink window
+beam_single_reset   1300   each reset alone for its minimum of 8 slots, twice each, in valid uplink
+                           traffic past slot 176 of the symbol, with a load in the first clk_half
+                           cycle after each reset
+beam_workload       1500   three uplink symbols of two OFDM-like users, for latency and throughput
+beam_load_overlap   220    words 0 to 3 of the next vector on the clk_half edges that follow word 4
+                           of a load, with word 4 between two clk_smp edges and on a clk_smp edge
+beam_fast_release   440    rst_fast_n alone for 32 and for 40 to 43 clk_fast cycles in valid uplink
+                           traffic past slot 176, released in each clk_fast phase of a slot
+beam_gated_release  580    rst_fast_n alone while run is low, released one clk_fast cycle after a
+                           slot edge, then asserted one cycle after one, each followed by a load, a
+                           guard and an 80-slot uplink window
+==================  =====  ==========================================================================
 
 beam_resets is run three times: as generated, and with
 ``+fast_reset_lag=1`` and ``+fast_reset_lag=3``.
@@ -431,7 +441,7 @@ to the RTL's timing (section 5.4), and the bench's model steps through the
 5 Mutants
 =========
 
-The mutant runs of sign-off left the survivors in the following table.
+The mutant runs of sign-off leave the survivors in the following table.
 Each was applied by hand to a copy of the RTL, and the benches were run on
 that copy.
 
@@ -442,33 +452,26 @@ that copy.
    * - Mutant
      - Change
      - Outcome
-   * - Partition 3
+   * - Partition 4
      - ``ulbf_interp.sv`` line 130: component 26 (weight 13, Q) takes the
        step carry of component 10.
      - Equivalent. The carry is non-zero only for a negative distance that
        N does not divide. A ramp starts only from a zero accumulator or
        from one that its last step set to ``t << 8``, so every distance is
        a multiple of 256 and N divides it. Every step carry is therefore
-       zero. On the copy every run of both benches gives the same result
-       as on the RTL.
-   * - Partition 92
-     - ``ulbf_interp.sv`` line 174: the target registers load whenever a
-       ramp could start, not only at the slot edge.
-     - Equivalent. The targets are read only by the last step of a ramp.
-       A ramp loads them at its own start, and no load can come while it
-       runs, since a start needs the interpolator idle. An early load in
-       the other half of the slot is overwritten at the start, and one
-       that no start follows is overwritten by the next start. On the
-       copy every run of both benches gives the same result as on the
-       RTL.
-   * - Top 92
-     - ``ulbf_phase_track.sv`` line 49 in u_beam3: ``fast_toggle`` is set
-       to 1 out of reset instead of taking the clk_smp toggle.
-     - Equivalent at the top's ports. The selection phase is then set once,
-       from the clk_fast edge at which rst_fast_n rises, and the ring
-       rotates on from there. The top always releases the three partition
-       resets at one clk_fast edge that is also a clk_smp edge, which
-       gives the same phase as the toggle. The partition bench catches the
-       same change: ``case=beam_resets`` with ``+fast_reset_lag=1`` and
-       ``+fast_reset_lag=3`` fail on the copy (from line 61), while every
-       run of the top bench gives the same result as on the RTL.
+       zero. On the copy every run of both benches passes.
+   * - Top 13
+     - ``ulbf_clock_gate.sv`` line 12 in u_beam0.u_clocks.u_gate_fast:
+       clk_fast is inverted at the CLK pin of the ICG, so the clk_fast
+       registers of partition 0 are clocked on the falling edge.
+     - Equivalent in a zero-delay simulation. Every signal that enters
+       this domain or the gate's enable is launched at a rising clk_fast
+       edge, so a falling edge takes the value that the next rising edge would
+       take, and the domain runs half a cycle early with the same states.
+       Its outputs, the beam sum and its clean flag, load once a slot
+       (edge 4k+12) and are captured on clk_half two clk_fast cycles later
+       (specification, section 2.3), so loading them half a cycle early
+       changes no captured value. On the copy every run of the top bench
+       passes. The polarity of the clock is judged by the timing of
+       the netlist at sign-off, and the clock gating simulation (project
+       checks, section 9) sees the gated edge 0.407 ns behind the pin edge.
