@@ -460,6 +460,16 @@ that copy.
        from one that its last step set to ``t << 8``, so every distance is
        a multiple of 256 and N divides it. Every step carry is therefore
        zero. On the copy every run of both benches passes.
+   * - Partition 93
+     - ``ulbf_interp.sv`` line 174: the target registers load whenever a
+       ramp could start, not only at the slot edge.
+     - Equivalent. The targets are read only by the last step of a ramp.
+       A ramp loads them at its own start, and no load can come while it
+       runs, since a start needs the interpolator idle. An early load in
+       the other half of the slot is overwritten at the start, and one
+       that no start follows is overwritten by the next start. Sign-off's
+       proof marks it equivalent when it ends within its time limit. On
+       the copy every run of both benches passes.
    * - Top 13
      - ``ulbf_clock_gate.sv`` line 12 in u_beam0.u_clocks.u_gate_fast:
        clk_fast is inverted at the CLK pin of the ICG, so the clk_fast

@@ -173,12 +173,13 @@ give each output one delay, the latest, which is used for hold too, so
 output hold and on-chip variation must be timed with the SDC, netlist
 and SPEF (doc/integration.rst, section 10). The kit ships no layout for
 fakeram_256x64, so the SRAMs are empty cells in the top's GDS, and its one
-Liberty serves every corner. Two surviving mutants, one at each level,
-are argued equivalent by hand (verification document, section 5). The
-mutant runs are not repeated exactly from run to run: in whole-10
-sign-off's run marked partition mutant 92 equivalent, where it had
-survived in whole-9, and its draw held one mutant more (caught). The
-incremental router of the ECO passes stopped on a pin without an access point (DRT-1231) twice
+Liberty serves every corner. Three surviving mutants, two at the
+partition and one at the top, are argued equivalent by hand (verification
+document, section 5). The mutant runs are not repeated exactly from run
+to run. Sign-off's proof of partition mutant 93 does not always end
+within its time, so that mutant is marked equivalent in some runs and
+survives in others, and in whole-10 the draw held one mutant more
+(caught). The incremental router of the ECO passes stopped on a pin without an access point (DRT-1231) twice
 in whole-2, on instances that the pass had not touched, and converged
 poorly after recovering; in whole-7 it stopped once in the ``eco`` pass
 (at `u_collector.tdata_reg[74]_reg/SI`), ended that pass at 287
