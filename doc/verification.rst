@@ -223,9 +223,9 @@ Bits        Content
 Outputs are not compared in the cycles around a reset of one domain, where
 the specification fixes only that out_valid is low while rst_smp_n is
 asserted. beam_fast_release and beam_gated_release are the exceptions.
-Every slot around their rst_fast_n resets is compared, and a slot that is not offered
-(specification, section 6) must show out_valid and out_first low and
-out_data zero. The status outputs are compared only where the model holds
+Every slot around their rst_fast_n resets is compared, and a slot that is
+not offered (specification, section 6) must show out_valid and out_first
+low and out_data zero. The status outputs are compared only where the model holds
 them constant for 8 slots on either side, because the specification does
 not fix the clk_half edge at which they change.
 
@@ -406,8 +406,8 @@ beam_load_overlap   220    words 0 to 3 of the next vector on the clk_half edges
 beam_fast_release   440    rst_fast_n alone for 32 and for 40 to 43 clk_fast cycles in valid uplink
                            traffic past slot 176, released in each clk_fast phase of a slot
 beam_gated_release  580    rst_fast_n alone while run is low, released one clk_fast cycle after a
-                           slot edge, then asserted one cycle after one, each followed by a load, a
-                           guard and an 80-slot uplink window
+                           slot edge, then asserted one cycle after another, each time followed by
+                           a load, a guard and an 80-slot uplink window
 ==================  =====  ==========================================================================
 
 beam_resets is run three times: as generated, and with
