@@ -474,13 +474,16 @@ after edge u+9. A window of G guard slots and U uplink slots thus gives
 N = G + U + 15 clk_smp edges, 2N clk_half edges and 4N clk_fast edges.
 The count runs from the slot that carries ``ctl_guard`` through edge u+9,
 so an edge too many at either end is counted there or in the downlink.
+The divider is cleared once both resets have been low for 12 clk_fast
+cycles behind the root synchronizers (specification, section 5.2), so the
+phase counter is judged from edge 18.
 
 The measurements are given in the following table.
 
 =============================  ====================================  ========================================
 Measured                       When                                  Required
 =============================  ====================================  ========================================
-Phase counter, gate enables    falling clk_fast edges from edge 8    known
+Phase counter, gate enables    falling clk_fast edges from edge 18   known
                                until rst_n is released
 s_axil_arready                 the same                              low
 Edges of each gated clock      clk_fast edges 33 to 64, rst_n low    32, 16 and 8 (clk_fast, clk_half,
@@ -536,8 +539,8 @@ gating_held_on.patch         ``~rst_smp_n`` replaced by 1 in the          u_beam
 gating_inverted_clock.patch  clock inverted at pin CLK of                 u_beam0 gclk_fast rises 0.407 ns after a
                              ``u_beam0.u_clocks.u_gate_fast.u_icg``,      clk_fast edge
                              through a parameter set by defparam
-divider_clear.patch          ``root_port_rst_n`` held at 1 in the         the phase counter is unknown during
-                             divider clear of ``ulbf_top``                power-on
+divider_clear.patch          the divider clear of ``ulbf_reset_seq``      the phase counter is unknown during
+                             held at 0                                    power-on
 ===========================  ===========================================  ===========================================
 
 The three changes are mutants that survive sign-off's mutant run at the

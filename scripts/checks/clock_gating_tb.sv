@@ -15,7 +15,7 @@ module clock_gating_tb;
   localparam real AXI_DELAY          = 0.730;
   localparam real EDGE_WINDOW        = 0.001;
 
-  localparam int  CLEAR_EDGE         = 8;
+  localparam int  CLEAR_EDGE         = 18;
   localparam int  PORT_RELEASE_EDGE  = 24;
   localparam int  COUNT_FIRST_EDGE   = 32;
   localparam int  COUNT_LAST_EDGE    = 64;
