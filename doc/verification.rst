@@ -16,7 +16,7 @@ by tests/gen_cases.py into one folder for each case:
 
 .. code-block:: sh
 
-   python3 tests/gen_cases.py --out tests/cases --weight-stages 2
+   python3 tests/gen_cases.py --out tests/cases --weight-stages 1
 
 The cases depend on ``WEIGHT_STAGES``, so they are generated again whenever
 it changes. Each generated file begins with a comment line that names the
@@ -381,7 +381,7 @@ The run checks the following.
 
 The partition cases are listed in the following table. Each is a run of
 tb/ulbf_beam_tb.sv, and each starts with all three resets asserted for
-10 slots. The slot counts hold for ``WEIGHT_STAGES`` = 2, and beam_stages
+10 slots. The slot counts hold for ``WEIGHT_STAGES`` = 1, and beam_stages
 grows by 40 slots for each further stage.
 
 ==================  =====  ==========================================================================
@@ -389,7 +389,7 @@ Case                Slots  Content
 ==================  =====  ==========================================================================
 beam_ramps          960    16-slot and 256-slot ramps, run low for 60 slots with random inputs and
                            a new guard length
-beam_stages         780    buffer fill without requests, overflow, draining in order, bus words 5
+beam_stages         740    buffer fill without requests, overflow, draining in order, bus words 5
                            to 7, held words 0 to 3, a load taken at the step of a pop, the due count
                            at 7, overflow cleared by a clk_half reset with run low
 beam_agc            2100   settling after 20 dB steps up and down, the hold after slot 178, quiet
