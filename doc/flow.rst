@@ -188,6 +188,9 @@ eco_routed4      extract.tcl                 SS, FF      extraction of the ``eco
                                                          database into ``eco4.spef``
 eco_hold_final   eco.tcl                     FF          hold repair (20 ps margin) on ``eco4.spef``,
                                                          then incremental detailed routing
+eco_pins         eco_pins.tcl                none        each top pin that the last pass's router
+                                                         report pairs with a supply net moves one
+                                                         track away from it, its net routed again
 final            final.tcl                   SS, FF      fill, final database, DEF and netlist, then
                                                          extraction into ``final.spef``
 gds              stream_gds.py               none        KLayout stream with the partition's GDS, the

@@ -10,7 +10,7 @@ source flow/ulbf_top/setup.tcl
 unset -nocomplain ::flow_port_hold_margin
 
 set ::clock_tree_built 1
-top_open $build/eco_hold_final.odb $timing_corners
+top_open $build/eco_pins.odb $timing_corners
 
 # Rising arrival at every clock pin of the top's own registers and at the
 # partition and SRAM clock pins, by clock and corner, with the spread of

@@ -250,7 +250,18 @@ $(TOP_BUILD)/stamps/eco_hold_final.sha: $(TOP_BUILD)/eco_electrical3.odb $(TOP_B
 $(TOP_BUILD)/eco_hold_final.odb: $(TOP_BUILD)/stamps/eco_hold_final.sha
 	@$(TOP_RUN) eco_hold_final env $(TOP_ENV) ECO_PASS=hold_final $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
-$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_hold_final.odb))
+# Pins that the last pass's report pairs with a supply net move one track
+# away from it and are routed again: in run rc4 the pin of
+# s_axil_araddr[5] kept two violations against a VSS strap from the shift
+# pass to the last one.
+$(TOP_BUILD)/stamps/eco_pins.sha: $(TOP_BUILD)/eco_hold_final.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_hold_final.odb flow/ulbf_top/eco_pins.tcl \
+	  $(TOP_COMMON) -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_pins.odb: $(TOP_BUILD)/stamps/eco_pins.sha
+	@$(TOP_RUN) eco_pins env $(TOP_ENV) $(TOP_OPENROAD) flow/ulbf_top/eco_pins.tcl
+
+$(eval $(call top_stage,final,flow/ulbf_top/final.tcl,$(TOP_BUILD)/eco_pins.odb))
 
 # Files that a stage writes beside its checkpoint
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/stitched.odb ;
@@ -297,7 +308,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-hold:         $(TOP_BUILD)/hold.odb
 top-hold-shift:   $(TOP_BUILD)/hold_shift.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
-top-eco:          $(TOP_BUILD)/eco_hold_final.odb
+top-eco:          $(TOP_BUILD)/eco_pins.odb
 top-final:        $(TOP_BUILD)/final.odb
 top-gds:          $(TOP_BUILD)/final.gds
 
