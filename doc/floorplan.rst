@@ -47,19 +47,19 @@ The main sizes are given in the following table.
 =============================  ======================  ==========================================
 Figure                         Value                   Derivation
 =============================  ======================  ==========================================
-Partition outline              65.448 x 128.790 um     partition abstract (run beam-r3)
+Partition outline              66.258 x 130.410 um     partition abstract (run rc4)
 SRAM outline                   16.720 x 42.000 um      fakeram_256x64
-North partition origin         y = 128.832 um          128.790 um up to the 0.192 um grid
-Die height                     257.850 um              128.832 + 128.790 um up to a whole row
+North partition origin         y = 130.560 um          130.410 um up to the 0.192 um grid
+Die height                     261.090 um              130.560 + 130.410 um up to a whole row
 SRAM column                    6 SRAMs, 253.92 um      6 x 42 um + 5 gaps of 0.384 um
 Logic channel                  9.936 um                the minimum, above the area need (6.7 um)
 Spine width                    53.352 um               2 channels + 2 columns + rounding
-Die width                      184.248 um              2 x 65.448 + 53.352 um
-Die area                       47,508 um2
+Die width                      185.868 um              2 x 66.258 + 53.352 um
+Die area                       48,528 um2
 =============================  ======================  ==========================================
 
 The first estimate of the architecture plan (185 x 205 um) took a
-partition of 49 x 99 um. The partition came out at 65.4 x 128.8 um, which
+partition of 49 x 99 um. The partition came out at 66.3 x 130.4 um, which
 makes the die taller, and the taller spine holds the SRAMs in two columns
 of six in place of three of four, which keeps the width.
 

@@ -336,22 +336,22 @@ with its long edge vertical: the width is rounded up to whole sites
 (0.054 um) and the height to whole rows (0.270 um). The die adds a margin
 of 1.08 um (20 sites, 4 rows) on every side. Taps come in after the sizing.
 
-The netlist of run beam-r3 gives the figures in the following table.
+The netlist of run rc4 gives the figures in the following table.
 ``build/ulbf_beam/reports/floorplan.txt`` gives them for each run.
 
 =================================  ======================
 Figure                             Value
 =================================  ======================
-Synthesized cells                  34,543
-Synthesized cell area              4,643 um2
-Cell area with scan flops          4,962 um2
-Core (1,172 sites by 469 rows)     63.29 x 126.63 um
-Die                                65.45 x 128.79 um
-Starting utilization               61.92%
+Synthesized cells                  35,110
+Synthesized cell area              4,753 um2
+Cell area with scan flops          5,091 um2
+Core (1,187 sites by 475 rows)     64.10 x 128.25 um
+Die                                66.26 x 130.41 um
+Starting utilization               61.93%
 =================================  ======================
 
 The specification's first estimate of 49 x 99 um assumed 0.11 um2 a cell
-and 25,000 cells. The netlist has 39% more cells, at 0.13 um2 a cell.
+and 25,000 cells. The netlist has 40% more cells, at 0.14 um2 a cell.
 
 2.2 Pins
 --------

@@ -523,11 +523,11 @@ wide.
 The sizes are derived by the floorplan scripts from the synthesized area.
 The plan's first estimate was 0.11 um2 a cell and 10% for scan, so a
 partition core at 62% utilization of about 4,880 um2, or 49 x 99 um. The
-synthesized partition has 4,962 um2 of cells with scan flops, so its core
-at 62% is 63.288 x 126.630 um and its die 65.448 x 128.790 um (run
-beam-r3). The top's die is two partitions wide plus the spine (53.352 um)
-and two partitions high, which gives 184.248 x 257.850 um, or 47,508 um2
-(run top-r3). The derivation is in the top floorplan document.
+synthesized partition has 5,091 um2 of cells with scan flops, so its core
+at 62% is 64.098 x 128.250 um and its die 66.258 x 130.410 um (run rc4).
+The top's die is two partitions wide plus the spine (53.352 um) and two
+partitions high, which gives 185.868 x 261.090 um, or 48,528 um2 (run
+rc4). The derivation is in the top floorplan document.
 
 9 Test
 ======
@@ -561,10 +561,11 @@ WEIGHT_STAGES    Cells       Area (um2)    Flops
 4                38,123      5,215         5,365
 ===============  ==========  ============  ========
 
-The top's own logic synthesizes to 7,267 cells, against the planned 14,000.
-Since run beam-r3, synthesis maps the interpolator's register arrays
-ahead of its memory passes, and the partition synthesizes to 34,543 cells
-(4,643 um2).
+The top's own logic synthesizes to 7,378 cells, against the planned 14,000,
+and the partition to 35,110 cells (4,753 um2), since synthesis maps the
+interpolator's register arrays ahead of its memory passes and the
+partition holds each completed weight load in a register of its own
+(run rc4).
 
 With one staged vector, a guard strobe whose vector arrives while the
 previous vector still waits for its ramp overflows the stage buffer, so
