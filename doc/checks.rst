@@ -183,7 +183,8 @@ pins count with the registers. Lockup latches open on the other phase and
 are left out. At the top the flops ahead of the clock gates (phase
 counter, sysref aligner, root reset synchronizers and divider clear) are left out as
 well. They are found by following the clock from the clk_fast pin through
-every cell up to the clock gates, which gives 15 flops on the routed top.
+every cell up to the clock gates, which gives 30 flops on the routed top
+of run rc4.
 Four of them (``phase[0]_reg``, ``phase[1]_reg``, ``aligned_reg`` and
 ``sysref_error_reg``) carry no block name in the netlist, so an earlier
 match on instance names had counted them.
@@ -358,11 +359,9 @@ routed top of run top-r3, each with the final database, netlist and
 parasitics that its flow wrote (check-clock-top and check-flat were run
 again on top-r3 once they read one corner a session, record top-d1). Every
 whole run since has run every check inside ``make signoff`` and its record
-gives their figures. In the release run, whole-10, a clean-checkout run
-of the release commit, every check passes at both levels, check-flat and
-check-clock-top included (record whole-10, section 5), with the figures
-of whole-9. The checks added after the release fail on its databases
-(sections 10 and after).
+gives their figures. In run rc4 every check of the partition passes, and
+at the top check-clock-top, check-trunk-routes and check-bus-routes fail
+(record rc4, section 4).
 
 The first results by check are given in the following table.
 

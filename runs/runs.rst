@@ -51,6 +51,11 @@ t33       see note  global route  n/a          n/a          n/a          n/a    
 rc1       35ddc71   sign-off      +72.2        see record   see record   0.0       +15.3    0           0 + 0         1,974
 rc2       acca0d4   sign-off      +66.2        see record   see record   0.0       -13.4    0           0 + 0         1,968
 rc3       44d6a34   stopped       n/a          n/a          n/a          n/a       n/a      n/a         n/a           n/a
+b0        debcef1   sign-off      +66.2        see record   see record   0.0       -13.4    0           0 + 0         1,968
+t34       see note  clock tree    n/a          n/a          n/a          n/a       n/a      n/a         not run       n/a
+t35       see note  placement     n/a          n/a          n/a          n/a       n/a      n/a         not run       n/a
+t36       see note  ECO stage     n/a          n/a          n/a          n/a       n/a      n/a         0             n/a
+rc4       acfa7bd   sign-off      +60.3        see record   see record   0.0       +16.8    0           0 + 0         2,018
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -113,6 +118,13 @@ rc2; their columns are read as those of whole-3. Both failed top
 sign-off (rc1 electrical, rc2 hold at FF). Run rc3, a clean-checkout run
 of commit 44d6a34 on 6 threads, was stopped in the partition's detailed
 routing at 07:05, since it could not end before the work had to land.
+Run b0 is a clean-checkout run of commit debcef1, the flow of rc2 on the
+RTL before the fault mends, and repeats rc2's figures exactly (record
+t35). Tests t34 (the clk_smp trim on b0's placement) and t35 (the top's
+global placement of rc4) are in record t35. Run rc4 is the run of record
+rc4, restarted once after the top's global placement stopped; its top was
+finished at commit acfa7bd with the eco_pins stage, which test t36 had
+run on rc4's last hold-pass database (record rc4, section 3).
 Run top-k1 reran the top from its floorplan at commit b4f965d in a copy
 of whole-5's build folder (whole-5's partition); its WNS columns are the
 global-route stage's at SS, its DRC column the detailed-routing report's

@@ -60,4 +60,14 @@ change, and converged.
 4 Outcome of b0
 ===============
 
-Not complete at the time of this record.
+b0 repeated run rc2 to the picosecond on this machine: the partition
+gave SIGNOFF PASS (setup +11.0 ps, hold +8.0 ps), and the top missed hold
+at FF in both modes on the one endpoint of rc2::
+
+    fail hold/func/FF: -0.013427 ns (at least 0), u_sequencer.preset_hold[4]_reg/QN to u_sequencer.wt_preset[4]_reg/D; 1 of 5151 endpoints miss, by 0.01343 ns in all
+    SIGNOFF OPEN ulbf_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The verdict is OPEN because the pending row named the item
+(``ulbf_top:slack:hold/*/FF``). Its ECO passes added the cells of rc2
+(86, 9 and 254 in the hold passes). The own checks were stopped, since
+rc2 had run them on the same databases.
