@@ -590,48 +590,27 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-Release 1.0 (commit d7b4214, whose design and flow files are those of
-commit 2b79bed) is signed off at both levels in run whole-10, a
-``make signoff`` from a clean checkout: SIGNOFF PASS at the partition (27
-checks) and at the top (29 checks), and every one of the project's own
-checks passes, among them flat timing across the hierarchy and the clock
-insertion and skew at SS and FF. The project's pending list is empty.
+In run rc4 (commit acfa7bd) both levels give SIGNOFF OPEN: every check
+of sign-off passes except the die-area goal, whose limit holds the
+outline of the RTL freeze while the mended RTL at the specification's
+62% starting utilization needs a larger one. The partition's timing views
+carry the kit's input transition limit, each partition scan output
+drives its port from a buffer beside the pin, and read flat no pin of
+either level is over the kit's limit at SS, TT or FF (check-flat-slew).
 
-Two items stay open outside sign-off, both transitions that the views do
-not show and that the hierarchy read flat does:
+Three items stay open outside sign-off in rc4:
 
-- Partition inputs. The partition's timing views give their input pins
-  no ``max_transition``, so sign-off reads no slew limit there. On
-  sign-off's extraction of run whole-10's top, 74 partition inputs read
-  transitions over 0.32 ns at SS (70 of the sample bus, 2 scan inputs, 2
-  of the weight bus), up to 1.75 ns (``u_beam0/smp_data[325]``), and 40
-  at FF. Read flat, the partition's first cells behind those pins (hold
-  buffers) are over the kit's limit at 75 pins at SS and 40 at FF; their
-  timing is in the flat timing check, which passes. The worst of these
-  nets were buffered by the ECO passes and then routed round the SRAM
-  spine by the incremental router (record whole-10, section 6). The flow
-  notes (section 3.5) give two tests that wrote the limit into the
-  views; the second (record t29) took every partition input under it but
-  missed hold at the top through a longer clock trunk.
-- Partition scan outputs. Read flat, the inputs of the six BUFx16f
-  buffers that the scan outputs of u_beam0 and u_beam1 drive over about
-  200 um of top wire are over 0.32 ns at SS, up to 0.435 ns, and three
-  at FF; on the views the same pins read 0.236 ns, since the model's
-  output transition does not carry the partition's internal wire. Each
-  scan_out port buffer stands beside its chain's last flop, 57 to 77 um
-  of wire from its pin (record t32, section 1); test t32 drove each pin
-  from a second buffer beside it and no such pin was then over the limit
-  read flat, but that change is not in release 1.0.
-- Antenna input nets. Each crosses a partition from its pin at the die's
-  edge to a buffer beside the partition's pin edge, routed in whole-10
-  1.56 times its distance in the median and up to 4.23 times; sign-off
-  read them under the limit (0.290 ns at most in the design), but in
-  tests t31 and t32 one or two were over. Nets driven from a port are
-  not repaired by the ECO passes (record t31, sections 4 and 5).
+- The skew between the clk_fast and clk_smp crossing flops across the
+  hierarchy is 100.6 ps at SS against 100 (60.6 ps at FF). The skew
+  within each clock meets its limit.
+- Four clock trunk nets run 10% to 69% of their length off M6 and M7.
+- The antenna input nets are routed 1.54 times their distance in the
+  median and up to 3.47 times, and the beam stream nets up to 3.56 times.
+  Sign-off reads their transitions under the limit.
 
 An integrator who reroutes the top, or builds a chip around the
-partition, should bound these transitions with a slew limit on the
-partition's input pins and read the partition's outputs flat.
+partition, should keep the slew limit on the partition's input pins and
+read the partition's outputs flat.
 
 The crossing report gives every clock-domain crossing of both levels with
 its scheme, what times it, its worst slack in the flat timing check and
