@@ -34,8 +34,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.100]
 
-# Outline at RTL freeze: the core at 62% starting utilization of the
-# synthesized area, 65.448 x 128.790 um
+# Outline of the RTL with the mended weight-bus load and clean-sum flag:
+# the core at 62% starting utilization of the synthesized area,
+# 66.258 x 130.410 um (run rc4)
 [[goal]]
 figure = "die_area_um2"
-max = 8430
+max = 8641
