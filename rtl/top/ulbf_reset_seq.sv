@@ -27,6 +27,7 @@ module ulbf_reset_seq (
   logic        half_rst_n_sync;
   logic        smp_rst_n_sync;
   logic [11:0] clear_delay;
+  logic        clear_enable;
 
   // --------------------------------------------------------------------------
   // Release count
@@ -85,16 +86,24 @@ module ulbf_reset_seq (
   // Divider clear
   // --------------------------------------------------------------------------
 
-  // The clear stops clk_half and clk_smp, so it waits 12 clk_fast cycles of
-  // both resets, in which every divided register that gates a port or an
-  // SRAM takes the assertion at an edge of its own clock. A shift register
-  // fills from an unknown state at power-on, where a counter would not.
+  // The clear stops clk_half and clk_smp. It waits until the divided
+  // registers that gate the ports and the SRAM enables (half_rst_n_sync and
+  // smp_rst_n_sync) hold the reset, which they take at an edge of their own
+  // clock, and then 12 clk_fast cycles more with both resets low. The delay
+  // line restarts from empty at each edge at which a reset is high or one
+  // of the two registers does not hold the reset, and the registers are
+  // read one clk_fast cycle after their own edge. At power-on the line's
+  // state is unknown: a clear that it gives before the first edge ends at
+  // that edge unless both registers already hold the reset, so the divided
+  // clocks cannot stop while a port or SRAM enable is still open.
+  assign clear_enable = ~divider_rst_n & ~half_rst_n_sync & ~smp_rst_n_sync;
+
   always_ff @(posedge clk_root) begin
     divider_rst_n <= root_rst_n | root_port_rst_n;
   end
 
   always_ff @(posedge clk_root) begin
-    clear_delay <= {clear_delay[10:0], 1'b1} & {12{~divider_rst_n}};
+    clear_delay <= {clear_delay[10:0], 1'b1} & {12{clear_enable}};
   end
 
   assign divider_clear = &clear_delay & ~divider_rst_n;
