@@ -91,11 +91,9 @@ module ulbf_reset_seq (
   // smp_rst_n_sync) hold the reset, which they take at an edge of their own
   // clock, and then 12 clk_fast cycles more with both resets low. The delay
   // line restarts from empty at each edge at which a reset is high or one
-  // of the two registers does not hold the reset, and the registers are
-  // read one clk_fast cycle after their own edge. At power-on the line's
-  // state is unknown: a clear that it gives before the first edge ends at
-  // that edge unless both registers already hold the reset, so the divided
-  // clocks cannot stop while a port or SRAM enable is still open.
+  // of the two registers does not hold the reset. The clear itself also
+  // takes the two registers, so that no power-up state of the delay line
+  // stops the divided clocks while one of them is open.
   assign clear_enable = ~divider_rst_n & ~half_rst_n_sync & ~smp_rst_n_sync;
 
   always_ff @(posedge clk_root) begin
@@ -106,6 +104,6 @@ module ulbf_reset_seq (
     clear_delay <= {clear_delay[10:0], 1'b1} & {12{clear_enable}};
   end
 
-  assign divider_clear = &clear_delay & ~divider_rst_n;
+  assign divider_clear = &clear_delay & clear_enable;
 
 endmodule
