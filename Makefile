@@ -246,7 +246,8 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # make ci runs what every landing must pass, in about 20 minutes:
-#   model tests, the reset assertion paths of the RTL, sign-off's function
+#   model tests, the reset assertion paths of the RTL, its reset from given
+#   power-up states, sign-off's function
 #   checks at both levels, the partition through global placement with its
 #   checks, and sign-off's early checks on the placed partition and on the
 #   top's synthesized netlist.
@@ -256,7 +257,8 @@ CI_BUILD := build/ci
 
 ci: ci-model
 	@mkdir -p $(CI_BUILD)
-	@$(MAKE) --no-print-directory check-reset-paths test-check-reset-paths
+	@$(MAKE) --no-print-directory check-reset-paths test-check-reset-paths \
+	  check-power-up test-check-power-up
 	@$(MAKE) --no-print-directory -j 3 ci-function-beam ci-function-top ci-flow
 	@$(MAKE) --no-print-directory ci-early-beam ci-early-top
 	@echo "CI PASS"

@@ -11,15 +11,15 @@ CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 .PHONY: checks checks-beam checks-top test-checks \
         check-reset-x check-scan-beam check-scan-top check-clock-beam check-clock-top \
         check-layout-beam check-layout-top check-flat check-flat-beam check-gating \
-        check-flat-slew check-trunk-routes check-bus-routes check-reset-paths \
+        check-flat-slew check-trunk-routes check-bus-routes check-reset-paths check-power-up \
         test-check-reset-x test-check-scan test-check-clock test-check-layout test-check-flat \
         test-check-gating test-check-flat-slew test-check-trunk-routes test-check-bus-routes \
-        test-check-reset-paths
+        test-check-reset-paths test-check-power-up
 
 # make -k checks runs every check even when one before it fails.
 checks: checks-beam checks-top
 
-checks-beam: check-reset-x check-gating check-scan-beam check-clock-beam check-layout-beam check-flat-beam
+checks-beam: check-reset-x check-gating check-power-up check-scan-beam check-clock-beam check-layout-beam check-flat-beam
 checks-top: check-reset-paths check-scan-top check-clock-top check-layout-top check-flat \
             check-flat-slew check-trunk-routes check-bus-routes
 
@@ -38,6 +38,14 @@ check-reset-x:
 check-gating:
 	@$(CHECK_RUN) clock_gating $(CHECK_BUILD)/logs/clock_gating.log -- \
 	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating
+
+# ----------------------------------------------------------------------------
+# Reset from given power-up states (RTL)
+# ----------------------------------------------------------------------------
+
+check-power-up:
+	@$(CHECK_RUN) power_up $(CHECK_BUILD)/logs/power_up.log -- \
+	  scripts/checks/power_up.sh $(CHECK_BUILD)/power_up
 
 # ----------------------------------------------------------------------------
 # Reset assertion paths (RTL)
@@ -142,7 +150,7 @@ check-bus-routes:
 
 # Each target runs a check on its kept bad input, and succeeds only when the
 # check fails with the finding that the input was made for.
-test-checks: test-check-reset-x test-check-gating test-check-reset-paths test-check-scan \
+test-checks: test-check-reset-x test-check-gating test-check-power-up test-check-reset-paths test-check-scan \
              test-check-clock test-check-layout test-check-flat test-check-flat-slew \
              test-check-trunk-routes test-check-bus-routes
 
@@ -169,6 +177,15 @@ test-check-gating:
 	  --bad '^GATING FAIL power-on: phase counter xx' -- \
 	  scripts/checks/clock_gating.sh $(CHECK_BUILD)/clock_gating_divider_clear \
 	  $(CHECK_CASES)/divider_clear.patch
+
+# The divider clear of the RTL before the mend: the delay line powers up
+# with its low 9 bits at 1 and stops the divided clocks before their first
+# edge, with the stream registers out of reset.
+test-check-power-up:
+	@$(CHECK_RUN) power_up $(CHECK_BUILD)/logs/bad_power_up.log \
+	  --bad '^POWERUP FAIL trial 0: beam_tvalid 1 beam_tuser 1 beam_tdata bae3e728254e7c4c4f8df52b6331b0b5 after clk_fast edge 3 ' -- \
+	  scripts/checks/power_up.sh $(CHECK_BUILD)/bad_power_up \
+	  $(CHECK_CASES)/power_up_early_clear.patch
 
 # The case wraps the top with one path of each kind that must be listed,
 # and two that must be allowed.
