@@ -10,10 +10,11 @@ Harmotome-ULBF project checks
 ========
 
 The sign-off command judges function, timing by level, layout and power.
-Ten checks of the project's own cover what it does not measure: the
+Eleven checks of the project's own cover what it does not measure: the
 reset behaviour of the RTL in four-state simulation, the gated clocks of
 the RTL through downlink and uplink, the paths by which a reset assertion
-reaches the top's logic, the scan chains of the final
+reaches the top's logic, the top's reset from given power-up states, the
+scan chains of the final
 netlists, the clock tree across the hierarchy, the figures of the layout
 that the specification sets, timing and transitions of the flattened
 hierarchy, the routes of the top's clock trunks, and the routes of its
@@ -28,6 +29,7 @@ Targets                                      Script                         Read
 ``check-reset-x``                            reset_xcheck.sh (Icarus)       RTL of the top, kit cell models
 ``check-gating``                             clock_gating.sh (Icarus)       RTL of the top, kit cell models
 ``check-reset-paths``                        reset_paths.py (Yosys)         RTL of the top, kit Liberty
+``check-power-up``                           power_up.sh (Icarus)           RTL of the top, kit cell models
 ``check-scan-beam``, ``check-scan-top``      scan_shift.py (Icarus)         final.v, scan_chains.txt, kit Liberty
 ``check-clock-beam``, ``check-clock-top``    clock_tree.tcl (sta)           final.v, final.spef, SDC of the level
 ``check-layout-beam``, ``check-layout-top``  layout_figures.tcl (OpenROAD)  scan.odb, final.odb, the top's database
@@ -328,6 +330,12 @@ trunk_routes_no_wire.tcl             test-check-trunk-routes  the wire of the ea
                                                               removed: a trunk net without wire
 whole-10 final files                 test-check-bus-routes    antenna nets routed 1.56 times their
                                                               distance in the median and up to 4.23
+power_up_early_clear.patch           test-check-power-up      the divider clear before its mend: from
+                                                              the delay-line power-up value
+                                                              0b000111111111 the divided clocks stop
+                                                              after clk_fast edge 3, before any clk_smp
+                                                              edge, and the beam stream shows the
+                                                              collector's power-up registers
 reset_paths_case.sv                  test-check-reset-paths   the top in a wrapper that adds a
                                                               synchronizer of rst_n gating a top output,
                                                               an SRAM's enables, a clock gate enable and
@@ -473,9 +481,10 @@ after edge u+9. A window of G guard slots and U uplink slots thus gives
 N = G + U + 15 clk_smp edges, 2N clk_half edges and 4N clk_fast edges.
 The count runs from the slot that carries ``ctl_guard`` through edge u+9,
 so an edge too many at either end is counted there or in the downlink.
-The divider is cleared once both resets have been low for 12 clk_fast
-cycles behind the root synchronizers (specification, section 5.2), so the
-phase counter is judged from edge 18.
+The divider is cleared 12 clk_fast cycles after both resets are low and
+the top's clk_half and clk_smp gating registers hold the reset, at most 16
+cycles after both resets fall (specification, section 5.2), so the phase
+counter is judged from edge 18.
 
 The measurements are given in the following table.
 
@@ -773,3 +782,69 @@ behind the synchronizers, it listed 56 paths from 6 synchronizer outputs,
 among them ``half_running`` into the SRAM enables, ``design_rst_n`` in the
 readies, ``smp_running`` in the beam stream and ``divider_clear`` in the
 clock gate enables.
+
+14 Reset from given power-up states
+===================================
+
+``scripts/checks/power_up_tb.sv`` drives the top's RTL in Icarus from a
+given power-up state, one trial a simulation. At time 0, before the first
+clk_fast edge, the bench gives these registers their power-up values: the
+divider clear's delay line and its reset register, the clk_half and
+clk_smp gating registers (``half_rst_n_sync``, ``smp_rst_n_sync``) and
+domain resets of ``ulbf_reset_seq``, the release level, the phase
+counter, the sysref aligner's hold count, and the beam stream's
+registers in ``ulbf_collector``. Every other register starts unknown.
+``rst_n`` and ``s_axil_aresetn`` fall from unknown to low at time 0, are
+held together for 8 to 30 clk_fast cycles, and are released together or
+one six cycles before the other. No sysref comes, so the domains stay in
+reset to the end of the trial, 64 cycles after the first release.
+
+Trials 0 to 7 are listed in the bench. Trials 0 to 2 hold the delay-line
+values 0b000111111111, 0b010111111111 and 0b011011111111 with the gating,
+domain-reset and stream registers out of reset and a phase count of 0.
+The others hold a full line, a line that fills in one cycle, and one
+gating register already in reset. Trials 8 to 47 draw every value from
+the trial number. In half of them the delay line has a run of 6 to 12
+ones at its low end. ``POWER_UP_TRIALS`` sets the number of trials.
+
+The measurements are given in the following table.
+
+==================================  ============================================  =================================
+Measured                            When                                          Required
+==================================  ============================================  =================================
+beam_tvalid, beam_tuser,            every falling clk_fast edge from the first    0
+beam_tdata                          clk_smp edge or divider clear to the end,
+                                    through the restart
+half_running; ce_in and we_in of    every falling clk_fast edge from the first    0; no SRAM with both high
+the 11 SRAMs                        clk_half edge or divider clear to the end
+divider_clear                       every falling clk_fast edge, and once         known
+                                    before the first edge
+First divider clear                 trials in which a gating register powers up   12 edges or more after both
+                                    out of reset                                  gating registers hold the reset
+clk_smp edges                       after the first release                       at least one
+==================================  ============================================  =================================
+
+The check prints one line a trial with its state and the edges at which
+clk_smp first rose, both gating registers first held the reset and the
+divider was first cleared. It prints ``PASS power_up`` only when every
+trial prints its pass line. A trial that ends without a result, a build
+warning or a time-out fails the check. A run takes about 8 s, and CI runs
+the check and its bad input.
+
+The clear's distance from the gating registers is not judged where both
+power up holding the reset. The delay line's own power-up state is then
+all that counts the cycles, so the clear can come early. Ten of the 48
+trials draw such a state, and in two of them (trials 35 and 38, with the
+delay line's reset register also powered up low) the mended RTL clears
+the divider after edge 1 and edge 2. The ports and SRAM enables are
+closed from time 0 in that case.
+Only the named registers are given power-up values, and the unknown start
+of the others is judged only through the outputs and pins in the table.
+
+On the mended RTL all 48 trials pass. On the RTL before the mend (the bad
+input) 36 of 48 miss. In trial 0 the delay line fills after edge 3 and
+the divided clocks stop before any clk_smp edge, and beam_tvalid and
+beam_tuser are 1 with beam_tdata 0xbae3e728254e7c4c4f8df52b6331b0b5
+through the reset. In other trials the clear came 0 to 10 edges after
+the gating registers took the reset, or ``half_running`` stayed 1 with
+the clocks stopped.

@@ -254,9 +254,10 @@ u_sync_root_rst                rst_n           clk_fast, root  south end  sysref
                                                                           divider clear (through a register)
 u_sync_root_port_rst           s_axil_aresetn  clk_fast, root  south end  divider clear (through a register)
 u_sync_half_rst                rst_n           clk_half        south end  clk_half running level (host accepts,
-                                                                          register file), through a register
-u_sync_smp_rst                 rst_n           clk_smp         south end  beam stream gating level, through a
-                                                                          register
+                                                                          register file) and divider clear,
+                                                                          through a register
+u_sync_smp_rst                 rst_n           clk_smp         south end  beam stream gating level and divider
+                                                                          clear, through a register
 u_axil_port.u_sync_design_rst  rst_n           clk_half        north end  AXI4-Lite readies, through a register
 u_axil_port.u_sync_port_rst    s_axil_aresetn  clk_half        north end  AXI4-Lite port state and outputs
 =============================  ==============  ==============  =========  ========================================
@@ -274,8 +275,10 @@ s_axil_aresetn   4 clk_half cycles    its synchronizers and the port state
 
 clk_fast must run while either reset is asserted, because every register
 but the synchronizers has a synchronous reset. The phase counter runs on
-through rst_n and is cleared only once both resets have been low for 12
-clk_fast cycles, as at power-on. After rst_n is released the top waits for the first sysref edge,
+through rst_n and is cleared only while both resets are low, as at
+power-on: 12 clk_fast cycles after the top's clk_half and clk_smp gating
+registers hold the reset, at most 16 cycles after both resets fall
+(specification, section 5.2). After rst_n is released the top waits for the first sysref edge,
 aligns the counter, and releases every domain of the top and of the
 partitions at the 8th clk_smp edge after the alignment. The release
 therefore moves with rst_n by whole sysref periods, while the divider

@@ -295,11 +295,25 @@ A 2-bit phase counter on the root clock (after the test mux, ahead of the
 gates) drives the gate enables. clk_half passes the edges at which the
 count is 1 or 3 and clk_smp those at which it is 3, so every clk_smp edge
 is a clk_half edge. The counter runs freely, also through ``rst_n``. It is
-cleared only once both ``rst_n`` and ``s_axil_aresetn`` have been low for
-12 clk_fast cycles (power-on), when no divided register holds state that
-must survive. The clear is formed by registers on the root clock, and the
-12 cycles let every divided register that gates a port or an SRAM take the
-reset at an edge of its own clock before the divided clocks stop.
+cleared only while both ``rst_n`` and ``s_axil_aresetn`` are low (power-on),
+when no divided register holds state that must survive, and only once the
+clk_half and clk_smp registers that gate the ports and the SRAM enables
+(section 6) hold the reset. Those two registers take it at an edge of
+their own clock, so the divided clocks cannot stop while either is open.
+The clear then waits 12 clk_fast cycles more, in which every other divided
+register that gates a port or an SRAM takes the reset at an edge of its own
+clock. A delay line of 12 registers on the root clock counts these cycles,
+from empty, at most 16 cycles after both resets fall. It restarts from
+empty at every clk_fast edge at which either reset is high or either
+gating register does not hold the reset.
+
+At power-on the delay line's own state is unknown. Where either gating
+register powers up out of reset, the divided clocks run until both hold
+the reset, and the 12 cycles are counted in full. Where both power up
+holding the reset, the line can be full after fewer than 12 cycles and
+stop the divided clocks early; the ports and SRAM enables are then closed
+from power-up, and the other divided registers take the reset at the edges
+that follow the release of a reset, before any domain is released.
 
 5.3 Sysref alignment
 --------------------

@@ -312,6 +312,14 @@ run_timeout        a queued 256-slot ramp stopped by the time-out of a guard wit
 axil_pipeline      every AXI4-Lite output against the access pipeline in every cycle (section 4.4)
 =================  ====================================================================================
 
+The top bench starts every run from power-on, and sign-off's gate-level
+simulation repeats the runs on the netlists from three random starts and
+from all ones. The bench cannot give
+a chosen power-up state, since a bench may not reach inside the design.
+The top's reset from chosen power-up states, among them delay-line values
+of the divider clear that fill it in 3 or 4 cycles, is checked by the
+project check ``check-power-up`` (project checks, section 14).
+
 The conflict run also makes four host writes to a schedule entry that no
 guard fetches, each accepted one clk_half cycle before the sequencer's
 schedule read, which holds the write back for one cycle. The two halves
