@@ -482,7 +482,7 @@ N = G + U + 15 clk_smp edges, 2N clk_half edges and 4N clk_fast edges.
 The count runs from the slot that carries ``ctl_guard`` through edge u+9,
 so an edge too many at either end is counted there or in the downlink.
 The divider is cleared 12 clk_fast cycles after both resets are low and
-the top's clk_half and clk_smp gating registers hold the reset, at most 16
+the top's clk_half and clk_smp gating registers hold the reset, at most 17
 cycles after both resets fall (specification, section 5.2), so the phase
 counter is judged from edge 18.
 

@@ -277,7 +277,7 @@ clk_fast must run while either reset is asserted, because every register
 but the synchronizers has a synchronous reset. The phase counter runs on
 through rst_n and is cleared only while both resets are low, as at
 power-on: 12 clk_fast cycles after the top's clk_half and clk_smp gating
-registers hold the reset, at most 16 cycles after both resets fall
+registers hold the reset, at most 17 cycles after both resets fall
 (specification, section 5.2). After rst_n is released the top waits for the first sysref edge,
 aligns the counter, and releases every domain of the top and of the
 partitions at the 8th clk_smp edge after the alignment. The release

@@ -194,7 +194,7 @@ With both resets asserted the union of both columns applies, so an accepted
 access is not answered, and only a write whose P is the first edge after
 the assertion is still performed. Once both are low, the divider is
 cleared and clk_half stops 12 clk_fast cycles after the top's clk_half and
-clk_smp gating registers hold the reset, at most 16 cycles after both
+clk_smp gating registers hold the reset, at most 17 cycles after both
 resets fall (specification, section 5.2). The port's registers are cleared
 at the clk_half edges that pass before the divider stops.
 

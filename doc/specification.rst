@@ -302,10 +302,10 @@ clk_half and clk_smp registers that gate the ports and the SRAM enables
 their own clock, so the divided clocks cannot stop while either is open.
 The clear then waits 12 clk_fast cycles more, in which every other divided
 register that gates a port or an SRAM takes the reset at an edge of its own
-clock. A delay line of 12 registers on the root clock counts these cycles,
-from empty, at most 16 cycles after both resets fall. It restarts from
-empty at every clk_fast edge at which either reset is high or either
-gating register does not hold the reset.
+clock. A delay line of 12 registers on the root clock counts these cycles
+from empty, so the clear comes at most 17 cycles after both resets fall.
+The line restarts from empty at every clk_fast edge at which either reset
+is high or either gating register does not hold the reset.
 
 At power-on the delay line's own state is unknown. Where either gating
 register powers up out of reset, the divided clocks run until both hold
