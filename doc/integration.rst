@@ -593,22 +593,20 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-In run rc4 (commit acfa7bd) both levels give SIGNOFF OPEN: every check
-of sign-off passes except the die-area goal, whose limit holds the
-outline of the RTL freeze while the mended RTL at the specification's
-62% starting utilization needs a larger one. The partition's timing views
-carry the kit's input transition limit, each partition scan output
-drives its port from a buffer beside the pin, and read flat no pin of
-either level is over the kit's limit at SS, TT or FF (check-flat-slew).
+In run rc5 (commit 9fd6b7f) both levels give SIGNOFF PASS, with the
+die-area goals of the mended RTL. The partition's timing views carry the
+kit's input transition limit, each partition scan output drives its port
+from a buffer beside the pin, and read flat no pin of either level is
+over the kit's limit at SS, TT or FF (check-flat-slew).
 
-Three items stay open outside sign-off in rc4:
+Three items stay open outside sign-off in rc5:
 
-- The skew between the clk_fast and clk_smp crossing flops across the
-  hierarchy is 100.6 ps at SS against 100 (60.6 ps at FF). The skew
-  within each clock meets its limit.
-- Four clock trunk nets run 10% to 69% of their length off M6 and M7.
-- The antenna input nets are routed 1.54 times their distance in the
-  median and up to 3.47 times, and the beam stream nets up to 3.56 times.
+- At SS the skew within clk_smp across the hierarchy is 104.0 ps, and
+  between the crossing flops 101.7 ps (clk_fast / clk_half) and 134.1 ps
+  (clk_fast / clk_smp), against 100; at FF all pass.
+- Five clock trunk nets run 9% to 66% of their length off M6 and M7.
+- The antenna input nets are routed 1.44 times their distance in the
+  median and up to 2.87 times, and the beam stream nets up to 2.33 times.
   Sign-off reads their transitions under the limit.
 
 An integrator who reroutes the top, or builds a chip around the
