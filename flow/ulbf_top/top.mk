@@ -13,6 +13,7 @@
 #   make top-hold           functional hold repair at FF
 #   make top-hold-shift     scan shift hold repair
 #   make top-detail-route   electrical repair and detailed routing
+#   make top-eco-clock      register trees moved on the routed extraction
 #   make top-eco            hold, shift hold, then slew and setup twice, repaired on the routes
 #   make top-final          fill, final database, DEF, netlist and SPEF
 #   make top-gds            GDS with the partition's layout merged
@@ -141,7 +142,7 @@ $(eval $(call top_stage,hold_shift,flow/ulbf_top/hold_shift.tcl,$(TOP_BUILD)/hol
 $(eval $(call top_stage,detail_route,flow/ulbf_top/detail_route.tcl,$(TOP_BUILD)/hold_shift.odb))
 
 # The ECO passes run on the routed database and its extraction, one
-# corner a session
+# corner a session: first the clock ECO, then the repairs
 $(TOP_BUILD)/stamps/routed.sha: $(TOP_BUILD)/detail_route.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/detail_route.odb flow/ulbf_top/extract.tcl $(TOP_COMMON) \
 	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
@@ -149,30 +150,53 @@ $(TOP_BUILD)/stamps/routed.sha: $(TOP_BUILD)/detail_route.odb FORCE
 $(TOP_BUILD)/routed.spef: $(TOP_BUILD)/stamps/routed.sha
 	@$(TOP_RUN) routed env $(TOP_ENV) $(TOP_OPENROAD) flow/ulbf_top/extract.tcl
 
-$(TOP_BUILD)/stamps/eco_hold.sha: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/routed.spef FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=hold" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+# The clock ECO moves the top's register trees against the partition
+# registers on the flat extraction, with the partition's hand-off netlist
+# and extractions, and routes and extracts its changes in rounds.
+TOP_ECO_ROUTE := flow/ulbf_top/eco_route.tcl
+TOP_CLOCK_ECO := flow/ulbf_top/eco_clock.tcl flow/ulbf_top/clock_arrivals.tcl flow/ulbf_top/extract.tcl \
+                 $(TOP_ECO_ROUTE) $(TOP_BEAM_DIR)/ulbf_beam.v $(TOP_BEAM_DIR)/ulbf_beam_SS.spef \
+                 $(TOP_BEAM_DIR)/ulbf_beam_FF.spef
+
+$(TOP_BUILD)/stamps/eco_clock.sha: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/routed.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/routed.spef $(TOP_CLOCK_ECO) \
+	  $(TOP_COMMON) -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/stamps/eco_clock.sha
+	@$(TOP_RUN) eco_clock env $(TOP_ENV) $(TOP_OPENROAD) flow/ulbf_top/eco_clock.tcl
+
+$(TOP_BUILD)/stamps/clocked.sha: $(TOP_BUILD)/eco_clock.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_clock.odb flow/ulbf_top/extract.tcl $(TOP_COMMON) \
+	  -- "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/clocked.spef: $(TOP_BUILD)/stamps/clocked.sha
+	@$(TOP_RUN) clocked env $(TOP_ENV) EXTRACT_STAGE=eco_clock EXTRACT_SPEF=clocked \
+	  $(TOP_OPENROAD) flow/ulbf_top/extract.tcl
+
+$(TOP_BUILD)/stamps/eco_hold.sha: $(TOP_BUILD)/eco_clock.odb $(TOP_BUILD)/clocked.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco_clock.odb $(TOP_BUILD)/clocked.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=hold" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/stamps/eco_hold.sha
 	@$(TOP_RUN) eco_hold env $(TOP_ENV) ECO_PASS=hold $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
 $(TOP_BUILD)/stamps/eco_shift_ss.sha: $(TOP_BUILD)/eco_hold.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/eco_hold.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=shift_ss" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(TOP_BUILD)/eco_hold.odb $(TOP_BUILD)/clocked.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=shift_ss" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_shift_ss.odb: $(TOP_BUILD)/stamps/eco_shift_ss.sha
 	@$(TOP_RUN) eco_shift_ss env $(TOP_ENV) ECO_PASS=shift_ss $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
 $(TOP_BUILD)/stamps/eco_shift.sha: $(TOP_BUILD)/eco_shift_ss.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/eco_shift_ss.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=shift_ff" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(TOP_BUILD)/eco_shift_ss.odb $(TOP_BUILD)/clocked.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=shift_ff" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_shift.odb: $(TOP_BUILD)/stamps/eco_shift.sha
 	@$(TOP_RUN) eco_shift env $(TOP_ENV) ECO_PASS=shift_ff $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
 
 $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/eco_shift.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/eco_shift.odb $(TOP_BUILD)/routed.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=setup" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(TOP_BUILD)/eco_shift.odb $(TOP_BUILD)/clocked.spef flow/ulbf_top/eco.tcl \
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=setup" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sha
 	@$(TOP_RUN) eco env $(TOP_ENV) ECO_PASS=setup $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
@@ -188,7 +212,7 @@ $(TOP_BUILD)/eco.spef: $(TOP_BUILD)/stamps/eco_routed.sha
 
 $(TOP_BUILD)/stamps/eco_electrical.sha: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=electrical" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=electrical" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_electrical.odb: $(TOP_BUILD)/stamps/eco_electrical.sha
 	@$(TOP_RUN) eco_electrical env $(TOP_ENV) ECO_PASS=electrical $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
@@ -207,7 +231,7 @@ $(TOP_BUILD)/eco2.spef: $(TOP_BUILD)/stamps/eco_routed2.sha
 
 $(TOP_BUILD)/stamps/eco_electrical2.sha: $(TOP_BUILD)/eco_electrical.odb $(TOP_BUILD)/eco2.spef FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical.odb $(TOP_BUILD)/eco2.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=electrical2" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=electrical2" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_electrical2.odb: $(TOP_BUILD)/stamps/eco_electrical2.sha
 	@$(TOP_RUN) eco_electrical2 env $(TOP_ENV) ECO_PASS=electrical2 $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
@@ -227,7 +251,7 @@ $(TOP_BUILD)/eco3.spef: $(TOP_BUILD)/stamps/eco_routed3.sha
 
 $(TOP_BUILD)/stamps/eco_electrical3.sha: $(TOP_BUILD)/eco_electrical2.odb $(TOP_BUILD)/eco3.spef FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical2.odb $(TOP_BUILD)/eco3.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=electrical3" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=electrical3" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_electrical3.odb: $(TOP_BUILD)/stamps/eco_electrical3.sha
 	@$(TOP_RUN) eco_electrical3 env $(TOP_ENV) ECO_PASS=electrical3 $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
@@ -245,7 +269,7 @@ $(TOP_BUILD)/eco4.spef: $(TOP_BUILD)/stamps/eco_routed4.sha
 
 $(TOP_BUILD)/stamps/eco_hold_final.sha: $(TOP_BUILD)/eco_electrical3.odb $(TOP_BUILD)/eco4.spef FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/eco_electrical3.odb $(TOP_BUILD)/eco4.spef flow/ulbf_top/eco.tcl \
-	  $(TOP_COMMON) -- "pass=hold_final" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
+	  $(TOP_ECO_ROUTE) $(TOP_COMMON) -- "pass=hold_final" "threads=$(TOP_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/eco_hold_final.odb: $(TOP_BUILD)/stamps/eco_hold_final.sha
 	@$(TOP_RUN) eco_hold_final env $(TOP_ENV) ECO_PASS=hold_final $(TOP_OPENROAD) flow/ulbf_top/eco.tcl
@@ -291,7 +315,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
 
 .PHONY: top-synth top-abstract top-floorplan top-pdn top-pins top-taps top-scan \
         top-global-place top-stitch top-resize top-place top-report clean-top \
-        top-cts top-global-route top-hold top-hold-shift top-detail-route top-eco top-final top-gds
+        top-cts top-global-route top-hold top-hold-shift top-detail-route top-eco-clock top-eco \
+        top-final top-gds
 top-synth:        $(TOP_BUILD)/synth.v
 top-abstract:     $(TOP_VIEW_DEPS)
 top-floorplan:    $(TOP_BUILD)/floorplan.odb
@@ -308,6 +333,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-hold:         $(TOP_BUILD)/hold.odb
 top-hold-shift:   $(TOP_BUILD)/hold_shift.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
+top-eco-clock:    $(TOP_BUILD)/eco_clock.odb
 top-eco:          $(TOP_BUILD)/eco_pins.odb
 top-final:        $(TOP_BUILD)/final.odb
 top-gds:          $(TOP_BUILD)/final.gds
