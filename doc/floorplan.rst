@@ -544,9 +544,16 @@ the global routes, taking balance buffers out behind a root or adding
 them, before its setup repair. With two corners loaded the timer mixes
 their latencies on the generated clocks (clk_smp read 22 ps early at SS),
 so the clock tree and global-route stages run with the SS corner alone.
-Hold repair, shift hold repair, the last electrical repair and the two
-ECO passes on the routed database follow, as the implementation flow
-document gives in section 1.3. The top's hold repair inserts buffers
+Neither balance sees the routed wires, and routing still moves whole
+trees by tens of picoseconds against the partition registers. After
+detailed routing, the clock ECO stage therefore reads the registers of
+both levels flat on the extraction and moves each of the three gated
+register trees as a whole, by the same balance buffers behind its root,
+until every register of the three clocks falls within 80 ps at SS; where
+the lead keeps the span over that, the lead gives way. Hold repair, shift
+hold repair, the electrical repairs and the other ECO passes on the
+routed database follow, as the implementation flow document gives in
+section 1.3. The top's hold repair inserts buffers
 alone, while the partition's also takes the kit's delay cells.
 
 The arrivals at SS after the clock tree stage of run top-r3 are given in

@@ -164,6 +164,13 @@ detail_route     detail_route.tcl            SS          electrical repair after
                                                          nets that violations name set to none
 routed           extract.tcl                 SS, FF      extraction of the routed database into
                                                          ``routed.spef``
+eco_clock        eco_clock.tcl               SS, FF      the top's register trees moved as a whole
+                                                         against the partition registers, read flat
+                                                         on the extraction, by balance buffers behind
+                                                         their roots, in rounds of incremental
+                                                         routing and extraction
+clocked          extract.tcl                 SS, FF      extraction of the ``eco_clock`` database into
+                                                         ``clocked.spef``
 eco_hold         eco.tcl                     FF          hold repair (20 ps margin), then incremental
                                                          detailed routing
 eco_shift_ss     eco.tcl                     SS          shift-mode hold repair (8 ps margin), then
@@ -198,6 +205,37 @@ gds              stream_gds.py               none        KLayout stream with the
 views            views.mk                    SS, TT, FF  hand-off views, one Liberty view a corner
 ===============  ==========================  ==========  ==================================================
 
+The clock ECO (``eco_clock``) places the top's register trees against
+the partition registers on the routed design. The clock-tree stage
+balances the trees on placement estimates and the global-route stage on
+the global routes; neither sees the routed wires, which move a tree as a
+whole by tens of picoseconds. The stage writes the top's netlist, and
+OpenSTA reads it with the top's extraction and with the partition's
+hand-off netlist and extraction for each of its four copies, one corner a
+session (``clock_arrivals.tcl``), as the project's clock check reads the
+final design. For each gated register tree of the top (clk_fast_gated,
+clk_half with the SRAM clock pins, and clk_smp) it takes the earliest and
+the latest sink, and for the partitions the earliest and the latest
+register of any of the three clocks. It then chooses, for the three trees
+together, how many BUFx4 balance buffers to take out behind each root or
+to put in (at most four), each counted at the mean delay of the trees'
+balance buffers on the extraction and at least 20 ps, so that every
+register of the three clocks, the top's and the partitions', falls within
+80 ps at SS (``eco_clock_span``) with the fewest changes, or, where no
+choice does, within the smallest span. A design that meets the span is
+left as it is. The changes are routed incrementally as in the ECO passes
+(``eco_route.tcl``), extracted in a session of their own and measured
+again, for at most three rounds. The span over all registers bounds both
+the skew within each clock and the skew between the crossing registers
+of clk_fast and either divided clock, each limited to 100 ps; the 10 ps
+kept at each end are for the repair passes that follow and for the fast
+corner, which the stage reads once, for its report
+(``reports/eco_clock.txt``). The registers ahead of the clock gates are
+left, as the skew limits do not count them. A move can take back the lead
+that the balance gives the top's registers over the partition's (the
+Harmotome-ULBF top floorplan, clock trees); the hold and setup passes that
+follow repair the paths that it changes.
+
 Balance and setup repair see SS alone and hold repair FF alone, because
 with both corners loaded the timer mixes their latencies on the generated
 clocks. In shift mode every clock gate is held open, and OpenSTA passes no
@@ -213,8 +251,8 @@ before routing found one endpoint, and sign-off read shift hold at
 the shift pass at SS now reads that path at -95.8 ps (its reference
 register, the mean over the registers that scan_clk reaches in the flow,
 is the mean over the ungated ones, some 35 ps earlier than sign-off's),
-and 28 buffers repair it. The seven ECO passes run on the routed database,
-each in a session of its own, and read ``routed.spef`` in place of the
+and 28 buffers repair it. The eight ECO passes run on the clock ECO's database,
+each in a session of its own, and read ``clocked.spef`` in place of the
 global-route estimate wherever a net kept its route. A net that a pass
 changes loses its wires, and detailed routing then runs incrementally for
 at most 15 rounds. The passes also take up the violations that the first

@@ -111,16 +111,25 @@ inside the 15 ps promised. Partition insertion at SS (whole-9): clk_fast
 The specification limits insertion from the clk_fast pin to 595 ps for
 clk_fast and 714 ps for the divided clocks, skew within a clock to 100 ps,
 and skew between clk_fast and a divided clock at crossing registers to
-100 ps. The figures of ``check-clock-top`` on run whole-9 are given in the
-following table, in ps; every one is within its limit.
+100 ps. The figures of ``check-clock-top`` on the layout of run rc6,
+which is the one handed over, are given in the following table, in ps;
+every one is within its limit.
 
 ======  ========================  ===================  ==================
 Corner  Insertion (fast, half,    Skew within a clock  Skew at crossings
         smp)                      (worst)              (half, smp)
 ======  ========================  ===================  ==================
-SS      454.9, 511.0, 473.1       83.7 (clk_smp)       92.8, 70.0
-FF      284.2, 321.3, 294.2       61.3 (clk_half)      83.9, 58.4
+SS      493.1, 507.1, 510.5       79.2 (clk_smp)       58.8, 62.2
+FF      307.0, 312.5, 320.4       59.4 (clk_smp)       39.6, 47.5
 ======  ========================  ===================  ==================
+
+The top's register trees are placed against the partition registers on
+the routed design: after detailed routing, the flow's clock ECO stage
+reads every register of both levels flat on the extraction and moves the
+top's three gated register trees as a whole until all of them fall within
+80 ps at SS (implementation flow, section 1.3). In rc6 it took one
+balance buffer into the clk_smp tree and two out of the clk_fast_gated
+tree, and the span of all registers at SS from 134.1 to 78.9 ps.
 
 The check runs one corner a session: with both corners loaded the timer
 gave the divided clocks the slow corner's latency up to their gates, which
@@ -593,21 +602,20 @@ The following figures and views are estimates:
   gates, which the views time at the partition pins and the flat check at
   the gates themselves (record top-d1).
 
-In run rc5 (commit 9fd6b7f) both levels give SIGNOFF PASS, with the
+In run rc6 (commit 1383427) both levels give SIGNOFF PASS, with the
 die-area goals of the mended RTL. The partition's timing views carry the
 kit's input transition limit, each partition scan output drives its port
-from a buffer beside the pin, and read flat no pin of either level is
-over the kit's limit at SS, TT or FF (check-flat-slew).
+from a buffer beside the pin, read flat no pin of either level is over
+the kit's limit at SS, TT or FF (check-flat-slew), and the clock
+insertion and skew across the hierarchy are within their limits at SS
+and FF (section 2.4). The design is not signed off: two of the project's
+own checks of the top fail, and stand open outside sign-off:
 
-Three items stay open outside sign-off in rc5:
-
-- At SS the skew within clk_smp across the hierarchy is 104.0 ps, and
-  between the crossing flops 101.7 ps (clk_fast / clk_half) and 134.1 ps
-  (clk_fast / clk_smp), against 100; at FF all pass.
-- Five clock trunk nets run 9% to 66% of their length off M6 and M7.
+- Five clock trunk nets run 9% to 66% of their length off M6 and M7
+  (check-trunk-routes).
 - The antenna input nets are routed 1.44 times their distance in the
-  median and up to 2.87 times, and the beam stream nets up to 2.33 times.
-  Sign-off reads their transitions under the limit.
+  median and up to 2.87 times, and the beam stream nets up to 2.33 times
+  (check-bus-routes). Sign-off reads their transitions under the limit.
 
 An integrator who reroutes the top, or builds a chip around the
 partition, should keep the slew limit on the partition's input pins and

@@ -543,8 +543,10 @@ The top's die is two partitions wide plus the spine (53.352 um) and two
 partitions high, which gives 185.868 x 261.090 um, or 48,528 um2 (run
 rc4). The derivation is in the top floorplan document. The die-area goals
 hold these outlines, at most 8,641 um2 for the partition and 48,529 um2
-for the top. In run rc5 sign-off reads 8,640.7 and 48,528 um2 and gives
-SIGNOFF PASS at both levels.
+for the top. In run rc6 sign-off reads 8,640.7 and 48,528 um2 and gives
+SIGNOFF PASS at both levels. The design is not signed off in rc6: two of
+the project's own checks of the top, of the clock trunk routes and of
+the antenna and beam bus routes, fail (integration notes, section 11).
 
 9 Test
 ======

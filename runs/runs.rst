@@ -57,6 +57,7 @@ t35       see note  placement     n/a          n/a          n/a          n/a    
 t36       see note  ECO stage     n/a          n/a          n/a          n/a       n/a      n/a         0             n/a
 rc4       acfa7bd   sign-off      +60.3        see record   see record   0.0       +16.8    0           0 + 0         2,018
 rc5       9fd6b7f   sign-off      +61.9        see record   see record   0.0       +13.1    0           0 + 0         1,968
+rc6       1383427   sign-off      +40.9        see record   see record   0.0       +16.6    0           0 + 0         1,967
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -95,6 +96,10 @@ of commit d7b4214 (release 1.0; design and flow files of 2b79bed); its
 databases equal whole-9's and its columns are read as those of whole-3.
 Run rc5 is the run of record rc5: the top built at commit 56887ca on
 rc4's partition build, both levels signed off at commit 9fd6b7f.
+Run rc6 is the run of record rc6, of commit 1383427, in a copy of rc5's
+build folder: its partition is rc4's and its top up to detailed routing
+rc5's; the top ran from the clock ECO stage on, and both levels were
+signed off in the same make.
 Run t29 is the test of record t29: commit d7b4214 with the change of
 runs/tests/t29-view-limits.patch, in a copy of whole-9's folders (whole-9's
 partition, the top rebuilt from its floorplan); its columns are read as

@@ -10,16 +10,17 @@ clk_fast (1,228.8 MHz) and the weight interpolator and AGC on clk_half
 the AXI4-Lite port, the schedule sequencer and the stream ports on clk_smp
 (307.2 MHz).
 
-![Routed top of run rc5: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark), the top logic, and the empty keep-out bands along the SRAM pin edges](runs/ulbf_top_final.png)
+![Routed top of run rc6: four partitions (blue) around the spine of 11 SRAMs (grey, schedule SRAM dark), the top logic, and the empty keep-out bands along the SRAM pin edges](runs/ulbf_top_final.png)
 
-The figures below come from run rc5 (record runs/rc5.rst), a `make
-signoff` in a clean clone on 8 threads. Its build folder started with the
-partition's build of run rc4 (commit 232c3b8), whose content stamps
-matched, so no partition stage ran again; the top was built at commit
-56887ca. Both levels were then signed off again at commit 9fd6b7f, after
-the two die-area rows were taken out of the pending list. Release 1.0
-(commit d7b4214, run whole-10) is the last release, and it holds the
-first four design faults below.
+The figures below come from run rc6 (record runs/rc6.rst), a `make
+signoff` of commit 1383427 in a clean clone on 8 threads. Its build
+folder started with a copy of run rc5's: the partition (built in run rc4)
+and the top up to its detailed routing matched their content stamps and
+did not run again, and the top was built from the new clock ECO stage on.
+Run rc7 (record runs/rc7.rst), the same commit built by one uninterrupted
+`make signoff` with `build/` linked to an empty folder, RC7_SENTENCE
+Release 1.0 (commit d7b4214, run whole-10) is the last release, and it
+holds the first four design faults below.
 
 The RTL of this checkout mends four faults of release 1.0 and one that
 the first mend of the `rst_n` assertion brought in (commit 232c3b8 to
@@ -53,60 +54,60 @@ the top's `test=sysref`, the netlist check `check-reset-paths` (56 paths
 on release 1.0's RTL), and the RTL check `check-power-up` (48 power-up
 states; 36 miss on the RTL before the divider-clear mend, bad input
 tests/cases/checks/power_up_early_clear.patch). No ECO script or patch
-applies to this layout: both levels are rebuilt by make. The eco_pins
-stage of the flow moved no pin in rc5 (it moved one in rc4).
+applies to this layout: both levels are rebuilt by make, the clock ECO
+and the other ECO passes included. The eco_pins stage of the flow moved
+no pin in rc6 (it moved one in rc4).
 
-**Both levels are signed off in rc5: SIGNOFF PASS at ulbf_beam (27
-passed) and at ulbf_top (29 passed), at commit 9fd6b7f.** The die-area
-goals are those of the mended RTL (8,641 and 48,529 um2), and sign-off
-reads 8,640.7 and 48,528 um2. rc5 is not a release: the partition was
-taken from rc4's build and the sign-off was run a second time after the
-pending list changed.
-
-Of the project's own checks in rc5, every check of the partition passes,
-and at the top the reset assertion paths, the power-up check, scan shift
-through both levels (519,548 bits), layout figures, flat timing across
-the hierarchy and flat transitions pass. Three fail and stand in
-`signoff/pending`: check-clock-top (at SS the skew within clk_smp is
-104.0 ps and the crossing skews 101.7 and 134.1 ps, against 100; all pass
-at FF), check-trunk-routes (five trunk nets off M6 and M7) and
-check-bus-routes (antenna nets 1.44 times their distance in the median,
-against 1.2).
+**The design is not signed off.** Sign-off gives SIGNOFF PASS at
+ulbf_beam (27 passed) and at ulbf_top (29 passed) in rc6, but two of the
+project's own checks of the top fail and stand in `signoff/pending`:
+check-trunk-routes (five of 24 clock trunk nets run 9.2% to 65.5% of
+their length off M6 and M7, against 5%) and check-bus-routes (antenna
+input nets 1.44 times their distance in the median and up to 2.87,
+against 1.2 and 2.0; beam nets up to 2.33).
+Every other own check passes at both levels, among them check-clock-top,
+which failed in rc5: the skew at SS is now at most 79.2 ps within a clock
+(clk_smp) and 58.8 and 62.2 ps between the crossing registers of clk_fast
+and clk_half or clk_smp, against 100 ps, and 59.4, 39.6 and 47.5 ps at FF.
+The flow's new clock ECO stage placed the top's register trees against
+the partition registers on the routed extraction (doc/flow.rst, section
+1.3). The die-area goals (8,641 and 48,529 um2) read 8,640.7 and 48,528
+um2.
 
 ## Targets and results
 
-The targets are the specification's. The rc5 column is this checkout's
+The targets are the specification's. The rc6 column is this checkout's
 state; the whole-10 column is release 1.0, for comparison.
 
-| Target | Limit | rc5 | whole-10 (release 1.0) | Source |
+| Target | Limit | rc6 | whole-10 (release 1.0) | Source |
 |---|---|---|---|---|
 | Latency, antenna port to beam capture | at most 10 clk_smp, constant | 8 in every run, on RTL and on both levels' final netlists | 8, the same | sign-off bench and gatesim |
 | Uplink throughput | 100% | 100% | 100% | sign-off bench, `case=workload` |
 | Divider phase and latency over 20 release offsets | one value each | one value each, on RTL and on the final netlists | the same | sign-off bench and gatesim, `test=divider` |
 | Setup at SS, partition, both modes | no violation | +6.4 ps | +14.8 ps | sign-off, extracted |
 | Hold at SS and FF, partition, both modes | no violation | +9.0 ps (FF) | +9.3 ps | sign-off, extracted |
-| Setup at SS, top, both modes | no violation | +61.9 ps | +67.7 ps | sign-off, extracted |
-| Hold at SS and FF, top, both modes | no violation | +13.1 ps (FF, shift mode), +16.3 ps (FF, functional), +28.9 ps (TT), +36.4 ps (SS) | +18.3 ps (FF) | sign-off, extracted |
-| Flat timing across the hierarchy | every crossing timed and met | every ordered pair of the three clocks met at SS and FF; worst setup +6.4 ps (clk_fast to clk_fast, SS), worst hold +11.5 ps (clk_smp to clk_smp, FF) | every pair met at SS and FF | `check-flat` |
+| Setup at SS, top, both modes | no violation | +40.9 ps | +67.7 ps | sign-off, extracted |
+| Hold at SS and FF, top, both modes | no violation | +16.6 ps (FF, shift mode), +20.6 ps (FF, functional), +32.6 ps (TT), +44.6 ps (SS) | +18.3 ps (FF) | sign-off, extracted |
+| Flat timing across the hierarchy | every crossing timed and met | every ordered pair of the three clocks met at SS and FF; worst setup +6.4 ps (clk_fast to clk_fast, SS), worst hold +16.5 ps (clk_fast to clk_fast, FF) | every pair met at SS and FF | `check-flat` |
 | Partition crossings with the top's clock budget (35 ps) | no violation | met at SS and FF, worst setup +6.4 ps (clk_fast to clk_fast, SS), worst hold +9.0 ps (clk_half to clk_smp, FF) | met, worst hold +12.5 ps | `check-flat-beam` |
 | Routing, LVS, DRC, top | none; clean; no class beyond a stock block's | none, clean, none | none, clean, none | sign-off |
 | Static IR drop | 2.5% top, 0.5% partition | 2.28% top, 0.25% partition | 1.87%, 0.30% | sign-off |
 | Slew and capacitance, top | 0.32 ns, Liberty limits | none over, every partition input judged | none over, partition inputs not judged | sign-off |
-| Transitions read flat across both levels | 0.32 ns | none over at SS, TT or FF; worst 286.4 ps (SS) | 81 pins over at SS | `check-flat-slew` |
+| Transitions read flat across both levels | 0.32 ns | none over at SS, TT or FF; worst 294.0 ps (FF) | 81 pins over at SS | `check-flat-slew` |
 | Insertion and skew, partition | 250 ps; 50 ps share, 100 ps at crossings | 172.6 to 192.2 ps at SS; skew 19.7 ps, 19.3 ps at crossings | 170.3 to 190.3 ps; 17.7 and 18.6 ps | `check-clock-beam` |
-| Insertion across the hierarchy | 595 / 714 ps | 541.1 ps (clk_fast), 510.6 ps (divided) at SS | 454.9 / 511.0 ps | `check-clock-top` |
-| Skew within a clock, across the hierarchy | 100 ps | 75.4 ps (clk_fast), 68.8 ps (clk_half), **104.0 ps** (clk_smp) at SS; 38.2, 50.6 and 73.5 ps at FF | 52.0, 83.2, 83.7 ps at SS | `check-clock-top` |
-| Skew at crossings, across the hierarchy | 100 ps | **101.7 ps** (clk_fast / clk_half) and **134.1 ps** (clk_fast / clk_smp) at SS, 59.2 and 77.6 ps at FF | 92.8 and 70.0 ps at SS | `check-clock-top` |
+| Insertion across the hierarchy | 595 / 714 ps | 493.1 ps (clk_fast), 510.5 ps (divided) at SS | 454.9 / 511.0 ps | `check-clock-top` |
+| Skew within a clock, across the hierarchy | 100 ps | 44.8 ps (clk_fast), 68.8 ps (clk_half), 79.2 ps (clk_smp) at SS; 34.1, 50.6 and 59.4 ps at FF | 52.0, 83.2, 83.7 ps at SS | `check-clock-top` |
+| Skew at crossings, across the hierarchy | 100 ps | 58.8 ps (clk_fast / clk_half) and 62.2 ps (clk_fast / clk_smp) at SS, 39.6 and 47.5 ps at FF | 92.8 and 70.0 ps at SS | `check-clock-top` |
 | Scan shift through every chain | no wrong bit | partition 111,449 bits, top with its 20 chains 519,548 bits, none wrong | partition 105,124 bits, top 490,629 bits, none wrong | `check-scan-beam`, `check-scan-top` |
 | Four-state reset simulation | no unknown control output | none unknown | none unknown | `check-reset-x` |
 | Reset from chosen power-up states | outputs and SRAM writes low, clear after 12 cycles | all 48 trials pass | not checked | `check-power-up` |
 | Reset assertion paths | none | none (12 synchronizer flops) | not checked (56 paths on its RTL) | `check-reset-paths` |
 | Gated partition clocks | none in downlink, each on a clk_fast edge | as required (2,701 clk_fast edges) | the same | `check-gating` |
 | Partition size | about 25,000 cells | 35,110 synthesized (WEIGHT_STAGES 1), 40,794 placed | 34,688, 39,984 | sign-off |
-| Top size, own cells | about 14,000 cells | 7,361 synthesized, 14,391 placed | 7,372, 13,745 | sign-off |
+| Top size, own cells | about 14,000 cells | 7,361 synthesized, 14,386 placed | 7,372, 13,745 | sign-off |
 | Partition starting utilization | 62% | 61.93% | 61.94% | `check-layout-beam` |
 | Top plain channels | at most 10 um | 0.384 um at most | 0.384 um | `check-layout-top` |
-| SLVT share | at most 32% | 0.38% (partition, 156 of 40,794), 0.36% of all cells (645 of 177,567) | 0.23%, 0.22% | `check-layout-*` |
+| SLVT share | at most 32% | 0.38% (partition, 156 of 40,794), 0.36% of all cells (645 of 177,562) | 0.23%, 0.22% | `check-layout-*` |
 | Die area | 8,641 um2 partition, 48,529 um2 top (outline of the mended RTL) | 8,640.7 and 48,528.3 um2 | 8,429 and 47,508 um2 | sign-off goals |
 | Power, workload run | | 20.19 mW a partition, 137.6 mW the top with partitions and macros | 19.84 and 136.1 mW | sign-off |
 | Coverage, lines and branches | 90% | passed at both levels | passed | sign-off |
@@ -125,20 +126,18 @@ Closed:
 - the four design faults of release 1.0 and the divider clear at
   power-up, each mended at its cause with a test that fails before the
   mend;
-- in rc5, SIGNOFF PASS at both levels, every own check of the partition,
-  and at the top the reset assertion paths, power-up, scan shift, layout
-  figures, flat timing and flat transitions;
+- in rc6, SIGNOFF PASS at both levels, every own check of the partition,
+  and at the top the clock insertion and skew (check-clock-top at SS and
+  FF), the reset assertion paths, power-up, scan shift, layout figures,
+  flat timing and flat transitions;
 - release 1.0 (d7b4214): SIGNOFF PASS at both levels and every own check
   of that time passing in run whole-10, on the RTL with the four faults.
 
 Open:
-- own checks of the top in rc5: check-clock-top (at SS the skew within
-  clk_smp, 104.0 ps, and at the crossings, 101.7 and 134.1 ps, against
-  100 ps), check-trunk-routes and check-bus-routes (`signoff/pending`);
-  the antenna nets missed three attempts (record t33);
-- a release: rc5 took the partition from rc4's build and signed off in
-  a second step, so one uninterrupted `make signoff` from an empty
-  folder is still to be run on this state;
+- own checks of the top in rc6: check-trunk-routes and check-bus-routes
+  (`signoff/pending`); the antenna nets missed three attempts (record
+  t33); until both pass the design is not signed off and no release is
+  made;
 - calibration of the estimate before routing: the global-route estimate
   uses the kit's layer values, which read slews 1.24 times lower than
   extraction in the median on whole-10 (record whole-10, section 6); a
@@ -167,8 +166,15 @@ Known weaknesses:
   to run: sign-off's proof of partition mutant 93 does not always end
   within its time, so that mutant is marked equivalent in some runs and
   survives in others.
-- The top's clock trees are trimmed on placement estimates only; a trim
-  on the global routes stopped with EST-0104 in a test.
+- The clock ECO moves the top's register trees as whole trees only, by
+  balance buffers of about 25 ps at SS; the spread inside a tree (65 ps
+  for the top's clk_smp registers in rc6) is left as the clock-tree
+  stage's trim on placement estimates makes it. It decides at SS and
+  reads FF only for its report, and it takes back the lead that the
+  balance gives the top's registers over the partition's where the span
+  needs it, which costs the paths from the top into the partitions setup
+  and those back hold (the top's worst setup fell from +61.9 ps in rc5
+  to +40.9 ps in rc6).
 - The clock trunk wires and the antenna input nets are left to the
   router, and nothing in the flow bounds their length (records t31 and
   t33 give the causes that were read).
@@ -179,12 +185,13 @@ Known weaknesses:
   trials); the ports and SRAM enables are then already closed. No
   synchronous logic can count from a known state while both resets are
   low from power-on.
-- The new path from `u_reset_seq.smp_rst_n_sync_reg` to the clk_smp
-  clock gate's enable is the top's worst internal setup path at SS in
-  rc5 (+64.8 ps).
+- The path from `u_reset_seq.smp_rst_n_sync_reg` to the clk_smp clock
+  gate's enable is the top's worst setup path at SS in rc6 (+40.9 ps),
+  its launch register being on the clk_smp tree that the clock ECO made
+  later.
 - The eco_pins stage moves a top pin by one track when the last ECO
   pass's router report pairs it with a supply net. In rc4 it moved
-  `s_axil_araddr[5]` 0.048 um east, in rc5 none; the pin placement itself does not
+  `s_axil_araddr[5]` 0.048 um east, in rc5 and rc6 none; the pin placement itself does not
   keep that clearance from the supply straps' ends.
 - The ECO passes' incremental router can stop on a pin without an access
   point (DRT-1231) on an instance that the pass did not touch; the pass
@@ -208,7 +215,8 @@ table, with the verdicts that their records give.
 | 1.0 | d7b4214 | whole-10 (runs/whole-10.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed |
 | not released | acca0d4 | rc2 (runs/rc2.rst) | SIGNOFF PASS, 27 passed | SIGNOFF FAIL, slack (hold -13.4 ps at FF) |
 | not released | acfa7bd | rc4 (runs/rc4.rst) | SIGNOFF OPEN, 26 passed; open: goals (die area) | SIGNOFF OPEN, 27 passed; open: goals (die area), levels |
-| not released | 9fd6b7f | rc5 (runs/rc5.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed |
+| not released | 9fd6b7f | rc5 (runs/rc5.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed; own checks of clock skew, trunk and bus routes fail |
+| not released | 1383427 | rc6 (runs/rc6.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed; own checks of trunk and bus routes fail |
 
 A release is named by its commit, since the repository holds no tags. It
 is rebuilt from that commit in a clean clone with `build/` linked to an
@@ -233,7 +241,7 @@ corner), the final netlist, SPEF at each corner, and the SDC of the
 functional and shift modes. The partition's LEF and Liberty are the
 abstract that the top is built on. doc/integration.rst says how to use
 them, and doc/crossings.rst gives every clock-domain crossing at both
-levels, from run rc5.
+levels, from run rc6.
 
 ## Use
 
