@@ -367,9 +367,9 @@ routed top of run top-r3, each with the final database, netlist and
 parasitics that its flow wrote (check-clock-top and check-flat were run
 again on top-r3 once they read one corner a session, record top-d1). Every
 whole run since has run every check inside ``make signoff`` and its record
-gives their figures. In run rc4 every check of the partition passes, and
-at the top check-clock-top, check-trunk-routes and check-bus-routes fail
-(record rc4, section 4).
+gives their figures. In runs rc6 and rc7 every check of the partition
+passes, and at the top every check passes but check-trunk-routes and
+check-bus-routes (records rc6, section 5, and rc7, section 3).
 
 The first results by check are given in the following table.
 

@@ -58,6 +58,7 @@ t36       see note  ECO stage     n/a          n/a          n/a          n/a    
 rc4       acfa7bd   sign-off      +60.3        see record   see record   0.0       +16.8    0           0 + 0         2,018
 rc5       9fd6b7f   sign-off      +61.9        see record   see record   0.0       +13.1    0           0 + 0         1,968
 rc6       1383427   sign-off      +40.9        see record   see record   0.0       +16.6    0           0 + 0         1,967
+rc7       1383427   sign-off      +40.9        see record   see record   0.0       +16.6    0           0 + 0         1,967
 ========  ========  ============  ===========  ===========  ===========  ========  =======  ==========  ============  ============
 
 Runs beam-r4a and beam-r4 ran on the partition changes of commit b142719
@@ -100,6 +101,9 @@ Run rc6 is the run of record rc6, of commit 1383427, in a copy of rc5's
 build folder: its partition is rc4's and its top up to detailed routing
 rc5's; the top ran from the clock ECO stage on, and both levels were
 signed off in the same make.
+Run rc7 is the uninterrupted clean-checkout run of record rc7, of commit
+1383427; its databases equal rc6's and its columns are read as those of
+whole-3.
 Run t29 is the test of record t29: commit d7b4214 with the change of
 runs/tests/t29-view-limits.patch, in a copy of whole-9's folders (whole-9's
 partition, the top rebuilt from its floorplan); its columns are read as

@@ -18,7 +18,9 @@ folder started with a copy of run rc5's: the partition (built in run rc4)
 and the top up to its detailed routing matched their content stamps and
 did not run again, and the top was built from the new clock ECO stage on.
 Run rc7 (record runs/rc7.rst), the same commit built by one uninterrupted
-`make signoff` with `build/` linked to an empty folder, RC7_SENTENCE
+`make signoff` with `build/` linked to an empty folder (3 h 16 min,
+beside rc6), gave the same layouts byte for byte, the same sign-off
+verdicts and figures, and the same results of every own check.
 Release 1.0 (commit d7b4214, run whole-10) is the last release, and it
 holds the first four design faults below.
 
@@ -217,6 +219,7 @@ table, with the verdicts that their records give.
 | not released | acfa7bd | rc4 (runs/rc4.rst) | SIGNOFF OPEN, 26 passed; open: goals (die area) | SIGNOFF OPEN, 27 passed; open: goals (die area), levels |
 | not released | 9fd6b7f | rc5 (runs/rc5.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed; own checks of clock skew, trunk and bus routes fail |
 | not released | 1383427 | rc6 (runs/rc6.rst) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed; own checks of trunk and bus routes fail |
+| not released | 1383427 | rc7 (runs/rc7.rst), uninterrupted from an empty folder | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed; own checks of trunk and bus routes fail |
 
 A release is named by its commit, since the repository holds no tags. It
 is rebuilt from that commit in a clean clone with `build/` linked to an
@@ -241,7 +244,7 @@ corner), the final netlist, SPEF at each corner, and the SDC of the
 functional and shift modes. The partition's LEF and Liberty are the
 abstract that the top is built on. doc/integration.rst says how to use
 them, and doc/crossings.rst gives every clock-domain crossing at both
-levels, from run rc6.
+levels, from run rc7.
 
 ## Use
 
