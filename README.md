@@ -20,7 +20,9 @@ did not run again, and the top was built from the new clock ECO stage on.
 Run rc7 (record runs/rc7.rst), the same commit built by one uninterrupted
 `make signoff` with `build/` linked to an empty folder (3 h 16 min,
 beside rc6), gave the same layouts byte for byte, the same sign-off
-verdicts and figures, and the same results of every own check.
+verdicts and figures (but for the bench's run times and the partition's
+share of control mutants killed, 100% against 95%), and the same results
+of every own check.
 Release 1.0 (commit d7b4214, run whole-10) is the last release, and it
 holds the first four design faults below.
 
